@@ -167,7 +167,7 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. ``random_start`` also takes
-``+seed=N``. Together they simulate about 340,000 ``clk`` cycles, half of
+``+seed=N``. Together they simulate about 350,000 ``clk`` cycles, half of
 them in the saturation sweeps of ``ageing``.
 
 .. list-table::
@@ -208,7 +208,11 @@ them in the saturation sweeps of ``ageing``.
        before its refresh is written, and a slot write goes into a row whose
        slot 0 holds inside port 0. AGE_LIMIT 15 expires the one row per bank
        left at 15, and the ager is stopped while a visit waits behind slot
-       writes.
+       writes. Last, the banks are initialised empty and the ager is started
+       with AGE_INTERVAL 1, 2 and 3 and stopped with AGE_INTERVAL 0 after 0
+       to 11 cycles, 36 stops in all, so that several of them land in the
+       cycle in which the banks take a visit. Four mappings in one row of
+       each bank then expire after a restart at AGE_INTERVAL 1 (below).
    * - ``logstall``
      - AWREADY held low under one allocation per cycle into bank 0, a
        formula write and a STATUS read in that stall, then a stall with all
@@ -257,6 +261,17 @@ them in the saturation sweeps of ``ageing``.
      - random inputs with both resets high for a random number of cycles,
        then both resets together at their minimum lengths and a normal run
        with an exact log.
+
+The restart at the end of ``ageing`` is made with AGE_LIMIT 1, so each of
+the 16 mappings expires at the first visit of its row. All 16 release
+records must be seen within 10,740 cycles of the AGE_INTERVAL write, which
+is one sweep of 2048 rows at five cycles a visit plus 500 cycles for the log.
+The specification bounds the visit rate only from above, so this bound is
+the pace of the design at AGE_INTERVAL 1, which the sweeps earlier in the run
+rely on as well. The checks of the 16 mappings must then answer no mapping.
+An ager that reloads its timer with AGE_INTERVAL minus 1 when a visit is
+taken, even with AGE_INTERVAL at 0, was seen to fail this phase with
+``expected 64 release records by cycle 220030, seen 48``.
 
 Design review findings
 ----------------------
@@ -311,12 +326,6 @@ What the bench does not check
 * Dropped refreshes need an overfull refresh queue, which depends on timing
   that the specification leaves free. The counter is read and checked to be
   0, including in ``flood``, where four distinct refreshes fill the queue.
-* The ager's pace after a restart. An ager stopped by AGE_INTERVAL 0 in the
-  cycle that it takes a visit reloads its timer with 65,535, and that bank
-  makes no visit until the timer has run out, even when the ager is started
-  again. The specification only bounds the visit rate from above, so this is
-  accepted, and the sweeps at the end of ``ageing`` start right after an
-  initialisation, which clears the timer.
 * The 32-bit issued and acknowledged counts cannot be brought near their wrap
   from the ports (that takes 2\ :sup:`32` bytes of log). Only the narrow beat
   counters wrap.

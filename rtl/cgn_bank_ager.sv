@@ -54,7 +54,8 @@ module cgn_bank_ager #(
             timer <= '0;
             visit_row <= '0;
         end else if (visit_taken) begin
-            timer <= interval - 16'd1;
+            // An ager stopped by AGE_INTERVAL 0 in this cycle keeps no wait.
+            timer <= (interval == 16'd0) ? 16'd0 : interval - 16'd1;
             visit_row <= visit_row + 11'd1;
         end else if (timer != 16'd0) begin
             timer <= timer - 16'd1;

@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.cgn import Engine, OFFSET, counter_offset  # noqa: E402
 from model.formats import (  # noqa: E402
-    TCP, UDP, MASK32, PASS, NO_MAPPING,
+    TCP, UDP, MASK32, PASS, NO_MAPPING, RECORD_RELEASE,
     pack_inbound, pack_outbound, pack_verdict, unpack_verdict, unpack_result,
     entry_index, proto_bit,
 )
@@ -733,6 +733,36 @@ def run_ageing():
     for n, protocol, offset in mapped_slots(case):
         case.check_mapping(n, protocol, offset, gap=3)
     case.barrier(lambda: case.read_counters(kinds=(1, 4)))
+
+    # Stops of the ager at every offset to its visits, from empty banks after an initialisation
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["INSIDE_BASE"], 0x0A220000),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.wait_ready(),
+                 lambda: case.write(OFFSET["AGE_LIMIT"], 1))
+    stops = []
+    for interval in (1, 2, 3):
+        for delay in range(12):
+            stops += [lambda interval=interval: case.write(OFFSET["AGE_INTERVAL"], interval),
+                      lambda delay=delay: case.wait(delay),
+                      lambda: case.write(OFFSET["AGE_INTERVAL"], 0)]
+    case.barrier(*stops)
+
+    # A restart must expire the row of every bank within one sweep
+    for bank in range(4):
+        for _ in range(4):
+            case.flow(4 * 50 + bank, TCP, gap=2)
+    case.sync()
+    released = sum(record >> 60 == RECORD_RELEASE for record in case.engine.records()) + 16
+    case.barrier(lambda: case.write(OFFSET["AGE_INTERVAL"], 1),
+                 lambda: case.action((OP_WAIT_RELEASES, released | (sweep + 500) << 32), sweep + 500),
+                 lambda: case.write(OFFSET["AGE_INTERVAL"], 0))
+    case.engine.age_sweep()
+    for bank in range(4):
+        for offset in range(5):
+            case.check_mapping(4 * 50 + bank, TCP, offset)
+    case.sync()
     finish(case)
 
 
