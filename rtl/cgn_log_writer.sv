@@ -49,6 +49,7 @@ module cgn_log_writer (
     logic [3:0]   bursts_acknowledged;
     logic         response;
     logic         b_ready;
+    logic         channel_held_n;     // channel reset one register behind the pin
     logic         stopped;
     logic [1:0]   response_code;
     logic         draining;
@@ -152,8 +153,17 @@ module cgn_log_writer (
         w_data <= read_data;
 
     // BURST STATE
+    // Only b_ready takes the channel reset straight from the pin, because log_bready must rise
+    // in the first cycle after the resets end. The rest takes it one register later, which keeps
+    // the reset pin out of the AW and W logic. The core reset keeps that logic idle for longer.
+    always_ff @(posedge clk)
+        channel_held_n <= channel_rst_n;
+
+    always_ff @(posedge clk)
+        b_ready <= channel_rst_n;
+
     always_ff @(posedge clk) begin
-        if (!channel_rst_n) begin
+        if (!channel_held_n) begin
             aw_valid <= 1'b0;
             w_valid <= 1'b0;
             w_last <= 1'b0;
@@ -164,7 +174,6 @@ module cgn_log_writer (
             bursts_acknowledged <= '0;
             response <= 1'b0;
             response_code <= '0;
-            b_ready <= 1'b0;
             draining <= 1'b0;
         end else begin
             if (issue)
@@ -183,7 +192,6 @@ module cgn_log_writer (
                 w_valid <= 1'b0;
             end
             response <= log_bvalid && b_ready;
-            b_ready <= 1'b1;
             response_code <= log_bresp;
             if (response)
                 bursts_acknowledged <= bursts_acknowledged + 4'd1;
