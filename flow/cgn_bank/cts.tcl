@@ -22,9 +22,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # Without the tree's non-default rule, since repair after the tree can stop on it (ODB-0445).
+# The tree builder clusters clock gates like macros, four to a buffer across 168 um, so they
+# are clustered as tightly as registers.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -macro_clustering_max_diameter 50 -macro_clustering_size 10 \
+    -balance_levels -repair_clock_nets -apply_ndr none
 
 # DELAY BUFFERS
 # The tree builder puts the clock gates on a tree of their own and pads both that tree and the

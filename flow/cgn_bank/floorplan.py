@@ -30,6 +30,10 @@ MAPPING_MASTER = "fakeram_256x128"
 BITMAP_MASTER = "fakeram7_128x64"
 COLUMNS = 4
 MACROS_PER_COLUMN = 2
+# Stacked macros stand apart by one M4 pin period of rows (2.16 um, 8 rows), since a pin on the
+# upper macro's lower edge is closer than the M4 spacing to an abutting macro's obstruction. The
+# gap is a hard placement blockage.
+MACRO_GAP = 2.16
 
 # PINS
 PIN_LAYER = "M4"
@@ -145,12 +149,16 @@ column_x = [
     core_right - macro_width,
 ]
 column_orient = ["MY", "R0", "MY", "R0"]
-bottom = core_top - MACROS_PER_COLUMN * macro_height
+bottom = core_top - MACROS_PER_COLUMN * macro_height - (MACROS_PER_COLUMN - 1) * MACRO_GAP
 
 for index, inst in enumerate(mapping):
     column, level = divmod(index, MACROS_PER_COLUMN)
     x = column_x[column]
-    y = bottom + level * macro_height
+    y = bottom + level * (macro_height + MACRO_GAP)
+    if level > 0:
+        gap_bottom = y - MACRO_GAP
+        odb.dbBlockage_create(block, microns(x), microns(gap_bottom), microns(x + macro_width),
+                              microns(y))
     design.evalTclString(
         f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
         f"-orientation {column_orient[column]}"

@@ -136,13 +136,20 @@ for name, (x, y, orient) in bank_sites.items():
 # LOG FIFO MACROS
 # Both stand in one column at the north end of the spine's west side, mirrored so that their pin
 # edge faces east into the writer strip. The first by name is on top.
+# They stand FIFO_GAP apart, one M4 pin period of rows: a pin on the upper macro's lower edge is
+# closer than the M4 spacing to an abutting macro's obstruction. The gap is a hard blockage.
+FIFO_GAP = 2.16
 fifo_x = spine_right - FIFO_STRIP - fifo_width
 fifo_top = die_height - PIN_BAND
 assert fifo_x >= spine_left, "the log FIFO column does not fit beside the writer strip"
 for level, inst in enumerate(fifos):
-    y = fifo_top - (level + 1) * fifo_height
+    y = fifo_top - (level + 1) * fifo_height - level * FIFO_GAP
     design.evalTclString(
         f"place_macro -macro_name {{{inst.getName()}}} -location {{{fifo_x:.3f} {y:.3f}}} -orientation MY")
+    if level > 0:
+        odb.dbBlockage_create(block, int(round(fifo_x * dbu)), int(round((y + fifo_height) * dbu)),
+                              int(round((fifo_x + fifo_width) * dbu)),
+                              int(round((y + fifo_height + FIFO_GAP) * dbu)))
 
 for inst in banks + fifos:
     inst.setPlacementStatus("FIRM")

@@ -61,6 +61,22 @@ def clock_port(net, depth=0):
     return None
 
 
+def is_gated(net, depth=0):
+    """Whether a clock net comes through a clock gate, back through buffers and inverters."""
+    if net is None or depth > 40:
+        return False
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            return True
+        inputs = [term for term in inst.getITerms()
+                  if term.isInputSignal() and term.getMTerm().getName() in ("CLK", "A")]
+        return is_gated(inputs[0].getNet(), depth + 1) if inputs else False
+    return False
+
+
 def data_source(net, depth=0):
     """The flop or input port that drives a net, back through buffers and inverters."""
     if net is None or depth > 20:
@@ -207,6 +223,9 @@ for inst in flops:
         first_stages.add(inst.getId())
 print(f"synchroniser first stages: {len(first_stages)}")
 
+gated = {inst.getId() for inst in flops if is_gated(inst.findITerm("CLK").getNet())}
+print(f"flops behind clock gates: {len(gated)}")
+
 # CHAIN MEMBERS
 # Flops are cut into balanced chains in Hilbert order, so each chain holds a compact patch.
 scale = ((1 << CURVE_ORDER) - 1) / max(core.dx(), core.dy())
@@ -238,21 +257,26 @@ for chain, (clock, members) in sorted(chains.items()):
     if not members:
         chains[chain] = (clock, [], 0, 0)
         continue
+    # The ends of a chain are port registers, whose clock arrival sign-off holds to the mean of
+    # the tree: a flop behind a clock gate arrives later, so each end is an ungated flop.
     members.sort(key=lambda inst: distance(entry, centre(inst.getBBox())))
-    head = members[0]
+    head = next((inst for inst in members if inst.getId() not in gated), members[0])
     members.sort(key=lambda inst: distance(exit_point, centre(inst.getBBox())))
-    tail = next((inst for inst in members if inst != head and inst.getId() not in first_stages), head)
+    tail = next((inst for inst in members if inst != head and inst.getId() not in first_stages
+                 and inst.getId() not in gated), None)
+    tail = tail or next((inst for inst in members if inst != head and inst.getId() not in first_stages),
+                        head)
     middle = [inst for inst in members if inst not in (head, tail)]
     middle.sort(key=curve_position)
     ordered = [head] + middle + ([tail] if tail != head else [])
-    points = [entry] + [centre(inst.getBBox()) for inst in ordered] + [exit_point]
-    curve_length = path_length(points)
-    order = two_opt(points, TWO_OPT_SECONDS)
-    ordered = [ordered[node - 1] for node in order[1:-1]]
+    curve_length = path_length([entry] + [centre(inst.getBBox()) for inst in ordered] + [exit_point])
+    order = two_opt([centre(inst.getBBox()) for inst in ordered], TWO_OPT_SECONDS)
+    ordered = [ordered[node] for node in order]
     if ordered[-1].getId() in first_stages:
         swap = next((k for k in range(len(ordered) - 2, -1, -1) if ordered[k].getId() not in first_stages), None)
         assert swap is not None, f"chain {chain} holds only synchroniser first stages"
         ordered[swap], ordered[-1] = ordered[-1], ordered[swap]
+    assert ordered[0] == head and (ordered[-1] == tail or ordered[-1].getId() in first_stages)
     wire_length = path_length([entry] + [centre(inst.getBBox()) for inst in ordered] + [exit_point])
     chains[chain] = (clock, ordered, curve_length, wire_length)
 
