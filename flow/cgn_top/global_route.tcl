@@ -38,8 +38,12 @@ report_stage 5_1_grt_before_repair
 
 # REPAIR ON GLOBAL ROUTES
 repair_design -verbose
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -repair_tns 100 -max_buffer_percent 30 -verbose
+# The repair can reach its buffer limit (RSZ-0060) on the hold misses of late branches. The
+# stage then goes on, and the next one repairs what is left.
+if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
+        -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -max_buffer_percent 30 -verbose} message]} {
+    puts "REPAIR STOPPED $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -6,6 +6,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# Every data port gets a buffer beside its pin, so no port drives a long wire into the spine.
+buffer_ports -inputs -outputs
+
 # The resizer leaves constant nets alone, so the functional case analysis on scan_en is lifted
 # while its buffer tree is built.
 unset_case_analysis [get_ports scan_en]

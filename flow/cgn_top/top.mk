@@ -11,7 +11,7 @@ FORCE:
 TOP_NETLIST ?= $(TOP)/1_synth.v
 TOP_SDC ?= constraints/cgn_top_func.sdc
 TOP_BANK_LEF ?= $(BANK)/cgn_bank.lef
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 # The banks are timed by their Liberty views once these are written, and are abstracts with no
 # arcs before that. Set TOP_BANK_VIEWS=lib to have make build the views first.
