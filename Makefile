@@ -120,9 +120,10 @@ $(BANK)/cgn_bank_%.lib: $(BANK)/.stamps/views | $(BANK)/logs
 	$(OPENROAD) flow/cgn_bank/views.tcl > $(BANK)/logs/view_$*.log
 
 # CLOCK TREE
-# Margins in ps. The hold margin leaves room for what the top's flat timing loses.
+# Margins in ps. The hold margin leaves room for what the top's flat timing loses, and for the
+# 10 ps that detailed routing took from the repaired slack.
 BANK_SETUP_MARGIN := 20
-BANK_HOLD_MARGIN := 15
+BANK_HOLD_MARGIN := 25
 
 bank-cts: $(BANK)/4_cts.odb
 
@@ -355,11 +356,28 @@ ci-early: bank-place top-synth
 ci-floorplan: bank-place
 	$(MAKE) check-floorplan-bank check-floorplan-test
 
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC of each level, with the bank's LEF and its Liberty at each corner.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: bank-finish bank-views finish-top
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/cgn_bank $(HANDOFF)/cgn_top
+	cp $(BANK)/6_final.gds $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/cgn_bank.lef \
+		$(BANK)/cgn_bank_slow.lib $(BANK)/cgn_bank_typical.lib $(BANK)/cgn_bank_fast.lib \
+		constraints/cgn_bank_func.sdc constraints/cgn_bank_shift.sdc $(HANDOFF)/cgn_bank/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef \
+		constraints/cgn_top_func.sdc constraints/cgn_top_shift.sdc $(HANDOFF)/cgn_top/
+	@ls $(HANDOFF)/*
+
 # SIGN-OFF
 # Every level from its sources to GDS, then the whole sign-off of each level and the project's
 # own scripts. It takes hours and runs outside CI.
 .PHONY: signoff
-signoff: bank-finish bank-views finish-top
-	signoff run signoff/cgn_bank.toml
-	signoff run signoff/cgn_top.toml
-	$(MAKE) own-checks scan-shift xcheck
+signoff: handoff
+	@status=0; \
+	signoff run signoff/cgn_bank.toml || status=1; \
+	signoff run signoff/cgn_top.toml || status=1; \
+	$(MAKE) own-checks scan-shift xcheck || status=1; \
+	exit $$status

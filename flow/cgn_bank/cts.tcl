@@ -47,10 +47,7 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output
 }
 
-# SRAMS ON THE REGISTER TREE
-# No ungated register leaf passes near the SRAMs' clock pins, which sit at their far corners.
-# Each SRAM gets a buffer of its own beside the pin, fed from whichever net of the ungated
-# register tree brings its latency closest to the flops' mean.
+# UNGATED REGISTER TREE
 proc ungated_tree_nets {root} {
     set nets {}
     set pending [list $root]
@@ -84,6 +81,92 @@ proc net_distance {net x y} {
     return $nearest
 }
 
+# UNGATED BRANCH DELAY
+# Most flops sit behind clock gates, whose branches arrive later, while the port registers are
+# ungated and sign-off holds them to the tree's mean. Buffers go in ahead of the ungated register
+# tree until its flops meet the mean of the gated ones, averaged over both corners.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_net [[$block findBTerm clk] getNet]
+set register_root ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+        set register_root [$iterm getInst]
+    }
+}
+if {$register_root eq ""} {
+    error "no root buffer of the ungated register tree on clk"
+}
+# A flop is ungated when its clock comes from the port through buffers and inverters only.
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+set ungated_flops {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [string match *DF* [[$inst getMaster] getName]]
+            && ![behind_gate [$clock_pin getNet]]} {
+        dict set ungated_flops [$inst getName] 1
+    }
+}
+
+proc branch_offset {ungated_flops} {
+    set sums {gated 0.0 ungated 0.0}
+    set counts {gated 0 ungated 0}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *DF* [get_property $cell ref_name]]} {
+            continue
+        }
+        set name [[sta::sta_to_db_inst $cell] getName]
+        set kind [expr {[dict exists $ungated_flops $name] ? "ungated" : "gated"}]
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
+        dict incr counts $kind
+    }
+    set gated [expr {[dict get $sums gated] / max(1, [dict get $counts gated])}]
+    set ungated [expr {[dict get $sums ungated] / max(1, [dict get $counts ungated])}]
+    puts [format "branch means: gated %.1f ps (%d), ungated %.1f ps (%d)" \
+        $gated [dict get $counts gated] $ungated [dict get $counts ungated]]
+    return [expr {$gated - $ungated}]
+}
+
+set register_loads [get_pins [$register_root getName]/A]
+set shortfall [branch_offset $ungated_flops]
+set delay_buffers 0
+for {set round 0} {$round < 4 && $shortfall > 5} {incr round} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_loads \
+        -buffer_name clkbuf_ungated_delay -net_name clkbuf_ungated_delay_net]
+    set register_loads [get_pins [get_full_name $buffer]/A]
+    estimate_parasitics -placement
+    set measured [branch_offset $ungated_flops]
+    set count [expr {max(0, int(round($measured / max(1.0, $shortfall - $measured))))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_loads \
+            -buffer_name clkbuf_ungated_delay -net_name clkbuf_ungated_delay_net]
+        set register_loads [get_pins [get_full_name $buffer]/A]
+    }
+    incr delay_buffers [expr {$count + 1}]
+    estimate_parasitics -placement
+    set shortfall [branch_offset $ungated_flops]
+}
+puts "ungated delay buffers $delay_buffers, [format %.1f $shortfall] ps behind the gated mean"
+
+# SRAMS ON THE REGISTER TREE
+# No ungated register leaf passes near the SRAMs' clock pins, which sit at their far corners.
+# Each SRAM gets a buffer of its own beside the pin, fed from whichever net of the ungated
+# register tree brings its latency closest to the flops' mean.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [mean_clock_arrival clk slow]

@@ -17,10 +17,10 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # REPAIR ON GLOBAL ROUTES
-# Extraction reads slews up to 10 ps above the global-route estimate on long scan nets, which
-# went 9 ps over the 320 ps limit, so the repair keeps a margin.
+# Extraction reads slews above the global-route estimate on long nets, which left one pin 10 ps
+# over the 320 ps limit with a 10% margin, so the repair keeps a margin of 20%.
 set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin 10 -verbose
+repair_design -slew_margin 20 -verbose
 if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
         -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -max_buffer_percent 35 -verbose} message]} {
     puts "REPAIR STOPPED $message"

@@ -220,3 +220,10 @@ $(TOP)/6_final.gds: $(TOP)/.stamps/6_gds
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1
 	klayout -zz -rd gds=$@ -rd def_file=$(TOP)/6_final.def -r flow/cgn_bank/stream_check.py \
 		| tee $(TOP)/logs/6_gds_check.log
+
+# LAYOUT PICTURE
+.PHONY: top-picture
+top-picture: doc/figures/cgn_top_routed.png
+
+doc/figures/cgn_top_routed.png: $(TOP)/6_final.gds flow/cgn_bank/picture.py
+	klayout -zz -rd gds=$< -rd out_file=$@ -rd width=480 -rd height=820 -r flow/cgn_bank/picture.py
