@@ -21,7 +21,8 @@ Structure
 
 ``clk`` runs at the period given by ``+period_ns`` and ``lite_clk`` at twice
 that period, both rising together. Inputs are driven on the falling edge of
-``clk`` and outputs are sampled on the rising edge of their own clock.
+``clk``. Outputs are sampled once per ``clk`` cycle, a quarter period before
+the rising edge, and the monitors judge each edge on those samples (below).
 
 * Two stream drivers offer inbound and outbound requests from the case files,
   each after its stated gap, and hold a request until it is taken.
@@ -36,6 +37,37 @@ that period, both rising together. Inputs are driven on the falling edge of
   ring is large enough that it never fills.
 * A register port master serves the actions in the inbound stream, the
   reader and the reset sequences, one transfer at a time.
+
+Output sampling
+---------------
+
+The clock generator takes one step a quarter period before every rising edge
+of ``clk``. It numbers the coming edge, records the state of both resets and
+copies every output of ``dut`` into the variable of the same name. The
+processes that wake on the rising edge of ``clk`` or ``lite_clk`` read only
+these copies and the cycle count, so they all see the values that the edge
+will find, in whatever order the simulator runs them. The few places that
+act on the falling edge (the record of bursts in flight at a core reset, the
+waits for ``in_req_ready`` and for a quiet log) read the output wires
+directly, which hold their value from one rising edge to the next. The log
+reader also wakes on the falling edge, after the fabric model has counted the
+responses of the edge.
+
+We adopted this after the bench failed every run on the routed netlist,
+although it passed on the RTL and on the synthesised netlist. The first
+failure was the BREADY check at cycle 13, the first edge after power-up
+releases both resets. The cycle count and the end of reset were then updated
+by one rising-edge process and read by the log fabric monitor in another.
+Verilator ordered the two differently from one build to another. On the RTL
+the fabric monitor ran first, so it skipped that edge, and every cycle it
+reported was one lower than the request monitors reported. On the routed
+netlist it ran second and read ``log_bready`` as 0. In both netlists the
+register behind ``log_bready`` held 0 at that edge and 1 from the next, so the
+design was the same and only the bench differed.
+
+``log_bready`` comes from a register, so at the first edge after both resets
+it still shows them. The bench therefore expects it at 1 at every edge except
+one whose previous edge found both resets low.
 
 Case files
 ----------
@@ -329,6 +361,10 @@ What the bench does not check
 * The 32-bit issued and acknowledged counts cannot be brought near their wrap
   from the ports (that takes 2\ :sup:`32` bytes of log). Only the narrow beat
   counters wrap.
+* The register tasks wake on the rising edge of ``lite_clk`` and update the
+  bench's copies of LOG_ENABLE and the ready arming at the same edge at which
+  the main monitor reads them. The checks that use them have margins of 8 to
+  250 cycles, so the order is taken as harmless, but it was not proven.
 * The event queue depth of 8 is not run, because the bench overrides no
   parameter.
 * Where the order is free, for example a check against an expiry of its slot,

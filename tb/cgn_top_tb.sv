@@ -72,56 +72,86 @@ module cgn_top_tb;
     logic [39:0]  scan_in = '0;
     logic [39:0]  scan_out;
 
+    // DUT OUTPUT PINS
+    // Monitors read the copies above, which are taken once per cycle a quarter period before the
+    // rising edge of clk. Code that runs on the falling edge reads the pins.
+    wire          in_req_ready_pin;
+    wire          in_verdict_valid_pin;
+    wire [65:0]   in_verdict_data_pin;
+    wire          out_req_ready_pin;
+    wire          out_result_valid_pin;
+    wire [113:0]  out_result_data_pin;
+    wire          log_awvalid_pin;
+    wire [39:0]   log_awaddr_pin;
+    wire [7:0]    log_awlen_pin;
+    wire [2:0]    log_awsize_pin;
+    wire [1:0]    log_awburst_pin;
+    wire          log_wvalid_pin;
+    wire [511:0]  log_wdata_pin;
+    wire [63:0]   log_wstrb_pin;
+    wire          log_wlast_pin;
+    wire          log_bready_pin;
+    wire          lite_awready_pin;
+    wire          lite_wready_pin;
+    wire          lite_bvalid_pin;
+    wire [1:0]    lite_bresp_pin;
+    wire          lite_arready_pin;
+    wire          lite_rvalid_pin;
+    wire [31:0]   lite_rdata_pin;
+    wire [1:0]    lite_rresp_pin;
+    wire          lite_irq_pin;
+    wire [39:0]   scan_out_pin;
+
     cgn_top dut (
         .clk              (clk),
         .rst_n            (rst_n),
         .lite_clk         (lite_clk),
         .lite_rst_n       (lite_rst_n),
         .in_req_valid     (in_req_valid),
-        .in_req_ready     (in_req_ready),
+        .in_req_ready     (in_req_ready_pin),
         .in_req_data      (in_req_data),
-        .in_verdict_valid (in_verdict_valid),
-        .in_verdict_data  (in_verdict_data),
+        .in_verdict_valid (in_verdict_valid_pin),
+        .in_verdict_data  (in_verdict_data_pin),
         .out_req_valid    (out_req_valid),
-        .out_req_ready    (out_req_ready),
+        .out_req_ready    (out_req_ready_pin),
         .out_req_data     (out_req_data),
-        .out_result_valid (out_result_valid),
-        .out_result_data  (out_result_data),
-        .log_awvalid      (log_awvalid),
+        .out_result_valid (out_result_valid_pin),
+        .out_result_data  (out_result_data_pin),
+        .log_awvalid      (log_awvalid_pin),
         .log_awready      (log_awready),
-        .log_awaddr       (log_awaddr),
-        .log_awlen        (log_awlen),
-        .log_awsize       (log_awsize),
-        .log_awburst      (log_awburst),
-        .log_wvalid       (log_wvalid),
+        .log_awaddr       (log_awaddr_pin),
+        .log_awlen        (log_awlen_pin),
+        .log_awsize       (log_awsize_pin),
+        .log_awburst      (log_awburst_pin),
+        .log_wvalid       (log_wvalid_pin),
         .log_wready       (log_wready),
-        .log_wdata        (log_wdata),
-        .log_wstrb        (log_wstrb),
-        .log_wlast        (log_wlast),
+        .log_wdata        (log_wdata_pin),
+        .log_wstrb        (log_wstrb_pin),
+        .log_wlast        (log_wlast_pin),
         .log_bvalid       (log_bvalid),
-        .log_bready       (log_bready),
+        .log_bready       (log_bready_pin),
         .log_bresp        (log_bresp),
         .lite_awvalid     (lite_awvalid),
-        .lite_awready     (lite_awready),
+        .lite_awready     (lite_awready_pin),
         .lite_awaddr      (lite_awaddr),
         .lite_wvalid      (lite_wvalid),
-        .lite_wready      (lite_wready),
+        .lite_wready      (lite_wready_pin),
         .lite_wdata       (lite_wdata),
         .lite_wstrb       (lite_wstrb),
-        .lite_bvalid      (lite_bvalid),
+        .lite_bvalid      (lite_bvalid_pin),
         .lite_bready      (lite_bready),
-        .lite_bresp       (lite_bresp),
+        .lite_bresp       (lite_bresp_pin),
         .lite_arvalid     (lite_arvalid),
-        .lite_arready     (lite_arready),
+        .lite_arready     (lite_arready_pin),
         .lite_araddr      (lite_araddr),
-        .lite_rvalid      (lite_rvalid),
+        .lite_rvalid      (lite_rvalid_pin),
         .lite_rready      (lite_rready),
-        .lite_rdata       (lite_rdata),
-        .lite_rresp       (lite_rresp),
-        .lite_irq         (lite_irq),
+        .lite_rdata       (lite_rdata_pin),
+        .lite_rresp       (lite_rresp_pin),
+        .lite_irq         (lite_irq_pin),
         .scan_en          (scan_en),
         .scan_in          (scan_in),
-        .scan_out         (scan_out)
+        .scan_out         (scan_out_pin)
     );
 
     // BENCH STATE
@@ -131,6 +161,8 @@ module cgn_top_tb;
     longint          cycle = 0;
     bit              lite_edge = 1'b0;
     bit              judged = 1'b0;
+    bit              both_low = 1'b0;           // both resets low at the coming edge
+    bit              both_low_before = 1'b0;    // and at the edge before
     int              core_low = 0;
     longint          core_start = 0;
     longint          core_assert = 0;
@@ -146,12 +178,17 @@ module cgn_top_tb;
     endfunction
 
     // CLOCK GENERATION
-    // lite_clk toggles on every clk rise, so both rise together every second edge.
+    // lite_clk toggles on every clk rise, so both rise together every second edge. The bench's cycle
+    // step runs in this process a quarter period before each rise, so that every process woken by
+    // the edge sees the same cycle count, reset state and DUT outputs, whatever order the simulator
+    // picks among them.
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 1.0;
         forever begin
-            #(period_ns / 2.0);
+            #(period_ns / 4.0);
+            cycle_step();
+            #(period_ns / 4.0);
             lite_clk = ~lite_clk;
             clk = 1'b1;
             #(period_ns / 2.0);
@@ -860,11 +897,43 @@ module cgn_top_tb;
     int           latency = 0;
     int           bank = 0;
 
-    always @(posedge clk) begin
+    // CYCLE STEP
+    // Numbers the coming clk edge and takes the DUT outputs as that edge will find them. The resets
+    // were driven on the falling edge, so they already hold their value for the edge.
+    function automatic void cycle_step();
         cycle++;
-        lite_edge = lite_clk;
+
+        // Output samples
+        in_req_ready = in_req_ready_pin;
+        in_verdict_valid = in_verdict_valid_pin;
+        in_verdict_data = in_verdict_data_pin;
+        out_req_ready = out_req_ready_pin;
+        out_result_valid = out_result_valid_pin;
+        out_result_data = out_result_data_pin;
+        log_awvalid = log_awvalid_pin;
+        log_awaddr = log_awaddr_pin;
+        log_awlen = log_awlen_pin;
+        log_awsize = log_awsize_pin;
+        log_awburst = log_awburst_pin;
+        log_wvalid = log_wvalid_pin;
+        log_wdata = log_wdata_pin;
+        log_wstrb = log_wstrb_pin;
+        log_wlast = log_wlast_pin;
+        log_bready = log_bready_pin;
+        lite_awready = lite_awready_pin;
+        lite_wready = lite_wready_pin;
+        lite_bvalid = lite_bvalid_pin;
+        lite_bresp = lite_bresp_pin;
+        lite_arready = lite_arready_pin;
+        lite_rvalid = lite_rvalid_pin;
+        lite_rdata = lite_rdata_pin;
+        lite_rresp = lite_rresp_pin;
+        lite_irq = lite_irq_pin;
+        scan_out = scan_out_pin;
 
         // Core reset tracking
+        both_low_before = both_low;
+        both_low = !rst_n && !lite_rst_n;
         if (!rst_n) begin
             if (core_low == 0) begin
                 core_assert = cycle;
@@ -879,6 +948,10 @@ module cgn_top_tb;
             ready_not_before = cycle + 250;
             judged = 1'b1;
         end
+    endfunction
+
+    always @(posedge clk) begin
+        lite_edge = lite_clk;
 
         if (judged && core_low == 0) begin
             // Inbound
@@ -1035,13 +1108,13 @@ module cgn_top_tb;
     bit w_held_over_reset = 1'b0;
 
     task automatic fabric_core_reset();
-        w_held_over_reset = log_wvalid;
+        w_held_over_reset = log_wvalid_pin;
         for (int i = 0; i < aw_waiting.size(); i++)
             aw_waiting[i].old = 1'b1;
         for (int i = 0; i < b_waiting.size(); i++)
             b_waiting[i].old = 1'b1;
         old_outstanding = aw_waiting.size() + b_waiting.size();
-        if (log_awvalid) begin
+        if (log_awvalid_pin) begin
             old_address_pending = 1;
             old_outstanding++;
         end
@@ -1176,7 +1249,8 @@ module cgn_top_tb;
             w_held_last = log_wlast;
 
             // Write response
-            if (log_bready !== 1'b1)
+            // log_bready is registered, so it still shows both resets in the first cycle after them.
+            if (!both_low_before && log_bready !== 1'b1)
                 fail($sformatf("log BREADY at cycle %0d: expected 1, seen %b", cycle, log_bready));
             b_taken = 1'b0;
             if (log_bvalid && log_bready) begin
@@ -1403,9 +1477,10 @@ module cgn_top_tb;
                            burst, issued, mirror_log_timeout, last_record));
     endfunction
 
+    // The reader wakes on the falling edge, after the fabric model has counted the responses of the edge.
     initial begin
         forever begin
-            @(posedge clk);
+            @(negedge clk);
             case (reader_mode)
                 READ_BURST, READ_QUIET:
                     if (acked_bytes - reader_bytes >= 1024) begin
@@ -1570,7 +1645,7 @@ module cgn_top_tb;
         forever begin
             @(negedge clk);
             if (cycle - (last_aw_cycle > start ? last_aw_cycle : start) > quiet && aw_waiting.size() == 0 && b_waiting.size() == 0 &&
-                w_waiting.size() == 0 && !log_awvalid && (reader_mode == READ_HOLD || acked_bytes == reader_bytes ||
+                w_waiting.size() == 0 && !log_awvalid_pin && (reader_mode == READ_HOLD || acked_bytes == reader_bytes ||
                 log_error_seen))
                 break;
             if (cycle - start > 50000) begin
@@ -2073,7 +2148,7 @@ module cgn_top_tb;
                 repeat (int'(argument[31:0])) @(negedge clk);
             OP_WAIT_READY: begin
                 start = cycle;
-                while (in_req_ready !== 1'b1) begin
+                while (in_req_ready_pin !== 1'b1) begin
                     @(negedge clk);
                     if (cycle - start > longint'(argument[31:0])) begin
                         fail($sformatf("in_req_ready still 0 at cycle %0d, %0d cycles after asking", cycle,
