@@ -18,8 +18,8 @@ CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP)/6_final.odb) $(TOP)/3_place.odb)
 # Flat timing reads each level's netlist and parasitics as sign-off exports them.
 FLAT_BANK_NETLIST ?= build/signoff/cgn_bank/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/cgn_top/layout/final.v
-FLAT_BANK_SPEF ?= build/signoff/cgn_bank/parasitics/{corner}.spef
-FLAT_TOP_SPEF ?= build/signoff/cgn_top/parasitics/{corner}.spef
+FLAT_BANK_SPEF ?= build/signoff/cgn_bank/parasitics/{code}.spef
+FLAT_TOP_SPEF ?= build/signoff/cgn_top/parasitics/{code}.spef
 FLAT_FINAL := --bank-netlist $(FLAT_BANK_NETLIST) --top-netlist $(FLAT_TOP_NETLIST) \
 	--bank-spef '$(FLAT_BANK_SPEF)' --top-spef '$(FLAT_TOP_SPEF)' --work $(CHECKS)/flat
 FLAT_SMOKE := --smoke --bank-netlist $(CHECKS)/smoke/cgn_bank.v --top-netlist $(CHECKS)/smoke/cgn_top.v \
@@ -101,6 +101,8 @@ own-checks-test: smoke-netlists
 	expect flat-timing-no-spef "no SPEF for cgn_bank" \
 		python3 scripts/flat.py timing $(FLAT_SMOKE:--smoke=) --bank-spef $(CHECKS)/test/none.spef \
 		--top-spef $(CHECKS)/test/none.spef; \
+	expect flat-timing-wrong-spef "^FAIL parasitics" \
+		python3 scripts/flat.py timing $(FLAT_FINAL) --top-spef '$(FLAT_BANK_SPEF)'; \
 	expect clock-report-no-tree "^FAIL clk insertion" \
 		python3 scripts/flat.py clock $(FLAT_SMOKE); \
 	expect ir-drop-limit "^FAIL ir-drop cgn_top VDD" \

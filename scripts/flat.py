@@ -13,6 +13,9 @@ TOP_CLOCKS = ["clk", "lite_clk"]
 # Setup is timed at the slow corner, hold at both.
 TIMING_RUNS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 
+# Sign-off names its parasitics by the corner's code.
+CORNER_CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
 MAX_INSERTION_PS = 600.0
 MAX_SKEW_PS = 100.0
 WORST_SINKS = 10
@@ -23,8 +26,8 @@ def parse_arguments():
     parser.add_argument("task", choices=["timing", "clock"])
     parser.add_argument("--bank-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--bank-spef", help="with {corner} for the corner's name")
-    parser.add_argument("--top-spef", help="with {corner} for the corner's name")
+    parser.add_argument("--bank-spef", help="with {corner} or {code} for the corner's name or code")
+    parser.add_argument("--top-spef", help="with {corner} or {code} for the corner's name or code")
     parser.add_argument("--smoke", action="store_true",
                         help="placed netlists without parasitics; not a sign-off result")
     parser.add_argument("--min-slack-ps", type=float, default=0.0)
@@ -43,7 +46,7 @@ def missing_inputs(arguments, corners):
         return missing
     for level, pattern in (("cgn_bank", arguments.bank_spef), ("cgn_top", arguments.top_spef)):
         for corner in corners:
-            path = pattern.format(corner=corner) if pattern else ""
+            path = pattern.format(corner=corner, code=CORNER_CODES[corner]) if pattern else ""
             if not path or not os.path.exists(path):
                 missing.append(f"no SPEF for {level} at {corner} ({path or 'not given'})")
     return missing
@@ -56,8 +59,8 @@ def run_session(arguments, task, mode, corner, report_dir):
         "TASK": task, "MODE": mode, "CORNER": corner, "SDC": SDC[mode],
         "BANK_NETLIST": arguments.bank_netlist, "TOP_NETLIST": arguments.top_netlist,
         "BANKS": " ".join(BANKS), "REPORT_DIR": report_dir,
-        "BANK_SPEF": "" if arguments.smoke else arguments.bank_spef.format(corner=corner),
-        "TOP_SPEF": "" if arguments.smoke else arguments.top_spef.format(corner=corner),
+        "BANK_SPEF": "" if arguments.smoke else arguments.bank_spef.format(corner=corner, code=CORNER_CODES[corner]),
+        "TOP_SPEF": "" if arguments.smoke else arguments.top_spef.format(corner=corner, code=CORNER_CODES[corner]),
     })
     log_path = os.path.join(report_dir, f"{task}_{mode}_{corner}.log")
     with open(log_path, "w") as log:

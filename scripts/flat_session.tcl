@@ -26,7 +26,33 @@ if {$extracted} {
     foreach bank $::env(BANKS) {
         read_spef -path $bank $::env(BANK_SPEF)
     }
-    report_parasitic_annotation
+    # Drivers whose net has no load (the tree builder's dummy loads, unread inputs) carry no
+    # parasitics and are left out of the count.
+    set annotation [file join $report_dir unannotated_$::env(MODE)_$::env(CORNER).txt]
+    report_parasitic_annotation -report_unannotated > $annotation
+    set handle [open $annotation]
+    set unloaded 0
+    set unannotated {}
+    foreach line [lrange [split [read $handle] "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+            incr unloaded
+        } else {
+            lappend unannotated $name
+        }
+    }
+    close $handle
+    puts "Found [llength $unannotated] unannotated drivers."
+    puts "Left out $unloaded unannotated drivers without a load."
+    foreach name [lrange $unannotated 0 9] {
+        puts "UNANNOTATED $name"
+    }
     set ::clock_tree_built 1
 } elseif {$::env(TASK) eq "clock"} {
     set ::clock_tree_built 1
