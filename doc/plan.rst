@@ -903,16 +903,20 @@ as-built values.
 
 * The bank outline is 120.96 x 241.92 um. The RTL came out smaller than the
   estimate, and 53% utilisation of the measured routed area gives this
-  outline. The routed bank reads 52.8%. The die is then 308.88 x 526.80 um
+  outline. The routed bank reads 53.8%. The die is then 301.97 x 513.84 um
   with 10.0 um channels and a 60.0 um spine.
 * Bank pins use M4 only. Pins on both M4 and M6 did not land on the routing
   tracks in a bank mirrored top to bottom.
 * The bank's M6 straps stand 5.4 um apart, symmetric in position and net.
   The top does not rely on a common period: it lays one M8 strap over each
   bank strap of the same net, for each bank instance, and all 176 join.
-* The two mapping macros of a column abut. The router leaves one M4 spacing
-  marker at each of these seams (and one where the two log FIFO macros
-  abut), so the next floorplan keeps a gap between stacked macros.
+* Stacked macros (the two mapping macros of a column, and the two log FIFO
+  macros) stand 2.16 um apart, one M4 pin period of rows, over a hard
+  placement blockage. Abutted, they left one M4 spacing marker at each seam,
+  where a read-data pin on the upper macro's lower edge came too close to the
+  lower macro's obstruction.
+* Scan chains start and end on ungated flops. These are port registers, and
+  a chain head behind a clock gate arrived 72 ps after the tree's mean.
 
 Budgets
 -------
@@ -1146,10 +1150,7 @@ Known risks
 Status
 ------
 
-No part of the flow has been run yet, so no figure in this note is measured.
-Cell counts and areas will come from synthesis, utilisation and pin placement
-from the floorplan and placement runs, insertion and skew from the clock
-reports, and IR drop from the IR run on the workload's activity. The stamp
-bound, the credit loops and the packer pause are counted from the stages above
-and have not been simulated. Each figure marked *estimate* is replaced when
-its run exists.
+Figures marked *estimate* above are the planning values. The measured ones,
+with the run that produced each, are in the README and in the run records.
+The stamp bound, the credit loops and the packer pause are counted from the
+stages above and are exercised by the bench, not proven.

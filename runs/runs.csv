@@ -18,3 +18,4 @@ bank_place_5,2026-12-25,ebcb13f,cgn_bank,3_place,0.000,0.000,-0.012,,,3035.0,187
 top_place_6,2026-12-25,ebcb13f,cgn_top,3_place,-0.006,-0.006,-0.012,,,4229.5,22612,80.5,AW address of the log writer loaded whenever no AW is pending: the 32 misses from log_bresp and log_bvalid are gone. Worst path rst_n to the writer's aw_valid. Floorplan check 24 passed.
 bank_route_1,2026-12-25,0228e76,cgn_bank,6_final (sign-off failed),0.000,0.000,0.000,0,4,3579.1,24730,52.8,Back-end flow uncommitted. Mean clock insertion 248 ps slow. 4 M4 spacing markers where the stacked SRAMs abut. Sign-off fails clocks (port skew 72 ps) and ir (22.7% and 28.6% from bumps alone) and routing.
 top_route_1,2026-12-25,2fd9591,cgn_top,6_final,-0.061,-0.208,-0.009,0,1,5346.9,35295,81.2,Top CTS to GDS flow uncommitted. Routed bank views of 21:44 (rewritten at 22:12 after the tree). clk insertion 639 ps and skew 120 ps. About 9400 hold buffers. 66 slew misses. One M4 spacing marker at the FIFO macros' abutment. Utilisation before fill.
+bank_route_2,2026-12-26,9799343,cgn_bank,6_final (sign-off open),0.000,0.000,0.000,0,0,3852.8,28420,53.8,Rebuilt from synthesis with macro gaps and ungated chain ends; ungated register tree delayed to the gated mean (port skew 72 to 16 ps); hold margin 25 ps (8000 hold buffers). Sign-off OPEN: 25 passed; ir 1.36% at the bitmap SRAM and 7 pins at FF 4 ps over the slew limit.
