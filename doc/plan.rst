@@ -915,6 +915,11 @@ as-built values.
   placement blockage. Abutted, they left one M4 spacing marker at each seam,
   where a read-data pin on the upper macro's lower edge came too close to the
   lower macro's obstruction.
+* The log writer applies the response error term to the burst issue in a
+  kit AND2 cell (``u_issue_gate``). Synthesis had folded that term, which
+  arrives from ``log_bresp`` 500 ps into the cycle, about 13 gates deep into
+  the issue logic (setup -193 ps at sign-off). The cell is a cut that it
+  cannot fold across, as the clock gate's kit cell already is.
 * Scan chains start and end on ungated flops. These are port registers, and
   a chain head behind a clock gate arrived 72 ps after the tree's mean.
 

@@ -55,6 +55,8 @@ module cgn_log_writer (
     logic         draining;
 
     logic         issue;
+    logic         issue_ready;        // every issue term but the response port's error
+    logic         no_error;
     logic         drain_mode;
     logic [31:0]  ring_used;
     logic [31:0]  size_mask;
@@ -88,8 +90,18 @@ module cgn_log_writer (
     // chains, and the AW that is then valid blocks the next issue until they
     // have moved.
     assign outstanding = bursts_issued - bursts_acknowledged;
-    assign issue = !drain_mode && !log_start && !closing && !stopped && !error && !aw_valid
-                && burst_ready && ring_room && outstanding != 4'd8;
+    assign issue_ready = !drain_mode && !log_start && !closing && !stopped && !aw_valid
+                      && burst_ready && ring_room && outstanding != 4'd8;
+
+    // The error term arrives late from the response port. It meets the other terms in a kit
+    // gate of its own, which synthesis cannot fold into the logic ahead of it.
+    assign no_error = !error;
+
+    AND2x2_ASAP7_75t_L u_issue_gate (
+        .A (issue_ready),
+        .B (no_error),
+        .Y (issue)
+    );
     assign ring_offset = {ring_issued[19:0], 10'd0} & ~(30'h3fff_ffff << ring_size);
 
     // The address follows the ring while no AW is pending, so the response

@@ -13,7 +13,7 @@ XCHECK_RTL="$rtl_files" OUTPUT="$work/cgn_top.v" \
 
 # SIMULATION
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$root/tests/xcheck/xcheck_tb.sv" \
-    "$root/tests/models/asap7_icg.v" "$root"/macros/*.v "$work/cgn_top.v" > "$work/build.log" 2>&1
+    "$root"/tests/models/asap7_*.v "$root"/macros/*.v "$work/cgn_top.v" > "$work/build.log" 2>&1
 vvp -n "$work/xcheck.vvp" "$@" > "$work/run.log" 2>&1
 grep -E "^(PASS|FAIL|xcheck)" "$work/run.log"
 
