@@ -98,14 +98,18 @@ Results
      - 53.8%
 
 The router ended with no violation. The six chains hold 626 or 627 flops each
-and 5,475 um of scan wire.
+and 5,475 um of scan wire. The floorplan check now holds the stacked macros of
+both levels 1 to 3 um apart. It passed on the placed bank and top, and failed
+on copies of them with the macros moved back to abut (four bank columns, the
+FIFO pair).
 
 Sign-off
 --------
 
 The whole run (``signoff run signoff/cgn_bank.toml -D bank=build/bank_v2
---record``) gave SIGNOFF OPEN with 25 checks passed. Both open checks stand in
-the pending list:
+--record``) gave SIGNOFF OPEN with 25 checks passed, and the same again with
+the tree at commit ``fd31b2b`` (the log writer's changes, which the bank's
+bench also runs). Both open checks stand in the pending list:
 
 .. list-table::
    :header-rows: 1

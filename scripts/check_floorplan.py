@@ -408,6 +408,11 @@ def check_bank_macros(macros):
                                 f"orientations {sorted(orients)}")
             errors += 1
         sides.append(edges)
+        lower, upper = sorted((macro.getBBox() for macro in column), key=lambda box: box.yMin())
+        if not DBU <= upper.yMin() - lower.yMax() <= 3 * DBU:
+            fail("orientation", f"column at x {um(column[0].getBBox().xMin()):.3f} um stacks its macros "
+                                f"{um(upper.yMin() - lower.yMax()):.3f} um apart, not 1 to 3 um")
+            errors += 1
     for left, right in ((0, 1), (2, 3)):
         if sides[left] != {"E"} or sides[right] != {"W"}:
             names = ", ".join(clean(macro.getName()) for macro in columns[left] + columns[right])
@@ -449,8 +454,9 @@ def check_top_macros(block, banks, macros):
         return
     lower, upper = (fifo.getBBox() for fifo in fifos)
     edges = [pin_edges(fifo) for fifo in fifos]
-    if lower.xMin() != upper.xMin() or not 0 <= upper.yMin() - lower.yMax() <= DBU:
-        fail("orientation", "the log FIFO macros are not stacked in one column")
+    # Stacked macros keep a gap for the M4 spacing of the upper one's lowest pin.
+    if lower.xMin() != upper.xMin() or not DBU <= upper.yMin() - lower.yMax() <= 3 * DBU:
+        fail("orientation", "the log FIFO macros are not stacked in one column 1 to 3 um apart")
         errors += 1
     if fifos[0].getOrient() != fifos[1].getOrient() or edges[0] != edges[1] or len(edges[0]) != 1:
         fail("orientation", "the log FIFO macros differ in orientation or pin edge")
