@@ -128,6 +128,15 @@ The project's own scripts on these builds:
    PASS vt-mix cgn_top: SLVT 5.5% of 34945 cells
    scan-shift: 46 passed, 0 failed
 
-Not done in this run: any repair after routing (an ECO stage), a bank branch
-balanced on routed wires, the lite_clk tree near the north pins, and the bump
-plan.
+A hold repair on the routed top was tried outside the flow: the routed
+cells locked, extraction read into both corners, ``global_route
+-start_incremental``, ``repair_timing -hold`` with a 10 ps margin, the wires of
+the touched nets destroyed, and ``detailed_route``. The repair found 785
+endpoints and inserted 805 buffers (1,750 nets to route again), but the
+router reported broken connectivity against its guides on many untouched nets
+(``checkConnectivity break``) and then crashed. The next attempt should
+destroy every signal wire and route again on the new guides. No script of this
+attempt is in the repository.
+
+Not done in this run: a working repair after routing, a bank branch balanced
+on routed wires, the lite_clk tree near the north pins, and the bump plan.

@@ -110,7 +110,8 @@ gated and free branches of the trees and the bank keeps a 25 ps hold margin.
 * Top timing: the scan ports are timed in the functional mode with the 500 ps
   budget of every other port, and a bank's scan output crosses half the die
   to its pin. Hold misses at the packet inputs and the bank links' scan
-  inputs need a repair after routing, which the flow does not have yet.
+  inputs need a repair after routing, which the flow does not have yet (a
+  first attempt broke in detailed routing, see `runs/top_route_3.rst`).
 * Clock trees: clk reaches its sinks 664 ps after the pin with 134 ps of skew
   through both levels (limits 600 and 100 ps). The bank branch was balanced
   at the tree stage and came 25 ps late once routed. The lite_clk tree leaves
