@@ -14,11 +14,11 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 The picture is the routed top level with the bank's GDS merged (macros, M3
 to M6 and the top's power straps; `make top-picture`, rendered by
 `flow/cgn_bank/picture.py`). Both levels are routed to GDS and have a whole
-sign-off run in both modes. Neither is signed off: the bank's run is OPEN with
-two open checks (drop, and 7 pins 4 ps over the slew limit), and the top's run
-fails on timing, lite_clk pin slew, pin slew and the drop (24 checks
-passed, DRC and LVS among them). Every open item
-stands in `signoff/pending` with its figure.
+sign-off run in both modes. Neither is signed off. The bank's run is OPEN with
+two open checks (drop, and 7 pins 4 ps over the slew limit). The top's run is
+FAIL with 24 checks passed, DRC and LVS among them: the drop (16.4%) failed
+outright, and timing, lite_clk pin slew and pin slew are open. Every open
+item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -136,7 +136,7 @@ gated and free branches of the trees and the bank keeps a 25 ps hold margin.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; SRAMs and the clock gate behind wrappers |
+| `rtl/` | SystemVerilog, one module per file; SRAMs and the clock gate behind wrappers, and one kit AND2 cell in the log writer |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/` | Python reference model and its tests |
 | `tb/`, `tests/` | self-checking top-level testbench, case generator and generated cases, floorplan check test |
