@@ -31,7 +31,7 @@ from the first full pass, each with its report or test:
   in `b_ready`, since rst_n reached its AW logic 46 ps short at placement.
 * The log writer joins the response error term to the burst issue in a kit
   AND2 cell. Synthesis had folded that late term 13 gates deep, which missed
-  setup by 193 ps at sign-off (`runs/top_route_3.rst`).
+  setup by 193 ps at sign-off (run record top_route_3).
 
 From here an RTL change needs a reason from a report, a review or a failing
 test. Measured at freeze, from the runs `bank_route_2` and `top_route_3`:
@@ -111,7 +111,7 @@ gated and free branches of the trees and the bank keeps a 25 ps hold margin.
   budget of every other port, and a bank's scan output crosses half the die
   to its pin. Hold misses at the packet inputs and the bank links' scan
   inputs need a repair after routing, which the flow does not have yet (a
-  first attempt broke in detailed routing, see `runs/top_route_3.rst`).
+  first attempt broke in detailed routing, see the run record top_route_3).
 * Clock trees: clk reaches its sinks 664 ps after the pin with 134 ps of skew
   through both levels (limits 600 and 100 ps). The bank branch was balanced
   at the tree stage and came 25 ps late once routed. The lite_clk tree leaves
