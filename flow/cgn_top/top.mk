@@ -179,6 +179,22 @@ $(TOP)/5_route.odb: $(TOP)/.stamps/5_route
 	$(OPENROAD) flow/cgn_top/route.tcl > $(TOP)/logs/5_route.log
 	@grep "^ROUTER_VIOLATIONS" $(TOP)/logs/5_route.log
 
+# HOLD REPAIR AFTER ROUTING
+# A repair of the routed top on extracted wires, routed again in full. Its database does not feed
+# the finish stage yet: it has not been through fill, GDS and sign-off.
+.PHONY: eco-top
+eco-top: $(TOP)/5_2_eco.odb
+
+$(TOP)/.stamps/5_2_eco: flow/cgn_top/eco.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LIBS) \
+		$(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) '$(TOP_PLACE_SETTINGS) $(TOP_MARGINS) views $(TOP_BANK_VIEWS)'
+
+$(TOP)/5_2_eco.odb: $(TOP)/.stamps/5_2_eco
+	INPUT_DB=$(TOP)/5_route.odb OUTPUT_DB=$@ SDC_FILE=$(TOP_SDC) REPORT_DIR=$(TOP)/reports \
+	$(TOP_SESSION) $(TOP_PLACE_SETTINGS) $(TOP_MARGINS) \
+	$(OPENROAD) flow/cgn_top/eco.tcl > $(TOP)/logs/5_2_eco.log
+	@grep -E "^(FIGURES|ROUTER_VIOLATIONS)" $(TOP)/logs/5_2_eco.log
+
 # FINISH
 $(TOP)/.stamps/6_final: flow/cgn_top/finish.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LIBS) \
 		$(TOP)/5_route.odb FORCE
