@@ -21,3 +21,4 @@ top_route_1,2026-12-25,2fd9591,cgn_top,6_final,-0.061,-0.208,-0.009,0,1,5346.9,3
 bank_route_2,2026-12-26,9799343,cgn_bank,6_final (sign-off open),0.000,0.000,0.000,0,0,3852.8,28420,53.8,Rebuilt from synthesis with macro gaps and ungated chain ends; ungated register tree delayed to the gated mean (port skew 72 to 16 ps); hold margin 25 ps (8000 hold buffers). Sign-off OPEN: 25 passed; ir 1.36% at the bitmap SRAM and 7 pins at FF 4 ps over the slew limit.
 top_route_2,2026-12-26,9799343,cgn_top,6_final (sign-off fail),-0.193,-0.605,-0.013,0,0,5335.7,34963,81.2,Rebuilt on the bank_route_2 views with port buffers and the FIFO gap; no router marker. Setup -193 ps from log_bresp into the writer's issue; hold -13 ps at FF; lite_clk pin slew 134 ps; 39 slew misses in the north pin band; IR 15.8% at 100 um bumps. Gatesim failed on a bench race (fixed in 1be333f).
 top_route_3,2026-12-26,fd31b2b,cgn_top,6_final (sign-off fail),-0.040,-0.225,-0.024,0,0,5318.4,34922,81.2,Log writer's error term joined in a kit AND2 cell: functional setup met (worst -40 ps on scan ports in the functional mode; was -193 ps). Hold -24 ps at FF on 80 endpoints and -42 ps at SS; bank clock pins 25 ps later once routed; lite_clk pin slew 163 ps; 38 slew misses; IR 16.4% at 100 um bumps.
+top_eco_1,2026-12-26,b65616f,cgn_top,5_2_eco (not signed off),-0.017,-0.039,-0.006,0,0,5383.0,35808,81.2,Hold repair on the routed top_route_3 with every signal net routed again: 886 new cells; hold -47 to -6 ps and setup -46 to -17 ps on the flow's extraction. An earlier try that rerouted only the touched nets crashed the router. Not through fill GDS or sign-off.

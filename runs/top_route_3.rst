@@ -128,15 +128,42 @@ The project's own scripts on these builds:
    PASS vt-mix cgn_top: SLVT 5.5% of 34945 cells
    scan-shift: 46 passed, 0 failed
 
-A hold repair on the routed top was tried outside the flow: the routed
-cells locked, extraction read into both corners, ``global_route
--start_incremental``, ``repair_timing -hold`` with a 10 ps margin, the wires of
-the touched nets destroyed, and ``detailed_route``. The repair found 785
-endpoints and inserted 805 buffers (1,750 nets to route again), but the
-router reported broken connectivity against its guides on many untouched nets
-(``checkConnectivity break``) and then crashed. The next attempt should
-destroy every signal wire and route again on the new guides. No script of this
-attempt is in the repository.
+Hold repair after routing
+-------------------------
 
-Not done in this run: a working repair after routing, a bank branch balanced
+A first hold repair on the routed top locked the routed cells, read extracted
+wires into both corners, ran ``global_route -start_incremental`` and
+``repair_timing -hold`` with a 10 ps margin, destroyed the wires of the
+touched nets and routed again. The repair found 785 endpoints and inserted 805
+buffers (1,750 nets), but the router reported broken connectivity against its
+guides on many untouched nets (``checkConnectivity break``) and crashed.
+
+The second attempt (``make eco-top``, ``flow/cgn_top/eco.tcl``, run with
+``TOP=build/top_v3 BANK=build/bank_v2`` at eight threads) makes the same
+repair and then routes every signal net again on a new global route, in about
+18 minutes. On the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (top_route_3)
+     - after the repair
+   * - setup slack, slow
+     - -46 ps
+     - -17 ps
+   * - hold slack, slow and fast
+     - -47 ps, -30 ps
+     - -6 ps, -6 ps
+   * - cells
+     - 34,922
+     - 35,808 (886 new)
+   * - router violations
+     - 0
+     - 0
+
+The repaired database has not been through fill, GDS and sign-off, so none of
+the figures in the README come from it.
+
+Not done in this run: sign-off of the repaired top, a bank branch balanced
 on routed wires, the lite_clk tree near the north pins, and the bump plan.

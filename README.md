@@ -110,8 +110,11 @@ gated and free branches of the trees and the bank keeps a 25 ps hold margin.
 * Top timing: the scan ports are timed in the functional mode with the 500 ps
   budget of every other port, and a bank's scan output crosses half the die
   to its pin. Hold misses at the packet inputs and the bank links' scan
-  inputs need a repair after routing, which the flow does not have yet (a
-  first attempt broke in detailed routing, see the run record top_route_3).
+  inputs need a repair after routing. `make eco-top` makes one on the routed
+  top and routes it again (on the flow's extraction, hold from -47 to -6 ps
+  and setup from -46 to -17 ps, no router violation, run record
+  top_route_3), but its database does not yet go through fill, GDS and
+  sign-off.
 * Clock trees: clk reaches its sinks 664 ps after the pin with 134 ps of skew
   through both levels (limits 600 and 100 ps). The bank branch was balanced
   at the tree stage and came 25 ps late once routed. The lite_clk tree leaves
