@@ -69,68 +69,63 @@ the fast one. It was run from the repository root with
 
 ::
 
-   THREADS=2 openroad -exit -no_init -threads 2 scripts/bank_port_slack.tcl
+   TOP_DIR=build/cgn_top BANK_DIR=build/cgn_bank THREADS=2 \
+       openroad -exit -no_init -threads 2 scripts/bank_port_slack.tcl
 
-on ``build/top_v3`` and ``build/bank_v2`` (``top_route_3``). These figures
-will be refreshed from the final run.
+on the build of the release run (``release_3``).
 
-.. table:: Worst slack at the bank pins in ps (``top_route_3``)
+.. table:: Worst slack at the bank pins in ps (``release_3``)
 
    ========  ==============  ====  ========  =========  =======  ========
    bank      interface       pins  setup in  setup out  hold in  hold out
    ========  ==============  ====  ========  =========  =======  ========
-   u_bank0   reset              1     510.6          -    123.7         -
-   u_bank0   configuration     23     626.1      656.7     48.4      49.0
-   u_bank0   lookup            33     486.5      661.4     35.4      35.1
-   u_bank0   hairpin           44     522.0      633.8     52.9      34.7
-   u_bank0   allocation        43     394.6      636.4     44.5      18.5
-   u_bank0   event             33     723.4      658.4     30.6      37.7
-   u_bank0   guard              1         -      640.1        -      57.7
-   u_bank0   counter           35     635.9      663.8     59.8      40.6
-   u_bank0   scan              13      93.5       20.5     88.5     165.9
-   u_bank1   reset              1     517.2          -    117.0         -
-   u_bank1   configuration     23     625.2      665.0     47.0      46.7
-   u_bank1   lookup            33     495.5      653.4     58.2      37.8
-   u_bank1   hairpin           44     536.1      661.2     61.6      37.4
-   u_bank1   allocation        43     422.5      661.6     55.4      26.7
-   u_bank1   event             33     698.7      616.8     46.4      30.3
-   u_bank1   guard              1         -      647.1        -      59.7
-   u_bank1   counter           35     580.2      640.0     98.7      42.5
-   u_bank1   scan              13      65.0      -39.3     94.8     190.3
-   u_bank2   reset              1     464.0          -    141.3         -
-   u_bank2   configuration     23     631.5      678.4     42.0      45.3
-   u_bank2   lookup            33     492.8      633.2     63.0      40.8
-   u_bank2   hairpin           44     515.6      632.4     48.6      35.2
-   u_bank2   allocation        43     393.0      638.0     47.6      19.4
-   u_bank2   event             33     693.1      622.4     54.2      47.0
-   u_bank2   guard              1         -      652.9        -      56.0
-   u_bank2   counter           35     634.9      652.7     58.3      41.6
-   u_bank2   scan              13     164.7       16.9     64.1     147.1
-   u_bank3   reset              1     462.9          -    140.9         -
-   u_bank3   configuration     23     631.0      662.7     40.8      53.1
-   u_bank3   lookup            33     501.4      645.9     54.8      42.3
-   u_bank3   hairpin           44     534.6      639.8     54.3      29.8
-   u_bank3   allocation        43     425.6      683.6     49.2      24.0
-   u_bank3   event             33     682.3      642.8     56.3      22.9
-   u_bank3   guard              1         -      657.2        -      57.1
-   u_bank3   counter           35     588.4      617.2     93.2      47.4
-   u_bank3   scan              13      87.0      -34.8     91.9     207.9
+   u_bank0   reset              1     579.7          -    118.0         -
+   u_bank0   configuration     23     581.4      633.8     86.1      46.5
+   u_bank0   lookup            33     510.0      655.2     73.5      11.7
+   u_bank0   hairpin           44     478.7      650.3     65.3      16.6
+   u_bank0   allocation        43     422.2      626.7     91.7      20.7
+   u_bank0   event             33     705.9      650.3     58.7      25.6
+   u_bank0   guard              1         -      625.7        -      50.0
+   u_bank0   counter           35     672.0      633.5     65.4      38.1
+   u_bank0   scan              13     424.6      497.1    225.7      90.0
+   u_bank1   reset              1     576.7          -    120.2         -
+   u_bank1   configuration     23     581.0      695.0     86.9      17.0
+   u_bank1   lookup            33     514.1      691.9     80.8      12.7
+   u_bank1   hairpin           44     473.5      650.6     79.6      14.5
+   u_bank1   allocation        43     470.3      673.3     69.2      13.7
+   u_bank1   event             33     653.4      620.6     83.1      13.5
+   u_bank1   guard              1         -      680.0        -      22.8
+   u_bank1   counter           35     547.2      612.5    128.5      23.4
+   u_bank1   scan              13     332.4      408.2    243.3     135.5
+   u_bank2   reset              1     568.4          -    128.0         -
+   u_bank2   configuration     23     595.9      658.5     76.4      38.0
+   u_bank2   lookup            33     550.4      673.5     86.1      19.4
+   u_bank2   hairpin           44     513.0      645.7     70.1      13.6
+   u_bank2   allocation        43     411.5      610.5     61.7      24.5
+   u_bank2   event             33     689.9      630.8     61.1      22.9
+   u_bank2   guard              1         -      640.4        -      46.3
+   u_bank2   counter           35     603.5      648.9     65.4      36.4
+   u_bank2   scan              13     411.5      499.6    217.9      76.3
+   u_bank3   reset              1     569.9          -    126.2         -
+   u_bank3   configuration     23     594.1      677.5     76.2      24.8
+   u_bank3   lookup            33     554.3      669.1     75.0      19.6
+   u_bank3   hairpin           44     512.7      629.7     77.0      16.0
+   u_bank3   allocation        43     467.2      649.9     70.0      11.6
+   u_bank3   event             33     638.8      618.5     88.5      20.3
+   u_bank3   guard              1         -      665.8        -      34.8
+   u_bank3   counter           35     556.2      643.0    124.2      24.6
+   u_bank3   scan              13     333.6      424.4    259.3     114.0
    ========  ==============  ====  ========  =========  =======  ========
 
 A dash marks a direction that the interface does not have. The scan inputs
 are timed through ``scan_in``, since ``scan_en`` is held at 0.
 
-Every functional link meets both checks in all four placements with room to
-spare. The least setup slack is 393.0 ps into ``u_bank2``'s allocation pins
-and the least hold slack 18.5 ps out of ``u_bank0``'s allocation pins. The
-same interface varies by at most 55.7 ps between the four placements (setup
-into the counter pins).
+Every link meets both checks in all four placements. The least setup slack is
+411.5 ps into ``u_bank2``'s allocation pins and the least hold slack 11.6 ps
+out of ``u_bank3``'s allocation pins. The same interface varies by up to
+124.8 ps between the four placements (setup into the counter pins).
 
-The one miss is the scan outputs of the two south banks, -39.3 ps at
-``u_bank1`` and -34.8 ps at ``u_bank3``. These paths run from the bank's
-chain end straight to the top's ``scan_out`` ports in the north band, across
-half the die, and the functional mode times them with the 500 ps budget of
-the top's other ports. Sign-off reported the worst of them, from ``u_bank1``
-to ``scan_out[10]``, at -39.6 ps. The flow now puts a flop beside each scan
-port, which makes this a path between two registers. That flow has not yet
-been run.
+The scan outputs now end at a flop beside each ``scan_out`` port, so the path
+from a south bank's chain end no longer crosses the die to the north band in
+one cycle. Their least slack is 76.3 ps of hold out of ``u_bank2`` (the
+first pass read -39.3 ps of setup out of ``u_bank1``, ``top_route_3``).

@@ -409,27 +409,27 @@ their drivers, since they are the tree's earliest sinks.
      - run
    * - bank tree, mean insertion and skew
      - 264.5 ps, 69.7 ps
-     - ``release_2``
+     - ``release_3``
    * - bank ``clk`` pins in the top
      - 307.3 to 309.3 ps
-     - ``release_2``
+     - ``release_3``
    * - spine register mean, ``clk``
      - 522.7 ps
-     - ``release_2``
+     - ``release_3``
    * - FIFO macro clock pins
      - 498.9, 511.1 ps
-     - ``release_2``
+     - ``release_3``
    * - spine register mean, ``lite_clk``
      - 559.9 ps
-     - ``release_2``
+     - ``release_3``
    * - ``clk`` through both levels, insertion and skew
      - 611.7 ps, 112.8 ps
-     - ``release_2``, flat clock report
+     - ``release_3``, flat clock report
    * - ``lite_clk`` through both levels, insertion and skew
      - 596.8 ps, 5.2 ps
-     - ``release_2``, flat clock report
+     - ``release_3``, flat clock report
 
-The routed trees of ``release_2`` are drawn by level in
+The routed trees of ``release_3`` are drawn by level in
 ``figures/cgn_top_clock.png`` and ``figures/cgn_bank_clock.png``
 (``scripts/clock_picture.py``).
 
@@ -440,14 +440,19 @@ Open
   bank's ``u_hairpin_lane`` stage 8 registers, at the bank pin's 309 ps plus
   the bank's own latest latency under the late derate. The earliest sinks are
   the FIFO macros at 498.9 ps, which puts the skew at 112.8 ps against 100 ps.
-* From global route to the final database the spine's mean came 20.6 ps
-  earlier in ``release_2`` and 6.5 ps in ``top_route_7``, while the bank pins
-  moved by 6 ps. The balance is judged on estimated wires, so the spine and
-  the banks drift apart once routed.
 * The banks' sinks span 84 ps and the spine's 96 ps, so both must fit one
-  window of 100 ps that ends below 600 ps. SLVT on the bank pins' branch after
-  routing (``top_eco_2``) took the pins 30 ps earlier, but the spine's own
-  latest flops stayed at 609.7 ps.
+  window of 100 ps that ends below 600 ps.
+* The balance is judged on estimated wires, and the routed spine tree
+  depends on which of its two outcomes the placement mirroring gives. With
+  33,150 cells at global route the spine's latest flop routes to 594.7 ps
+  (``release_2``, ``release_3``), with 33,154 to 609.7 ps (``top_route_7``)
+  and 609.3 ps (``top_eco_3``).
+* SLVT on the bank pins' branch and a BUFx2 ahead of each FIFO macro's
+  buffer, after routing, moved the bank pins 15 ps earlier and the FIFO
+  macros 9 to 14 ps later (``top_eco_3``). That build had the later spine,
+  so its insertion stayed at 609.3 ps. A clock change after routing must
+  measure each build's arrivals, and be routed and extracted before the
+  timing repair reads it.
 * A stage of our own with a trunk to a central tap (``top_route_5``) reached
   about 510 ps of flat insertion at global route on the old grid, but its
   double-width clock nets overflowed global route on the current one.

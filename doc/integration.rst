@@ -26,7 +26,7 @@ register arrivals. The chip must therefore balance the registers of the
 external packet pipeline, the log fabric and the register master to the same
 insertion, as if they sat inside the block.
 
-.. list-table:: Mean register arrival after the clock pin (``release_2``)
+.. list-table:: Mean register arrival after the clock pin (``release_3``)
    :header-rows: 1
 
    * - clock

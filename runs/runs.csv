@@ -45,3 +45,6 @@ top_eco_2,2026-12-26,8b3146d,cgn_top,5_2_eco,0.009,0.000,0.005,,0,5383.0,33394,8
 flat_budgets_1,2026-12-26,1ff7171,both,flat timing,-0.033,-0.102,-0.011,,,,,,"Flat timing of top_route_7 with the port budgets at the registers of the top sign-off: hold at FF -10.7 ps on 56 endpoints (was -25.4 ps on 166), as at the top."
 release_2,2026-12-26,5340c11,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.0 from a clean checkout: the same figures as bank_route_8, stage by stage; 28 checks passed. A first sign-off failed LVS on two M2 patches that the repair stage dropped by writing back an extracted database."
 release_2,2026-12-26,5340c11,cgn_top,6_final (SIGNOFF PASS),0.002,0.000,0.006,0,0,5381.0,33376,81.2,"Release 1.0: setup +1.6 ps and hold +5.6 ps at sign-off after the repair after routing (19 Vt swaps, 4 clock cuts, 199 hold buffers), clock pin slew 56.8 ps; flat timing passes, flat clk 611.7 ps and 112.8 ps."
+top_eco_3,2026-12-27,fd61825,cgn_top,6_final (not signed off),0.005,0.000,0.000,0,,5391.0,33503,81.2,"Clean build with a clock step after routing that is not in the flow (SLVT on the bank branch, BUFx2 ahead of the FIFO macros): bank pins 15 ps earlier, FIFO macros 9 to 14 ps later, but the other placement outcome routed the spine's latest flop to 609.3 ps; hold at SS -0.01 ps. Stopped in the bank's sign-off."
+release_3,2026-12-27,fd61825,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.0: one uninterrupted make signoff of a clean checkout; the same cell counts and slack as release_2 at every stage; 28 checks passed."
+release_3,2026-12-27,fd61825,cgn_top,6_final (SIGNOFF PASS),0.002,0.000,0.006,0,0,5381.0,33376,81.2,"Release 1.0: setup +1.6 ps and hold +5.6 ps at sign-off, 29 checks passed; flat timing passes, flat clk 611.7 ps and 112.8 ps."

@@ -12,65 +12,46 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
 The picture is drawn from the routed databases of the release run
-(`release_2`) by `scripts/floorplan_picture.py`: the banks with their
+(`release_3`) by `scripts/floorplan_picture.py`: the banks with their
 orientation and SRAM outlines, the two log FIFO macros, the spine's
 standard-cell density and the north and south pin bands.
 
 **Both levels give SIGNOFF PASS, but the design is not signed off at all its
 targets: the clock through both levels misses its insertion and skew
-limits.** Release 1.0 (commit `5340c11`, run `release_2`, built from a
-clean checkout) gave SIGNOFF PASS for `cgn_bank` with 28 checks and for
-`cgn_top` with 29, with an empty pending list. The project's own flat
-timing across both levels passes in both modes at SS and FF. The flat clock report
-does not: `clk` reaches the banks' latest flops in 611.7 ps against 600 ps,
-and its skew is 112.8 ps against 100 ps, from the FIFO macros at 498.9 ps.
-`make ci` passed in a fresh clone of `c09510a`, which differs from the
-release only in the date that the repair stage gives a database it passes on.
+limits.** Release 1.0 is commit `fd61825`. One uninterrupted `make signoff`
+of that commit in a fresh clone with an empty build folder (run `release_3`)
+gave SIGNOFF PASS for `cgn_bank` with 28 checks and for `cgn_top` with 29,
+with an empty pending list. The project's own flat timing across both levels
+passes in both modes at SS and FF. The flat clock report does not: `clk`
+reaches the banks' latest flops in 611.7 ps against 600 ps, and its skew is
+112.8 ps against 100 ps, from the FIFO macros at 498.9 ps.
 
 ## Release 1.0
 
-Release 1.0 is commit `5340c11`. Its run, `release_2`, built both levels
-from an empty build folder in a fresh clone with `make signoff` at eight
-threads and signed them off with `--record`. The clone moved forward four
-times while it ran, and each move changed only the repair after routing or the
-pending list:
-
-* started at `eddab0d` at 17:44; the bank's repair after routing was stopped
-  and the clone moved to `8b3146d`, whose repair starts the incremental
-  global route ahead of the clock cuts;
-* moved to `d9b2151` before the top's repair after routing, whose clock cuts
-  repeat until no flop lies more than 50 um from its driver;
-* moved to `faaff5f` before sign-off, which empties the pending list;
-* the bank's sign-off then failed LVS on two M2 shapes that its repair stage
-  had dropped by writing back the database that it had extracted. The clone
-  moved to `5340c11`, whose repair passes an unchanged database on as it
-  came, the bank's repair, finish, GDS and views ran again (the top's repair
-  and finish were kept with `make -o`, since their inputs differ only in that
-  unchanged-database branch), the top's GDS was streamed again with the new
-  bank, and both sign-offs, the own scripts and the scan flush ran by hand
-  with the Makefile's commands. The two sign-offs first ran side by side,
-  and the top's failed only its levels check, which found no run of the bank
-  on its GDS while the bank's run was still going; the top's sign-off was
-  then run again alone.
-
-The stages before the repair after routing have the same inputs at all five
-commits. At `5340c11` the passed-on database keeps its source's date, so make
-runs the bank's repair again each time (it copies the same file); the next
-commit sets the date. The run record is `runs/release_2.rst`, the figures are
-in `runs/signoff.csv`, and excerpts are in `runs/excerpts/`.
+Release 1.0 is commit `fd61825`. Its run, `release_3`, cloned the repository
+into an empty folder, linked `build/` to an empty folder and ran `make
+signoff` once at the pinned thread counts (eight for the flow stages). It
+built both levels from their sources to GDS and the hand-off views, signed
+off the bank and then the top with `--record`, and ran the own scripts, the
+scan flush and the four-state check, from 22:55 to 02:15 (no stage was
+stopped, rerun or run by hand). The run record is `runs/release_3.rst`, the
+figures are in `runs/signoff.csv`, and excerpts are in `runs/excerpts/`.
 
 | level | verdict | passed | failed or open |
 |---|---|---|---|
 | `cgn_bank` | SIGNOFF PASS | 28 | none |
 | `cgn_top` | SIGNOFF PASS | 29 | none |
 
-The first clean run, at `e48d7d2` before the closure work
+`make signoff` ends with a failure status, because the own scripts' flat clock
+report fails (see Open below). Every stage gave the same cell counts and
+slack as `release_2`, the earlier release build at `5340c11`, whose clone had
+moved forward four times while it ran (`runs/release_2.rst`). The first clean run, at `e48d7d2` before the closure work
 (`runs/release_1_0.rst`), gave FAIL at both levels; its figures are in the
 last column but one of the table below.
 
 ## Targets and measured results
 
-Figures of the release run `release_2` and its sign-off, with the first clean
+Figures of the release run `release_3` and its sign-off, with the first clean
 run's figure where it differs. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty, hold at the fast corner, both on
 extracted parasitics. Flat timing and the flat clock report are the project's
@@ -109,7 +90,7 @@ the port budgets at the registers that the top's sign-off chose.
 | scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk, plus a port flop at each end | 627, 469, 105 | met |
 | scan flush through every chain, routed netlists | all | 46 of 46 (6 bank chains, 40 top chains) | 46 of 46 | met |
 | four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | same | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS (`release_2`) | FAIL, FAIL | met |
+| SIGNOFF PASS at both levels | required | PASS and PASS (`release_3`) | FAIL, FAIL | met |
 
 ## Size
 
@@ -137,9 +118,9 @@ scan steps under one leaf, which have about 16 ps of hold slack against the
 
 Closed, each with its run record in `runs/`:
 
-* Sign-off of both levels. `release_2` gave SIGNOFF PASS for `cgn_bank`
-  (28 checks) and SIGNOFF PASS (29 checks) for `cgn_top`, from one build of a
-  clean checkout, with an empty pending list.
+* Sign-off of both levels. `release_3` gave SIGNOFF PASS for `cgn_bank`
+  (28 checks) and SIGNOFF PASS (29 checks) for `cgn_top`, from one
+  uninterrupted build of a clean checkout, with an empty pending list.
 * Top setup and hold, by a repair stage after routing
   (`flow/common/eco.tcl`, `top_eco_2`). Setup paths take SLVT cells, which
   share the LVT cells' footprints and pins, so no cell moves: 19 swaps took
@@ -159,10 +140,11 @@ Closed, each with its run record in `runs/`:
   its `settings.tcl`; routing, the repair after routing, the finish and the
   tree balance were already shared. Rerun stage by stage from the previous
   build's inputs at the pinned thread counts, both levels gave identical
-  figures, reports and databases (`flow_merge_1`), and the release run
-  rebuilt both from a clean checkout to the same figures up to the top's
-  global route, where the top's placement mirroring, which varies from run to
-  run in the installed OpenROAD, moved four cells (`release_2`).
+  figures, reports and databases (`flow_merge_1`). Two clean builds of one
+  flow (`release_2` and `release_3`) gave the same cell counts and slack at
+  every stage. The top's placement mirroring varies from run to run in the
+  installed OpenROAD and has given two outcomes, 33,150 or 33,154 cells at
+  global route, which route to different clock trees (`top_eco_3`).
 * Flat timing's port budgets. The flat run placed the port budgets at the
   register nearest the mean arrival of the flat netlist, which the banks'
   15,000 registers move, and read -25.4 ps of hold at FF on 166 data inputs.
@@ -181,26 +163,26 @@ Closed, each with its run record in `runs/`:
 Open:
 
 * `clk` through both levels: insertion 611.7 ps against 600 ps and skew
-  112.8 ps against 100 ps (flat clock report of `release_2`). All 817 sinks
+  112.8 ps against 100 ps (flat clock report of `release_3`). All 817 sinks
   over 600 ps are bank flops, the latest a bank's `u_hairpin_lane` stage 8
   registers at the bank pin's 309 ps plus the bank's own latest latency of
   286 ps under the late derate. The spine's latest flop is at 594.7 ps, and
-  the earliest sinks are the log FIFO macros at 498.9 ps. From global route
-  to the final database the spine's tree came 20.6 ps earlier (6.5 ps in
-  `top_route_7`) and the bank pins 6 ps, which took the skew from 99.9 to
-  112.8 ps. The banks' sinks span 84 ps (527.9 to 611.7 ps) and the spine's
-  96 ps, so with the bank pins 12 ps earlier and nothing else moved the skew
-  would still read about 101 ps. Three attempts each moved one part: our own
-  trunk to a central tap (`top_route_5`, about 510 ps at global route,
-  overflowed on the current grid), the subtree balance of both trees
-  (`top_route_7`, 615.1 ps and 99.9 ps), and SLVT on the bank pins' branch
-  after routing (`top_eco_2`, bank pins 30 ps earlier, but there the spine's
-  latest flops stayed at 609.7 ps and the FIFO drivers' swap took the skew
-  to 111 ps). What limits it is that the tree stage balances on estimated
-  wires, so the spine and the bank pins drift apart once routed, and that the
-  two spans leave almost no room in a 100 ps window. The next step is a clock
-  ECO after routing that moves the bank pins' branch by the measured
-  difference and brings the FIFO macros later.
+  the earliest sinks are the log FIFO macros at 498.9 ps. The banks' sinks
+  span 84 ps and the spine's 96 ps, so both must fit one 100 ps window that
+  ends below 600 ps. Four attempts each moved one part: our own trunk to a
+  central tap (`top_route_5`, overflowed global route on the current grid),
+  the subtree balance of both trees (`top_route_7`, 615.1 ps and 99.9 ps),
+  SLVT on the bank pins' branch after routing (`top_eco_2`), and SLVT on the
+  bank branch with a delay buffer ahead of each FIFO macro (`top_eco_3`, a
+  clean build of its own). The last moved the bank pins 15 ps earlier and the
+  FIFO macros 9 to 14 ps later, but in that build the placement mirroring
+  gave its other outcome and the detailed route put the spine's latest flop
+  at 609.3 ps, where no change to the banks or the FIFO macros helps, and its
+  hold at SS missed by 0.01 ps. What limits it is that the tree stage
+  balances on estimated wires, and that the routed spine tree differs by
+  14.6 ps between the two placement outcomes of one commit. The next step is
+  a clock stage of its own after routing that measures each build's
+  arrivals, changes the tree, routes and extracts before the timing repair.
 * Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8
   (the depth runner, not the bench list); the inbound pipe's lookup index is
   not gated by its valid, so the banks' SRAM enables follow idle data (X in
@@ -214,7 +196,10 @@ Open:
   at the top) because the router does not reroute a few nets around kept
   wires; after it swapped clock drivers, the timer's incremental update once
   read -1,135.7 ps of setup that a full update did not, so the stage updates
-  fully there. The two levels' `settings.tcl` repeat the code that places a
+  fully there. A clock net that the repair changes loses its parasitics until
+  the stage routes again, so the repair times it as a bare pin (the FIFO
+  macros read 25 to 38 ps early in `top_eco_3`); the clock cuts of the slew
+  step are timed that way. The two levels' `settings.tcl` repeat the code that places a
   clock buffer beside an SRAM's clock pin.
 
 ## Layout of the repository
