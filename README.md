@@ -43,11 +43,14 @@ figures are in `runs/signoff.csv`, and excerpts are in `runs/excerpts/`.
 | `cgn_top` | SIGNOFF PASS | 29 | none |
 
 `make signoff` ends with a failure status, because the own scripts' flat clock
-report fails (see Open below). Every stage gave the same cell counts and
+report fails (see Open below). `.ci/run` passed (`make ci`, 12 min 43 s) in a
+fresh clone of `4c847db` with an empty HOME; that commit differs from the
+release only in documents, pictures and run records. Every stage gave the same cell counts and
 slack as `release_2`, the earlier release build at `5340c11`, whose clone had
-moved forward four times while it ran (`runs/release_2.rst`). The first clean run, at `e48d7d2` before the closure work
-(`runs/release_1_0.rst`), gave FAIL at both levels; its figures are in the
-last column but one of the table below.
+moved forward four times while it ran (`runs/release_2.rst`). The first
+clean run, at `e48d7d2` before the closure work (`runs/release_1_0.rst`),
+gave FAIL at both levels; its figures are in the last column but one of the
+table below.
 
 ## Targets and measured results
 
