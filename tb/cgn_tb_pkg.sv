@@ -60,6 +60,7 @@ package cgn_tb_pkg;
     localparam logic [7:0] OP_WATCHDOG       = 8'h28;
     localparam logic [7:0] OP_CORRUPT        = 8'h29;
     localparam logic [7:0] OP_PEEK           = 8'h2A;
+    localparam logic [7:0] OP_RATE           = 8'h2B;
 
     // Settings bits of OP_SETTINGS
     localparam int SET_LOG_EXACT     = 0;

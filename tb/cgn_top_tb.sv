@@ -219,6 +219,8 @@ module cgn_top_tb;
     longint       window_first = 0;
     longint       window_last = 0;
     longint       window_takes = 0;
+    bit           rate_open = 1'b0;
+    longint       rate_take[$];                 // cycle of each outbound request taken in the rate window
     bit           latency_open = 1'b0;
     int           verdict_latency_min[4] = '{default: 0};
     int           verdict_latency_max[4] = '{default: 0};
@@ -1023,6 +1025,8 @@ module cgn_top_tb;
                     window_last = cycle;
                     window_takes++;
                 end
+                if (rate_open)
+                    rate_take.push_back(cycle);
             end
             if (out_result_valid) begin
                 if (out_pending.size() == 0)
@@ -2266,6 +2270,53 @@ module cgn_top_tb;
                            window_last - window_first + 1));
     endtask
 
+    // The rate runs from the first counted take to the last, after the skipped ones. The burst is the
+    // run of takes one a cycle from the first take, skipped ones included.
+    task automatic action_rate(logic [63:0] argument);
+        string  name;
+        int     skip = int'(argument[15:4]);
+        int     count = int'(argument[27:16]);
+        int     low = int'(argument[37:28]);
+        int     high = int'(argument[47:38]);
+        int     burst_low = int'(argument[55:48]);
+        int     burst_high = int'(argument[63:56]);
+        int     burst = 0;
+        int     last;
+        real    rate;
+        real    rest;
+        if (argument[0]) begin
+            rate_take.delete();
+            rate_open = 1'b1;
+            return;
+        end
+        rate_open = 1'b0;
+        case (argument[3:1])
+            3'd0:    name = "alloc_rate_rows";
+            3'd1:    name = "alloc_rate_subscriber";
+            default: name = $sformatf("alloc_rate_%0d", argument[3:1]);
+        endcase
+        if (count == 0)
+            count = rate_take.size() - skip;
+        if (count < 2 || skip + count > rate_take.size()) begin
+            fail($sformatf("%s: expected at least %0d requests taken, seen %0d", name, skip + 2, rate_take.size()));
+            return;
+        end
+        last = skip + count - 1;
+        rate = real'(count) / real'(rate_take[last] - rate_take[skip] + 1);
+        while (burst < rate_take.size() && rate_take[burst] == rate_take[0] + burst)
+            burst++;
+        rest = burst >= last ? 0.0 : real'(last - burst + 1) / real'(rate_take[last] - rate_take[burst] + 1);
+        $display("FIGURE %s %0.4f", name, rate);
+        $display("%s: %0d requests taken from cycle %0d, %0d counted from cycle %0d to %0d, the first %0d one a cycle, then %0.4f a cycle to the last counted",
+                 name, rate_take.size(), rate_take[0], count, rate_take[skip], rate_take[last], burst, rest);
+        if (rate * 1000.0 < real'(low) || (high != 0 && rate * 1000.0 > real'(high)))
+            fail($sformatf("%s: expected %0.3f to %0.3f requests a cycle, seen %0.4f", name, real'(low) / 1000.0,
+                           high == 0 ? 1.0 : real'(high) / 1000.0, rate));
+        if (burst < burst_low || (burst_high != 0 && burst > burst_high))
+            fail($sformatf("%s: expected %0d to %0d requests taken one a cycle at the start, seen %0d", name,
+                           burst_low, burst_high, burst));
+    endtask
+
     task automatic action_latency(bit open);
         int verdict_max = 0;
         int alloc_max = 0;
@@ -2405,6 +2456,8 @@ module cgn_top_tb;
                 action_window(argument[0], argument[1]);
             OP_LATENCY:
                 action_latency(argument[0]);
+            OP_RATE:
+                action_rate(argument);
             OP_RELEASE_B:
                 fabric_b_hold = 1'b0;
             OP_WATCHDOG:

@@ -50,6 +50,7 @@ OP_SLOW_RESPONSE = 0x27
 OP_WATCHDOG = 0x28
 OP_CORRUPT = 0x29
 OP_PEEK = 0x2A
+OP_RATE = 0x2B
 
 LOG_EXACT = 1 << 0
 EXPIRY = 1 << 1
@@ -59,6 +60,8 @@ NO_GUARD = 1 << 4
 LOG_COMPLETE = 1 << 5
 RESULT_BOUND = 1 << 6
 STAMP_BOUND = 1 << 7
+
+RATE_ROWS, RATE_SUBSCRIBER = range(2)
 
 READ_BURST, READ_RECORD, READ_HOLD, READ_QUIET = range(4)
 
@@ -498,6 +501,12 @@ def mapped_slots(case, bank=None):
     return sorted(set(slots))
 
 
+def rate_argument(figure, skip=0, count=0, low=0, high=0, burst_low=0, burst_high=0):
+    """Close of a rate window: takes skipped and counted, bounds in thousandths of a request a cycle."""
+    assert skip < 4096 and count < 4096 and low < 1024 and high < 1024
+    return figure << 1 | skip << 4 | count << 16 | low << 28 | high << 38 | burst_low << 48 | burst_high << 56
+
+
 def not_ours(case):
     """A check that no formula setting of the run can claim."""
     choice = case.random.randrange(3)
@@ -591,6 +600,33 @@ def run_alloc():
                 protocol, pair = not_ours(case)
                 case.check(protocol, *pair)
         case.sync()
+
+    # Empty banks for the rate phases
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["INSIDE_BASE"], 0x64410000),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.wait_ready())
+
+    # A long stream into bank 3 through its 128 bitmap rows in turn, so no request shares a bitmap row or
+    # a mapping row with the 127 before it. The first round is not counted. Both phases must reach the
+    # interface's one allocation every two cycles, since a subscriber's requests skip the bitmap read. The
+    # first requests go one a cycle on the seven credits of an idle bank and the three stages ahead of
+    # the launch.
+    case.barrier(lambda: case.action((OP_RATE, 1)))
+    for _ in range(16):
+        for protocol in (TCP, UDP):
+            for local in range(64):
+                case.flow(4 * local + 3, protocol)
+    case.barrier(lambda: case.action((OP_RATE, rate_argument(RATE_ROWS, skip=128, low=500,
+                                                               burst_low=7, burst_high=10))))
+
+    # One subscriber of an idle bank back to back until its block runs out, and six more requests
+    case.barrier(lambda: case.action((OP_RATE, 1)))
+    for _ in range(70):
+        case.flow(86, TCP)
+    case.barrier(lambda: case.action((OP_RATE, rate_argument(RATE_SUBSCRIBER, count=64, low=500,
+                                                               burst_low=7, burst_high=10))))
 
     case.barrier(lambda: case.read_counters(kinds=range(5)),
                  lambda: case.read(OFFSET["STATUS"]))
