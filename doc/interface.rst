@@ -327,8 +327,13 @@ taken.
 
 Back-to-back requests of one subscriber take consecutive lowest free
 offsets, one per cycle, for as long as the bank's allocation credits last.
-A bank sustains one allocation every two cycles for requests to distinct
-bitmap rows.
+An idle bank takes ten such requests one per cycle, seven on its credits and
+three in the stages ahead of the launch. It then takes 0.61 a cycle as the
+credits come back, and 0.63 a cycle over a whole block of 64. A bank
+sustains one allocation every two cycles (0.50 measured) for requests to
+distinct bitmap rows. These rates were measured at EVENT_QUEUE_DEPTH 16 and
+32. At a depth of 8 a bank takes about 0.4 allocations a cycle in both
+cases.
 
 Ageing and expiry
 -----------------

@@ -229,7 +229,11 @@ them in the saturation sweeps of ``ageing``.
    * - ``alloc``
      - distinct rows of one bank back to back, the 0, 4, 8, 0, 4, 8 pattern,
        one subscriber into exhaustion, a 64-flow burst, then random mixes
-       checked one segment later, and the counters.
+       checked one segment later. Then, from empty banks, a long stream to
+       distinct rows of one bank and one subscriber back to back past its 64
+       ports, which print ``FIGURE alloc_rate_rows`` and ``FIGURE
+       alloc_rate_subscriber`` and fail below 0.5 (section "Allocation
+       rate"). Last, the counters.
    * - ``fullload``
      - all 32,768 ports handed out at one request per cycle across the banks,
        exhaustion of full blocks, then a steady state at full use in which
@@ -315,6 +319,120 @@ rely on as well. The checks of the 16 mappings must then answer no mapping.
 An ager that reloads its timer with AGE_INTERVAL minus 1 when a visit is
 taken, even with AGE_INTERVAL at 0, was seen to fail this phase with
 ``expected 64 release records by cycle 220030, seen 48``.
+
+Allocation rate
+---------------
+
+The last phases of ``alloc`` measure how fast one bank takes new flows. They
+start from empty banks after a formula change, with no inbound traffic and a
+log that never stalls.
+
+* A stream of 2,048 requests goes into bank 3. It visits the bank's 128
+  bitmap rows in turn (TCP, then UDP, of local subscribers 0 to 63) sixteen
+  times, so no request shares a bitmap row or a mapping row with the 127
+  before it. The first 128 requests are not counted.
+* Subscriber 86 of bank 2 sends 70 TCP requests back to back. The first 64
+  are mapped to offsets 0 to 63 and the last six are not mapped, with reason
+  2, because the block has no free offset left. The rate is counted over the
+  64 mapped requests.
+
+Each phase prints the requests taken per cycle at ``out_req_ready``, from the
+first counted take to the last, as a ``FIGURE`` line. Every result and record
+is checked against the model as in the rest of the run. A phase fails below
+0.5 a cycle, which is the rate that the interface specification gives for
+distinct bitmap rows. A subscriber's requests skip the bitmap read, so they
+are held to it as well. A phase also fails unless the first 7 to 10 requests
+are taken one a cycle. The spine of an idle bank holds seven credits (eight
+write-back rows, one kept for returned offsets), and up to three more
+requests wait in stages 1 to 3 behind the launch stage.
+
+.. list-table:: Allocation rate of one bank, EVENT_QUEUE_DEPTH 32
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - figure
+     - rate
+     - first run one a cycle
+     - rate after it
+     - requests counted
+   * - ``alloc_rate_rows``
+     - 0.5007
+     - 10
+     - 0.5009
+     - 1,920 in 3,835 cycles
+   * - ``alloc_rate_subscriber``
+     - 0.6275
+     - 10
+     - 0.6067
+     - 64 in 102 cycles
+
+The distinct-row stream takes ten requests, pauses for seven cycles and then
+settles at one take every two cycles. Every allocation to a row that is not
+buffered costs a read and a write on the single port of the bitmap SRAM, as
+the design plan counts (section "Allocator"). The write goes only in a cycle
+without a read, so the write-back rows, and the credits with them, come back
+at one every two cycles.
+
+One subscriber's stream is limited by its credits. After the first ten it
+repeats a pattern of 16 takes in 27 cycles (0.59). We traced the bank's
+counts in a scratch build that reads them through the hierarchy, which the
+committed bench does not do. The grant stops alternately on the write-back
+rows, with seven committed, and on the slot-write entries, with eight in
+flight or queued. The design plan counts about 0.7 allocations a cycle from
+these two resources (section "Credits"), and the measured 0.61 after the
+first ten, or 0.63 over the 64, is below that count. The interface
+specification gives no sustained rate for one subscriber, only one a cycle
+while the credits last, which holds for the first ten.
+
+The depth builds (section "Event queue depth builds") give the same figures
+at a depth of 16. At a depth of 8 the event queue leaves four entries to the
+credits, and both streams fall to about 0.4 a cycle, with seven requests
+taken one a cycle at the start.
+
+.. list-table:: Depth builds with the rate phases, 14 runs each
+   :header-rows: 1
+   :widths: 10 14 16 20 40
+
+   * - depth
+     - runs passed
+     - ``alloc_rate_rows``
+     - ``alloc_rate_subscriber``
+     - failed
+   * - 8
+     - 12
+     - 0.4000
+     - 0.4156
+     - ``alloc`` (``alloc_rate_rows: expected 0.500 to 1.000 requests a
+       cycle, seen 0.4000``) and ``fullload`` (``out_req_ready`` low at
+       cycle 37151)
+   * - 16
+     - 14
+     - 0.5007
+     - 0.6275
+     -
+   * - 32
+     - 14
+     - 0.5007
+     - 0.6275
+     -
+
+``alloc`` therefore fails at a depth of 8. The design plan expects about one
+allocation every two cycles there, from four event entries held about nine
+cycles (section "Credits"), and the build stays below that as well.
+
+Scratch copies of the case were seen to fail, each on the RTL.
+
+* The subscriber's floor raised to the plan's 0.7: ``alloc_rate_subscriber:
+  expected 0.700 to 1.000 requests a cycle, seen 0.6275``.
+* The 40th result of subscriber 86 expected at the next port: ``expected tag
+  0c43 status 0 public c0000256:0428 ..., seen tag 0c43 status 0 public
+  c0000256:0427``.
+* The distinct-row floor raised to 0.51 and the first run's floor to 11:
+  ``BENCH FAIL (2 errors)``, one for each.
+
+Mutants, coverage and the netlists were not run again. The rate phases go
+in ahead of the counter reads that end ``alloc``, and the stimulus and
+expected values before them are unchanged apart from the watchdog limit.
 
 Design review findings
 ----------------------
@@ -520,10 +638,10 @@ second failure was the depth 32 ``logstall`` above, and ``logstall`` alone
 was run again on each build after the change. ``fullload`` at depth 8 fails
 its steady-state rule, ``out_req_ready low at cycle 37108 while a request was
 offered``, about once every 100 cycles from there on. The interface lets
-``out_req_ready`` fall while the launch stage waits for credits, and the plan
-gives a depth of 8 only about one allocation every two cycles into a bank, so
-we list it as a miss of the bench's rule at that depth and not as a design
-fault. The cause was not traced further.
+``out_req_ready`` fall while the launch stage waits for credits, and at a
+depth of 8 a bank takes only 0.40 allocations a cycle on a long stream
+(section "Allocation rate"), so we list it as a miss of the bench's rule at
+that depth and not as a design fault. The cause was not traced further.
 
 ``tests/depth/run_depths.sh WORK --selftest 8`` asks ``logstall`` for one
 entry more than the allocations can fill and was seen to fail with
