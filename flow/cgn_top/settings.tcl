@@ -547,10 +547,14 @@ proc buffer_register_inputs {} {
 # The flow's constraints hold scan_en at 0, so shift gets a hold pass of its own. The shift
 # constraints redefine every clock and port, and the functional ones are read again after it.
 proc repair_shift_hold {} {
+    # The timer's running worst slack and TNS keep the other mode's slack at every endpoint that
+    # the new mode leaves without a check, so every arrival is computed again after each read.
     read_sdc $::env(SHIFT_SDC_FILE)
+    sta::arrivals_invalid
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose} \
             message]} {
         puts "REPAIR STOPPED $message"
     }
     read_sdc $::env(SDC_FILE)
+    sta::arrivals_invalid
 }

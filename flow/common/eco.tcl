@@ -32,6 +32,16 @@ proc read_extracted {stage} {
 read_extracted 5_2_eco_before
 report_stage 5_2_eco_before
 
+# MODES
+# read_sdc lays one mode's constraints over the other's. They come out as a fresh read gives them,
+# but the timer's running worst slack and TNS keep an old slack for every endpoint that the new
+# mode leaves without a check: the shift report read -3,851 ps of setup where a fresh read of the
+# same database reads +6,391 ps. Every arrival is therefore computed again after a switch.
+proc read_mode {sdc} {
+    read_sdc $sdc
+    sta::arrivals_invalid
+}
+
 # VT SWAPS
 # LVT and SLVT cells share their footprints and pins, so a swap between the two changes neither
 # placement nor routing.
@@ -227,11 +237,11 @@ set setup_swaps [repair_setup_by_vt]
 if {[catch {repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2 -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }
-read_sdc $::env(SHIFT_SDC_FILE)
+read_mode $::env(SHIFT_SDC_FILE)
 if {[catch {repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2 -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }
-read_sdc $::env(SDC_FILE)
+read_mode $::env(SDC_FILE)
 
 # LEGALISATION
 set_placement_padding -global -left 1 -right 1
@@ -287,5 +297,5 @@ report_stage 5_2_eco
 if {[info commands report_clock_figures] ne ""} {
     report_clock_figures 5_2_eco
 }
-read_sdc $::env(SHIFT_SDC_FILE)
+read_mode $::env(SHIFT_SDC_FILE)
 report_stage 5_2_eco_shift
