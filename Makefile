@@ -435,14 +435,42 @@ $(TOP)/cgn_top_%.lib: $(TOP)/.stamps/views
 # make, because the top's stages look for the bank's Liberty views and GDS when the makefile is
 # read, and on a clean checkout these only exist once the bank is done. The banks would otherwise
 # be untimed abstracts in the top's timing and empty cells in its GDS.
+# The committed SDC files need the sign-off helper, so each level's constraints are also written
+# from its routed database, with the port budgets at their reference registers. The manifest
+# loads each of them in a plain OpenSTA session with the hand-off's own views.
 HANDOFF := build/handoff
+HANDOFF_SDC := build/handoff_sdc
 
-.PHONY: handoff
+.PHONY: handoff handoff-sdc-test
 handoff: bank-finish bank-views
 	$(MAKE) --no-print-directory finish-top top-views TOP_BANK_VIEWS=lib
 	@! grep "LEF Cell 'cgn_bank' ignored" $(TOP)/logs/6_gds.log
-	@rm -rf $(HANDOFF)
-	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --output $(HANDOFF)
+	@rm -rf $(HANDOFF) $(HANDOFF_SDC)
+	python3 scripts/handoff_sdc.py write --top $(TOP) --bank $(BANK) --output $(HANDOFF_SDC)
+	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF)
+
+# The check must fail on the bank's committed SDC, which sources the sign-off helper, and on a
+# written SDC in which one port budget names a register that does not exist.
+HANDOFF_SDC_TEST := $(HANDOFF_SDC)/test
+
+handoff-sdc-test:
+	@rm -rf $(HANDOFF_SDC_TEST)
+	@mkdir -p $(HANDOFF_SDC_TEST)/cgn_bank
+	@for view in $(HANDOFF)/cgn_bank/cgn_bank.v $(HANDOFF)/cgn_bank/cgn_bank_*.spef; do \
+		ln -s $$(realpath $$view) $(HANDOFF_SDC_TEST)/cgn_bank/; \
+	done
+	@cp constraints/cgn_bank_func.sdc $(HANDOFF_SDC_TEST)/cgn_bank/cgn_bank_func_resolved.sdc
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' \
+		$(HANDOFF)/cgn_bank/cgn_bank_shift_resolved.sdc > $(HANDOFF_SDC_TEST)/cgn_bank/cgn_bank_shift_resolved.sdc
+	@if python3 scripts/handoff_sdc.py check --levels cgn_bank --handoff $(HANDOFF_SDC_TEST) \
+			--work $(HANDOFF_SDC_TEST)/check > $(HANDOFF_SDC_TEST)/check.txt 2>&1; then \
+		echo "handoff_sdc.py passed two bad SDC files"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_SDC_TEST)/check.txt
+	@passed=0; \
+	grep -q "^FAIL sdc cgn_bank func: sources a file" $(HANDOFF_SDC_TEST)/check.txt && passed=$$((passed + 1)); \
+	grep -q "^FAIL sdc cgn_bank shift: the session stopped .*not found" $(HANDOFF_SDC_TEST)/check.txt && passed=$$((passed + 1)); \
+	echo "handoff-sdc-test: $$passed passed, $$((2 - passed)) failed"; \
+	test $$passed -eq 2
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the whole sign-off of each level and the project's

@@ -186,7 +186,10 @@ Views and corners
    * - SPEF
      - yes
      - yes
-   * - SDC, ``func`` and ``shift``
+   * - SDC, ``func`` and ``shift``, as committed
+     - yes
+     - yes
+   * - SDC, ``func`` and ``shift``, written from the routed database
      - yes
      - yes
    * - LEF, with pins and supply straps
@@ -221,6 +224,80 @@ SDC without a driving cell, so that neither the other corners' delays nor a
 port driver reach its arcs. The clock tree latency in the top's view counts
 the banks' own trees, as the clock report of the top gives it, without
 derates like the rest of the view.
+The committed SDC files source the sign-off tool's helper, which picks the
+reference register of each port budget when the file is read. A chip's tools
+have no such helper, so the hand-off also holds each level's SDC as written by
+``write_sdc`` from the routed database (``*_resolved.sdc``). The constraints
+were read there with the slow, typical and fast corners loaded together, so
+each budget names one register, the one nearest the mean arrival at all three
+corners, in a plain ``-clock``, ``-reference_pin`` form. The files set their
+own units (ps and fF) and source nothing. Sign-off measures each corner in a
+session of its own and can pick another register at each.
+
+.. list-table:: Reference registers of the written SDC (``release_3``)
+   :header-rows: 1
+
+   * - level and mode
+     - ``clk``
+     - ``lite_clk``
+   * - ``cgn_top``, ``func``
+     - ``u_outbound_pipe.u_completion_buffer.g_entry[5].needs_alloc$_DFF_P_``
+     - ``u_lite_slave.lite_rdata[0]$_SDFF_PP0_``
+   * - ``cgn_top``, ``shift``
+     - ``u_inbound_pipe.offset3[0]$_DFF_P_``
+     - ``u_lite_slave.read_address[0]$_DFFE_PP_``
+   * - ``cgn_bank``, ``func``
+     - ``u_update.held_slots[51]$_SDFFCE_PN0P_``
+     -
+   * - ``cgn_bank``, ``shift``
+     - ``u_lookup_lane.stage6_index[7]$_DFF_P_``
+     -
+
+``make handoff`` loads each written SDC once in a plain OpenSTA session with
+the hand-off's netlist and SPEF, and at the top with the bank's Liberty views.
+It stops if a line is not read, if reading it gives a warning, or if a loaded
+net has no parasitics, and it records the worst slack in the manifest beside
+sign-off's. ``make handoff-sdc-test`` shows the check failing on the committed
+SDC and on a budget whose register does not exist.
+
+.. list-table:: Worst slack in ps with the written SDC, against sign-off (``release_3``)
+   :header-rows: 1
+
+   * - level and mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``cgn_top``, ``func``
+     - 1.6 (1.6)
+     - 164.9 (164.9)
+     - 7.5 (7.5)
+     - 5.5 (5.6)
+   * - ``cgn_top``, ``shift``
+     - 6,391.0 (6,390.2)
+     - 6,660.6 (6,662.8)
+     - 28.3 (7.5)
+     - 9.4 (5.6)
+   * - ``cgn_bank``, ``func``
+     - 15.9 (15.5)
+     - 107.2 (106.3)
+     - 21.9 (19.8)
+     - 7.8 (6.8)
+   * - ``cgn_bank``, ``shift``
+     - 6,743.7 (6,765.5)
+     - 6,844.3 (6,856.3)
+     - 47.9 (19.8)
+     - 18.0 (6.8)
+
+Functional timing agrees with sign-off to 2 ps. Shift does not, for a reason
+in the kit's views. The kit's clock gate passes no rising edge in OpenSTA
+while its scan enable is held at 1, so in shift every register behind a clock
+gate is untimed and left out of the mean arrival. The shift files therefore
+name another register than the functional ones, and the hold slack read with
+them is up to 28 ps better than sign-off's, which times through the gates. A
+chip that times shift with the kit's views must take the functional files'
+registers for shift as well.
+
 A chip that times the block flat, from both netlists and their SPEF, must
 place the port budgets at the same registers as the block's views do (the
 ones named in the effective SDC of the block's sign-off run), not at the mean

@@ -5,6 +5,8 @@ import shutil
 import subprocess
 import sys
 
+import handoff_sdc
+
 # Liberty corners and the kit's names for them
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
@@ -16,11 +18,15 @@ NOTES = [
     "the SDC's driving cell on the inputs.",
     "The bank's SDC files are the port budgets against which the top was timed.",
     "The top's min and max_clock_tree_path count the banks' own clock trees.",
+    "Each *_resolved.sdc is the level's SDC as read on its routed database and written by write_sdc, "
+    "with every port budget at its reference register and no file sourced. It was loaded once in a "
+    "plain OpenSTA session with this hand-off's netlist, SPEF and, at the top, the bank's Liberty "
+    "views, with the worst slack below.",
 ]
 
 
 # Each view as its hand-off name, its source and the log of the stage that wrote it.
-def views(level, run):
+def views(level, run, sdc):
     logs = os.path.join(run, "logs")
     rows = [
         (f"{level}.gds", os.path.join(run, "6_final.gds"), os.path.join(logs, "6_gds.log")),
@@ -36,6 +42,8 @@ def views(level, run):
     for mode in ("func", "shift"):
         rows.append((f"{level}_{mode}.sdc", os.path.join("constraints", f"{level}_{mode}.sdc"),
                      "git"))
+        rows.append((f"{level}_{mode}_resolved.sdc", os.path.join(sdc, f"{level}_{mode}.sdc"),
+                     os.path.join(sdc, f"{level}_{mode}.log")))
     return rows
 
 
@@ -56,11 +64,13 @@ def main():
     parser = argparse.ArgumentParser(description="Collect the hand-off views and write their manifest.")
     parser.add_argument("--top", required=True, help="build folder of cgn_top")
     parser.add_argument("--bank", required=True, help="build folder of cgn_bank")
+    parser.add_argument("--sdc", required=True, help="folder of the SDC files written from the routed databases")
+    parser.add_argument("--signoff", default="build/signoff", help="sign-off's output, for its slack")
     parser.add_argument("--output", required=True, help="hand-off folder, which must not exist")
     args = parser.parse_args()
 
     levels = {"cgn_top": args.top, "cgn_bank": args.bank}
-    rows = [(level, *row) for level, run in levels.items() for row in views(level, run)]
+    rows = [(level, *row) for level, run in levels.items() for row in views(level, run, args.sdc)]
 
     # SOURCES
     # A missing or empty view stops the hand-off before anything is copied.
@@ -93,6 +103,14 @@ def main():
         total += size
         lines.append((f"{level}/{name}", str(size), sha256(target), source, log))
 
+    # TIMING WITH THE WRITTEN SDC
+    failures, timing = handoff_sdc.check(args.output, args.signoff, {"cgn_bank": args.bank, "cgn_top": args.top},
+                                         os.path.join(args.sdc, "check"))
+    print("\n".join(timing))
+    if failures:
+        print(f"manifest: {failures} written SDC files failed in a plain session", file=sys.stderr)
+        return 1
+
     header = ("view", "bytes", "sha256", "source", "log")
     widths = [max(len(line[column]) for line in [header] + lines) for column in range(4)]
     with open(os.path.join(args.output, "MANIFEST.txt"), "w") as handle:
@@ -110,6 +128,9 @@ def main():
         handle.write("\n")
         for note in NOTES:
             handle.write(note + "\n")
+        handle.write("\n")
+        for line in timing:
+            handle.write(line + "\n")
 
     print(f"manifest: {len(lines)} views, {total / 1e6:.1f} MB, commit {commit[:12]}, tree {tree}")
     return 0
