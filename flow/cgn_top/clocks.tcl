@@ -2,23 +2,23 @@
 # A bank's own tree is in its Liberty view as the clock pin's min_ and max_clock_tree_path, and
 # the midpoint of the two stands for its flops' mean latency. Each bank counts as its pin arrival
 # plus that latency. The figures are the slow corner's late arrivals.
-proc bank_internal_latency {corner} {
+proc bank_tree_latency {corner side} {
     if {$::env(BANK_LIBS) eq ""} {
         return 0.0
     }
     set handle [open [file join $::env(BANK_DIR) cgn_bank_$corner.lib]]
     set text [read $handle]
     close $handle
-    set total 0.0
-    foreach side {min max} {
-        set pattern [string map [list SIDE $side] \
-            {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-        if {![regexp $pattern $text -> latency]} {
-            return 0.0
-        }
-        set total [expr {$total + $latency / 2.0}]
+    set pattern [string map [list SIDE $side] \
+        {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> latency]} {
+        return 0.0
     }
-    return $total
+    return $latency
+}
+
+proc bank_internal_latency {corner} {
+    return [expr {([bank_tree_latency $corner min] + [bank_tree_latency $corner max]) / 2.0}]
 }
 
 proc report_clock_figures {stage} {
@@ -55,6 +55,25 @@ proc report_clock_figures {stage} {
             }
         }
         set all [concat $arrivals $macros]
+        # The flat estimate reads each bank's flops at its pin arrival plus the view's earliest and
+        # latest tree under the late derate, as the flat clock report reads the banks' netlist.
+        if {$clock eq "clk" && $::env(BANK_LIBS) ne ""} {
+            set flat $arrivals
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[[$inst getMaster] isBlock]} {
+                    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+                    if {[[$inst getMaster] getName] eq "cgn_bank"} {
+                        lappend flat [expr {$arrival + 1.05 * [bank_tree_latency slow min]}] \
+                            [expr {$arrival + 1.05 * [bank_tree_latency slow max]}]
+                    } else {
+                        lappend flat $arrival
+                    }
+                }
+            }
+            dict set figures clk_flat_estimate_insertion_ps [format %.1f [tcl::mathfunc::max {*}$flat]]
+            dict set figures clk_flat_estimate_skew_ps \
+                [format %.1f [expr {[tcl::mathfunc::max {*}$flat] - [tcl::mathfunc::min {*}$flat]}]]
+        }
         dict set figures ${clock}_registers [llength $arrivals]
         dict set figures ${clock}_mean_ps [format %.1f [mean_clock_arrival $clock slow]]
         dict set figures ${clock}_mean_fast_ps [format %.1f [mean_clock_arrival $clock fast]]

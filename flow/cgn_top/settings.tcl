@@ -73,13 +73,12 @@ set wire_length_limit {-max_wire_length 80}
 set setup_endpoint_report 1
 
 # CLOCK TREE
-set tree_options {-sink_clustering_enable -repair_clock_nets}
 set tree_buffer_percent 30
+source [file join $flow_dir cgn_top clock_distribution.tcl]
 
 # The tree builder would put the log FIFO macros and the banks on one macro tree, clocked well
 # ahead of the spine's flops, and it misjudged the banks' latency when given them. All six clock
-# pins are taken off clk here, the tree is built for the registers alone, and the macros are hung
-# on it afterwards.
+# pins are taken off clk here, and the distribution gives each a branch of its own.
 proc detach_macro_clocks {} {
     global sram_pins bank_pins
     set block [ord::get_db_block]
@@ -154,16 +153,6 @@ proc shape_clock_tree {} {
     estimate_parasitics -placement
 }
 
-# TREE COMPLETION
-# The bank branch and the SRAM and lite_clk targets follow the balanced spine.
-proc complete_clock_tree {} {
-    build_bank_branch
-    hang_srams
-    delay_lite_clock
-    delay_port_registers
-    estimate_parasitics -placement
-}
-
 proc add_clock_buffer {name master_name x y input} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -177,9 +166,9 @@ proc add_clock_buffer {name master_name x y input} {
 }
 
 # Buffers in a chain ahead of the given load pins, all at one spot for the legaliser to spread.
-proc add_delay_buffers {loads count x y name} {
+proc add_delay_buffers {loads count x y name {cell BUFx4_ASAP7_75t_L}} {
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
             -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
             -buffer_name $name -net_name ${name}_net]
         set loads [get_pins [get_full_name $buffer]/A]
@@ -204,126 +193,6 @@ proc register_arrivals {clock} {
     return [list [expr {$late / $count}] [expr {$early / $count}]]
 }
 
-# How far the banks' flops come ahead of the spine's, averaged over both corners, so that the
-# corners share what the bank view's scaling leaves.
-proc bank_offset {bank_pins} {
-    set late 0.0
-    set early 0.0
-    foreach iterm $bank_pins {
-        set pin [get_pins [[$iterm getInst] getName]/clk]
-        set late [expr {$late + [get_property $pin arrival_max_rise] / [llength $bank_pins]}]
-        set early [expr {$early + [get_property $pin arrival_min_rise] / [llength $bank_pins]}]
-    }
-    lassign [register_arrivals clk] register_late register_early
-    set slow [expr {$register_late - $late - [bank_internal_latency slow]}]
-    set fast [expr {$register_early - $early - [bank_internal_latency fast]}]
-    puts "bank offset [format %.1f $slow] ps slow, [format %.1f $fast] ps fast"
-    return [expr {($slow + $fast) / 2}]
-}
-
-# BANK BRANCH
-# A trunk of its own runs up the spine from the clk port to the middle of the four bank pins and
-# splits there into one buffer beside each pin. Delay buffers then go in ahead of the split, or
-# ahead of the register tree, until each bank's pin arrival plus its own tree from the Liberty
-# view meets the spine's mean register arrival.
-proc build_bank_branch {} {
-    global bank_pins
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set clk_port [$block findBTerm clk]
-    set port_net [$clk_port getNet]
-    set port_box [$clk_port getBBox]
-    set centre_x 0
-    set centre_y 0
-    foreach iterm $bank_pins {
-        lassign [$iterm getAvgXY] found x y
-        set centre_x [expr {$centre_x + $x / 4}]
-        set centre_y [expr {$centre_y + $y / 4}]
-    }
-    set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set stages 4
-    set net $port_net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set y [expr {2 * $micron + $stage * ($centre_y - 2 * $micron) / $stages}]
-        set x [expr {$trunk_x + $stage * ($centre_x - $trunk_x) / $stages}]
-        set net [add_clock_buffer clkbuf_bank_trunk_$stage BUFx12_ASAP7_75t_L $x $y $net]
-    }
-    set split [add_clock_buffer clkbuf_bank_split BUFx12_ASAP7_75t_L $centre_x $centre_y $net]
-    foreach iterm $bank_pins {
-        set inst [$iterm getInst]
-        lassign [$iterm getAvgXY] found x y
-        set box [$inst getBBox]
-        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-            set x [expr {[$box xMin] - 4 * $micron}]
-        } else {
-            set x [expr {[$box xMax] + 3 * $micron}]
-        }
-        set leaf [add_clock_buffer clkbuf_bank_[$inst getName] BUFx12_ASAP7_75t_L $x $y $split]
-        $iterm connect $leaf
-    }
-    estimate_parasitics -placement
-
-    set register_loads [lmap iterm [$port_net getITerms] \
-        {expr {[[$iterm getInst] getName] ne "clkbuf_bank_trunk_0" && [$iterm isInputSignal]
-            ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
-    lassign [[lindex [lmap iterm [$port_net getITerms] \
-        {expr {[[$iterm getInst] getName] ne "clkbuf_bank_trunk_0" && [$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
-        getAvgXY] found register_x register_y
-    set bank_loads [get_pins clkbuf_bank_split/A]
-    set bank_y [expr {$centre_y - 6 * $micron}]
-
-    # Each round measures the delay of one buffer on the side that is early and adds what the rest
-    # of the offset needs. The first buffer of a chain also drives the old wire, so rounds repeat.
-    set offset [bank_offset $bank_pins]
-    set delay_buffers 0
-    for {set round 0} {$round < 4 && abs($offset) > 10} {incr round} {
-        if {$offset > 0} {
-            set bank_loads [add_delay_buffers $bank_loads 1 $centre_x $bank_y clkbuf_bank_delay]
-        } else {
-            set register_loads [add_delay_buffers $register_loads 1 $register_x $register_y clkbuf_register_delay]
-        }
-        estimate_parasitics -placement
-        set measured [bank_offset $bank_pins]
-        set count [expr {max(0, int(round(abs($measured) / max(1.0, abs($offset - $measured)))))}]
-        if {$measured * $offset < 0} {
-            set count 0
-        } elseif {$offset > 0} {
-            set bank_loads [add_delay_buffers $bank_loads $count $centre_x $bank_y clkbuf_bank_delay]
-        } else {
-            set register_loads [add_delay_buffers $register_loads $count $register_x $register_y clkbuf_register_delay]
-        }
-        incr delay_buffers [expr {$count + 1}]
-        estimate_parasitics -placement
-        set offset [bank_offset $bank_pins]
-    }
-    puts "clk delay buffers $delay_buffers, bank offset [format %.1f $offset] ps"
-}
-
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the register tree net that
-# brings the pin closest to the flops' mean arrival. Nets are tried nearest first.
-proc register_tree_nets {root} {
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-                    || [string match clkbuf_bank* [$inst getName]]} {
-                continue
-            }
-            set output [$inst findITerm Y]
-            if {[$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    return $nets
-}
-
 proc net_distance {net x y} {
     set nearest 1e12
     foreach iterm [$net getITerms] {
@@ -333,67 +202,6 @@ proc net_distance {net x y} {
         }
     }
     return $nearest
-}
-
-proc hang_srams {} {
-    global sram_pins
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set target [mean_clock_arrival clk slow]
-    puts "register mean arrival [format %.1f $target] ps"
-    set tree_nets [register_tree_nets [[$block findBTerm clk] getNet]]
-    set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    foreach iterm $sram_pins {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        lassign [$iterm getAvgXY] found x y
-        set box [$inst getBBox]
-        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-            set buffer_x [expr {[$box xMin] - 4 * $micron}]
-        } else {
-            set buffer_x [expr {[$box xMax] + 3 * $micron}]
-        }
-        set buffer_y [expr {min($y, [$box yMax] - 2 * $micron)}]
-
-        set label [regsub -all {[^A-Za-z0-9]+} $name _]
-        set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$label]
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer setPlacementStatus PLACED
-        set sram_net [odb::dbNet_create $block clk_sram_$label]
-        $sram_net setSigType CLOCK
-        [$buffer findITerm Y] connect $sram_net
-        $iterm connect $sram_net
-        set input [$buffer findITerm A]
-
-        set ranked {}
-        foreach net $tree_nets {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
-            if {$arrival < $target - 30} {
-                lappend ranked [list [net_distance $net $buffer_x $buffer_y] $net]
-            }
-        }
-        set best ""
-        set best_error 1e12
-        foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
-            set net [lindex $entry 1]
-            $input connect $net
-            estimate_parasitics -placement
-            set latency [get_property [get_pins $name/clk] arrival_max_rise]
-            $input disconnect
-            if {abs($latency - $target) < $best_error} {
-                set best $net
-                set best_error [expr {abs($latency - $target)}]
-            }
-        }
-        $input connect $best
-        estimate_parasitics -placement
-        puts "SRAM $name from [$best getName], \
-            [format %.1f [get_property [get_pins $name/clk] arrival_max_rise]] ps"
-    }
 }
 
 # LITE CLOCK DELAY
@@ -429,6 +237,7 @@ proc delay_lite_clock {} {
     }
     puts "lite_clk delay buffers $lite_buffers, [format %.1f $shortfall] ps short of clk"
 }
+
 
 # PORT REGISTERS
 # The port budgets count from the registers' mean arrival, and sign-off holds each port register

@@ -8,21 +8,28 @@ set_cells_and_layers
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+source [file join $flow_dir common clock_balance.tcl]
+
 # MACRO CLOCK PINS
 detach_macro_clocks
 
 # CLOCK TREE
-# The tree gets no non-default rule, since timing repair after it stops on one (ODB-0445).
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    {*}$tree_options -apply_ndr none
-shape_clock_tree
+# A level with a distribution of its own lays it out in build_clock_tree. Otherwise the tree
+# builder builds the whole tree. No tree gets a non-default rule, since timing repair after it
+# stops on one (ODB-0445).
+if {[llength [info procs build_clock_tree]]} {
+    build_clock_tree
+} else {
+    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        {*}$tree_options -apply_ndr none
+    shape_clock_tree
 
-# TREE BALANCE
-source [file join $flow_dir common clock_balance.tcl]
-balance_clock_tree [[$block findBTerm clk] getNet] [flop_mean clk] 25 60 clkbuf_balance
+    # TREE BALANCE
+    balance_clock_tree [[$block findBTerm clk] getNet] [flop_mean clk] 25 60 clkbuf_balance
 
-complete_clock_tree
+    complete_clock_tree
+}
 global_connect
 
 set_placement_padding -global -left 1 -right 1

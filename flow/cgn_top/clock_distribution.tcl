@@ -1,0 +1,642 @@
+# CLOCK DISTRIBUTION
+# clk runs from its south pin up a trunk to a tap between the four bank pins. From the tap a short
+# branch goes to each bank pin, a feed to each large clock gate, and a binary tree along the
+# spine's centre line to eight slices. The tree builder builds only each slice's register tree,
+# the subtree of every clock gate and the lite_clk tree. The budget of each segment is derived in
+# the floorplan note.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx24_ASAP7_75t_L
+set trunk_stage_um 130
+set feed_stage_um 100
+set large_gate_fanout 128
+set spine_levels 3
+set gate_group_um 30
+set gate_group_size 8
+set delay_step_ps 26.0
+set head_share 0.9
+
+# Groups of at most count pins whose bounding box spans at most span, taken in order of height.
+# Each group is {xmin ymin xmax ymax pins}.
+proc group_pins {iterms span count} {
+    set ordered {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend ordered [list $y $x $iterm]
+    }
+    set groups {}
+    foreach entry [lsort -real -index 0 [lsort -real -index 1 $ordered]] {
+        lassign $entry y x iterm
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] x0 y0 x1 y1 members
+            set x0 [expr {min($x0, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set x1 [expr {max($x1, $x)}]
+            set y1 [expr {max($y1, $y)}]
+            if {[llength $members] < $count && ($x1 - $x0) + ($y1 - $y0) <= $span} {
+                lset groups $index [list $x0 $y0 $x1 $y1 [concat $members [list $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y $x $y [list $iterm]]
+        }
+    }
+    return $groups
+}
+
+# A chain of buffers from net to the point (x, y), in stages of at most stage_length; the last
+# buffer stands at the point. Returns the net that the last buffer drives.
+proc lay_feed {net x0 y0 x y stage_length name cell} {
+    set count [expr {max(1, int(ceil((abs($x - $x0) + abs($y - $y0)) / double($stage_length))))}]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set net [add_clock_buffer ${name}_$stage $cell \
+            [expr {$x0 + ($x - $x0) * $stage / double($count)}] \
+            [expr {$y0 + ($y - $y0) * $stage / double($count)}] $net]
+    }
+    return $net
+}
+
+# The spine's column runs through the FIFO macros at its north end, so a node that would stand on
+# a macro goes 3 um past its east edge, into the logic strip.
+proc clear_of_macros {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return [expr {[$box xMax] + 3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        }
+    }
+    return $x
+}
+
+# BRANCH BALANCE
+# A head is the input of a clock gate, of a large gate's feed or of a buffer with only flops or an
+# SRAM below it.
+proc clock_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+proc cell_output {cell} {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        return [get_pins -of_objects $cell -filter "name == GCLK"]
+    }
+    return [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+proc flops_below {pin} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match *DF* $master] || [string match fakeram* $master]} {
+        return [list $pin]
+    }
+    if {![string match ICG* $master] && ![string match BUF* $master]} {
+        return {}
+    }
+    set found {}
+    foreach load [clock_loads [cell_output $cell]] {
+        lappend found {*}[flops_below $load]
+    }
+    return $found
+}
+
+proc gated_below {pin} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+        return 1
+    }
+    if {![string match BUF* $master]} {
+        return 0
+    }
+    foreach load [clock_loads [cell_output $cell]] {
+        if {[gated_below $load]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc head_list {pins} {
+    set heads {}
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            lappend heads $pin
+        } elseif {[string match BUF* $master]} {
+            if {[gated_below $pin]} {
+                lappend heads {*}[head_list [clock_loads [cell_output $cell]]]
+            } elseif {[llength [flops_below $pin]]} {
+                lappend heads $pin
+            }
+        }
+    }
+    return $heads
+}
+
+proc mean_late {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Each head gets delay buffers beside it until the mean late arrival of its flops at the slow
+# corner meets the target. The target is the head mean that the given share of the flops reach
+# by, so that a few deep heads do not hold the rest back.
+proc balance_heads {heads step share name} {
+    set flops [dict create]
+    foreach pin $heads {
+        dict set flops $pin [flops_below $pin]
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set means [dict create]
+        dict for {pin pins} $flops {
+            dict set means $pin [mean_late $pins]
+        }
+        if {$round == 0} {
+            set ranked {}
+            dict for {pin mean} $means {
+                lappend ranked [list $mean [llength [dict get $flops $pin]]]
+            }
+            set total 0
+            foreach entry $ranked {
+                incr total [lindex $entry 1]
+            }
+            set seen 0
+            foreach entry [lsort -real -index 0 $ranked] {
+                lassign $entry mean weight
+                incr seen $weight
+                if {$seen >= $share * $total} {
+                    set target $mean
+                    break
+                }
+            }
+        }
+        set added 0
+        dict for {pin mean} $means {
+            set count [expr {int(($target - $mean) / $step + 0.3)}]
+            if {$count < 1} {
+                continue
+            }
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            add_delay_buffers $pin $count $x $y $name
+            incr added $count
+        }
+        estimate_parasitics -placement
+        set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+        puts "$name round $round: [dict size $means] heads, target [format %.1f $target] ps,\
+            spread [format %.1f $spread] ps, $added delay buffers"
+        if {$added == 0} {
+            break
+        }
+    }
+}
+
+# FIFO CLOCK SOURCE
+# Nets reached from the tap through buffers only, without the bank branches and the SRAM buffers.
+proc distribution_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+                    || [string match clkbuf_bank_* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Only the write data pins count. Until the tree is in the constraints, the port budgets still
+# count from an ideal clock, so inputs near the ports read false hold misses here.
+proc macro_hold_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins [$inst getName]/wd_in*] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc place_fifo_clock {iterm nets target} {
+    set inst [$iterm getInst]
+    set buffer [[$iterm getNet] getFirstOutput]
+    set input [[$buffer getInst] findITerm A]
+    lassign [$input getAvgXY] found x y
+    set ranked {}
+    foreach net $nets {
+        lappend ranked [list [net_distance $net $x $y] $net]
+    }
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 19] {
+        set net [lindex $entry 1]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $arrival]
+        }
+    }
+    lassign $best net arrival
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    puts [format "FIFO clock %s from %s, %.1f ps against %.1f ps, write data hold %.1f ps" \
+        [$inst getName] [$net getName] $arrival $target [macro_hold_slack $inst]]
+}
+
+# Clock pins of the flops that drive a net through at most depth gates, named as the timer
+# names them (the database escapes brackets).
+proc fanin_registers {net depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[string match *DF* [[$inst getMaster] getName]]} {
+        return [list [string map {\\ ""} [$inst getName]]/CLK]
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[fanin_registers [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+
+proc delay_fifo_sources {heads macros hold_target latest step} {
+    set head_of [dict create]
+    foreach head $heads {
+        foreach flop [flops_below $head] {
+            dict set head_of [get_full_name $flop] $head
+        }
+    }
+    set sources [dict create]
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach name [fanin_registers [$iterm getNet] 6] {
+                if {[dict exists $head_of $name]} {
+                    dict set sources [get_full_name [dict get $head_of $name]] [dict get $head_of $name]
+                }
+            }
+        }
+    }
+    set loads [dict create]
+    dict for {name head} $sources {
+        dict set loads $name $head
+    }
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        if {[tcl::mathfunc::min {*}[lmap inst $macros {macro_hold_slack $inst}]] >= $hold_target} {
+            break
+        }
+        set moved 0
+        dict for {name pin} $loads {
+            set head [dict get $sources $name]
+            set flop_arrivals [lmap flop [flops_below $head] {get_property $flop arrival_max_rise}]
+            if {[tcl::mathfunc::max {*}$flop_arrivals] + $step > $latest} {
+                continue
+            }
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            dict set loads $name [add_delay_buffers $pin 1 $x $y clkbuf_fifo_source_delay]
+            incr added
+            incr moved
+        }
+        estimate_parasitics -placement
+        if {$moved == 0} {
+            break
+        }
+    }
+    set worst [tcl::mathfunc::min {*}[lmap inst $macros {macro_hold_slack $inst}]]
+    puts [format "FIFO write data: %d source heads, %d delay buffers, hold %.1f ps" \
+        [dict size $sources] $added $worst]
+}
+
+# BANK ALIGNMENT
+# Sign-off of the clock through both levels reads every sink at the slow corner with the late
+# derate, where a bank's flops lie at its pin arrival plus its own tree times 1.05. The spine's
+# mean register arrival is aligned to the middle of that window.
+proc bank_window {bank_pins} {
+    set low 1e9
+    set high 0.0
+    foreach iterm $bank_pins {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
+        set low [expr {min($low, $arrival + 1.05 * [bank_tree_latency slow min])}]
+        set high [expr {max($high, $arrival + 1.05 * [bank_tree_latency slow max])}]
+    }
+    puts [format "bank window %.1f to %.1f ps at the slow corner" $low $high]
+    return [list $low $high]
+}
+
+proc bank_window_offset {bank_pins} {
+    set late 0.0
+    foreach iterm $bank_pins {
+        set pin [get_pins [[$iterm getInst] getName]/clk]
+        set late [expr {$late + [get_property $pin arrival_max_rise] / [llength $bank_pins]}]
+    }
+    lassign [register_arrivals clk] register_late
+    set offset [expr {$register_late - $late - 1.05 * [bank_internal_latency slow]}]
+    puts "bank offset [format %.1f $offset] ps at the slow corner"
+    return $offset
+}
+
+proc build_clock_tree {} {
+    global bank_pins sram_pins trunk_cell tap_cell trunk_stage_um feed_stage_um large_gate_fanout \
+        spine_levels gate_group_um gate_group_size delay_step_ps head_share
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+
+    # TAP
+    set tap_x 0
+    set tap_y 0
+    foreach iterm $bank_pins {
+        lassign [$iterm getAvgXY] found x y
+        set tap_x [expr {$tap_x + $x / [llength $bank_pins]}]
+        set tap_y [expr {$tap_y + $y / [llength $bank_pins]}]
+    }
+
+    # CLOCK GATES
+    # Each gate moves to the middle of its registers, so that the long wire comes ahead of the
+    # gate on a tree buffer and the gate drives a short one.
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - $width) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }
+
+    # TRUNK
+    # The first buffer stands 2 um inside the core from the port, so that the port's driver sees
+    # almost no wire.
+    set clk_port [$block findBTerm clk]
+    set port_net [$clk_port getNet]
+    set port_box [$clk_port getBBox]
+    set core [$block getCoreArea]
+    set inset [expr {2 * $micron}]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set port_x [expr {min(max($port_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set port_y [expr {min(max($port_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set spine_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $spine_sinks {
+        $iterm disconnect
+    }
+    set first [add_clock_buffer clkbuf_trunk_0 $trunk_cell $port_x $port_y $port_net]
+    set length [expr {abs($tap_x - $port_x) + abs($tap_y - $port_y)}]
+    set stages [expr {max(1, int(ceil($length / double($trunk_stage_um * $micron))))}]
+    set net $first
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set net [add_clock_buffer clkbuf_trunk_$stage $trunk_cell \
+            [expr {$port_x + ($tap_x - $port_x) * $stage / double($stages)}] \
+            [expr {$port_y + ($tap_y - $port_y) * $stage / double($stages)}] $net]
+    }
+    set tap_net [add_clock_buffer clkbuf_tap $tap_cell $tap_x $tap_y $net]
+    puts "clk trunk [expr {$stages + 1}] buffers over [format %.1f [expr {$length / double($micron)}]] um,\
+        tap at [format %.1f [expr {$tap_x / double($micron)}]] [format %.1f [expr {$tap_y / double($micron)}]]"
+
+    # BANK BRANCHES
+    # One buffer beside each bank pin, just outside the bank. The pins lie symmetric about the
+    # tap, so the four branches see the same wire.
+    foreach iterm $bank_pins {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set box [$inst getBBox]
+        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+            set x [expr {[$box xMin] - 4 * $micron}]
+        } else {
+            set x [expr {[$box xMax] + 3 * $micron}]
+        }
+        $iterm connect [add_clock_buffer clkbuf_bank_[$inst getName] $trunk_cell $x $y $tap_net]
+    }
+
+    # LARGE CLOCK GATES
+    # A gate over more than 128 registers has the deepest subtree, so it gets a feed of its own
+    # from the tap with its last buffer beside the gate.
+    set feed_heads {}
+    foreach iterm $spine_sinks {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]
+                || [llength [[[$inst findITerm GCLK] getNet] getITerms]] <= $large_gate_fanout + 1} {
+            continue
+        }
+        set index [lsearch -exact $spine_sinks $iterm]
+        set spine_sinks [lreplace $spine_sinks $index $index]
+        lassign [$iterm getAvgXY] found x y
+        set name clkbuf_feed_[llength $feed_heads]
+        $iterm connect [lay_feed $tap_net $tap_x $tap_y $x $y [expr {$feed_stage_um * $micron}] $name $trunk_cell]
+        lappend feed_heads ${name}_1
+    }
+
+    # SPINE DISTRIBUTION
+    # The spine's sinks are split by height into slices of equal height, and a binary tree of
+    # buffers runs from the tap to the middle of each slice along the tap's column. Each slice node
+    # drives a root buffer for the slice's register tree and its clock gates in groups of at most
+    # eight within 30 um, each group on a buffer of its own.
+    set ys [lmap iterm $spine_sinks {lindex [$iterm getAvgXY] 2}]
+    set spine_low [tcl::mathfunc::min {*}$ys]
+    set spine_high [tcl::mathfunc::max {*}$ys]
+    set nodes [list $tap_net]
+    for {set level 1} {$level <= $spine_levels} {incr level} {
+        set height [expr {($spine_high - $spine_low) / double(1 << $level)}]
+        set next {}
+        for {set index 0} {$index < (1 << $level)} {incr index} {
+            set y [expr {$spine_low + ($index + 0.5) * $height}]
+            set parent [lindex $nodes [expr {$index / 2}]]
+            lappend next [add_clock_buffer clkbuf_spine_${level}_$index $trunk_cell [clear_of_macros $tap_x $y] $y $parent]
+        }
+        set nodes $next
+    }
+    set slice_height [expr {($spine_high - $spine_low) / double(1 << $spine_levels)}]
+    for {set index 0} {$index < [llength $nodes]} {incr index} {
+        set flops($index) {}
+        set gates($index) {}
+    }
+    foreach iterm $spine_sinks y $ys {
+        set index [expr {min([llength $nodes] - 1, int(($y - $spine_low) / $slice_height))}]
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates($index) $iterm
+        } else {
+            lappend flops($index) $iterm
+        }
+    }
+    set tree_nets {}
+    set gate_groups 0
+    for {set index 0} {$index < [llength $nodes]} {incr index} {
+        foreach group [group_pins $gates($index) [expr {$gate_group_um * $micron}] $gate_group_size] {
+            lassign $group x0 y0 x1 y1 members
+            set net [add_clock_buffer clkbuf_gates_[incr gate_groups] BUFx12_ASAP7_75t_L \
+                [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [lindex $nodes $index]]
+            foreach iterm $members {
+                $iterm connect $net
+            }
+        }
+        if {![llength $flops($index)]} {
+            continue
+        }
+        set y [expr {$spine_low + ($index + 0.5) * $slice_height}]
+        set net [add_clock_buffer clkbuf_slice_$index $trunk_cell [clear_of_macros $tap_x $y] $y [lindex $nodes $index]]
+        foreach iterm $flops($index) {
+            $iterm connect $net
+        }
+        lappend tree_nets [$net getName]
+    }
+    puts "spine [llength $spine_sinks] sinks in [llength $nodes] slices, $gate_groups gate groups,\
+        [llength $feed_heads] large gates fed from the tap"
+
+    # LOG FIFO SRAMS
+    # Each SRAM gets a buffer of its own beside its clock pin, fed from the node of its slice.
+    foreach iterm $sram_pins {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set box [$inst getBBox]
+        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+            set x [expr {[$box xMin] - 4 * $micron}]
+        } else {
+            set x [expr {[$box xMax] + 3 * $micron}]
+        }
+        set y [expr {min($y, [$box yMax] - 2 * $micron)}]
+        set index [expr {max(0, min([llength $nodes] - 1, int(($y - $spine_low) / $slice_height)))}]
+        set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+        $iterm connect [add_clock_buffer clkbuf_sram_$label BUFx12_ASAP7_75t_L $x $y [lindex $nodes $index]]
+    }
+
+    # TREES
+    # The tree builder builds the slice register trees, every gate's subtree and the lite_clk
+    # tree, and leaves the trunk, the distribution and the feeds as they are.
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    lappend tree_nets [[[$block findBTerm lite_clk] getNet] getName]
+    clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+        -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
+    shape_clock_tree
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+
+    # HEADS
+    set spine_heads [head_list [clock_loads [get_pins clkbuf_tap/Y]]]
+    set spine_heads [lmap pin $spine_heads \
+        {expr {[string match clkbuf_bank_* [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin}}]
+    set sram_heads [lmap pin $spine_heads \
+        {expr {[string match clkbuf_sram_* [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}}]
+    set spine_heads [lmap pin $spine_heads {expr {[lsearch -exact $sram_heads $pin] < 0 ? $pin : [continue]}}]
+    balance_heads $spine_heads $delay_step_ps $head_share clkbuf_branch_delay
+
+    # SUBTREE BALANCE
+    balance_clock_tree $port_net [flop_mean clk] 25 60 clkbuf_balance
+
+    # BANK ALIGNMENT
+    # Delay buffers go in at the tap, ahead of the bank branches or ahead of the spine and the
+    # feeds. Each round measures one buffer on the early side and adds what the offset needs. An
+    # offset under half a buffer's step (13 ps) is left.
+    set bank_loads [lmap iterm $bank_pins {get_pins clkbuf_bank_[[$iterm getInst] getName]/A}]
+    set spine_loads {}
+    foreach iterm [[$block findNet [$tap_net getName]] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && ![string match clkbuf_bank_* $name]} {
+            lappend spine_loads [get_pins $name/A]
+        }
+    }
+    set offset [bank_window_offset $bank_pins]
+    set delay_buffers 0
+    for {set round 0} {$round < 4 && abs($offset) > 13} {incr round} {
+        if {$offset > 0} {
+            set bank_loads [add_delay_buffers $bank_loads 1 $tap_x $tap_y clkbuf_bank_delay]
+        } else {
+            set spine_loads [add_delay_buffers $spine_loads 1 $tap_x $tap_y clkbuf_spine_delay]
+        }
+        estimate_parasitics -placement
+        set measured [bank_window_offset $bank_pins]
+        set count [expr {max(0, int(round(abs($measured) / max(1.0, abs($offset - $measured)))))}]
+        if {$measured * $offset < 0} {
+            set count 0
+        } elseif {$offset > 0} {
+            set bank_loads [add_delay_buffers $bank_loads $count $tap_x $tap_y clkbuf_bank_delay]
+        } else {
+            set spine_loads [add_delay_buffers $spine_loads $count $tap_x $tap_y clkbuf_spine_delay]
+        }
+        incr delay_buffers [expr {$count + 1}]
+        estimate_parasitics -placement
+        set offset [bank_window_offset $bank_pins]
+    }
+    puts "clk bank alignment buffers $delay_buffers, bank offset [format %.1f $offset] ps"
+
+    # FIFO CLOCKS
+    # The FIFO macros' write data pins need 50 ps of hold against the packer's flops, which
+    # takes the macros' clock about 60 ps ahead of those flops at the slow corner. The macros
+    # therefore go to the early edge of the banks' window and the packer's branches towards its
+    # late edge. Each macro's buffer is fed from the nearby tree net that brings its clock pin
+    # closest to 5 ps inside the early edge. Then each head of the flops that launch the write
+    # data gets delay buffers, one at a time, until the data pins keep 10 ps of hold at the fast
+    # corner or its flops would pass the late edge.
+    lassign [bank_window $bank_pins] window_low window_high
+    set tree_nets [distribution_nets $tap_net]
+    foreach iterm $sram_pins {
+        place_fifo_clock $iterm $tree_nets [expr {$window_low + 5}]
+    }
+    delay_fifo_sources $spine_heads [lmap iterm $sram_pins {$iterm getInst}] 10.0 $window_high \
+        $delay_step_ps
+
+    # Heads whose flops' mean lies outside the banks' window are only reported, since no step here
+    # can bring a head earlier.
+    set outside 0
+    foreach head $spine_heads {
+        set mean [mean_late [flops_below $head]]
+        if {$mean < $window_low || $mean > $window_high} {
+            incr outside
+            puts [format "head %s at %.1f ps outside the banks' window" [get_full_name $head] $mean]
+        }
+    }
+    puts "heads outside the banks' window: $outside of [llength $spine_heads]"
+
+    delay_lite_clock
+    delay_port_registers
+    estimate_parasitics -placement
+}
