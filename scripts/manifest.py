@@ -1,5 +1,4 @@
 import argparse
-import hashlib
 import os
 import shutil
 import subprocess
@@ -45,14 +44,6 @@ def views(level, run, sdc):
         rows.append((f"{level}_{mode}_resolved.sdc", os.path.join(sdc, f"{level}_{mode}.sdc"),
                      os.path.join(sdc, f"{level}_{mode}.log")))
     return rows
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def git(*command):
@@ -101,7 +92,7 @@ def main():
         shutil.copyfile(source, target)
         size = os.path.getsize(target)
         total += size
-        lines.append((f"{level}/{name}", str(size), sha256(target), source, log))
+        lines.append((f"{level}/{name}", str(size), handoff_sdc.sha256(target), source, log))
 
     # TIMING WITH THE WRITTEN SDC
     failures, timing = handoff_sdc.check(args.output, args.signoff, {"cgn_bank": args.bank, "cgn_top": args.top},

@@ -58,6 +58,17 @@ proc lay_feed {net x0 y0 x y stage_length name cell} {
     return $net
 }
 
+# The x of a buffer just outside a macro, on the side of the given pin.
+proc beside_pin {iterm} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        return [expr {[$box xMin] - 4 * $micron}]
+    }
+    return [expr {[$box xMax] + 3 * $micron}]
+}
+
 # The spine's column runs through the FIFO macros at its north end, so a node that would stand on
 # a macro goes 3 um past its east edge, into the logic strip.
 proc clear_of_macros {x y} {
@@ -443,13 +454,7 @@ proc build_clock_tree {} {
     foreach iterm $bank_pins {
         set inst [$iterm getInst]
         lassign [$iterm getAvgXY] found x y
-        set box [$inst getBBox]
-        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-            set x [expr {[$box xMin] - 4 * $micron}]
-        } else {
-            set x [expr {[$box xMax] + 3 * $micron}]
-        }
-        $iterm connect [add_clock_buffer clkbuf_bank_[$inst getName] $trunk_cell $x $y $tap_net]
+        $iterm connect [add_clock_buffer clkbuf_bank_[$inst getName] $trunk_cell [beside_pin $iterm] $y $tap_net]
     }
 
     # LARGE CLOCK GATES
@@ -531,13 +536,8 @@ proc build_clock_tree {} {
     foreach iterm $sram_pins {
         set inst [$iterm getInst]
         lassign [$iterm getAvgXY] found x y
-        set box [$inst getBBox]
-        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-            set x [expr {[$box xMin] - 4 * $micron}]
-        } else {
-            set x [expr {[$box xMax] + 3 * $micron}]
-        }
-        set y [expr {min($y, [$box yMax] - 2 * $micron)}]
+        set x [beside_pin $iterm]
+        set y [expr {min($y, [[$inst getBBox] yMax] - 2 * $micron)}]
         set index [expr {max(0, min([llength $nodes] - 1, int(($y - $spine_low) / $slice_height)))}]
         set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
         $iterm connect [add_clock_buffer clkbuf_sram_$label BUFx12_ASAP7_75t_L $x $y [lindex $nodes $index]]
