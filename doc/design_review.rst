@@ -192,3 +192,83 @@ Second round
      - The next ENABLE after a formula write reinitialises every bank and
        logs a clear record.
      - ``ageing``, last phase
+
+Top clock distribution
+----------------------
+
+The top's clock distribution was changed after release 1.0: a trunk from the
+``clk`` pin to a tap between the four bank pins, a branch to each bank pin,
+a binary tree along the spine to eight slices, and the tree builder only
+below the slice roots and the clock gates. One reviewer had only the
+specification and the plan of the change, recomputed its budget from the
+tree-stage estimate (banks' window 462 to 548 ps, spine sinks 475 to 531 ps)
+and reported the cases below. Nothing was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G
+     - The flat skew of 86 ps is the banks' own window, so a bank pin that
+       routes 15 ps late reaches 101 ps.
+     - serious
+     - The bank's sinks must span less. A bank tree with the SRAMs on a
+       trunk of their own took the span from 80 to 33 ps at the tree stage
+       (``bank_tree_1``), not yet in the flow.
+     - flat clock report of a routed build; not yet run on the new
+       distribution
+   * - H
+     - The alignment's threshold of 15 ps against a step of 25 to 50 ps
+       could move the banks by 50 ps and take insertion to 598 ps.
+     - serious
+     - Alignment buffers are BUFx4 (about 26 ps), and an offset under half
+       a step is left.
+     - tree-stage log, ``top_clock_1``
+   * - I
+     - Padding only delays, so heads above the 90% target stay late, and
+       the two large gates hold 10.6% of the spine's flops.
+     - serious
+     - The large gates get a feed of their own from the tap. Heads outside
+       the banks' window are reported after the alignment.
+     - tree-stage log, ``top_clock_1``
+   * - J
+     - Alignment at the slow corner alone can leave the banks tens of ps
+       off at the fast one, on the 904 bank link bits.
+     - serious
+     - None in the tree. Hold at the fast corner is repaired on those links
+       at the tree and global route stages.
+     - hold at FF at the tree stage, ``top_clock_1``
+   * - K
+     - The FIFO macros' hold was taken as 50 ps, where the typical-only
+       view with its doubled derate needs 55 ps at the fast corner.
+     - minor
+     - The tree reads hold on the macros' write data pins at the fast
+       corner instead of a figure. It showed the macros must sit about
+       60 ps ahead of the packer's flops at the slow corner.
+     - ``top_clock_1``
+   * - L
+     - Slice nodes along the tap's column at the north end stand on the
+       FIFO macros.
+     - minor
+     - A node that would stand on a macro goes 3 um past its east edge.
+     - tree-stage placement, ``top_clock_1``
+   * - M
+     - The per-level budgets of the plan (250 ps bank, 50 ps skew) are not
+       met, and the total passes only because the spine sits inside the
+       banks' window.
+     - minor
+     - The floorplan note states the budget as the banks' window with the
+       spine's sinks inside it.
+     - floorplan note, clock section
+   * - N
+     - lite_clk is aligned to clk's mean through a long chain from a
+       separate pin, with no common path to credit.
+     - minor
+     - None. The register port's crossings are timed at both corners at
+       every stage.
+     - setup and hold at the tree and global route stages
