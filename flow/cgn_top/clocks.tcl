@@ -91,3 +91,65 @@ proc report_clock_figures {stage} {
     close $handle
     puts "CLOCKS $figures"
 }
+
+# CLOCK BALANCE AFTER ROUTING
+# The tree is balanced on estimated wires. Once routed, the distribution's long wires on the upper
+# layers came out up to 20 ps faster than the estimate and the packer's delayed branches 18 ps
+# slower, which spread the spine's flops from 74 to 110 ps (top_clock_1). Each leaf whose earliest
+# flop lies more than 90 ps ahead of the latest sink through both levels therefore gets BUFx4
+# delay buffers ahead of its driver, as long as its latest flop stays 5 ps inside that sink. The
+# new nets are a few micrometres long, so the repair that follows times them as bare pins with
+# little error.
+proc balance_routed_clock {} {
+    set step 26.0
+    set high 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+            if {[[$inst getMaster] getName] eq "cgn_bank"} {
+                set arrival [expr {$arrival + 1.05 * [bank_tree_latency slow max]}]
+            }
+            set high [expr {max($high, $arrival)}]
+        }
+    }
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set high [expr {max($high, $arrival)}]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaves [$net getName] $arrival
+    }
+    set floor [expr {$high - 90.0}]
+    set delayed 0
+    set buffers 0
+    dict for {name arrivals} $leaves {
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        if {$earliest >= $floor} {
+            continue
+        }
+        set count [expr {int(ceil(($floor - $earliest) / $step))}]
+        set count [expr {min($count, int(floor(($high - 5.0 - $latest) / $step)))}]
+        set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+        if {$count < 1 || $driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set loads [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $input"]
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clkbuf_routed_delay -net_name clkbuf_routed_delay_net]
+            set loads [get_pins [get_full_name $buffer]/A]
+        }
+        incr delayed
+        incr buffers $count
+    }
+    puts [format "ROUTED_BALANCE latest sink %.1f ps, %d leaves delayed by %d buffers" \
+        $high $delayed $buffers]
+}

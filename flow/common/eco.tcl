@@ -115,6 +115,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK BALANCE
+if {[info commands balance_routed_clock] ne ""} {
+    report_clock_figures 5_2_eco_before
+    balance_routed_clock
+}
+
 # CLOCK PIN SLEW
 # The target applies to flops at the slow corner, whose edges read 8 to 12% slower there than at
 # the typical corner that sign-off limits. The driver of a leaf net over it takes SLVT, and a net
