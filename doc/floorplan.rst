@@ -362,7 +362,11 @@ register port. Each bank's ``clk`` pin is in the middle of its pin group.
 The limit is 600 ps of insertion and 100 ps of skew from the top pin to every
 flop and SRAM through both levels, at the slow corner with derates. The plan
 gives 300 ps to the top trunk and 250 ps to the bank tree, 550 ps in all, or
-578 ps with the 5% late derate.
+578 ps with the 5% late derate. The bank's tree came out at 204 to 286 ps in
+its view, over both its insertion and its skew share. We therefore hold the
+total as a window: the banks' flops at their pin arrival plus the view's tree
+under the late derate, and every top sink inside that window or as little
+outside it as the skew limit allows.
 
 The bank's tree is built by the tree builder with the clock gates clustered
 within 50 um, as registers are. Its delay buffers are taken out again, and
@@ -382,18 +386,102 @@ past a clock gate, and one more than 25 ps before it gets a BUFx4 ahead of it.
 A move that does not bring its subtree closer, or leaves a load over 100 ps of
 estimated slew, is undone.
 
-In the top, the four bank pins and the two FIFO macros are taken off ``clk``
-before the tree is built for the spine's registers. The banks then get a trunk
-of their own, four BUFx12 up the spine to the middle of the four bank pins, a
-BUFx12 split there and a BUFx12 beside each pin. Delay buffers go in ahead of
-the split, or ahead of the register tree, until each bank's pin arrival plus
-its own tree (the midpoint of the view's ``min_`` and
-``max_clock_tree_path``) meets the spine's mean register arrival. Each FIFO
-macro gets a BUFx4 beside its clock pin. A chain of BUFx4 ahead of the
-``lite_clk`` tree brings its registers to ``clk``'s mean, because the two
-clocks are timed as synchronous. In the spine, leaf nets whose loads span more
-than 90 um are split, and port registers more than 30 ps ahead of the mean get
-a buffer on their leaf, since sign-off holds them within 50 ps of it.
+In the top, ``clk`` has a distribution of our own
+(``flow/cgn_top/clock_distribution.tcl``). The four bank pins and the two
+FIFO macros are taken off ``clk`` first, and every buffer below is placed by
+the script from the positions of the pins it serves.
+
+* A trunk runs from the ``clk`` pin up the spine's centre column: a BUFx16f
+  2 um inside the core, so that the pin's driver sees almost no wire, one
+  more BUFx16f after 130 um, and a BUFx24 tap at the centroid of the four
+  bank pins (151, 257 um).
+* Each bank pin gets a BUFx16f beside it, just outside the bank, fed from
+  the tap. The pins lie symmetric about the tap, so the four branches carry
+  the same wire.
+* A binary tree of BUFx16f runs from the tap along the same column to the
+  middle of eight slices of equal height (nodes at 128, 64 and 32 um from
+  their parents). A node that would stand on a FIFO macro goes 3 um past
+  its east edge.
+* Each slice node drives a BUFx16f root for the slice's ungated registers,
+  whose tree the tree builder builds, and the slice's clock gates in groups
+  of at most eight within 30 um, each group on a BUFx12. Every gate is moved
+  to the middle of its registers first, so that it drives a short wire.
+* The two gates with more than 128 registers (``u_log.u_writer`` data, 512,
+  and ``u_outbound_pipe`` stage, 249) get a feed of their own from the tap,
+  a BUFx16f every 100 um.
+
+The tree builder is given only the slice roots, the gates' output nets and
+``lite_clk``, so it builds nothing above them. It does not balance the
+branches against each other, which the next steps do at the slow corner on
+estimated wires.
+
+* Each head (a clock gate, or a buffer with only flops below it) gets BUFx4
+  delay buffers beside it until its flops' mean reaches the mean that 90% of
+  the spine's flops reach by. A subtree more than 25 ps from the flops' mean
+  is then moved as in the bank.
+* The banks are aligned to the spine. The flat clock report reads a bank's
+  flops at its pin arrival plus the view's tree times the late derate of
+  1.05, so the spine's mean is held within half a BUFx4 step (13 ps) of the
+  middle of that window.
+* The FIFO macros' write data pins need 50 ps of hold (55 ps with the
+  typical view's doubled derate) against the packer's flops. The packer's
+  branches pass a clock gate and speed up about twice as much from the slow
+  to the fast corner as a buffer branch, so the macros must sit about 60 ps
+  ahead of those flops at the slow corner. Each macro's buffer is fed from
+  the nearby tree net that brings it closest to 5 ps inside the early edge
+  of the banks' window, and the heads of the flops that launch the write
+  data get one BUFx4 at a time until the data pins keep 10 ps of hold at the
+  fast corner, as long as their flops stay inside the window's late edge.
+* A chain of BUFx4 ahead of the ``lite_clk`` tree brings its registers to
+  ``clk``'s mean, because the two clocks are timed as synchronous. Leaf nets
+  whose loads span more than 90 um are split, and port registers more than
+  30 ps ahead of the mean get a buffer on their leaf.
+
+No clock net has a non-default rule. The double-width trunk of
+``top_route_5`` overflowed global route beside the M7 straps over the banks,
+and a first trial of this distribution overflowed in the FIFO strip instead,
+where 3,000 hold buffers on the macros' write data pins had gone in
+(``top_clock_1``).
+
+The budget below is derived from the trunk's stages and read at the tree
+stage of ``top_clock_1`` on the release placement, at the slow corner with
+the late derate.
+
+.. list-table:: Top ``clk`` budget by segment, tree stage
+   :header-rows: 1
+
+   * - segment
+     - wire and driver
+     - arrival
+   * - pin to the first trunk buffer
+     - BUFx4 driving cell, 2 um
+     - 31 ps at its output
+   * - trunk to the tap
+     - two BUFx16f and BUFx24 stages of 127 um
+     - 169 ps at the tap
+   * - tap to the bank pins
+     - about 55 um each, BUFx16f, 15.9 fF pin
+     - 248 ps
+   * - bank pin to its flops
+     - the bank's view, 204 to 286 ps, times 1.05
+     - 462 to 549 ps
+   * - tap to the slice nodes
+     - three BUFx16f levels, 128, 64 and 32 um
+     - 357 to 408 ps
+   * - slice nodes to the spine's flops
+     - slice tree or gate group, gate and gated tree, delay to the target
+     - 462 to 550 ps, mean 499 ps
+   * - FIFO macros
+     - slice tree net and BUFx12
+     - 462 and 472 ps
+
+The flat estimate at the tree stage is 550.9 ps of insertion and 88.9 ps of
+skew, against 600 ps and 100 ps. The skew is set by the banks' own window
+(87 ps), so the spine's sinks must stay inside it. Routing moved the
+release's arrivals by up to 25 ps, which leaves little room. A bank tree
+whose sinks span 33 ps at the tree stage was built (``bank_tree_1``) but is
+not in the flow yet, because the FIFO macros' rule above still places them
+by the banks' window.
 
 After routing, the repair stage takes the driver of any leaf whose flops read
 over 64 ps of slew at SS to SLVT, and cuts the leaf until no flop or clock gate
