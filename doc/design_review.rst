@@ -220,8 +220,9 @@ and reported the cases below. Nothing was run for the review itself.
      - The bank's sinks must span less. A bank tree with the SRAMs on a
        trunk of their own took the span from 80 to 33 ps at the tree stage
        (``bank_tree_1``), not yet in the flow.
-     - flat clock report of a routed build; not yet run on the new
-       distribution
+     - flat clock report of the routed trial ``top_clock_2`` (94.7 ps
+       after the clock balance on extracted parasitics, 109.7 ps before
+       it) and of the release build
    * - H
      - The alignment's threshold of 15 ps against a step of 25 to 50 ps
        could move the banks by 50 ps and take insertion to 598 ps.
