@@ -483,7 +483,16 @@ whose sinks span 33 ps at the tree stage was built (``bank_tree_1``) but is
 not in the flow yet, because the FIFO macros' rule above still places them
 by the banks' window.
 
-After routing, the repair stage takes the driver of any leaf whose flops read
+After routing, the repair stage first balances the top's clock on extracted
+parasitics. Each leaf whose earliest flop lies more than 90 ps ahead of the
+latest sink through both levels gets BUFx4 delay buffers beside its driver,
+as long as its latest flop stays 5 ps inside that sink. The distribution's
+long wires, which the placement estimate takes as M5, came out up to 20 ps
+faster on the upper layers, and this step took the routed trial from 109.7
+to 94.7 ps of flat skew (``top_clock_2``). It is in the flow after release
+1.1.
+
+The repair stage then takes the driver of any leaf whose flops read
 over 64 ps of slew at SS to SLVT, and cuts the leaf until no flop or clock gate
 lies more than 50 um from its driver. The tree stage's single cut had left two
 ``u_registers.response_data`` flops 116 um from theirs. The FIFO macros keep

@@ -65,5 +65,13 @@ What failed or was not run
   before, and its swaps then left this endpoint at -2.8 ps.
 * Skew passes by 5.3 ps only, and the earliest sinks are the FIFO macro at
   473.0 ps and the banks' bitmap macros at 477.2 ps.
+* A second run routed and extracted the delayed leaves before the repair,
+  one more full detailed route in the stage (20 minutes). It read the clock
+  at 569.2 ps and 98.1 ps on the flow's figures, and setup at -28 ps before
+  the repair. Its first setup pass still read -1,830.8 ps on 15 endpoints,
+  so the reading does not come from the new buffers' unrouted nets but
+  from the clock cuts and driver swaps that follow them, and the swaps left
+  -9.9 ps. The run was stopped before its last routing, and the extra pass
+  is not in the flow.
 * No sign-off was run on this database, and the bank was the one of
   ``release_3``.
