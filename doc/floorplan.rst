@@ -502,57 +502,49 @@ their drivers, since they are the tree's earliest sinks.
    :header-rows: 1
 
    * - figure
-     - value
-     - run
+     - ``release_3``
+     - ``release_4``
    * - bank tree, mean insertion and skew
      - 264.5 ps, 69.7 ps
-     - ``release_3``
+     - the same bank
    * - bank ``clk`` pins in the top
      - 307.3 to 309.3 ps
-     - ``release_3``
+     - 252 to 261 ps
    * - spine register mean, ``clk``
      - 522.7 ps
-     - ``release_3``
+     - 478.4 ps
    * - FIFO macro clock pins
      - 498.9, 511.1 ps
-     - ``release_3``
+     - 468.2, 480.2 ps
    * - spine register mean, ``lite_clk``
      - 559.9 ps
-     - ``release_3``
-   * - ``clk`` through both levels, insertion and skew
+     - 501.5 ps
+   * - ``clk`` through both levels, insertion and skew (flat)
      - 611.7 ps, 112.8 ps
-     - ``release_3``, flat clock report
-   * - ``lite_clk`` through both levels, insertion and skew
+     - 563.6 ps, 110.0 ps
+   * - ``lite_clk`` through both levels, insertion and skew (flat)
      - 596.8 ps, 5.2 ps
-     - ``release_3``, flat clock report
+     - 540.8 ps, 16.8 ps
 
-The routed trees of ``release_3`` are drawn by level in
-``figures/cgn_top_clock.png`` and ``figures/cgn_bank_clock.png``
-(``scripts/clock_picture.py``).
+The routed top tree of ``release_4`` is drawn by level in
+``figures/cgn_top_clock.png``, and the bank's of ``release_3`` (the same bank)
+in ``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
 
 Open
 ~~~~
 
-* ``clk`` reaches its latest flops in 611.7 ps against 600 ps. They are a
-  bank's ``u_hairpin_lane`` stage 8 registers, at the bank pin's 309 ps plus
-  the bank's own latest latency under the late derate. The earliest sinks are
-  the FIFO macros at 498.9 ps, which puts the skew at 112.8 ps against 100 ps.
-* The banks' sinks span 84 ps and the spine's 96 ps, so both must fit one
-  window of 100 ps that ends below 600 ps.
-* The balance is judged on estimated wires, and the routed spine tree
-  depends on which of its two outcomes the placement mirroring gives. With
-  33,150 cells at global route the spine's latest flop routes to 594.7 ps
-  (``release_2``, ``release_3``), with 33,154 to 609.7 ps (``top_route_7``)
-  and 609.3 ps (``top_eco_3``).
-* SLVT on the bank pins' branch and a BUFx2 ahead of each FIFO macro's
-  buffer, after routing, moved the bank pins 15 ps earlier and the FIFO
-  macros 9 to 14 ps later (``top_eco_3``). That build had the later spine,
-  so its insertion stayed at 609.3 ps. A clock change after routing must
-  measure each build's arrivals, and be routed and extracted before the
-  timing repair reads it.
-* A stage of our own with a trunk to a central tap (``top_route_5``) reached
-  about 510 ps of flat insertion at global route on the old grid, but its
-  double-width clock nets overflowed global route on the current one.
+* In ``release_4`` the skew through both levels is 110.0 ps, from
+  ``u_log.g_bank[0]`` registers at 453.6 ps to the packer's delayed flops at
+  563.6 ps. The tree stage had the spine inside the banks' window (88.9 ps on
+  the flat estimate). Routing moved the leaves on the distribution's long
+  wires up to 20 ps earlier and the packer 18 ps later. The balance after
+  routing, on main since, took a routed trial to 94.7 ps (``top_clock_2``).
+* The banks' own sinks span 87 ps under the late derate, and the FIFO macros
+  need about 60 ps between their clock and the packer's flops, so the skew
+  has little room left. A bank tree with its SRAMs on trunks of their own
+  (``bank_tree_1``) narrows the banks' span to 43 ps at global route. It can
+  go into the flow once the top places the FIFO macros and the packer by the
+  window of all its sinks rather than by the banks'.
 
 Routing layers
 --------------

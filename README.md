@@ -11,20 +11,23 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
-The picture is drawn from the routed databases of the release run
-(`release_3`) by `scripts/floorplan_picture.py`: the banks with their
-orientation and SRAM outlines, the two log FIFO macros, the spine's
-standard-cell density and the north and south pin bands.
+The picture is drawn from the routed databases of the build `release_4` by
+`scripts/floorplan_picture.py`: the banks with their orientation and SRAM
+outlines, the two log FIFO macros, the spine's standard-cell density and the
+north and south pin bands.
 
-**Both levels give SIGNOFF PASS, but the design is not signed off at all its
-targets: the clock through both levels misses its insertion and skew
-limits.** Release 1.0 is commit `fd61825`. One uninterrupted `make signoff`
-of that commit in a fresh clone with an empty build folder (run `release_3`)
-gave SIGNOFF PASS for `cgn_bank` with 28 checks and for `cgn_top` with 29,
-with an empty pending list. The project's own flat timing across both levels
-passes in both modes at SS and FF. The flat clock report does not: `clk`
-reaches the banks' latest flops in 611.7 ps against 600 ps, and its skew is
-112.8 ps against 100 ps, from the FIFO macros at 498.9 ps.
+**The signed-off release is still release 1.0 (commit `fd61825`), and the
+design is not signed off at all its targets.** Release 1.0 gives SIGNOFF PASS
+at both levels, but its clock through both levels misses the insertion and
+skew limits (611.7 ps and 112.8 ps against 600 ps and 100 ps). The build for
+release 1.1 (`release_4`, commit `a2785fd`) gives the top its own clock
+distribution, a trunk from the `clk` pin to a tap between the bank pins. It
+brought the flat insertion to 563.6 ps, but the flat skew stayed at 110.0 ps,
+and the top's sign-off failed on two endpoints by 1.2 ps of setup and 1.5 ps
+of hold and on 8 clock pins at 73.9 ps of slew. Release 1.1 was therefore not
+cut. Main has gone on since that commit with a clock balance after routing,
+which passed the flat clock report on a routed trial (567.7 ps and 94.7 ps,
+`top_clock_2`) but has not been through a clean build or sign-off.
 
 ## Release 1.0
 
@@ -34,176 +37,197 @@ signoff` once at the pinned thread counts (eight for the flow stages). It
 built both levels from their sources to GDS and the hand-off views, signed
 off the bank and then the top with `--record`, and ran the own scripts, the
 scan flush and the four-state check, from 22:55 to 02:15 (no stage was
-stopped, rerun or run by hand). The run record is `runs/release_3.rst`, the
-figures are in `runs/signoff.csv`, and excerpts are in `runs/excerpts/`.
+stopped, rerun or run by hand). The run record is `runs/release_3.rst`, and
+excerpts are in `runs/excerpts/`. It gave SIGNOFF PASS for `cgn_bank` (28
+checks) and for `cgn_top` (29 checks), with an empty pending list, and `make
+signoff` ended with a failure status because the flat clock report failed.
 
-| level | verdict | passed | failed or open |
+## Release 1.1 build
+
+The build `release_4` cloned commit `a2785fd` into an empty folder, linked
+`build/` to an empty folder and ran `make signoff` once at the pinned thread
+counts, from 07:09 to 10:44. Nothing was stopped, rerun or run by hand, and
+the clone did not move. The clone had no `../shared` beside it, so the lock
+check had nothing to compare (N/A). The run record is `runs/release_4.rst`.
+
+| level | verdict | passed | failed |
 |---|---|---|---|
-| `cgn_bank` | SIGNOFF PASS | 28 | none |
-| `cgn_top` | SIGNOFF PASS | 29 | none |
+| `cgn_bank` | SIGNOFF PASS | 27 | none |
+| `cgn_top` | SIGNOFF FAIL | 26 | slack (setup -1.2 ps at SS, hold -1.5 ps at FF), clocks (pin slew 73.9 ps at TT on 8 pins) |
 
-`make signoff` ends with a failure status, because the own scripts' flat clock
-report fails (see Open below). `.ci/run` passed (`make ci`, 12 min 43 s) in a
-fresh clone of `4c847db` with an empty HOME; that commit differs from the
-release only in documents, pictures and run records. Every stage gave the same cell counts and
-slack as `release_2`, the earlier release build at `5340c11`, whose clone had
-moved forward four times while it ran (`runs/release_2.rst`). The first
-clean run, at `e48d7d2` before the closure work (`runs/release_1_0.rst`),
-gave FAIL at both levels; its figures are in the last column but one of the
-table below.
+The bank's build gave the cell counts and figures of release 1.0 at every
+stage. Of the own scripts, flat timing fails on the same two endpoints as the
+top's sign-off and passes in the shift mode. The flat clock report passes
+`clk` insertion at 563.6 ps and `lite_clk` at 540.8 ps and 16.8 ps, and fails
+`clk` skew at 110.0 ps. The Vt mix, utilisation and IR drop pass, and so do
+the scan flush (46 of 46 chains) and the four-state check (2 of 2 runs). `make
+signoff` ended with a failure status. `.ci/run` passed (`make ci`, 12 min
+45 s) in a fresh clone of `87a9c84` with an empty HOME.
 
 ## Targets and measured results
 
-Figures of the release run `release_3` and its sign-off, with the first clean
-run's figure where it differs. Slack is at the slow corner (SS, 0.63 V,
+Figures of the release run `release_3` and of the build `release_4`, each
+from its sign-off and own scripts. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty, hold at the fast corner, both on
 extracted parasitics. Flat timing and the flat clock report are the project's
 own scripts on both levels' netlists and SPEF as sign-off exported them, with
-the port budgets at the registers that the top's sign-off chose.
+the port budgets at the registers that the top's sign-off chose. The state
+column is that of `release_4`.
 
-| target | limit | measured | first clean run | state |
+| target | limit | release 1.0 (`release_3`) | `release_4` | state |
 |---|---|---|---|---|
 | inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | met |
 | verdict latency, port to port | at most 14 cycles | 12 | 12 | met |
 | allocation latency, port to port | at most 16 cycles | 12 | 12 | met |
 | latency spread across banks | 0 | 0 | 0 | met |
-| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | 16, 15 | met |
-| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | same | met |
-| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | passed | met |
-| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | +27.7 ps, -1.1 ps | met |
-| top setup slack | 0 | +1.6 ps | -118.3 ps | met |
-| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS, in both modes | -17.1 ps, -24.3 ps | met |
-| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps at SS and +4.7 ps at FF, shift +31.1 ps and +4.7 ps | -118.3 ps, -24.3 ps | met |
-| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 657.7 ps | open |
-| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 171.3 ps | open |
-| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 598.4 ps, 37.2 ps | met |
-| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | 273 ps, 119 ps | met |
-| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 105 ps on 10 | met |
-| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 53 ps | met |
-| pin slew | at most 320 ps | no pin over at either level | 2 bank, 8 top pins over | met |
-| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW (bumps on a 40 um array) | 0.72%, 0.94% | met |
-| DRC and LVS | clean | clean at both levels | 5,414 M4.W.3 markers at the top | met |
-| router markers | none | none at either level | none | met |
+| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | met |
+| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | met |
+| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | met |
+| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | met |
+| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | 99.6% and 99.3% top, 99.5% and 98.8% bank | met |
+| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | met |
+| top setup slack | 0 | +1.6 ps | -1.2 ps, 1 endpoint | open |
+| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | -1.5 ps at FF, 1 endpoint, both modes | open |
+| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup -1.2 ps; hold +8.9 ps SS, -1.5 ps FF; shift +36.8 ps and +5.5 ps | open |
+| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 563.6 ps | met |
+| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 110.0 ps (453.6 to 563.6 ps) | open |
+| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 540.8 ps, 16.8 ps | met |
+| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | met |
+| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 73.9 ps top on 8 pins | open |
+| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 47.1 ps top | met |
+| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | met |
+| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.94% top at 247.9 mW | met |
+| DRC and LVS | clean | clean at both levels | clean at both levels | met |
+| router markers | none | none at either level | none at either level | met |
 | die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | met |
-| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 52.7% | met |
-| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.3%, 5.2% | met |
+| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | met |
+| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | met |
 | SRAM macros | 38 | 38 | 38 | met |
-| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | 27, 19 | met |
-| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | 26, 18 | met |
-| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk, plus a port flop at each end | 627, 469, 105 | met |
-| scan flush through every chain, routed netlists | all | 46 of 46 (6 bank chains, 40 top chains) | 46 of 46 | met |
-| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | same | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS (`release_3`) | FAIL, FAIL | met |
+| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | met |
+| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | met |
+| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | met |
+| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | met |
+| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | met |
+| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and FAIL | open |
 
 ## Size
 
 The requirements estimate about 112,000 placed cells, 24,000 a bank and
-16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, the release run
-measured:
+16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_4` measured
+(with `release_3` in brackets where it differs):
 
 | level | synthesis | placed, before the tree | after the tree and its hold repair | routed, final |
 |---|---|---|---|---|
 | `cgn_bank` (each) | 19,154 | 19,071 | 25,308 (5,064 hold buffers) | 25,606 (111 more at global route) |
-| `cgn_top` (spine) | 22,490 | 25,297 | 30,331 (2,498 hold buffers) | 33,353 (57 more at global route, 199 after routing) |
-| total | 99,106 | 101,581 | 131,563 | 135,777 |
+| `cgn_top` (spine) | 22,490 | 25,297 | 29,805 (2,102 hold buffers) [30,331, 2,498] | 32,517 (about 2,000 hold buffers at global route, 324 after routing) [33,353] |
+| total | 99,106 | 101,581 | 131,037 [131,563] | 134,941 [135,777] |
 
 Before the tree the bank is below its estimate and the spine above it: the
 32-entry completion buffer alone is about 6,500 cells, and the spine carries
 the log packer and writer with their 512-bit beats. The total placed before
 the tree, 101,581, is 9% under the estimate. Nothing was padded or cut. The
-tree and the hold repair add the rest. In the bank most hold buffers sit on
-scan steps under one leaf, which have about 16 ps of hold slack against the
-25 ps margin; the chains are already in clock-arrival order
-(`flow/common/restitch.py`), which took the first pass's 8,000 to 3,533 at a
-20 ps margin.
+tree and the hold repair add the rest.
+
+## Clock cost at the top
+
+| figure | `release_3` | `release_4` |
+|---|---|---|
+| `clk` tree levels, routed | 17 | 14 |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 |
+| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW |
+
+The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
+more area. The shallower tree took 400 hold buffers off the tree stage, but
+the global route stage then buffered about 2,000 scan steps that sat between
+its 10 and 15 ps hold margins, where `release_3` stopped after 57 (RSZ-0064).
+The sign-off's clock power counts the clock nets' switching and the clock
+cells.
 
 ## Closed and open
 
 Closed, each with its run record in `runs/`:
 
-* Sign-off of both levels. `release_3` gave SIGNOFF PASS for `cgn_bank`
-  (28 checks) and SIGNOFF PASS (29 checks) for `cgn_top`, from one
-  uninterrupted build of a clean checkout, with an empty pending list.
-* Top setup and hold, by a repair stage after routing
-  (`flow/common/eco.tcl`, `top_eco_2`). Setup paths take SLVT cells, which
-  share the LVT cells' footprints and pins, so no cell moves: 19 swaps took
-  `top_route_7` from -33.0 to +8.9 ps at sign-off. Hold buffers go in among
-  locked cells in both modes, and every signal net is routed again on the
-  guides it already has; a new global route had cost 54 ps of setup
-  (`top_eco_1`), and routing only the changed nets around the kept wires
-  drove the router to 643,000 violations. Hold then passed at every corner
-  (+4.3 ps on `top_route_7`).
-* Clock pin slew at the top. The same stage takes leaf drivers over 64 ps at
-  SS to SLVT and cuts their nets until no flop lies more than 50 um from its
-  driver. The tree stage's single cut had left two `u_registers.response_data`
-  flops 116 um from theirs (78.6 ps at TT); the release reads at most
-  56.8 ps at TT.
-* Flow scripts. Placement, its repair, the tree and global route are one
-  script each in `flow/common`, with each level's settings and own steps in
-  its `settings.tcl`; routing, the repair after routing, the finish and the
-  tree balance were already shared. Rerun stage by stage from the previous
-  build's inputs at the pinned thread counts, both levels gave identical
-  figures, reports and databases (`flow_merge_1`). Two clean builds of one
-  flow (`release_2` and `release_3`) gave the same cell counts and slack at
-  every stage. The top's placement mirroring varies from run to run in the
-  installed OpenROAD and has given two outcomes, 33,150 or 33,154 cells at
-  global route, which route to different clock trees (`top_eco_3`).
-* Flat timing's port budgets. The flat run placed the port budgets at the
-  register nearest the mean arrival of the flat netlist, which the banks'
-  15,000 registers move, and read -25.4 ps of hold at FF on 166 data inputs.
-  It now takes the registers that the top's sign-off chose, from its
-  effective SDC, and reads what the top's sign-off reads (`flat_budgets_1`).
-* Earlier closures stand: the bank's SRAM clock buffers and hold margin
-  (`bank_route_7`), the top's DRC (M4.W.3 via landings on the SRAM supply
-  bars, `bank_route_8`), the subtree balance of both trees
-  (`flow/common/clock_balance.tcl`), the register port's capture registers
-  (`register_capture_1`), port skew and pin slew at the top, the static drop
-  (0.73% bank, 0.94% top with bumps on a 40 um array), the scan ports in the
-  functional mode, the hold-buffer cause (chains restitched on the tree), the
-  four-state check, the log clear record behind a stalled log, the parity,
-  queue-depth and reset runs, and the hand-off views.
+* The top's own clock distribution (`flow/cgn_top/clock_distribution.tcl`,
+  `top_clock_1`). A trunk runs from the `clk` pin to a tap between the four
+  bank pins, a branch goes to each bank pin, a binary tree runs along the
+  spine to eight slices, and the two large clock gates get feeds of their
+  own. The tree builder builds only the slice trees and the gated subtrees.
+  The bank pins came from 309 to about 255 ps, and the flat insertion from
+  611.7 to 563.6 ps in `release_4`. The double-width trunk of `top_route_5`
+  had overflowed global route. Without a non-default rule, the first trial
+  overflowed in the FIFO strip instead, under 3,000 hold buffers on the FIFO
+  macros' write data. The FIFO macros now sit at the early edge of the banks'
+  window and the packer's branches towards its late edge, which their 50 ps
+  of hold needs, and global route ends without overflow.
+* Clock balance after routing (`top_clock_2`, on main after `a2785fd`). The
+  repair after routing delays each leaf that lies more than 90 ps ahead of
+  the latest sink, on extracted parasitics. On the routed trial it took the
+  flat skew from 109.7 to 94.7 ps at 567.7 ps of insertion, the first routed
+  database to pass the flat clock report.
+* Design review of the change (`doc/design_review.rst`, findings G to N).
+* The own scripts' misses stand in `signoff/pending` under keys of their own.
+* The bench measures the allocation rate of one bank (`alloc`): 0.50 a cycle
+  to distinct rows and, for one subscriber, ten one a cycle and then 0.61.
+  These replace the earlier count from the RTL in the verification note and
+  the interface specification.
+* The hand-off holds each level's SDC as written from the routed database,
+  with every port budget at its reference register and nothing sourced. Each
+  is loaded once in a plain OpenSTA session with the hand-off's netlist and
+  SPEF, and the manifest records its worst slack beside sign-off's (within
+  2 ps for the functional mode).
+* The repair after routing computes every arrival again after a switch
+  between the functional and shift constraints. Its shift report read
+  -3,851 ps of setup from endpoints that shift leaves without a check, and
+  now reads +6,478 ps (`release_4`).
+* Earlier closures stand, as listed for release 1.0 in its run records.
 
 Open:
 
-* `clk` through both levels: insertion 611.7 ps against 600 ps and skew
-  112.8 ps against 100 ps (flat clock report of `release_3`). All 817 sinks
-  over 600 ps are bank flops, the latest a bank's `u_hairpin_lane` stage 8
-  registers at the bank pin's 309 ps plus the bank's own latest latency of
-  286 ps under the late derate. The spine's latest flop is at 594.7 ps, and
-  the earliest sinks are the log FIFO macros at 498.9 ps. The banks' sinks
-  span 84 ps and the spine's 96 ps, so both must fit one 100 ps window that
-  ends below 600 ps. Four attempts each moved one part: our own trunk to a
-  central tap (`top_route_5`, overflowed global route on the current grid),
-  the subtree balance of both trees (`top_route_7`, 615.1 ps and 99.9 ps),
-  SLVT on the bank pins' branch after routing (`top_eco_2`), and SLVT on the
-  bank branch with a delay buffer ahead of each FIFO macro (`top_eco_3`, a
-  clean build of its own). The last moved the bank pins 15 ps earlier and the
-  FIFO macros 9 to 14 ps later, but in that build the placement mirroring
-  gave its other outcome and the detailed route put the spine's latest flop
-  at 609.3 ps, where no change to the banks or the FIFO macros helps, and its
-  hold at SS missed by 0.01 ps. What limits it is that the tree stage
-  balances on estimated wires, and that the routed spine tree differs by
-  14.6 ps between the two placement outcomes of one commit. The next step is
-  a clock stage of its own after routing that measures each build's
-  arrivals, changes the tree, routes and extracts before the timing repair.
-* Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8
-  (the depth runner, not the bench list); the inbound pipe's lookup index is
+* `clk` skew through both levels: 110.0 ps (453.6 to 563.6 ps) in `release_4`. The banks'
+  own flops span 87 ps under the late derate, and the FIFO macros must sit
+  about 60 ps ahead of the packer's flops for the hold of their write data,
+  so the spine fills the banks' window from edge to edge. Routing moved the
+  distribution's long-wire leaves 20 ps early and the packer 18 ps late. The
+  balance after routing on main closes it on the trial, with 5.3 ps to
+  spare. This is the first of the three designed attempts at the cause. A
+  bank tree whose sinks span 43 ps at global route (`bank_tree_1`) is built
+  but not in the flow, because the top still places the FIFO macros by the
+  banks' window.
+* The top's sign-off in `release_4`: setup -1.2 ps at SS on `rst_n` into the
+  enable of `u_lite_slave.u_read_data_gate`, hold -1.5 ps at FF on the scan
+  step from `g_link[2].u_link.counter_value[9]` to
+  `u_registers.response_data[1]`, and 73.9 ps of clock pin slew at TT on 8
+  `u_outbound_pipe.request1` flops. They are rows in `signoff/pending`. The
+  repair after routing read -1,833 ps of setup in its first pass after the
+  clock cuts and swaps, and left -8.2 ps on the `rst_n` path.
+* The top's two placement outcomes come from the placement repair stage.
+  Global placement and stitching were identical in `release_3` and
+  `release_4`, and the repair's output differed only in the orientation of 5
+  cells on their sites. Two runs side by side gave the same outcome, so the
+  cause (`optimize_mirroring` or the legaliser's flips) is not yet shown,
+  and the outcome is not made repeatable.
+* `lite_clk` still reaches its registers through the tree builder's tree
+  from its north pin and a BUFx4 chain that matches `clk`'s mean (15
+  buffers, from 22). A tree from the tap region was not built.
+* Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8,
+  and `alloc` now fails its rate floor of 0.5 there (about 0.4 a cycle), in
+  the depth runner, not the bench list; the inbound pipe's lookup index is
   not gated by its valid, so the banks' SRAM enables follow idle data (X in
-  the four-state check, though no control output); by a count from the RTL (not
-  simulated) one bank takes about 0.7 allocations a cycle on a long stream
-  into it, against the plan's one; the clear record waits for the banks to
-  drain, so after a formula change the ports stay closed until a stalled log
-  drains; at the global route stage the port budgets' reference register is
-  chosen before parasitics are estimated, so it is not the one that sign-off
-  takes. The repair after routing routes every signal net again (18 minutes
-  at the top) because the router does not reroute a few nets around kept
-  wires; after it swapped clock drivers, the timer's incremental update once
-  read -1,135.7 ps of setup that a full update did not, so the stage updates
-  fully there. A clock net that the repair changes loses its parasitics until
-  the stage routes again, so the repair times it as a bare pin (the FIFO
-  macros read 25 to 38 ps early in `top_eco_3`); the clock cuts of the slew
-  step are timed that way. The two levels' `settings.tcl` repeat the code that places a
-  clock buffer beside an SRAM's clock pin.
+  the four-state check, though no control output); the clear record waits
+  for the banks to drain, so after a formula change the ports stay closed
+  until a stalled log drains; at the global route stage the port budgets'
+  reference register is chosen before parasitics are estimated. The repair
+  after routing routes every signal net again (18 minutes at the top). The
+  hand-off's written shift SDC names other reference registers than
+  sign-off, because the kit's clock gate passes no edge in OpenSTA with its
+  scan enable held, and its hold reads up to 28 ps better than sign-off's.
+  `make signoff` builds the hand-off before it signs off, so the manifest of
+  a clean build has no sign-off figures beside the written SDC's (the top's
+  functional SS setup read -2.7 ps there against sign-off's -1.2 ps).
+  The bank's `settings.tcl` and the top's distribution repeat the walk of a
+  clock tree's buffer nets.
 
 ## Layout of the repository
 
@@ -243,6 +267,8 @@ each level to GDS, `make own-checks` runs the project's own sign-off scripts,
 bench at event queue depths 8, 16 and 32. `make handoff` builds the hand-off
 views of both levels (GDS, netlist with scan, SPEF for each corner, SDC for
 both modes, LEF and Liberty at three corners) with a manifest in
-`build/handoff`, and `make signoff` rebuilds every level from its sources,
+`build/handoff`, each level's SDC written from the routed database among them
+(`make handoff-sdc-test` shows its check failing on a bad SDC), and `make
+signoff` rebuilds every level from its sources,
 runs the whole sign-off of both with `--record` and the own scripts, and
 fails at the end if any of them failed.
