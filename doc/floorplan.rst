@@ -489,8 +489,8 @@ latest sink through both levels gets BUFx4 delay buffers beside its driver,
 as long as its latest flop stays 5 ps inside that sink. The distribution's
 long wires, which the placement estimate takes as M5, came out up to 20 ps
 faster on the upper layers, and this step took the routed trial from 109.7
-to 94.7 ps of flat skew (``top_clock_2``). It is in the flow after release
-1.1.
+to 94.7 ps of flat skew (``top_clock_2``). It came into the flow after the
+build ``release_4``.
 
 The repair stage then takes the driver of any leaf whose flops read
 over 64 ps of slew at SS to SLVT, and cuts the leaf until no flop or clock gate

@@ -106,7 +106,12 @@ runs 317 ps across the spine into a ``lite_clk`` gate whose clock arrives at
 their first pass. Why the repair left the scan step 1.5 ps short of hold at
 FF and the 8 clock pins over 60 ps at TT was not traced.
 
+Release 1.1 was not cut from this build, because the top failed its
+sign-off. Release 1.0 stays the signed-off release.
+
 Not run
 -------
 
 * A second build of this commit.
+* The hand-off manifest has no sign-off figures beside the written SDC's,
+  since ``make signoff`` builds the hand-off before it signs off.

@@ -142,12 +142,11 @@ The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
 the global route stage then buffered about 2,000 scan steps that sat between
 its 10 and 15 ps hold margins, where `release_3` stopped after 57 (RSZ-0064).
-The sign-off's clock power counts the clock nets' switching and the clock
-cells.
+Clock power is the sign-off's figure for the clock network, at its activity.
 
-## Closed and open
+## Landed and open
 
-Closed, each with its run record in `runs/`:
+Landed since release 1.0, each with its run record in `runs/`:
 
 * The top's own clock distribution (`flow/cgn_top/clock_distribution.tcl`,
   `top_clock_1`). A trunk runs from the `clk` pin to a tap between the four
@@ -185,13 +184,15 @@ Closed, each with its run record in `runs/`:
 
 Open:
 
-* `clk` skew through both levels: 110.0 ps (453.6 to 563.6 ps) in `release_4`. The banks'
-  own flops span 87 ps under the late derate, and the FIFO macros must sit
+* `clk` skew through both levels: 110.0 ps (453.6 to 563.6 ps) in
+  `release_4`. The banks' own flops span 87 ps under the late derate, and the FIFO macros must sit
   about 60 ps ahead of the packer's flops for the hold of their write data,
   so the spine fills the banks' window from edge to edge. Routing moved the
   distribution's long-wire leaves 20 ps early and the packer 18 ps late. The
   balance after routing on main closes it on the trial, with 5.3 ps to
-  spare. This is the first of the three designed attempts at the cause. A
+  spare. The distribution is the first designed attempt at the cause and
+  the balance after routing the second, and neither is yet signed off in a
+  clean build. A
   bank tree whose sinks span 43 ps at global route (`bank_tree_1`) is built
   but not in the flow, because the top still places the FIFO macros by the
   banks' window.
