@@ -61,8 +61,9 @@ top's sign-off and passes in the shift mode. The flat clock report passes
 `clk` insertion at 563.6 ps and `lite_clk` at 540.8 ps and 16.8 ps, and fails
 `clk` skew at 110.0 ps. The Vt mix, utilisation and IR drop pass, and so do
 the scan flush (46 of 46 chains) and the four-state check (2 of 2 runs). `make
-signoff` ended with a failure status. `.ci/run` passed (`make ci`, 12 min
-45 s) in a fresh clone of `87a9c84` with an empty HOME.
+signoff` ended with a failure status. `.ci/run` passed (`make ci`, 11 min
+54 s) in a fresh clone of `1b655ac` with an empty HOME. Later commits change
+only documents.
 
 ## Targets and measured results
 
