@@ -4,8 +4,8 @@ release_4: make signoff of the release 1.1 candidate
 ``make signoff`` ran once in a fresh clone of commit ``a2785fd`` with
 ``build/`` linked to an empty folder, at the Makefile's pinned thread counts,
 from 07:09 to 10:44. Nothing was stopped, rerun or run by hand, and the clone
-did not move. The clone had no ``../shared`` beside it, so the lock check had
-nothing to compare. Trials of the next steps ran side by side with it.
+did not move. The lock check had nothing to compare in that
+clone. Trials of the next steps ran side by side with it.
 
 Flow
 ----

@@ -51,5 +51,5 @@ release_3,2026-12-27,fd61825,cgn_top,6_final (SIGNOFF PASS),0.002,0.000,0.006,0,
 bank_tree_1,2026-12-27,not in the flow,cgn_bank,5_1_grt,0.000,0.000,0.000,0,,3615.2,25391,53.0,"Tree stage and global route from the release build's placed bank: the SRAMs on a clock tree of their own from the port. Sinks span 32.6 ps at the tree stage and 43.1 ps at global route (SS late) against 79.9 and 90.2; 4,884 hold buffers against 5,064; setup +16 ps, hold FF +10 ps. Not routed or signed off."
 top_clock_1,2026-12-27,c815594,cgn_top,5_1_grt,-0.002,-0.002,0.000,0,,5381.2,32172,81.2,"Own clock distribution from the release placement (trial 6): bank pins 248 ps, flat estimate 551 ps and 89 ps at the tree stage, 576.5 ps and 103.3 ps on global routes; 2,104 hold buffers at the tree stage against 2,498, 350 of them in the FIFO strip; global route without overflow. Trial 1 overflowed by 1,368 in the FIFO strip (3,006 hold buffers there)."
 top_clock_2,2026-12-27,2b78300,cgn_top,6_final (not signed off),-0.006,-0.006,0.000,0,0,5409.5,32492,81.2,"Repair after routing with the clock balance on extracted parasitics, on the routed trial 6 of top_clock_1: 168 leaves delayed by one BUFx4; flat clk 567.7 ps and 94.7 ps (pass), lite_clk 541.3 ps and 16.9 ps; setup -5.7 ps on rst_n into the lite read data gate enable. Bank of release_3."
-release_4,2026-12-27,a2785fd,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.1 candidate from a clean checkout: the same cell counts and slack as release_3 at every stage; 27 checks passed, the lock check N/A without ../shared beside the clone."
+release_4,2026-12-27,a2785fd,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.1 candidate from a clean checkout: the same cell counts and slack as release_3 at every stage; 27 checks passed, the lock check N/A in that clone."
 release_4,2026-12-27,a2785fd,cgn_top,6_final (SIGNOFF FAIL),-0.001,-0.001,-0.002,0,0,5407.5,32540,81.2,"Release 1.1 candidate with the top's own clock distribution: flat clk 563.6 ps (pass) and 110.0 ps (fail), lite_clk 540.8 and 16.8 ps; sign-off failed slack (setup -1.2 ps, hold -1.5 ps at FF, one endpoint each) and clock pin slew (73.9 ps on 8 pins); 26 checks passed. Not released."

@@ -47,8 +47,8 @@ signoff` ended with a failure status because the flat clock report failed.
 The build `release_4` cloned commit `a2785fd` into an empty folder, linked
 `build/` to an empty folder and ran `make signoff` once at the pinned thread
 counts, from 07:09 to 10:44. Nothing was stopped, rerun or run by hand, and
-the clone did not move. The clone had no `../shared` beside it, so the lock
-check had nothing to compare (N/A). The run record is `runs/release_4.rst`.
+the clone did not move. The lock check had nothing to compare in that clone
+(N/A). The run record is `runs/release_4.rst`.
 
 | level | verdict | passed | failed |
 |---|---|---|---|
