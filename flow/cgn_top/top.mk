@@ -195,7 +195,7 @@ TOP_ECO_SETTINGS := HOLD_MARGIN=8 SETUP_TARGET=10 CLOCK_SLEW_TARGET=64
 .PHONY: eco-top
 eco-top: $(TOP)/5_2_eco.odb
 
-$(TOP)/.stamps/5_2_eco: flow/common/eco.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+$(TOP)/.stamps/5_2_eco: flow/common/eco.tcl flow/common/vt_swap.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
 		$(TOP_BANK_LIBS) $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) '$(TOP_PLACE_SETTINGS) $(TOP_ECO_SETTINGS) views $(TOP_BANK_VIEWS)'
 
@@ -207,16 +207,22 @@ $(TOP)/5_2_eco.odb: $(TOP)/.stamps/5_2_eco
 	@grep -E "^(FIGURES|ROUTER_VIOLATIONS|ECO_CHANGES)" $(TOP)/logs/5_2_eco.log
 
 # FINISH
-$(TOP)/.stamps/6_final: flow/common/finish.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LIBS) \
-		$(TOP)/5_2_eco.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) 'views $(TOP_BANK_VIEWS)'
+# The finish polishes the last picoseconds by Vt swaps on the repair's own extraction.
+TOP_FINISH_SETTINGS := POLISH_TARGET=2
+$(TOP)/reports/5_2_eco.spef: $(TOP)/5_2_eco.odb ;
+
+$(TOP)/.stamps/6_final: flow/common/finish.tcl flow/common/polish.tcl flow/common/vt_swap.tcl \
+		$(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LIBS) $(TOP)/5_2_eco.odb \
+		$(TOP)/reports/5_2_eco.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) 'views $(TOP_BANK_VIEWS) $(TOP_FINISH_SETTINGS)'
 
 $(TOP)/6_final.odb: $(TOP)/.stamps/6_final
 	INPUT_DB=$(TOP)/5_2_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/6_final.def \
 	OUTPUT_VERILOG=$(TOP)/6_final.v SDC_FILE=$(TOP_SDC) REPORT_DIR=$(TOP)/reports \
 	OPEN_SCRIPT=flow/cgn_top/open.tcl CLOCK_REPORTS=flow/cgn_top/clocks.tcl $(TOP_SESSION) \
+	POLISH_SPEF=$(TOP)/reports/5_2_eco.spef $(TOP_FINISH_SETTINGS) \
 	$(OPENROAD) flow/common/finish.tcl > $(TOP)/logs/6_final.log
-	@grep -E "^(FIGURES|CLOCKS)" $(TOP)/logs/6_final.log
+	@grep -E "^(FIGURES|CLOCKS|POLISH)" $(TOP)/logs/6_final.log
 
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file is generated there.

@@ -32,6 +32,41 @@ proc read_extracted {stage} {
 read_extracted 5_2_eco_before
 report_stage 5_2_eco_before
 
+# NETS CHANGED BEFORE ROUTING
+# Every net keeps its extracted parasitics. A net that the stage creates or whose pins it changes
+# is estimated from placement, as the resizer does for its own buffers once the source is set:
+# without it, the release_4 repair timed the clock cuts' nets as bare pins (EST-0027), and a
+# capture clock that came out 9 ps later once routed left a scan step 1.5 ps short of hold at FF.
+est::set_parasitics_src placement
+# A buffer put ahead of a load leaves its net with as many pins as before, so each net is known
+# by its pins' names.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+                $iterm getName}]]
+        }
+    }
+    return $pins
+}
+proc estimate_changed_nets {before} {
+    set count 0
+    set after [net_pins]
+    foreach name [dict keys $after] {
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        set sta_net [get_nets -quiet $name]
+        if {$sta_net ne ""} {
+            est::estimate_parasitic_net $sta_net
+            incr count
+        }
+    }
+    return $count
+}
+set pins_before [net_pins]
+
 # MODES
 # read_sdc lays one mode's constraints over the other's. They come out as a fresh read gives them,
 # but the timer's running worst slack and TNS keep an old slack for every endpoint that the new
@@ -42,19 +77,7 @@ proc read_mode {sdc} {
     sta::arrivals_invalid
 }
 
-# VT SWAPS
-# LVT and SLVT cells share their footprints and pins, so a swap between the two changes neither
-# placement nor routing.
-proc twin {master from to} {
-    if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" name]} {
-        return ""
-    }
-    return [expr {[llength [get_lib_cells -quiet */$name]] > 0 ? $name : ""}]
-}
-
-proc swap {inst name} {
-    replace_cell $inst [lindex [get_lib_cells */$name] 0]
-}
+source [file join $flow_dir common vt_swap.tcl]
 
 # A data cell on a path short of the setup target takes SLVT where the hold slack through it
 # stays above the hold margin. A swap frees the timing graph's paths, so their pins are read
@@ -99,6 +122,11 @@ proc repair_setup_by_vt {} {
             }
         }
         puts "VT_PASS setup $pass endpoints [llength $ends] worst [format %.1f [worst_slack -max -scene slow]] ps"
+    }
+    set left [lmap path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
+            -endpoint_path_count 1 -slack_max 0] {get_full_name [$path_end pin]}]
+    foreach name $left {
+        puts "VT_LEFT $name [format %.1f [get_property [get_pins $name] slack_max]] ps"
     }
     return $swaps
 }
@@ -162,9 +190,38 @@ dict for {name net} $slow_nets {
 }
 
 # CLOCK NET CUTS
-# While a flop or clock gate lies more than 50 um from its driver, the net's far group moves to a
-# buffer at its centre, the whole group where it spans 50 um or less. One cut of a leaf over
-# 143 um had left two flops 66 um from a BUFx4, at 72 ps.
+# While a flop or clock gate lies more than 50 um from its driver, the net's far group moves off
+# the net, the whole group where it spans 50 um or less. One cut of a leaf over 143 um had left
+# two flops 66 um from a BUFx4, at 72 ps.
+# Where the driver is a buffer and the far group is part of its loads, the group gets a twin of
+# the driver beside it, fed from the driver's own input, so that the near loads no longer carry
+# the long wire. In release_4 a buffer at the far group's centre left that wire on the driver's
+# net: 8 flops of the near group read 95 ps at the slow corner and 73.9 ps at sign-off's typical
+# one. The twin's own net is then cut again, its group getting a buffer at its centre.
+proc clone_clock_driver {db_net iterms} {
+    set block [ord::get_db_block]
+    set inst [[$db_net getFirstOutput] getInst]
+    set index 0
+    while {[$block findInst clkbuf_eco_twin$index] ne "NULL"} {
+        incr index
+    }
+    set name clkbuf_eco_twin$index
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    lassign [$inst getLocation] x y
+    $twin setOrient [$inst getOrient]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$twin findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
 proc cut_clock_net {db_net depth} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set driver [$db_net getFirstOutput]
@@ -209,6 +266,15 @@ proc cut_clock_net {db_net depth} {
             set far $low
         }
     }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[llength $far] < [llength $loads] && [string match BUF* $driver_master]} {
+        set twin_net [clone_clock_driver $db_net [lmap load $far {lindex $load 2}]]
+        puts "CLOCK_SLEW twin [$db_net getName]: [llength $far] of [llength $loads] loads, \
+            [format %.0f [expr {$reach / double($micron)}]] um from the driver"
+        cut_clock_net $db_net [expr {$depth + 1}]
+        cut_clock_net $twin_net [expr {$depth + 1}]
+        return
+    }
     set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
     set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
     set pins [lmap load $far {
@@ -230,10 +296,79 @@ foreach entry $cut_nets {
 }
 
 # After the clock drivers changed, the incremental update once read a setup slack of -1,136 ps
-# that a full update did not, so every delay is computed again. The cuts' new nets have no
-# parasitics until routing.
+# that a full update did not, so every delay is computed again, the changed clock nets with
+# their placement estimates.
+puts "ESTIMATED_NETS [estimate_changed_nets $pins_before]"
 sta::delays_invalid
 sta::arrivals_invalid
+
+# CLOCK GATE ENABLES
+# A clock gate sits ahead of its own subtree, so its clock arrives 100 ps and more before its
+# registers'. Where its enable misses the setup target at the slow corner, BUFx4 delay buffers
+# go ahead of its clock pin, about 23 ps each, up to two. In release_4 the input rst_n reached
+# the enable of u_lite_slave.u_read_data_gate through 317 ps of SLVT cells and wire across the
+# spine, 1.2 ps short, with that gate's lite_clk at 406 ps and its registers' at 524 to 541 ps.
+# Its registers move with it, so only a clock whose registers span under half of the 100 ps skew
+# target with the delay added gets it: lite_clk's spanned 17 ps in release_4, clk's 110 ps. A
+# first run that also delayed five gates of clk moved the registers that the input ports'
+# budgets refer to, and left five endpoints at -13.7 ps. The hold repair that follows sees the
+# moved registers' paths.
+proc register_span {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+proc delay_late_gates {} {
+    global setup_target
+    set delayed 0
+    # The path ends are read out first: a timing update frees them.
+    set enables {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max $setup_target] {
+        set pin [$path_end pin]
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+                && [get_property $pin lib_pin_name] eq "ENA"} {
+            lappend enables [get_full_name $pin]
+        }
+    }
+    foreach name $enables {
+        set pin [get_pins $name]
+        set inst [get_cells -of_objects $pin]
+        set slack [get_property $pin slack_max]
+        set count [expr {min(2, int(ceil(($setup_target - $slack) / 23.0)))}]
+        set clock [get_property [get_pins -of_objects $inst -filter "lib_pin_name == CLK"] clocks]
+        if {[llength $clock] != 1} {
+            continue
+        }
+        set span [register_span $clock]
+        if {$span + 23.0 * $count >= 50.0} {
+            puts "GATE_DELAY [get_full_name $inst]: setup [format %.1f $slack] ps, none, since\
+                [get_full_name $clock]'s registers span [format %.1f $span] ps"
+            continue
+        }
+        set loads [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+        lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clkbuf_gate_delay -net_name clkbuf_gate_delay_net]
+            set loads [get_pins [get_full_name $buffer]/A]
+        }
+        puts "GATE_DELAY [get_full_name $inst]: setup [format %.1f $slack] ps, $count buffers"
+        incr delayed
+    }
+    return $delayed
+}
+set pins_before [net_pins]
+if {[delay_late_gates] > 0} {
+    puts "ESTIMATED_NETS [estimate_changed_nets $pins_before]"
+    sta::delays_invalid
+    sta::arrivals_invalid
+}
 
 # SETUP
 set setup_swaps [repair_setup_by_vt]

@@ -5,6 +5,10 @@ if {[info exists ::env(CLOCK_REPORTS)]} {
     source $::env(CLOCK_REPORTS)
 }
 
+if {[info exists ::env(POLISH_SPEF)]} {
+    source [file join $flow_dir common polish.tcl]
+}
+
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
