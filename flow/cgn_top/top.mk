@@ -191,7 +191,10 @@ $(TOP)/5_route.odb: $(TOP)/.stamps/5_route
 	@grep "^ROUTER_VIOLATIONS" $(TOP)/logs/5_route.log
 
 # REPAIR AFTER ROUTING
-TOP_ECO_SETTINGS := HOLD_MARGIN=8 SETUP_TARGET=10 CLOCK_SLEW_TARGET=64
+# Every signal wire is routed again after the repair, which moved hold by up to 8 ps: with a
+# margin of 8 ps, a trial on release_4's routed database ended at +1 ps (func) and -0.0 ps
+# (shift) at FF on the repair's own extraction, so the margin is 12 ps.
+TOP_ECO_SETTINGS := HOLD_MARGIN=12 SETUP_TARGET=10 CLOCK_SLEW_TARGET=64
 .PHONY: eco-top
 eco-top: $(TOP)/5_2_eco.odb
 
@@ -208,19 +211,19 @@ $(TOP)/5_2_eco.odb: $(TOP)/.stamps/5_2_eco
 
 # FINISH
 # The finish polishes the last picoseconds by Vt swaps on the repair's own extraction.
-TOP_FINISH_SETTINGS := POLISH_TARGET=2
+TOP_FINISH_SETTINGS := POLISH_TARGET=3
 $(TOP)/reports/5_2_eco.spef: $(TOP)/5_2_eco.odb ;
 
 $(TOP)/.stamps/6_final: flow/common/finish.tcl flow/common/polish.tcl flow/common/vt_swap.tcl \
 		$(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_BANK_LIBS) $(TOP)/5_2_eco.odb \
-		$(TOP)/reports/5_2_eco.spef FORCE
+		$(TOP)/reports/5_2_eco.spef $(TOP_SHIFT_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) 'views $(TOP_BANK_VIEWS) $(TOP_FINISH_SETTINGS)'
 
 $(TOP)/6_final.odb: $(TOP)/.stamps/6_final
 	INPUT_DB=$(TOP)/5_2_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/6_final.def \
 	OUTPUT_VERILOG=$(TOP)/6_final.v SDC_FILE=$(TOP_SDC) REPORT_DIR=$(TOP)/reports \
 	OPEN_SCRIPT=flow/cgn_top/open.tcl CLOCK_REPORTS=flow/cgn_top/clocks.tcl $(TOP_SESSION) \
-	POLISH_SPEF=$(TOP)/reports/5_2_eco.spef $(TOP_FINISH_SETTINGS) \
+	POLISH_SPEF=$(TOP)/reports/5_2_eco.spef SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_FINISH_SETTINGS) \
 	$(OPENROAD) flow/common/finish.tcl > $(TOP)/logs/6_final.log
 	@grep -E "^(FIGURES|CLOCKS|POLISH)" $(TOP)/logs/6_final.log
 

@@ -73,4 +73,13 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(POLISH_SPEF)
 }
 set polish_target $::env(POLISH_TARGET)
-puts "POLISH_SWAPS setup [polish setup $polish_target] hold [polish hold $polish_target]"
+puts "POLISH_SWAPS func setup [polish setup $polish_target] hold [polish hold $polish_target]"
+
+# Shift holds scan_en at 1, so its hold paths through the scan inputs get a pass of their own. As
+# in the repair, every arrival is computed again after the switch, and the functional constraints
+# are read back for the rest of the finish.
+read_sdc $::env(SHIFT_SDC_FILE)
+sta::arrivals_invalid
+puts "POLISH_SWAPS shift hold [polish hold $polish_target]"
+read_sdc $::env(SDC_FILE)
+sta::arrivals_invalid
