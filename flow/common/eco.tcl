@@ -150,7 +150,7 @@ if {[info commands balance_routed_clock] ne ""} {
 }
 
 # CLOCK PIN SLEW
-# The target applies to flops at the slow corner, whose edges read 8 to 12% slower there than at
+# The target applies to flops at the slow corner, whose edges read 6 to 12% slower there than at
 # the typical corner that sign-off limits. The driver of a leaf net over it takes SLVT, and a net
 # still over it is cut at the widest gap between its loads along its longer side, the group away
 # from the driver getting a buffer at its centre. The FIFO macros
