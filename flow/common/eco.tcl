@@ -238,7 +238,7 @@ proc cut_clock_net {db_net depth} {
             set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
         }
     }
-    if {[llength $loads] == 0 || $reach <= 50 * $micron} {
+    if {[llength $loads] == 0} {
         return
     }
     set xs [lmap load $loads {lindex $load 0}]
@@ -246,6 +246,26 @@ proc cut_clock_net {db_net depth} {
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set driver_master [[[$driver getInst] getMaster] getName]
+    # A leaf over the target with every load within reach is held by its wire, not its driver:
+    # the half of its loads away from the driver gets a twin of it, and no level is added.
+    if {$reach <= 50 * $micron} {
+        if {$depth == 0 && [llength $loads] >= 4 && [string match BUF* $driver_master]} {
+            set sorted [lsort -real -index $axis $loads]
+            set half [expr {[llength $sorted] / 2}]
+            set low [lrange $sorted 0 [expr {$half - 1}]]
+            set high [lrange $sorted $half end]
+            set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
+            set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double($half)}]
+            set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] \
+                / double([llength $high])}]
+            set far [expr {abs($high_mean - $origin) > abs($low_mean - $origin) ? $high : $low}]
+            clone_clock_driver $db_net [lmap load $far {lindex $load 2}]
+            puts "CLOCK_SLEW half [$db_net getName]: [llength $far] of [llength $loads] loads, \
+                [format %.0f [expr {$reach / double($micron)}]] um from the driver"
+        }
+        return
+    }
     set far $loads
     if {max($span_x, $span_y) > 50 * $micron} {
         set sorted [lsort -real -index $axis $loads]
@@ -266,7 +286,6 @@ proc cut_clock_net {db_net depth} {
             set far $low
         }
     }
-    set driver_master [[[$driver getInst] getMaster] getName]
     if {[llength $far] < [llength $loads] && [string match BUF* $driver_master]} {
         set twin_net [clone_clock_driver $db_net [lmap load $far {lindex $load 2}]]
         puts "CLOCK_SLEW twin [$db_net getName]: [llength $far] of [llength $loads] loads, \
