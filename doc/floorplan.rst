@@ -493,16 +493,18 @@ to 94.7 ps of flat skew (``top_clock_2``). It came into the flow after the
 build ``release_4``.
 
 The repair stage then takes the driver of any leaf whose flops read
-over 60 ps of slew at SS to SLVT, and cuts the leaf until no flop or clock gate
+over 56 ps of slew at SS to SLVT, and cuts the leaf until no flop or clock gate
 lies more than 50 um from its driver. The tree stage's single cut had left two
 ``u_registers.response_data`` flops 116 um from theirs. The FIFO macros keep
 their drivers, since they are the tree's earliest sinks. Where the driver is a
 buffer, the far group gets a twin of it, fed from the driver's input, and then
 a buffer at the group's centre, so that the near flops no longer carry the
 long wire: a buffer at the far group's centre alone had left 8 flops of
-``release_4`` at 73.9 ps at TT (``top_eco_4``). The target of 60 ps at SS
-covers sign-off's typical corner, where one pin read 64.0 ps at SS and
-60.07 ps at TT.
+``release_4`` at 73.9 ps at TT (``top_eco_4``). A leaf still over the
+target with every load within 50 um is held by its wire rather than its
+driver, and the half of its loads away from the driver goes to a twin, with
+no level added. Where the wire sets the slew, SS and TT differ little: one
+pin read 64.0 ps at SS and 60.07 ps at TT, hence the target of 56 ps.
 
 A clock gate sits ahead of its own subtree, so its clock arrives 100 ps and
 more before its registers'. Where a gate's enable misses the repair's setup
