@@ -328,10 +328,9 @@ sta::arrivals_invalid
 # the enable of u_lite_slave.u_read_data_gate through 317 ps of SLVT cells and wire across the
 # spine, 1.2 ps short, with that gate's lite_clk at 406 ps and its registers' at 524 to 541 ps.
 # Its registers move with it, so only a clock whose registers span under half of the 100 ps skew
-# target with the delay added gets it: lite_clk's spanned 17 ps in release_4, clk's 110 ps. A
-# first run that also delayed five gates of clk moved the registers that the input ports'
-# budgets refer to, and left five endpoints at -13.7 ps. The hold repair that follows sees the
-# moved registers' paths.
+# target with the delay added gets it: on release_4's routed database lite_clk's spanned 17 ps,
+# clk's 93 ps. A first run that also delayed five gates of clk left five endpoints at -13.7 ps
+# (top_eco_4). The hold repair that follows sees the moved registers' paths.
 proc register_span {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
