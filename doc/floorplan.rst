@@ -520,41 +520,49 @@ crosses the spine into its enable, and ``lite_clk``'s flat skew rose from
    * - figure
      - ``release_3``
      - ``release_4``
+     - ``release_5``
    * - bank tree, mean insertion and skew
      - 264.5 ps, 69.7 ps
+     - the same bank
      - the same bank
    * - bank ``clk`` pins in the top
      - 307.3 to 309.3 ps
      - 252 to 261 ps
+     - 257 to 264 ps
    * - spine register mean, ``clk``
      - 522.7 ps
      - 478.4 ps
+     - 485.9 ps
    * - FIFO macro clock pins
      - 498.9, 511.1 ps
      - 468.2, 480.2 ps
+     - 473.3, 485.5 ps
    * - spine register mean, ``lite_clk``
      - 559.9 ps
      - 501.5 ps
+     - 510.8 ps
    * - ``clk`` through both levels, insertion and skew (flat)
      - 611.7 ps, 112.8 ps
      - 563.6 ps, 110.0 ps
+     - 569.3 ps, 96.0 ps
    * - ``lite_clk`` through both levels, insertion and skew (flat)
      - 596.8 ps, 5.2 ps
      - 540.8 ps, 16.8 ps
+     - 570.2 ps, 45.3 ps
 
-The routed top tree of ``release_4`` is drawn by level in
+The routed top tree of ``release_5`` is drawn by level in
 ``figures/cgn_top_clock.png``, and the bank's of ``release_3`` (the same bank)
 in ``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
 
 Open
 ~~~~
 
-* In ``release_4`` the skew through both levels is 110.0 ps, from
-  ``u_log.g_bank[0]`` registers at 453.6 ps to the packer's delayed flops at
-  563.6 ps. The tree stage had the spine inside the banks' window (88.9 ps on
-  the flat estimate). Routing moved the leaves on the distribution's long
-  wires up to 20 ps earlier and the packer 18 ps later. The balance after
-  routing, on main since, took a routed trial to 94.7 ps (``top_clock_2``).
+* In ``release_5`` the skew through both levels is 96.0 ps, from the low log
+  FIFO macro at 473.3 ps to the packer's delayed flops at 569.3 ps, 4 ps
+  inside the limit. The tree stage had the spine inside the banks' window
+  (88.9 ps on the flat estimate). Routing moved the leaves on the
+  distribution's long wires up to 20 ps earlier and the packer 18 ps later,
+  to 109.7 ps, and the balance after routing brought it back.
 * The banks' own sinks span 87 ps under the late derate, and the FIFO macros
   need about 60 ps between their clock and the packer's flops, so the skew
   has little room left. A bank tree with its SRAMs on trunks of their own

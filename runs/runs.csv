@@ -53,3 +53,6 @@ top_clock_1,2026-12-27,c815594,cgn_top,5_1_grt,-0.002,-0.002,0.000,0,,5381.2,321
 top_clock_2,2026-12-27,2b78300,cgn_top,6_final (not signed off),-0.006,-0.006,0.000,0,0,5409.5,32492,81.2,"Repair after routing with the clock balance on extracted parasitics, on the routed trial 6 of top_clock_1: 168 leaves delayed by one BUFx4; flat clk 567.7 ps and 94.7 ps (pass), lite_clk 541.3 ps and 16.9 ps; setup -5.7 ps on rst_n into the lite read data gate enable. Bank of release_3."
 release_4,2026-12-27,a2785fd,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.1 candidate from a clean checkout: the same cell counts and slack as release_3 at every stage; 27 checks passed, the lock check N/A in that clone."
 release_4,2026-12-27,a2785fd,cgn_top,6_final (SIGNOFF FAIL),-0.001,-0.001,-0.002,0,0,5407.5,32540,81.2,"Release 1.1 candidate with the top's own clock distribution: flat clk 563.6 ps (pass) and 110.0 ps (fail), lite_clk 540.8 and 16.8 ps; sign-off failed slack (setup -1.2 ps, hold -1.5 ps at FF, one endpoint each) and clock pin slew (73.9 ps on 8 pins); 26 checks passed. Not released."
+top_eco_4,2026-12-27,bb3f9f8,cgn_top,6_final (sign-off slack and clocks only),0.009,0.000,0.004,0,0,5425.6,32695,81.2,"Repair after routing and finish rerun on release_4's routed top: clock cuts through twins of the driver, changed nets on placement estimates, one BUFx4 ahead of the lite_clk read data gate, Vt polish at the finish. Three trials: sign-off slack passed in each (setup +9.7, +9.6, +9.2 ps; hold +1.4, +3.7, +3.8 ps); clock pin slew 60.07 ps (1 pin) and 60.26 ps (2 pins) at TT in the first two, 56.9 ps in the third (leaf held by its wire halved, target 56 ps); flat clk 565.3 ps and 96.1 ps. Bank of release_4."
+release_5,2026-12-27,fc9d9ec,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.1 from a clean checkout: the same cell counts and slack as release_3 and release_4 at every stage; 28 checks passed, the lock check included."
+release_5,2026-12-27,fc9d9ec,cgn_top,6_final (SIGNOFF PASS),0.007,0.000,0.005,0,0,5419.3,32607,81.2,"Release 1.1: the top's own clock distribution, the clock balance after routing and the repair after routing of top_eco_4; 29 checks passed; flat clk 569.3 ps and 96.0 ps, lite_clk 570.2 and 45.3 ps, flat timing passes in both modes; clock pin slew 58.0 ps at TT; the placement outcome of release_3 (32,172 cells at global route)."

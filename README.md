@@ -11,23 +11,20 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
-The picture is drawn from the routed databases of the build `release_4` by
-`scripts/floorplan_picture.py`: the banks with their orientation and SRAM
-outlines, the two log FIFO macros, the spine's standard-cell density and the
-north and south pin bands.
+The picture is drawn from the routed databases of the release build
+`release_5` by `scripts/floorplan_picture.py`: the banks with their
+orientation and SRAM outlines, the two log FIFO macros, the spine's
+standard-cell density and the north and south pin bands.
 
-**The signed-off release is still release 1.0 (commit `fd61825`), and the
-design is not signed off at all its targets.** Release 1.0 gives SIGNOFF PASS
-at both levels, but its clock through both levels misses the insertion and
-skew limits (611.7 ps and 112.8 ps against 600 ps and 100 ps). The build for
-release 1.1 (`release_4`, commit `a2785fd`) gives the top its own clock
-distribution, a trunk from the `clk` pin to a tap between the bank pins. It
-brought the flat insertion to 563.6 ps, but the flat skew stayed at 110.0 ps,
-and the top's sign-off failed on two endpoints by 1.2 ps of setup and 1.5 ps
-of hold and on 8 clock pins at 73.9 ps of slew. Release 1.1 was therefore not
-cut. Main has gone on since that commit with a clock balance after routing,
-which passed the flat clock report on a routed trial (567.7 ps and 94.7 ps,
-`top_clock_2`) but has not been through a clean build or sign-off.
+**The signed-off release is release 1.1, commit `fc9d9ec` (run
+`release_5`).** One uninterrupted `make signoff` of a clean checkout gave
+SIGNOFF PASS at both levels, and every own script passed with it: flat
+timing in both modes at SS and FF, and the clock through both levels at
+569.3 ps of insertion and 96.0 ps of skew for `clk` (limits 600 ps and
+100 ps) and 570.2 ps and 45.3 ps for `lite_clk`. Release 1.0 (commit
+`fd61825`, run `release_3`) stays buildable from its commit; it was signed
+off at both levels but missed the clock targets through both levels
+(611.7 ps and 112.8 ps).
 
 ## Release 1.0
 
@@ -42,40 +39,48 @@ excerpts are in `runs/excerpts/`. It gave SIGNOFF PASS for `cgn_bank` (28
 checks) and for `cgn_top` (29 checks), with an empty pending list, and `make
 signoff` ended with a failure status because the flat clock report failed.
 
-## Release 1.1 build
+## Release 1.1
 
-The build `release_4` cloned commit `a2785fd` into an empty folder, linked
+Release 1.1 is commit `fc9d9ec`. Its run, `release_5`, cloned the
+repository into an empty folder beside the locked project files, linked
 `build/` to an empty folder and ran `make signoff` once at the pinned thread
-counts, from 07:09 to 10:44. Nothing was stopped, rerun or run by hand, and
-the clone did not move. The lock check had nothing to compare in that clone
-(N/A). The run record is `runs/release_4.rst`.
+counts, from 12:29 to 15:30. It built both levels from their sources to GDS
+and the hand-off views, signed off the bank and then the top with
+`--record`, and ran the own scripts, the scan flush and the four-state
+check. Nothing was stopped, rerun or run by hand, and `make signoff` ended
+with status 0. The run record is `runs/release_5.rst`, and excerpts are in
+`runs/excerpts/`.
 
-| level | verdict | passed | failed |
+| level | verdict | passed | not applicable |
 |---|---|---|---|
-| `cgn_bank` | SIGNOFF PASS | 27 | none |
-| `cgn_top` | SIGNOFF FAIL | 26 | slack (setup -1.2 ps at SS, hold -1.5 ps at FF), clocks (pin slew 73.9 ps at TT on 8 pins) |
+| `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
+| `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
 
-The bank's build gave the cell counts and figures of release 1.0 at every
-stage. Of the own scripts, flat timing fails on the same two endpoints as the
-top's sign-off and passes in the shift mode. The flat clock report passes
-`clk` insertion at 563.6 ps and `lite_clk` at 540.8 ps and 16.8 ps, and fails
-`clk` skew at 110.0 ps. The Vt mix, utilisation and IR drop pass, and so do
-the scan flush (46 of 46 chains) and the four-state check (2 of 2 runs). `make
-signoff` ended with a failure status. `.ci/run` passed (`make ci`, 11 min
-54 s) in a fresh clone of `1b655ac` with an empty HOME. Later commits change
-only documents.
+The pending list is empty. Own scripts: flat timing 6 of 6, the flat clock
+report 4 of 4, Vt mix, utilisation and IR drop pass (`own-checks: 5 passed,
+0 failed`), the scan flush 46 of 46 chains and the four-state check 2 of 2
+runs. `.ci/run` passed (`make ci`, 4 of 4, 12 min 37 s) in a fresh clone of
+`77c8157` with an empty HOME; the commits after `fc9d9ec` change only the
+top's repair after routing (not run by `make ci`) and documents.
+
+The build before it, `release_4` (commit `a2785fd`), gave the bank SIGNOFF
+PASS and the top SIGNOFF FAIL on three items: setup -1.2 ps at SS, hold
+-1.5 ps at FF and 8 clock pins at 73.9 ps of slew at TT, with the flat `clk`
+skew at 110.0 ps. Release 1.1 closed them in the repair after routing
+(`top_eco_4`) and the clock balance after routing (`top_clock_2`). Its run
+record is `runs/release_4.rst`.
 
 ## Targets and measured results
 
-Figures of the release run `release_3` and of the build `release_4`, each
-from its sign-off and own scripts. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and 30 ps uncertainty, hold at the fast corner, both on
-extracted parasitics. Flat timing and the flat clock report are the project's
-own scripts on both levels' netlists and SPEF as sign-off exported them, with
-the port budgets at the registers that the top's sign-off chose. The state
-column is that of `release_4`.
+Figures of the release runs `release_3` (release 1.0) and `release_5`
+(release 1.1), each from its sign-off and own scripts. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at the
+fast corner, both on extracted parasitics. Flat timing and the flat clock
+report are the project's own scripts on both levels' netlists and SPEF as
+sign-off exported them, with the port budgets at the registers that the
+top's sign-off chose. The state column is that of `release_5`.
 
-| target | limit | release 1.0 (`release_3`) | `release_4` | state |
+| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | state |
 |---|---|---|---|---|
 | inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | met |
 | verdict latency, port to port | at most 14 cycles | 12 | 12 | met |
@@ -85,19 +90,19 @@ column is that of `release_4`.
 | one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | met |
 | bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | met |
 | gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | met |
-| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | 99.6% and 99.3% top, 99.5% and 98.8% bank | met |
+| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | met |
 | bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | met |
-| top setup slack | 0 | +1.6 ps | -1.2 ps, 1 endpoint | open |
-| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | -1.5 ps at FF, 1 endpoint, both modes | open |
-| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup -1.2 ps; hold +8.9 ps SS, -1.5 ps FF; shift +36.8 ps and +5.5 ps | open |
-| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 563.6 ps | met |
-| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 110.0 ps (453.6 to 563.6 ps) | open |
-| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 540.8 ps, 16.8 ps | met |
+| top setup slack | 0 | +1.6 ps | +6.9 ps | met |
+| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | met |
+| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | met |
+| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | met |
+| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | met |
+| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | met |
 | bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | met |
-| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 73.9 ps top on 8 pins | open |
-| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 47.1 ps top | met |
+| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | met |
+| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | met |
 | pin slew | at most 320 ps | no pin over at either level | no pin over at either level | met |
-| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.94% top at 247.9 mW | met |
+| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | met |
 | DRC and LVS | clean | clean at both levels | clean at both levels | met |
 | router markers | none | none at either level | none at either level | met |
 | die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | met |
@@ -109,19 +114,19 @@ column is that of `release_4`.
 | scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | met |
 | scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | met |
 | four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and FAIL | open |
+| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | met |
 
 ## Size
 
 The requirements estimate about 112,000 placed cells, 24,000 a bank and
-16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_4` measured
+16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_5` measured
 (with `release_3` in brackets where it differs):
 
 | level | synthesis | placed, before the tree | after the tree and its hold repair | routed, final |
 |---|---|---|---|---|
 | `cgn_bank` (each) | 19,154 | 19,071 | 25,308 (5,064 hold buffers) | 25,606 (111 more at global route) |
-| `cgn_top` (spine) | 22,490 | 25,297 | 29,805 (2,102 hold buffers) [30,331, 2,498] | 32,517 (about 2,000 hold buffers at global route, 324 after routing) [33,353] |
-| total | 99,106 | 101,581 | 131,037 [131,563] | 134,941 [135,777] |
+| `cgn_top` (spine) | 22,490 | 25,297 | 29,807 (2,104 hold buffers) [30,331, 2,498] | 32,607 (about 2,000 hold buffers at global route, 257 after routing) [33,353] |
+| total | 99,106 | 101,581 | 131,039 [131,563] | 135,031 [135,777] |
 
 Before the tree the bank is below its estimate and the spine above it: the
 32-entry completion buffer alone is about 6,500 cells, and the spine carries
@@ -131,43 +136,56 @@ tree and the hold repair add the rest.
 
 ## Clock cost at the top
 
-| figure | `release_3` | `release_4` |
-|---|---|---|
-| `clk` tree levels, routed | 17 | 14 |
-| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 |
-| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 |
-| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 |
-| clock power at the sign-off's activity | 4.26 mW | 4.56 mW |
+| figure | `release_3` | `release_4` | `release_5` |
+|---|---|---|---|
+| `clk` tree levels, routed | 17 | 14 | 14 |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 |
+| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW |
 
 The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
 the global route stage then buffered about 2,000 scan steps that sat between
 its 10 and 15 ps hold margins, where `release_3` stopped after 57 (RSZ-0064).
-Clock power is the sign-off's figure for the clock network, at its activity.
+In `release_5` the repair after routing added 168 balance buffers, 4 twins
+of leaf drivers, 4 cut buffers and one delay ahead of a `lite_clk` gate,
+177 cells against `release_4`'s 5 cut buffers: 172 more clock cells and
+0.09 mW more clock power. Clock power is the sign-off's figure for the clock network, at
+its activity.
 
 ## Landed and open
 
-Landed since release 1.0, each with its run record in `runs/`:
+In release 1.1 since release 1.0, each with its run record in `runs/`:
 
 * The top's own clock distribution (`flow/cgn_top/clock_distribution.tcl`,
   `top_clock_1`). A trunk runs from the `clk` pin to a tap between the four
   bank pins, a branch goes to each bank pin, a binary tree runs along the
   spine to eight slices, and the two large clock gates get feeds of their
   own. The tree builder builds only the slice trees and the gated subtrees.
-  The bank pins came from 309 to about 255 ps, and the flat insertion from
-  611.7 to 563.6 ps in `release_4`. The double-width trunk of `top_route_5`
+  The bank pins came from 309 to about 260 ps, and the flat insertion from
+  611.7 to 569.3 ps in `release_5`. The double-width trunk of `top_route_5`
   had overflowed global route. Without a non-default rule, the first trial
   overflowed in the FIFO strip instead, under 3,000 hold buffers on the FIFO
   macros' write data. The FIFO macros now sit at the early edge of the banks'
   window and the packer's branches towards its late edge, which their 50 ps
   of hold needs, and global route ends without overflow.
-* Clock balance after routing (`top_clock_2`, on main after `a2785fd`). The
-  repair after routing delays each leaf that lies more than 90 ps ahead of
-  the latest sink, on extracted parasitics. On the routed trial it took the
-  flat skew from 109.7 to 94.7 ps at 567.7 ps of insertion, the first routed
-  database to pass the flat clock report.
-* Design review of the change (`doc/design_review.rst`, findings G to N).
-* The own scripts' misses stand in `signoff/pending` under keys of their own.
+* Clock balance after routing (`top_clock_2`). The repair after routing
+  delays each leaf that lies more than 90 ps ahead of the latest sink, on
+  extracted parasitics. In `release_5` it delayed 168 leaves, and the flat
+  skew went from 109.7 ps on the routed database to 96.0 ps.
+* The repair after routing against `release_4`'s three sign-off misses
+  (`top_eco_4`): a clock cut gives the far group a twin of its driver, so
+  that the near flops lose the long wire; nets that the stage changes are
+  timed on placement estimates, so that the hold repair sees the clock
+  cuts' delay; a clock gate whose enable misses setup gets a BUFx4 ahead of
+  its clock pin where its clock's registers span little (the `lite_clk`
+  read data gate, for `rst_n`); the hold margin is 12 ps and the clock slew
+  target 60 ps at SS. The finish swaps Vt on the routed database for
+  endpoints under 3 ps, on the repair's own SPEF (in `release_5` nothing
+  needed it).
+* Design review of the distribution (`doc/design_review.rst`, findings G to
+  N).
 * The bench measures the allocation rate of one bank (`alloc`): 0.50 a cycle
   to distinct rows and, for one subscriber, ten one a cycle and then 0.61.
   These replace the earlier count from the RTL in the verification note and
@@ -175,61 +193,66 @@ Landed since release 1.0, each with its run record in `runs/`:
 * The hand-off holds each level's SDC as written from the routed database,
   with every port budget at its reference register and nothing sourced. Each
   is loaded once in a plain OpenSTA session with the hand-off's netlist and
-  SPEF, and the manifest records its worst slack beside sign-off's (within
-  2 ps for the functional mode).
+  SPEF, and the manifest records its worst slack (`release_5`: the top's
+  functional SS setup 7.7 ps, against sign-off's 6.9 ps).
 * The repair after routing computes every arrival again after a switch
   between the functional and shift constraints. Its shift report read
   -3,851 ps of setup from endpoints that shift leaves without a check, and
-  now reads +6,478 ps (`release_4`).
+  reads +6,483 ps in `release_5`.
 * Earlier closures stand, as listed for release 1.0 in its run records.
+
+On main after release 1.1, not yet in a clean build: a clock leaf that is
+still over the slew target with all its loads within 50 um is halved onto a
+twin of its driver, at a target of 56 ps at SS (`bb3f9f8`). On `release_4`'s
+routed database it took the worst clock pin from 60.26 to 56.9 ps at TT
+(`top_eco_4`).
 
 Open:
 
-* `clk` skew through both levels: 110.0 ps (453.6 to 563.6 ps) in
-  `release_4`. The banks' own flops span 87 ps under the late derate, and the FIFO macros must sit
-  about 60 ps ahead of the packer's flops for the hold of their write data,
-  so the spine fills the banks' window from edge to edge. Routing moved the
-  distribution's long-wire leaves 20 ps early and the packer 18 ps late. The
-  balance after routing on main closes it on the trial, with 5.3 ps to
-  spare. The distribution is the first designed attempt at the cause and
-  the balance after routing the second, and neither is yet signed off in a
-  clean build. A
-  bank tree whose sinks span 43 ps at global route (`bank_tree_1`) is built
-  but not in the flow, because the top still places the FIFO macros by the
-  banks' window.
-* The top's sign-off in `release_4`: setup -1.2 ps at SS on `rst_n` into the
-  enable of `u_lite_slave.u_read_data_gate`, hold -1.5 ps at FF on the scan
-  step from `g_link[2].u_link.counter_value[9]` to
-  `u_registers.response_data[1]`, and 73.9 ps of clock pin slew at TT on 8
-  `u_outbound_pipe.request1` flops. They are rows in `signoff/pending`. The
-  repair after routing read -1,833 ps of setup in its first pass after the
-  clock cuts and swaps, and left -8.2 ps on the `rst_n` path.
+* Thin margins in `release_5`: the flat `clk` skew passes by 4.0 ps (the
+  low log FIFO macro at 473.3 ps to the packer's delayed flops at 569.3 ps)
+  and the clock pin slew by 2.0 ps at TT, on a completion-buffer leaf held by
+  its wire. The banks' own flops span 87 ps under the late derate, and the
+  FIFO macros must sit about 60 ps ahead of the packer's flops for the hold
+  of their write data, so the spine fills the banks' window from edge to
+  edge. A bank tree whose sinks span 43 ps at global route (`bank_tree_1`)
+  is built but not in the flow, because the top still places the FIFO
+  macros by the banks' window; the bank's span of about 50 ps asked for
+  is therefore not reached (69.7 ps at the bank's sign-off).
 * The top's two placement outcomes come from the placement repair stage.
   Global placement and stitching were identical in `release_3` and
   `release_4`, and the repair's output differed only in the orientation of 5
-  cells on their sites. Two runs side by side gave the same outcome, so the
-  cause (`optimize_mirroring` or the legaliser's flips) is not yet shown,
-  and the outcome is not made repeatable.
+  cells on their sites. `release_5` took `release_3`'s outcome again
+  (32,172 cells at global route), `release_4` the other (32,188). The cause
+  (`optimize_mirroring` or the legaliser's flips) is not yet shown, and the
+  outcome is not made repeatable; both outcomes have now passed the flat
+  clock report after routing on trials (`top_eco_4` on `release_4`'s
+  database, `release_5`).
 * `lite_clk` still reaches its registers through the tree builder's tree
   from its north pin and a BUFx4 chain that matches `clk`'s mean (15
-  buffers, from 22). A tree from the tap region was not built.
+  buffers, from 22), with one more BUFx4 ahead of its read data gate. A tree
+  from the tap region was not built; its flat skew rose from 16.8 to 45.3 ps
+  with the gate's delay, against 100 ps.
+* The Vt pass of the repair after routing prints a worst slack of about
+  -1,860 ps after its first swaps. It is the timer's running figure, and the
+  next search finds no such endpoint; its cause was not traced.
 * Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8,
-  and `alloc` now fails its rate floor of 0.5 there (about 0.4 a cycle), in
+  and `alloc` fails its rate floor of 0.5 there (about 0.4 a cycle), in
   the depth runner, not the bench list; the inbound pipe's lookup index is
   not gated by its valid, so the banks' SRAM enables follow idle data (X in
   the four-state check, though no control output); the clear record waits
   for the banks to drain, so after a formula change the ports stay closed
   until a stalled log drains; at the global route stage the port budgets'
   reference register is chosen before parasitics are estimated. The repair
-  after routing routes every signal net again (18 minutes at the top). The
-  hand-off's written shift SDC names other reference registers than
-  sign-off, because the kit's clock gate passes no edge in OpenSTA with its
-  scan enable held, and its hold reads up to 28 ps better than sign-off's.
-  `make signoff` builds the hand-off before it signs off, so the manifest of
-  a clean build has no sign-off figures beside the written SDC's (the top's
-  functional SS setup read -2.7 ps there against sign-off's -1.2 ps).
-  The bank's `settings.tcl` and the top's distribution repeat the walk of a
-  clock tree's buffer nets.
+  after routing routes every signal net again (21 minutes at the top in
+  `release_5`). The hand-off's written shift SDC names other reference
+  registers than sign-off, because the kit's clock gate passes no edge in
+  OpenSTA with its scan enable held, and its hold reads up to 28 ps better
+  than sign-off's. `make signoff` builds the hand-off before it signs off,
+  so the manifest of a clean build has no sign-off figures beside the
+  written SDC's. The bank's `settings.tcl` and the top's distribution repeat
+  the walk of a clock tree's buffer nets. The sign-off's mutant draws leave
+  the survivors listed in the verification note.
 
 ## Layout of the repository
 
