@@ -275,8 +275,8 @@ pdngen's own arrays break the spacing rule there.
 Drop budget
 ~~~~~~~~~~~
 
-We found the drop of the first full pass (``top_route_3``, bumps on a 100 um
-array) almost all in M9 and M8, between the bumps. On its worst path, at
+The drop of the first full pass (``top_route_3``, bumps on a 100 um
+array) lay almost all in M9 and M8, between the bumps. On its worst path, at
 ``u_bank2``, the analysis's per-layer map read 110.0 mV at M9, 110.4 mV at M8
 and M7 and 110.5 mV at the bank's M6 pins on VDD. The bank's own worst point
 was local, at the bitmap macro's M4 bars (9.5 mV, ``bank_route_2``), with every
@@ -363,8 +363,8 @@ The limit is 600 ps of insertion and 100 ps of skew from the top pin to every
 flop and SRAM through both levels, at the slow corner with derates. The plan
 gives 300 ps to the top trunk and 250 ps to the bank tree, 550 ps in all, or
 578 ps with the 5% late derate. The bank's tree came out at 204 to 286 ps in
-its view, over both its insertion and its skew share. We therefore hold the
-total as a window: the banks' flops at their pin arrival plus the view's tree
+its view, over both its insertion and its skew share. The total is therefore
+held as a window: the banks' flops at their pin arrival plus the view's tree
 under the late derate, and every top sink inside that window or as little
 outside it as the skew limit allows.
 
@@ -386,7 +386,7 @@ past a clock gate, and one more than 25 ps before it gets a BUFx4 ahead of it.
 A move that does not bring its subtree closer, or leaves a load over 100 ps of
 estimated slew, is undone.
 
-In the top, ``clk`` has a distribution of our own
+In the top, ``clk`` has a distribution of the project's own
 (``flow/cgn_top/clock_distribution.tcl``). The four bank pins and the two
 FIFO macros are taken off ``clk`` first, and every buffer below is placed by
 the script from the positions of the pins it serves.

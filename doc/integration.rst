@@ -308,7 +308,7 @@ SRAM models
 -----------
 
 The kit gives the three SRAM macros a typical view only (218 ps clock to
-output, 50 ps setup and hold). We use that view at every corner, with 10% of
+output, 50 ps setup and hold). That view serves every corner, with 10% of
 derate on the SRAM cells in place of the 5% on the others. SRAM timing and
 power at the slow and fast corners are therefore estimates, and so is every
 path that starts or ends at an SRAM (the bank's stages 6 and 7 and the log

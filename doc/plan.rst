@@ -126,7 +126,7 @@ Because the inbound read has first claim on its macro, a verdict takes twelve
 cycles for any bank and any load. An allocation also takes twelve cycles
 when nothing contends. The latency limits are 14 cycles for a verdict and 16
 for an allocation, which leaves two spare stages inbound and four outbound.
-We keep them for wire and spend them only if placement shows a need. A spare
+They are kept for wire and spent only if placement shows a need. A spare
 stage is added to all four bank links alike, and the latency stays the same
 for all banks.
 
@@ -191,7 +191,7 @@ them is 24 cycles late and no more.
 With 32 entries the buffer covers a head delay of 20 cycles. Through a guarded
 hairpin it fills, and ``out_req_ready`` falls for about four cycles. The
 sender keeps a request that was not taken, so nothing is lost and the order
-holds. The same happens when a launch waits for credits. We keep 32 entries,
+holds. The same happens when a launch waits for credits. The buffer keeps 32 entries,
 as the interface specification gives (section "Outbound request"), because the
 shortfall costs a few cycles of ready only while the guard acts, and the
 workload does not reach the guard (see the starvation guard below).
@@ -476,7 +476,7 @@ serves the non-empty buffers in rotation, starting after the last bank
 served, and never takes two events from one buffer in a cycle.
 Each event is stamped with the cycle count at the moment it is packed. The
 stamp is therefore the packing time, not the time of the event, and it trails
-the event by an amount that we bound here.
+the event by an amount bounded here.
 
 * The transfer from the bank queue to the packer is 5 cycles.
 * With all four buffers busy, each bank is served once every two cycles, and
@@ -501,7 +501,7 @@ The writer follows the burst scheme of the reference *Message reader burst
 scheme*, run in the write direction. The reference fetches whole bursts into a
 64-beat FIFO and issues a read address only when the FIFO has room for the
 whole burst, so that read data does not have to wait (sections "The reasoning"
-and "Four counters track every beat"). We turn this round.
+and "Four counters track every beat"). The writer turns this round.
 
 * Four free-running 32-bit counters count beats: packed (written into the
   FIFO), issued (covered by an accepted AW), sent (accepted on W) and
@@ -1080,7 +1080,7 @@ it read 110 mV. The floorplan note gives the grid layer by layer.
 Vt mix
 ~~~~~~
 
-SLVT may be at most 35% of the cells of each level. We synthesise to LVT and
+SLVT may be at most 35% of the cells of each level. Synthesis maps to LVT and
 let timing repair use SLVT on the paths above and at the ports. LVT and RVT
 are not limited, and hold buffers use RVT. The share is measured at each
 level after routing.

@@ -53,7 +53,7 @@ directly, which hold their value from one rising edge to the next. The log
 reader also wakes on the falling edge, after the fabric model has counted the
 responses of the edge.
 
-We adopted this after the bench failed every run on the routed netlist,
+The bench took this form after it failed every run on the routed netlist,
 although it passed on the RTL and on the synthesised netlist. The first
 failure was the BREADY check at cycle 13, the first edge after power-up
 releases both resets. The cycle count and the end of reset were then updated
@@ -374,8 +374,8 @@ without a read, so the write-back rows, and the credits with them, come back
 at one every two cycles.
 
 One subscriber's stream is limited by its credits. After the first ten it
-repeats a pattern of 16 takes in 27 cycles (0.59). We traced the bank's
-counts in a scratch build that reads them through the hierarchy, which the
+repeats a pattern of 16 takes in 27 cycles (0.59). The bank's counts were
+traced in a scratch build that reads them through the hierarchy, which the
 committed bench does not do. The grant stops alternately on the write-back
 rows, with seven committed, and on the slot-write entries, with eight in
 flight or queued. The design plan counts about 0.7 allocations a cycle from
@@ -640,7 +640,7 @@ its steady-state rule, ``out_req_ready low at cycle 37108 while a request was
 offered``, about once every 100 cycles from there on. The interface lets
 ``out_req_ready`` fall while the launch stage waits for credits, and at a
 depth of 8 a bank takes only 0.40 allocations a cycle on a long stream
-(section "Allocation rate"), so we list it as a miss of the bench's rule at
+(section "Allocation rate"), so it is listed as a miss of the bench's rule at
 that depth and not as a design fault. The cause was not traced further.
 
 ``tests/depth/run_depths.sh WORK --selftest 8`` asks ``logstall`` for one
@@ -662,7 +662,7 @@ design, whose registers take the new value at that edge. The watch for
 answers to a transfer dropped by a register port reset also ends on a falling
 edge now, after the ninth ``lite_clk`` edge from the release.
 
-We removed the race rather than argue it away. The one order-dependent case
+The race was removed rather than argued away. The one order-dependent case
 that could have changed a result is LOG_ENABLE set at the edge at which a
 padded burst of the old epoch is accepted on AW. Updated at that edge, the
 fabric model could count the burst in the new epoch, with a wrong expected

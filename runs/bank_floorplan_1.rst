@@ -14,7 +14,7 @@ then found the rail segments and the end caps on them cut off.
    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_0_1_Left_1549/VSS at location (0.054um, 0.000um).
    [ERROR PSM-0069] Check connectivity failed on VSS.
 
-We now inset the core by eight sites (0.432 um) on the west and east and by
+The core is now inset by eight sites (0.432 um) on the west and east and by
 two rows (0.54 um) on the south and north. The macros stand on the core edge,
 and place_macro lifts the upper ones by 0.012 um onto the M4 track grid, which
 keeps them inside the die.

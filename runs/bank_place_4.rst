@@ -12,7 +12,7 @@ failed it.
    FAIL utilisation: 47.37% of the core, outside 48 to 58%
    floorplan: 5 passed, 1 failed
 
-We derived the outline again from the new synthesised area, with the same
+The outline was derived again from the new synthesised area, with the same
 allowances for scan flops, routing growth, taps and hold buffers, as the
 comment in the floorplan script shows. That gives 29,230 um2 at 53%, and the
 outline is now 120.96 x 241.92 um. The channels narrowed from 28.3 to 26.6 um

@@ -2,8 +2,9 @@ bank_route_4: chains restitched on the tree, and a hold repair after routing
 ============================================================================
 
 ``bank_route_3`` and every bank before it inserted about 8,000 hold buffers
-at the tree stage for 3,761 flops. We classified the 3,866 endpoints under the
-25 ps margin at the fast corner on the ``bank_route_2`` tree, before repair:
+at the tree stage for 3,761 flops. The 3,866 endpoints under the
+25 ps margin at the fast corner on the ``bank_route_2`` tree, before repair,
+fall into these classes:
 
 .. list-table::
    :header-rows: 1

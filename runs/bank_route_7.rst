@@ -43,7 +43,7 @@ M4.W.3
 
 The top's release run found 5,414 M4.W.3 markers inside the banks, and the
 bank's own DRC run none. Sign-off checks a die of more than 36 windows on a
-sample of them, and the bank's windows held none of the shapes. Our own run of
+sample of them, and the bank's windows held none of the shapes. A run of
 the rule on the whole bank GDS found 10,848 edges, every one inside an SRAM's
 outline: the M4 landings of the vias onto the SRAMs' 0.096 um supply bars.
 pdngen sizes a via's M4 landing to the whole crossing of strap and bar, so

@@ -20,7 +20,7 @@ SRAM bar vias
 
 The power stage swaps the 5,424 vias that pdngen lands on the SRAM supply bars
 for the one-cut via of the core's stacks, and the grid check found every
-shape connected. Our run of the M4.W.3 rule on the whole GDS found no marker
+shape connected. A run of the M4.W.3 rule on the whole GDS found no marker
 (10,848 edges in the release bank). The drop stayed at 0.73%.
 
 Tree balance

@@ -11,8 +11,8 @@ Cause
 -----
 
 In the release build the bank's sinks spread over 79.9 ps at the tree stage
-(SS, late, derated). We traced the clock path of the earliest and latest
-sinks of each group, and the spread did not come from the tree builder's
+(SS, late, derated). The clock paths of the earliest and latest
+sinks of each group were traced, and the spread did not come from the tree builder's
 levels but from the SRAM buffers. Each SRAM had a BUFx8 beside its clock pin,
 fed from whichever net of the register tree gave it the right latency. Those
 nets reached 190 um to the pins at the SRAMs' far corners:

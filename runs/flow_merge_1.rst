@@ -6,11 +6,11 @@ each in ``flow/common`` (``place.tcl``, ``repair.tcl``, ``cts.tcl``,
 ``global_route.tcl``). Each level's ``settings.tcl`` holds its values and the
 steps that only it has, as procs that the common script calls. The per-level
 copies are removed. The change is meant to leave every tool command, its
-arguments and its order as they were, so we reran each moved stage of both
-levels from the databases of the build recorded as ``bank_route_8`` and
-``top_route_7`` and compared the results.
+arguments and its order as they were, so each moved stage of both
+levels was rerun from the databases of the build recorded as ``bank_route_8``
+and ``top_route_7``, and the results were compared.
 
-Before the rerun we checked that the reference build was made by the scripts
+Before the rerun, the reference build was checked to be made by the scripts
 before this change (commit ``32023f8``). The input hashes of its stamps match
 those scripts for every stage, apart from the two tree stages, whose stamps
 only gained ``clock_balance.tcl`` as an input in ``6762d13``.
@@ -45,12 +45,12 @@ What was run
 Every stage was run by make with the new rules, at the flow's thread counts,
 from the reference build's input database of that stage (``-o`` kept the input
 and the bank's views). The stages of a level ran from the last to the first, so
-that no rerun fed another. We compared the ``FIGURES``, ``INSERTION`` and
+that no rerun fed another. The comparison took the ``FIGURES``, ``INSERTION`` and
 ``CLOCKS`` lines, the whole log apart from run times, every report of the stage
 and the output databases byte for byte.
 
-To tell the refactor from the tool, we also reran the scripts before this
-change on the same inputs. For every stage they gave the reference databases
+To tell the refactor from the tool, the scripts before this
+change were also rerun on the same inputs. For every stage they gave the reference databases
 byte for byte.
 
 The intermediate commit ``34d112d``, which moves only placement and its repair,
@@ -148,7 +148,7 @@ after the last detailed placement:
    this run    [INFO DPL-0020] Mirrored 11272 instances
                [INFO DPL-0022] HPWL after           320779.3 u
 
-The log is identical up to ``optimize_mirroring``. We ran the stage again on the
+The log is identical up to ``optimize_mirroring``. The stage ran again on the
 same input, 19 runs of about a minute each:
 
 =========================================  ====  ===================================
@@ -167,7 +167,7 @@ procs. At least four different databases came out, each with 11,272 or 11,273
 instances mirrored and with the same reports. The old script gives the
 reference database only in its own memory layout, so the difference comes from
 ``optimize_mirroring`` in the installed OpenROAD and not from the order of the
-commands. We left the stage as it is.
+commands. The stage was left as it is.
 
 Not compared
 ------------

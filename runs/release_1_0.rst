@@ -89,7 +89,7 @@ The M4.W.3 markers sit inside the banks at the via stacks from the rails to
 the 0.216 um M5 straps, whose two-cut arrays land on M4 shapes 0.096 um tall,
 an even multiple of the minimum width. The bank's own DRC run passed the same
 GDS; the top's run of the merged GDS finds them. ``top_route_4`` had the same
-markers, which we put down to its bank's rerouting; that was wrong.
+markers, which were put down to its bank's rerouting; that was wrong.
 
 Own scripts
 -----------

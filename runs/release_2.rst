@@ -83,7 +83,7 @@ From global route to the final database the top's mean ``clk`` arrival fell
 from 543.3 to 522.7 ps, against 543.4 to 536.9 ps in ``top_route_7``, and the
 FIFO macros came with it (540.6 to 498.9 ps), while the bank pins moved only
 from 315 to 309 ps. Routing and the repair's second routing both lie between
-those figures; we have not traced which clock nets changed.
+those figures; which clock nets changed was not traced.
 
 Sign-off
 --------

@@ -3,7 +3,7 @@ top_eco_1: routing only the nets that the repair after routing touched
 
 The repair after routing rerouted every signal net from a new global route,
 and in the release run that took setup from -64 to -118 ps and hold at the
-fast corner from +2 to -17 ps. We tried the incremental form on the routed
+fast corner from +2 to -17 ps. The incremental form was tried on the routed
 ``top_route_4`` database (``build/top_v4/5_route.odb``, bank views of
 ``bank_route_4``), at 4 threads, with the stage script changed by hand and not
 committed:

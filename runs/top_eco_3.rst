@@ -7,7 +7,7 @@ the top: SLVT on ``clkbuf_bank_trunk_2``, ``clkbuf_bank_trunk_3`` and
 each log FIFO macro's BUFx4, to bring the FIFO macros later. An edit of
 ``release_2``'s routed netlists with its SPEF, the three swaps and each FIFO
 BUFx4 replaced by a BUFx2 to stand in for the added delay, gave a flat clock
-report of 594.7 ps and 87.8 ps of skew. We built the change from a clean checkout with
+report of 594.7 ps and 87.8 ps of skew. The change was built from a clean checkout with
 ``make signoff`` at eight threads, side by side with ``release_3``, and
 stopped it during the bank's sign-off once the top's final figures were in.
 The step was not taken into the flow, so its code is kept here. It ran in
@@ -70,7 +70,7 @@ are ``u_outbound_pipe`` registers at 594.7 ps. Hold at SS missed by
                               -0.0   slack (VIOLATED)
 
 In ``release_3`` the same path carries three buffers from the repair and
-reads +66.9 ps. We have not traced why the repair left it alone here.
+reads +66.9 ps. Why the repair left it alone here was not traced.
 
 Clock nets without parasitics
 -----------------------------
@@ -85,8 +85,8 @@ extraction. The Vt pass then read -4.6 ps on ``log_wready`` into the FIFO's
 clock comes later and that path gains slack. By the same mechanism the
 clock cuts of the slew step are timed without their wires, on fewer loads.
 
-What we take from it
---------------------
+What it shows
+-------------
 
 * Two clean builds of one commit end with the spine's latest register at
   594.7 ps or 609.3 ps, depending on which of the two placements the
@@ -101,4 +101,4 @@ Not run
 
 * The sign-off of either level, the flat timing and the flat clock report of
   this build. The top's figures above come from the finish stage and from
-  our own timing session on the final database and SPEF.
+  a timing session of the project's own on the final database and SPEF.

@@ -2,7 +2,7 @@ top_place_4: writer strip as a placement region
 ================================================
 
 The writer's issue logic of top_place_3 was placed about 190 um south of the
-log port. We tried to hold the writer's registers in the 25 um strip beside
+log port. This run tried to hold the writer's registers in the 25 um strip beside
 the log FIFO macros, and to weight the critical nets more.
 
 * An inclusive region with the 615 named writer registers made no difference.

@@ -7,7 +7,7 @@ through both levels, against 600 and 100 ps, and lite_clk at 626 ps with
 at the end of a deep tree (bank pins at 306 ps at the tree stage, 330 ps once
 routed) and the lite_clk leaves far from their registers.
 
-A clock stage of our own (commit e7eb890, ``flow/cgn_top/clock_trunk.tcl``)
+A clock stage of the project's own (commit e7eb890, ``flow/cgn_top/clock_trunk.tcl``)
 lays a two-stage trunk from the clk pin to a tap in the middle of the four
 bank pins, a matched branch to each bank pin and a three-level distribution
 to eight spine slices, and leaves the tree builder only the slice register
