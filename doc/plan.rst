@@ -1080,10 +1080,12 @@ it read 110 mV. The floorplan note gives the grid layer by layer.
 Vt mix
 ~~~~~~
 
-SLVT may be at most 35% of the cells of each level. Synthesis maps to LVT and
-let timing repair use SLVT on the paths above and at the ports. LVT and RVT
-are not limited, and hold buffers use RVT. The share is measured at each
-level after routing.
+SLVT may be at most 35% of the cells of each level. Synthesis maps to LVT,
+and timing repair uses SLVT on the paths above and at the ports. LVT and RVT
+are not limited. The flow loads LVT and SLVT only, so hold buffers are LVT;
+RVT, which the plan had named for them, is not used at either level (the Vt
+mix check counts 0 RVT cells in ``release_5``). The share is measured at
+each level after routing.
 
 Cells and area
 ~~~~~~~~~~~~~~
