@@ -212,13 +212,21 @@ Open:
 * Thin margins in `release_5`: the flat `clk` skew passes by 4.0 ps (the
   low log FIFO macro at 473.3 ps to the packer's delayed flops at 569.3 ps)
   and the clock pin slew by 2.0 ps at TT, on a completion-buffer leaf held by
-  its wire. The banks' own flops span 87 ps under the late derate, and the
-  FIFO macros must sit about 60 ps ahead of the packer's flops for the hold
-  of their write data, so the spine fills the banks' window from edge to
-  edge. A bank tree whose sinks span 43 ps at global route (`bank_tree_1`)
-  is built but not in the flow, because the top still places the FIFO
-  macros by the banks' window; the bank's span of about 50 ps asked for
-  is therefore not reached (69.7 ps at the bank's sign-off).
+  its wire. The release's settings do not cover both placement outcomes:
+  on `release_4`'s routed database they left two clock pins at 60.26 ps at
+  TT in a trial (`top_eco_4`, second trial), which main's halving of such
+  leaves (`bb3f9f8`) took to 56.9 ps.
+* The banks' own flops span 87 ps under the late derate (69.7 ps at the
+  bank's sign-off), and the FIFO macros must sit about 60 ps ahead of the
+  packer's flops for the hold of their write data, so the spine fills the
+  banks' window from edge to edge. A bank tree whose sinks span 43 ps at
+  global route (`bank_tree_1`) is built but not in the flow, because the top
+  still places the FIFO macros by the banks' window, so a bank span of
+  about 50 ps at the slow corner is not reached.
+* The repair after routing times the clock nets that it changes on
+  placement estimates, not on routed and extracted wires. In `release_5`
+  its figures after the final routing were within 1.1 ps of sign-off's
+  (setup +8 against +6.9 ps, hold +5 against +5.5 ps).
 * The top's two placement outcomes come from the placement repair stage.
   Global placement and stitching were identical in `release_3` and
   `release_4`, and the repair's output differed only in the orientation of 5
