@@ -59,9 +59,10 @@ with status 0. The run record is `runs/release_5.rst`, and excerpts are in
 The pending list is empty. Own scripts: flat timing 6 of 6, the flat clock
 report 4 of 4, Vt mix, utilisation and IR drop pass (`own-checks: 5 passed,
 0 failed`), the scan flush 46 of 46 chains and the four-state check 2 of 2
-runs. `.ci/run` passed (`make ci`, 4 of 4, 12 min 37 s) in a fresh clone of
-`77c8157` with an empty HOME; the commits after `fc9d9ec` change only the
-top's repair after routing (not run by `make ci`) and documents.
+runs. `.ci/run` passed (`make ci`, 4 of 4) in fresh clones of `77c8157`
+(12 min 37 s) and `1945764` (8 min 55 s) with an empty HOME; the commits
+after `fc9d9ec` change only the top's repair after routing (not run by
+`make ci`) and documents.
 
 The build before it, `release_4` (commit `a2785fd`), gave the bank SIGNOFF
 PASS and the top SIGNOFF FAIL on three items: setup -1.2 ps at SS, hold
