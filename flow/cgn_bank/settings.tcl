@@ -28,6 +28,12 @@ set max_fanout 40
 set buffer_ports_at_placement 0
 set wire_length_limit {}
 set setup_endpoint_report 0
+# The bank keeps the tool's mirroring. Its order follows the allocator's addresses (see
+# flow/common/mirror.tcl), but the bank's builds of release_3, release_4 and release_5 gave the
+# same Liberty views and abstract; a change here would rebuild the signed-off bank.
+proc mirror_cells {} {
+    optimize_mirroring
+}
 
 # CLOCK TREE
 # The tree builder clusters clock gates like macros, four to a buffer across 168 um, so they

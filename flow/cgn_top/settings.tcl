@@ -71,6 +71,12 @@ set max_fanout ""
 # at the slow corner, so no wire is left longer than 80 um.
 set wire_length_limit {-max_wire_length 80}
 set setup_endpoint_report 1
+# The placement repair and the tree stage mirror cells for wire length in a fixed order. The
+# tool's command gave two outcomes from one database here (see flow/common/mirror.tcl).
+source [file join $flow_dir common mirror.tcl]
+proc mirror_cells {} {
+    mirror_for_wirelength
+}
 
 # CLOCK TREE
 set tree_buffer_percent 30

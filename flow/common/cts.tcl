@@ -102,7 +102,7 @@ if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
     puts "REPAIR STOPPED $message"
 }
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

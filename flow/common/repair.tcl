@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # Hold is repaired once the clock tree is built: with ideal clocks it would only add buffers.
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 
