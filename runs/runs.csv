@@ -56,3 +56,5 @@ release_4,2026-12-27,a2785fd,cgn_top,6_final (SIGNOFF FAIL),-0.001,-0.001,-0.002
 top_eco_4,2026-12-27,bb3f9f8,cgn_top,6_final (sign-off slack and clocks only),0.009,0.000,0.004,0,0,5425.6,32695,81.2,"Repair after routing and finish rerun on release_4's routed top: clock cuts through twins of the driver, changed nets on placement estimates, one BUFx4 ahead of the lite_clk read data gate, Vt polish at the finish. Three trials: sign-off slack passed in each (setup +9.7, +9.6, +9.2 ps; hold +1.4, +3.7, +3.8 ps); clock pin slew 60.07 ps (1 pin) and 60.26 ps (2 pins) at TT in the first two, 56.9 ps in the third (leaf held by its wire halved, target 56 ps); flat clk 565.3 ps and 96.1 ps. Bank of release_4."
 release_5,2026-12-27,fc9d9ec,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.1 from a clean checkout: the same cell counts and slack as release_3 and release_4 at every stage; 28 checks passed, the lock check included."
 release_5,2026-12-27,fc9d9ec,cgn_top,6_final (SIGNOFF PASS),0.007,0.000,0.005,0,0,5419.3,32607,81.2,"Release 1.1: the top's own clock distribution, the clock balance after routing and the repair after routing of top_eco_4; 29 checks passed; flat clk 569.3 ps and 96.0 ps, lite_clk 570.2 and 45.3 ps, flat timing passes in both modes; clock pin slew 58.0 ps at TT; the placement outcome of release_3 (32,172 cells at global route)."
+top_place_6,2026-12-27,6a24849,cgn_top,3_place,0.000,0.000,-0.012,,,4557.9,25297,80.7,"Mirroring for wire length in a fixed order in place of optimize_mirroring, whose net order follows the allocator's addresses: four placement repairs from release_5's stitched database at eight threads wrote the same database (11,273 cells mirrored), and the tree stage, global route and detailed route that followed were those of release_5 byte for byte."
+top_clock_3,2026-12-27,121025a,cgn_top,5_2_eco (stopped),-0.036,-0.180,-0.010,0,,5385.7,32214,81.2,"lite_clk from a tap beside clk's (trunk, spine nodes, leaves by the tree builder) in place of the 15-buffer chain: +7 and +3 ps against clk at SS and FF at the tree stage, but 19 ps ahead of clk at SS once routed, so the clk to lite_clk crossings from rst_n missed setup by up to 51.6 ps after the Vt pass. Figures before the repair after routing; stopped there. Not in the flow."
