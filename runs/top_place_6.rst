@@ -91,6 +91,10 @@ Open points
 * The pass does not check LEF58 cell edge spacing, which the command does in
   recent versions. The kit's cells have none, and ``check_placement`` follows
   it in each stage.
+* The bank's databases from global route on differ in their bytes between
+  builds of the same commit (``release_5`` and ``release_6``), while its
+  Liberty views and sign-off figures are the same. What differs was not
+  examined.
 * Repeatability was shown at eight threads only. A different thread count
   may still give another outcome, because other steps were not examined for
   such order dependences.
