@@ -273,3 +273,54 @@ and reported the cases below. Nothing was run for the review itself.
      - None. The register port's crossings are timed at both corners at
        every stage.
      - setup and hold at the tree and global route stages
+
+Bank SRAM tree, FIFO lead and ``lite_clk`` trunk
+------------------------------------------------
+
+Three further changes to the clock distribution were reviewed in the same
+way: the bank's SRAMs on trunks of their own from the bank's clock port, the
+FIFO macros placed a fixed lead ahead of the banks' late edge where the
+banks' window is narrow, and ``lite_clk`` from a tap beside ``clk``'s. The
+reviewer had the specification and the plan of the change with its
+tree-stage figures (``bank_tree_1``, ``top_clock_3``). Nothing was run for
+the review itself, and it found no failing case in the ``lite_clk`` trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P
+     - The group of ``g_map[0..3]`` is balanced to the flops' mean by
+       sizing its first trunk buffer down to BUFx4, which then drives 62 um.
+       At global route that group moved 37 ps and the flops 12 ps, so the
+       group ends about 25 ps past the mean, against the rule's 5 ps.
+     - minor
+     - None in the flow. The bank's sign-off bounds the result: its clock
+       skew is 41.0 ps, against 69.7 ps before.
+     - bank sign-off of ``release_7`` and ``release_10``
+   * - Q
+     - In a window of about 48 ps the packer's branches can take only one
+       BUFx4 step before the late edge, so the FIFO macros lead the packer
+       by about 48 ps, not 70 ps, and the write data's hold falls to the
+       repair.
+     - serious
+     - None in the tree. The hold repair at the tree and global route
+       stages buffers the write data. The banks' window in the build came
+       out at 69.5 ps (450.1 to 519.6 ps), not 48 ps, since the view's
+       clock tree paths span 64.8 ps at SS, and the tree left the write data
+       at 4.3 ps of hold at FF.
+     - hold at FF at the tree and global route stages and at the top's
+       sign-off of ``release_10``, which passes hold (its setup misses
+       elsewhere)
+   * - R
+     - The ``lite_clk`` delay was set against ``clk``'s means from before
+       the bank change, which moves the bank insertion by -12 ps at SS.
+     - minor
+     - The delay is measured in the build itself. The trunk was not taken
+       into the flow (``top_clock_3``).
+     - ``top_clock_3``

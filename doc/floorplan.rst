@@ -521,44 +521,52 @@ crosses the spine into its enable, and ``lite_clk``'s flat skew rose from
      - ``release_3``
      - ``release_4``
      - ``release_5``
+     - ``release_6``
    * - bank tree, mean insertion and skew
      - 264.5 ps, 69.7 ps
+     - the same bank
      - the same bank
      - the same bank
    * - bank ``clk`` pins in the top
      - 307.3 to 309.3 ps
      - 252 to 261 ps
      - 257 to 264 ps
+     - 256 to 263 ps
    * - spine register mean, ``clk``
      - 522.7 ps
      - 478.4 ps
      - 485.9 ps
+     - 484.9 ps
    * - FIFO macro clock pins
      - 498.9, 511.1 ps
      - 468.2, 480.2 ps
      - 473.3, 485.5 ps
+     - 472.4, 484.7 ps
    * - spine register mean, ``lite_clk``
      - 559.9 ps
      - 501.5 ps
      - 510.8 ps
+     - 509.4 ps
    * - ``clk`` through both levels, insertion and skew (flat)
      - 611.7 ps, 112.8 ps
      - 563.6 ps, 110.0 ps
      - 569.3 ps, 96.0 ps
+     - 567.9 ps, 95.5 ps
    * - ``lite_clk`` through both levels, insertion and skew (flat)
      - 596.8 ps, 5.2 ps
      - 540.8 ps, 16.8 ps
      - 570.2 ps, 45.3 ps
+     - 568.7 ps, 45.2 ps
 
-The routed top tree of ``release_5`` is drawn by level in
+The routed top tree of ``release_6`` is drawn by level in
 ``figures/cgn_top_clock.png``, and the bank's of ``release_3`` (the same bank)
 in ``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
 
 Open
 ~~~~
 
-* In ``release_5`` the skew through both levels is 96.0 ps, from the low log
-  FIFO macro at 473.3 ps to the packer's delayed flops at 569.3 ps, 4 ps
+* In ``release_6`` the skew through both levels is 95.5 ps, from the low log
+  FIFO macro at 472.4 ps to the packer's delayed flops at 567.9 ps, 4.5 ps
   inside the limit. The tree stage had the spine inside the banks' window
   (88.9 ps on the flat estimate). Routing moved the leaves on the
   distribution's long wires up to 20 ps earlier and the packer 18 ps later,
@@ -566,9 +574,10 @@ Open
 * The banks' own sinks span 87 ps under the late derate, and the FIFO macros
   need about 60 ps between their clock and the packer's flops, so the skew
   has little room left. A bank tree with its SRAMs on trunks of their own
-  (``bank_tree_1``) narrows the banks' span to 43 ps at global route. It can
-  go into the flow once the top places the FIFO macros and the packer by the
-  window of all its sinks rather than by the banks'.
+  (``bank_tree_1``) brings the bank's skew to 41.0 ps at its sign-off and the
+  banks' flops to 59 ps through both levels. With it the top misses setup by
+  2.4 ps at sign-off and the spine's own sinks still span 92.7 ps
+  (``release_10``), so it is not in the flow.
 
 Routing layers
 --------------

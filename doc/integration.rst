@@ -26,18 +26,18 @@ register arrivals. The chip must therefore balance the registers of the
 external packet pipeline, the log fabric and the register master to the same
 insertion, as if they sat inside the block.
 
-.. list-table:: Mean register arrival after the clock pin (``release_5``, release 1.1)
+.. list-table:: Mean register arrival after the clock pin (``release_6``, release 1.2)
    :header-rows: 1
 
    * - clock
      - slow corner
      - fast corner
    * - ``clk``
-     - 485.9 ps
-     - 334.0 ps
+     - 484.9 ps
+     - 333.0 ps
    * - ``lite_clk``
-     - 510.8 ps
-     - 297.2 ps
+     - 509.4 ps
+     - 296.5 ps
 
 Resets
 ------
@@ -234,18 +234,18 @@ corners, in a plain ``-clock``, ``-reference_pin`` form. The files set their
 own units (ps and fF) and source nothing. Sign-off measures each corner in a
 session of its own and can pick another register at each.
 
-.. list-table:: Reference registers of the written SDC (``release_5``, release 1.1)
+.. list-table:: Reference registers of the written SDC (``release_6``, release 1.2)
    :header-rows: 1
 
    * - level and mode
      - ``clk``
      - ``lite_clk``
    * - ``cgn_top``, ``func``
-     - ``u_outbound_pipe.tag2[10]$_DFF_P_``
-     - ``u_lite_slave.request_data[1]$_DFF_P_``
+     - ``u_outbound_pipe.u_completion_buffer.g_entry[9].alloc_offset[1]$_DFF_P_``
+     - ``u_lite_slave.request_data[4]$_DFF_P_``
    * - ``cgn_top``, ``shift``
-     - ``u_outbound_pipe.u_completion_buffer.g_entry[11].alloc_done$_SDFF_PP0_``
-     - ``u_lite_slave.request_write$_SDFFE_PN0P_``
+     - ``u_outbound_pipe.u_completion_buffer.g_entry[29].alloc_done$_SDFF_PP0_``
+     - ``u_lite_slave.write_data_held$_SDFF_PN0_``
    * - ``cgn_bank``, ``func``
      - ``u_update.held_slots[51]$_SDFFCE_PN0P_``
      -
@@ -260,7 +260,7 @@ net has no parasitics, and it records the worst slack in the manifest beside
 sign-off's. ``make handoff-sdc-test`` shows the check failing on the committed
 SDC and on a budget whose register does not exist.
 
-.. list-table:: Worst slack in ps with the written SDC, against sign-off (``release_5``, release 1.1)
+.. list-table:: Worst slack in ps with the written SDC, against sign-off (``release_6``, release 1.2)
    :header-rows: 1
 
    * - level and mode
@@ -269,15 +269,15 @@ SDC and on a budget whose register does not exist.
      - hold SS
      - hold FF
    * - ``cgn_top``, ``func``
-     - 7.7 (6.9)
-     - 133.9 (134.2)
-     - 17.3 (17.3)
-     - 5.5 (5.5)
+     - 8.2 (9.4)
+     - 135.8 (135.1)
+     - 17.1 (17.1)
+     - 4.3 (4.3)
    * - ``cgn_top``, ``shift``
-     - 6,483.3 (6,470.2)
-     - 6,639.2 (6,634.2)
-     - 24.2 (17.3)
-     - 7.3 (5.5)
+     - 6,484.9 (6,472.0)
+     - 6,640.1 (6,635.1)
+     - 26.9 (17.1)
+     - 7.9 (4.3)
    * - ``cgn_bank``, ``func``
      - 15.9 (15.5)
      - 107.2 (106.3)
@@ -294,8 +294,8 @@ in the kit's views. The kit's clock gate passes no rising edge in OpenSTA
 while its scan enable is held at 1, so in shift every register behind a clock
 gate is untimed and left out of the mean arrival. The shift files therefore
 name another register than the functional ones, and the hold slack read with
-them is better than sign-off's (by up to 28 ps in ``release_3`` and 6.9 ps
-in ``release_5``), since sign-off times through the gates. A
+them is better than sign-off's (by up to 28 ps in ``release_3``, 6.9 ps
+in ``release_5`` and 9.8 ps in ``release_6``), since sign-off times through the gates. A
 chip that times shift with the kit's views must take the functional files'
 registers for shift as well.
 

@@ -22,7 +22,7 @@ bank_route_2,2026-12-26,9799343,cgn_bank,6_final (sign-off open),0.000,0.000,0.0
 top_route_2,2026-12-26,9799343,cgn_top,6_final (sign-off fail),-0.193,-0.605,-0.013,0,0,5335.7,34963,81.2,Rebuilt on the bank_route_2 views with port buffers and the FIFO gap; no router marker. Setup -193 ps from log_bresp into the writer's issue; hold -13 ps at FF; lite_clk pin slew 134 ps; 39 slew misses in the north pin band; IR 15.8% at 100 um bumps. Gatesim failed on a bench race (fixed in 1be333f).
 top_route_3,2026-12-26,fd31b2b,cgn_top,6_final (sign-off fail),-0.040,-0.225,-0.024,0,0,5318.4,34922,81.2,Log writer's error term joined in a kit AND2 cell: functional setup met (worst -40 ps on scan ports in the functional mode; was -193 ps). Hold -24 ps at FF on 80 endpoints and -42 ps at SS; bank clock pins 25 ps later once routed; lite_clk pin slew 163 ps; 38 slew misses; IR 16.4% at 100 um bumps.
 top_eco_1,2026-12-26,b65616f,cgn_top,5_2_eco (not signed off),-0.017,-0.039,-0.006,0,0,5383.0,35808,81.2,Hold repair on the routed top_route_3 with every signal net routed again: 886 new cells; hold -47 to -6 ps and setup -46 to -17 ps on the flow's extraction. An earlier try that rerouted only the touched nets crashed the router. Not through fill GDS or sign-off.
-bank_route_3,2026-12-26,aeee464,cgn_bank,"6_final (drop, slew, slack, clocks and DRC checks)",-0.020,-0.024,0.000,0,0,3890.9,29550,53.9,M5 0.216 um and M6 0.576 um straps: drop 0.84% (was 1.36%); fanout limit 20 cleared the slew misses but strung fanout buffers five deep on init_active (setup -20 ps); limit set to 40 for the next run. Built from the working tree before aeee464, whose restitch, hold margin and repair after routing it did not have.
+bank_route_3,2026-12-26,aeee464,cgn_bank,"6_final (drop, slew, slack, clocks and DRC checks)",-0.020,-0.024,0.000,0,0,3890.9,29550,53.9,"M5 0.216 um and M6 0.576 um straps: drop 0.84% (was 1.36%); fanout limit 20 cleared the slew misses but strung fanout buffers five deep on init_active (setup -20 ps); limit set to 40 for the next run. Built from the working tree before aeee464, whose restitch, hold margin and repair after routing it did not have."
 bank_route_4,2026-12-26,2817444,cgn_bank,6_final (not signed off),-0.048,-0.284,-0.009,0,0,3427.4,23224,52.3,"Chains restitched on the tree and a 10 ps tree margin: 698 hold buffers at the tree (was 8,000). The repair after routing (15 ps on extracted wires, every net routed again) took hold -17 to -9 ps and setup +18 to -47 ps; dropped from the finish path."
 bank_route_5,2026-12-26,f6cc93c,cgn_bank,6_final (sign-off fail),0.009,0.000,0.000,0,0,3477.5,23945,52.4,"Restitched chains, 20 ps tree margin, finish from the routed database: 27 sign-off checks passed (setup +8.6 ps, hold +7.4 ps, drop within 1%); failed on 886 SE pins at 438 ps behind 40-load fanout buffers, and on the record of the earlier figures."
 bank_route_6,2026-12-26,74c5747,cgn_bank,6_final (electrical and slack checks),-0.004,-0.009,0.000,0,0,3520.1,24081,52.5,bank_route_5 tree through global route again with scan_en repaired there: slew misses gone; setup -4.4 ps on two hairpin clock gate enables. Stages run by hand with the Makefile's settings.
@@ -58,3 +58,9 @@ release_5,2026-12-27,fc9d9ec,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0
 release_5,2026-12-27,fc9d9ec,cgn_top,6_final (SIGNOFF PASS),0.007,0.000,0.005,0,0,5419.3,32607,81.2,"Release 1.1: the top's own clock distribution, the clock balance after routing and the repair after routing of top_eco_4; 29 checks passed; flat clk 569.3 ps and 96.0 ps, lite_clk 570.2 and 45.3 ps, flat timing passes in both modes; clock pin slew 58.0 ps at TT; the placement outcome of release_3 (32,172 cells at global route)."
 top_place_6,2026-12-27,6a24849,cgn_top,3_place,0.000,0.000,-0.012,,,4557.9,25297,80.7,"Mirroring for wire length in a fixed order in place of optimize_mirroring, whose net order follows the allocator's addresses: four placement repairs from release_5's stitched database at eight threads wrote the same database (11,273 cells mirrored), and the tree stage, global route and detailed route that followed were those of release_5 byte for byte."
 top_clock_3,2026-12-27,121025a,cgn_top,5_2_eco (stopped),-0.036,-0.180,-0.010,0,,5385.7,32214,81.2,"lite_clk from a tap beside clk's (trunk, spine nodes, leaves by the tree builder) in place of the 15-buffer chain: +7 and +3 ps against clk at SS and FF at the tree stage, but 19 ps ahead of clk at SS once routed, so the clk to lite_clk crossings from rst_n missed setup by up to 51.6 ps after the Vt pass. Figures before the repair after routing; stopped there. Not in the flow."
+release_6,2026-12-27,6a24849,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.2 from a clean checkout: the bank of every release build; 28 checks passed, the lock check included."
+release_6,2026-12-27,6a24849,cgn_top,6_final (SIGNOFF PASS),0.009,0.000,0.004,0,0,5419.3,32610,81.2,"Release 1.2: mirroring in a fixed order (top_place_6) and the halving of wire-held clock leaves (top_eco_4); tree stage, global route and detailed route as in release_5 byte for byte; 29 checks passed; flat clk 567.9 ps and 95.5 ps, lite_clk 568.7 and 45.2 ps; clock pin slew 55.7 ps at TT."
+release_7,2026-12-27,8cfa661,cgn_bank,6_final (SIGNOFF PASS by hand),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"The bank's SRAMs on trunks of their own from its clock port: clock skew 41.0 ps at sign-off against 69.7 ps, insertion 261.6 ps; 29 checks passed in a sign-off run by hand on the build's bank."
+release_7,2026-12-27,8cfa661,cgn_top,5_1_grt (GRT-0232),-0.024,-0.049,-0.010,0,,5163.1,29692,81.1,"Top with the new bank and the FIFO lead rule: flat estimate 519.2 ps and 74.4 ps at the tree stage; the incremental global route after the repair stopped on two M4 gcells one track over beside the north port pins. Figures before the repair."
+release_8,2026-12-27,150a1da,cgn_bank,(stopped in the bank flow),,,,,,,,,"Overflow allowed in the incremental global route; stopped once a session by hand on release_7's tree database showed that the estimate then finds no routes (EST-0005)."
+release_9,2026-12-27,d21c26f,cgn_bank,(stopped in the bank flow),,,,,,,,,"A full reroute with overflow allowed where the incremental route stops; stopped once the session by hand (trialD) left one M4 gcell over and the estimate stopped again (EST-0005)."

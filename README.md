@@ -12,19 +12,20 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
 The picture is drawn from the routed databases of the release build
-`release_5` by `scripts/floorplan_picture.py`: the banks with their
+`release_6` by `scripts/floorplan_picture.py`: the banks with their
 orientation and SRAM outlines, the two log FIFO macros, the spine's
 standard-cell density and the north and south pin bands.
 
-**The signed-off release is release 1.1, commit `fc9d9ec` (run
-`release_5`).** One uninterrupted `make signoff` of a clean checkout gave
+**The signed-off release is release 1.2, commit `6a24849` (run
+`release_6`).** One uninterrupted `make signoff` of a clean checkout gave
 SIGNOFF PASS at both levels, and every own script passed with it: flat
 timing in both modes at SS and FF, and the clock through both levels at
-569.3 ps of insertion and 96.0 ps of skew for `clk` (limits 600 ps and
-100 ps) and 570.2 ps and 45.3 ps for `lite_clk`. Release 1.0 (commit
-`fd61825`, run `release_3`) stays buildable from its commit; it was signed
-off at both levels but missed the clock targets through both levels
-(611.7 ps and 112.8 ps).
+567.9 ps of insertion and 95.5 ps of skew for `clk` (limits 600 ps and
+100 ps) and 568.7 ps and 45.2 ps for `lite_clk`. Its top placement now
+repeats from build to build. Release 1.1 (commit `fc9d9ec`, run `release_5`)
+and release 1.0 (commit `fd61825`, run `release_3`) stay buildable from
+their commits. Release 1.0 was signed off at both levels but missed the
+clock targets through both levels (611.7 ps and 112.8 ps).
 
 ## Release 1.0
 
@@ -71,63 +72,89 @@ skew at 110.0 ps. Release 1.1 closed them in the repair after routing
 (`top_eco_4`) and the clock balance after routing (`top_clock_2`). Its run
 record is `runs/release_4.rst`.
 
+## Release 1.2
+
+Release 1.2 is commit `6a24849`. Its run, `release_6`, cloned the
+repository into an empty folder beside the locked project files, linked
+`build/` to an empty folder and ran `make signoff` once at the pinned thread
+counts, from 15:56 to 18:22, with other builds running beside it. Nothing
+was stopped, rerun or run by hand, and `make signoff` ended with status 0.
+The run record is `runs/release_6.rst`, and excerpts are in
+`runs/excerpts/`.
+
+| level | verdict | passed | not applicable |
+|---|---|---|---|
+| `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
+| `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
+
+The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`,
+the scan flush 46 of 46 chains and the four-state check 2 of 2 runs.
+Against release 1.1 it changes two things in the top's flow. The placement
+repair and the tree stage mirror cells for wire length in a fixed order
+(`flow/common/mirror.tcl`, `top_place_6`), so the top no longer takes one of
+two placement outcomes at random. The repair after routing halves a clock
+leaf that its wire holds over the slew target onto a twin of its driver, at
+a target of 56 ps at SS (`top_eco_4`), which took the worst clock pin from
+58.0 to 55.7 ps at TT.
+
 ## Targets and measured results
 
-Figures of the release runs `release_3` (release 1.0) and `release_5`
-(release 1.1), each from its sign-off and own scripts. Slack is at the slow
+Figures of the release runs `release_3` (release 1.0), `release_5`
+(release 1.1) and `release_6` (release 1.2), each from its sign-off and own
+scripts. "Same" repeats the figure of the column before it. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at the
 fast corner, both on extracted parasitics. Flat timing and the flat clock
 report are the project's own scripts on both levels' netlists and SPEF as
 sign-off exported them, with the port budgets at the registers that the
-top's sign-off chose. The state column is that of `release_5`.
+top's sign-off chose. The state column is that of `release_6`.
 
-| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | state |
-|---|---|---|---|---|
-| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | met |
-| verdict latency, port to port | at most 14 cycles | 12 | 12 | met |
-| allocation latency, port to port | at most 16 cycles | 12 | 12 | met |
-| latency spread across banks | 0 | 0 | 0 | met |
-| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | met |
-| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | met |
-| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | met |
-| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | met |
-| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | met |
-| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | met |
-| top setup slack | 0 | +1.6 ps | +6.9 ps | met |
-| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | met |
-| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | met |
-| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | met |
-| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | met |
-| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | met |
-| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | met |
-| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | met |
-| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | met |
-| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | met |
-| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | met |
-| DRC and LVS | clean | clean at both levels | clean at both levels | met |
-| router markers | none | none at either level | none at either level | met |
-| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | met |
-| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | met |
-| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | met |
-| SRAM macros | 38 | 38 | 38 | met |
-| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | met |
-| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | met |
-| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | met |
-| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | met |
-| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | met |
+| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | state |
+|---|---|---|---|---|---|
+| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | met |
+| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | met |
+| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | met |
+| latency spread across banks | 0 | 0 | 0 | same | met |
+| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | met |
+| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | met |
+| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | met |
+| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | met |
+| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | met |
+| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | met |
+| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | met |
+| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | met |
+| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | met |
+| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | met |
+| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | met |
+| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | met |
+| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | met |
+| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | met |
+| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | met |
+| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | met |
+| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | met |
+| DRC and LVS | clean | clean at both levels | clean at both levels | same | met |
+| router markers | none | none at either level | none at either level | same | met |
+| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | met |
+| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | met |
+| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | met |
+| SRAM macros | 38 | 38 | 38 | same | met |
+| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | met |
+| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | met |
+| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | met |
+| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | met |
+| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | met |
+| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | met |
 
 ## Size
 
 The requirements estimate about 112,000 placed cells, 24,000 a bank and
-16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_5` measured
+16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_6` measured
 (with `release_3` in brackets where it differs):
 
 | level | synthesis | placed, before the tree | after the tree and its hold repair | routed, final |
 |---|---|---|---|---|
 | `cgn_bank` (each) | 19,154 | 19,071 | 25,308 (5,064 hold buffers) | 25,606 (111 more at global route) |
-| `cgn_top` (spine) | 22,490 | 25,297 | 29,807 (2,104 hold buffers) [30,331, 2,498] | 32,607 (about 2,000 hold buffers at global route, 257 after routing) [33,353] |
-| total | 99,106 | 101,581 | 131,039 [131,563] | 135,031 [135,777] |
+| `cgn_top` (spine) | 22,490 | 25,297 | 29,807 (2,104 hold buffers) [30,331, 2,498] | 32,610 (about 2,000 hold buffers at global route, 256 after routing) [33,353] |
+| total | 99,106 | 101,581 | 131,039 [131,563] | 135,034 [135,777] |
 
 Before the tree the bank is below its estimate and the spine above it: the
 32-entry completion buffer alone is about 6,500 cells, and the spine carries
@@ -137,13 +164,13 @@ tree and the hold repair add the rest.
 
 ## Clock cost at the top
 
-| figure | `release_3` | `release_4` | `release_5` |
-|---|---|---|---|
-| `clk` tree levels, routed | 17 | 14 | 14 |
-| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 |
-| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 |
-| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 |
-| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW |
+| figure | `release_3` | `release_4` | `release_5` | `release_6` |
+|---|---|---|---|---|
+| `clk` tree levels, routed | 17 | 14 | 14 | 14 |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 |
+| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW |
 
 The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
@@ -152,12 +179,50 @@ its 10 and 15 ps hold margins, where `release_3` stopped after 57 (RSZ-0064).
 In `release_5` the repair after routing added 168 balance buffers, 4 twins
 of leaf drivers, 4 cut buffers and one delay ahead of a `lite_clk` gate,
 177 cells against `release_4`'s 5 cut buffers: 172 more clock cells and
-0.09 mW more clock power. Clock power is the sign-off's figure for the clock network, at
-its activity.
+0.09 mW more clock power. `release_6` has 4 clock cells more than
+`release_5`: the twins of the two halved leaves and one more twin and cut.
+Clock power is the sign-off's figure for the clock network, at its activity.
 
 ## Landed and open
 
-In release 1.1 since release 1.0, each with its run record in `runs/`:
+In release 1.2 since release 1.1, each with its run record in `runs/`:
+
+* Repeatable top placement (`top_place_6`). OpenROAD's `optimize_mirroring`
+  orders its nets by their addresses in memory, so the top's placement
+  repair mirrored 11,273 cells in one build and 11,272 in the next from the
+  same database, and the two builds went different ways from there. The
+  placement repair and the tree stage now mirror in an order fixed by the
+  database (`flow/common/mirror.tcl`). Four repairs from one database at
+  eight threads wrote the same database, and the tree stage, global route
+  and detailed route that followed matched `release_5` byte for byte.
+* A clock leaf that is still over the slew target with every load within
+  50 um is halved onto a twin of its driver, at a target of 56 ps at SS
+  (`top_eco_4`). The worst clock pin went from 58.0 to 55.7 ps at TT.
+* Design review of three further clock changes (`doc/design_review.rst`,
+  findings P to R).
+
+Built and not released:
+
+* The bank's SRAMs on trunks of their own from the bank's clock port
+  (`bank_tree_1`), with the top's FIFO macros placed 70 ps ahead of the
+  banks' late edge where the window is narrow, on branch `bank-tree-2`. In
+  `release_7` and in `release_10` (commit `f454ac4`) the bank passed its
+  sign-off with 41.0 ps of clock skew against 69.7 ps, at 261.6 ps of
+  insertion against 264.5 ps. At the top the banks' flops then span 59 ps
+  through both levels against 82 ps, and the flat `clk` report read 558.8 ps
+  and 92.7 ps in the trial of that commit (`trialE`), now set by the spine's
+  own span. The top's global route stopped on two gcells one track over after
+  its repair (`release_7`), which the stage now routes again at the
+  adjustment that the router proposes. The top then misses setup at sign-off
+  by 2.4 ps, from `log_wready` into the enable of the log writer's data
+  clock gate, whose clock comes 221 ps ahead of the port budget's reference
+  register. See `runs/release_10.rst`.
+* `lite_clk` from a tap beside `clk`'s (`top_clock_3`, branch `lite-tap`).
+  It tracks `clk` across corners at the tree stage, but routed it came
+  19 ps ahead of `clk` at SS, and the `rst_n` crossings into `lite_clk`
+  registers missed setup by up to 51.6 ps.
+
+In release 1.1 since release 1.0:
 
 * The top's own clock distribution (`flow/cgn_top/clock_distribution.tcl`,
   `top_clock_1`). A trunk runs from the `clk` pin to a tap between the four
@@ -202,46 +267,30 @@ In release 1.1 since release 1.0, each with its run record in `runs/`:
   reads +6,483 ps in `release_5`.
 * Earlier closures stand, as listed for release 1.0 in its run records.
 
-On main after release 1.1, not yet in a clean build: a clock leaf that is
-still over the slew target with all its loads within 50 um is halved onto a
-twin of its driver, at a target of 56 ps at SS (`bb3f9f8`). On `release_4`'s
-routed database it took the worst clock pin from 60.26 to 56.9 ps at TT
-(`top_eco_4`).
-
 Open:
 
-* Thin margins in `release_5`: the flat `clk` skew passes by 4.0 ps (the
-  low log FIFO macro at 473.3 ps to the packer's delayed flops at 569.3 ps)
-  and the clock pin slew by 2.0 ps at TT, on a completion-buffer leaf held by
-  its wire. The release's settings do not cover both placement outcomes:
-  on `release_4`'s routed database they left two clock pins at 60.26 ps at
-  TT in a trial (`top_eco_4`, second trial), which main's halving of such
-  leaves (`bb3f9f8`) took to 56.9 ps.
-* The banks' own flops span 87 ps under the late derate (69.7 ps at the
-  bank's sign-off), and the FIFO macros must sit about 60 ps ahead of the
-  packer's flops for the hold of their write data, so the spine fills the
-  banks' window from edge to edge. A bank tree whose sinks span 43 ps at
-  global route (`bank_tree_1`) is built but not in the flow, because the top
-  still places the FIFO macros by the banks' window, so a bank span of
-  about 50 ps at the slow corner is not reached.
+* Thin margins in `release_6`: the flat `clk` skew passes by 4.5 ps (the
+  low log FIFO macro at 472.4 ps to the packer's delayed flops at
+  567.9 ps), hold at FF by 4.3 ps and the clock pin slew by 4.3 ps at TT.
+* The bank span. The banks' own flops span 87 ps under the late derate
+  (69.7 ps at the bank's sign-off) in the release. The SRAM trunks above
+  bring the bank to 41.0 ps at its sign-off, but they are not released,
+  since the top then misses setup by 2.4 ps, and the flat skew would still
+  be set by the spine (92.7 ps).
 * The repair after routing times the clock nets that it changes on
   placement estimates, not on routed and extracted wires. In `release_5`
   its figures after the final routing were within 1.1 ps of sign-off's
   (setup +8 against +6.9 ps, hold +5 against +5.5 ps).
-* The top's two placement outcomes come from the placement repair stage.
-  Global placement and stitching were identical in `release_3` and
-  `release_4`, and the repair's output differed only in the orientation of 5
-  cells on their sites. `release_5` took `release_3`'s outcome again
-  (32,172 cells at global route), `release_4` the other (32,188). The cause
-  (`optimize_mirroring` or the legaliser's flips) is not yet shown, and the
-  outcome is not made repeatable; both outcomes have now passed the flat
-  clock report after routing on trials (`top_eco_4` on `release_4`'s
-  database, `release_5`).
+* Repeatable placement is shown for the top at eight threads. The bank's
+  databases from global route on differ in their bytes between builds of
+  one commit while its views and sign-off figures match (`top_place_6`).
 * `lite_clk` still reaches its registers through the tree builder's tree
   from its north pin and a BUFx4 chain that matches `clk`'s mean (15
-  buffers, from 22), with one more BUFx4 ahead of its read data gate. A tree
-  from the tap region was not built; its flat skew rose from 16.8 to 45.3 ps
-  with the gate's delay, against 100 ps.
+  buffers), with one more BUFx4 ahead of its read data gate. Its flat skew is
+  45.2 ps against 100 ps. The chain leaves `lite_clk` 33 ps after `clk` at SS
+  and 24 ps ahead of it at FF at the tree stage. The tree from the tap region
+  needs an SS target after `clk`'s reference register and a balance on
+  extracted wires (`top_clock_3`).
 * The Vt pass of the repair after routing prints a worst slack of about
   -1,860 ps after its first swaps. It is the timer's running figure, and the
   next search finds no such endpoint; its cause was not traced.
