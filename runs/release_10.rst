@@ -115,12 +115,34 @@ The banks' flops now span 59 ps through both levels, against 82 ps in
 ``release_6``, but the spine's own sinks span 92.7 ps, so the flat skew
 hardly moves.
 
+Trial with SLVT clock gates
+---------------------------
+
+Commit ``d26df90`` (branch ``bank-tree-3``) gives a clock gate whose enable
+misses setup, and whose clock's registers span too much for a delay ahead of
+it, the SLVT twin of its cell, whose setup time on ``ENA`` is shorter. The
+repair after routing and the finish ran again at eight threads on
+``trialE``'s routed database (``trialF``). Five gates took SLVT::
+
+   GATE_DELAY u_log.u_writer.u_data_gate.u_icg: setup -0.5 ps, SLVT gate, since clk's registers span 103.8 ps
+   FIGURES stage 6_final ... setup_slack_slow_ns 0.007 ... hold_slack_fast_ns 0.002 ...
+
+Sign-off of that database, slack and clocks only::
+
+   PASS  slack        36 of 36 items passed, 184 s
+   PASS  clocks       16 of 16 items passed, 510 s
+   figures: period_ns=1 setup_slack_ns=0.006621 hold_slack_ns=0.001698
+
+Setup passes by 6.6 ps and hold by 1.7 ps at FF. The other checks, the own
+scripts and a clean build of that commit were not run.
+
 Conclusion
 ----------
 
 The SRAM trunks take the bank's span to 41.0 ps at its sign-off with less
-insertion, which the bank work item asks for. The top does not yet close
-around them. Its next step is the enable of the log writer's data gate:
-the gate's clock is 221 ps ahead of the port budget's reference, and a
-faster gate or a shorter enable path must give back 2.4 ps. The spine's
+insertion, which the bank work item asks for. The top does not close around
+them in ``release_10``: the enable of the log writer's data gate misses
+setup by 2.4 ps, since the gate's clock is 221 ps ahead of the port
+budget's reference. SLVT gates took that path to +6.6 ps in a trial, with
+hold at 1.7 ps, and are the next clean build's change. The spine's
 span, not the banks', now sets the flat skew.

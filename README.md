@@ -89,7 +89,8 @@ The run record is `runs/release_6.rst`, and excerpts are in
 
 The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`,
 the scan flush 46 of 46 chains and the four-state check 2 of 2 runs.
-Against release 1.1 it changes two things in the top's flow. The placement
+`.ci/run` passed (`make ci`, 4 of 4) in a fresh clone of `3baaf98`, which
+has the release's flow, with an empty HOME (13 min 46 s). Against release 1.1 it changes two things in the top's flow. The placement
 repair and the tree stage mirror cells for wire length in a fixed order
 (`flow/common/mirror.tcl`, `top_place_6`), so the top no longer takes one of
 two placement outcomes at random. The repair after routing halves a clock
@@ -216,7 +217,10 @@ Built and not released:
   adjustment that the router proposes. The top then misses setup at sign-off
   by 2.4 ps, from `log_wready` into the enable of the log writer's data
   clock gate, whose clock comes 221 ps ahead of the port budget's reference
-  register. See `runs/release_10.rst`.
+  register. With SLVT clock gates where an enable misses setup, a trial
+  on that routed database passed sign-off's slack and clocks (setup
+  +6.6 ps, hold +1.7 ps, branch `bank-tree-3`), not yet in a clean build.
+  See `runs/release_10.rst`.
 * `lite_clk` from a tap beside `clk`'s (`top_clock_3`, branch `lite-tap`).
   It tracks `clk` across corners at the tree stage, but routed it came
   19 ps ahead of `clk` at SS, and the `rst_n` crossings into `lite_clk`
