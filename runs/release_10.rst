@@ -35,9 +35,11 @@ its tree stage then gave the figures of ``bank_tree_1``::
    FIGURES stage 6_final ... setup_slack_slow_ns 0.015 ... hold_slack_fast_ns 0.008 ... cells 25391
 
 The bank of ``release_7`` was signed off by hand, with its own output
-folder, while the build went on::
+folder, while the build went on, and ``release_10`` signed off the same bank
+within its run with the same figures::
 
    SIGNOFF PASS cgn_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgn_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,12 @@ folder, while the build went on::
    * - clock pin slew, TT
      - 33.8 ps
      - 43.3 ps
+   * - port skew
+     - 43.2 ps
+     - 23.3 ps
+   * - clock power at the sign-off's activity
+     - 1.75 mW
+     - 1.81 mW
    * - cells, of them hold buffers at the tree stage
      - 25,606, 5,064
      - 25,391, 4,884
@@ -97,12 +105,18 @@ writer's data clock gate, whose clock arrives at 290.1 ps. The gate sits
 ahead of 512 registers on a feed of its own from the tap, so its clock
 cannot be delayed. In ``release_6`` the repair read 9.7 ps on the same path.
 
-Sign-off of the trial, slack and clocks only::
+The trial's sign-off of slack and clocks read this first, and the build's
+own sign-off then gave the same::
 
-   FAIL  slack        35 of 36 items passed, 177 s
+   FAIL  slack        35 of 36 items passed, 499 s
            fail setup/func/SS: -0.002409 ns (at least 0), log_wready to u_log.u_writer.u_data_gate.u_icg/ENA; 1 of 15501 endpoints miss, by 0.002409 ns in all
+   SIGNOFF FAIL cgn_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
-Flat clock report of the trial, with the bank of ``release_7``::
+The build's tree, global route and detailed route databases were those of
+the trial byte for byte. Its own scripts read the same path in flat timing
+and passed the flat clock report::
+
+   FAIL setup func slow: WNS -2.4 ps, TNS -2.4 ps, 1 failing endpoints, limit 0 ps
 
    PASS clk insertion: 558.8 ps, limit 600 ps
    PASS clk skew: 92.7 ps (466.1 to 558.8), limit 100 ps

@@ -65,3 +65,5 @@ release_7,2026-12-27,8cfa661,cgn_top,5_1_grt (GRT-0232),-0.024,-0.049,-0.010,0,,
 release_8,2026-12-27,150a1da,cgn_bank,(stopped in the bank flow),,,,,,,,,"Overflow allowed in the incremental global route; stopped once a session by hand on release_7's tree database showed that the estimate then finds no routes (EST-0005)."
 release_9,2026-12-27,d21c26f,cgn_bank,(stopped in the bank flow),,,,,,,,,"A full reroute with overflow allowed where the incremental route stops; stopped once the session by hand (trialD) left one M4 gcell over and the estimate stopped again (EST-0005)."
 top_eco_5,2026-12-27,d26df90,cgn_top,6_final (sign-off slack and clocks only),0.007,0.000,0.002,0,0,5423.6,32794,81.2,"Repair after routing and finish on trialE's routed top (release_10's commit, bank with SRAM trunks): a clock gate whose enable misses setup and whose registers span too much for a delay takes its SLVT twin (5 gates). Sign-off slack and clocks pass: setup +6.6 ps, hold +1.7 ps at FF. Not in a clean build."
+release_10,2026-12-27,f454ac4,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"The bank's SRAM trunks in a clean build: the bank of release_7; clock skew 41.0 ps at sign-off; 28 checks passed, the lock check included."
+release_10,2026-12-27,f454ac4,cgn_top,6_final (SIGNOFF FAIL),-0.000,-0.000,0.003,0,0,5423.6,32794,81.2,"Top around the new bank, rerouted at 0.22 where the incremental global route stopped: setup -2.4 ps at sign-off on log_wready into the log writer's data clock gate enable, 28 checks passed; flat clk 558.8 ps and 92.7 ps, lite_clk 539.7 and 16.8 ps. Tree, global route and detailed route as in its trial (trialE) byte for byte. Not released."
