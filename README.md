@@ -285,7 +285,9 @@ Open:
   placement estimates, not on routed and extracted wires. In `release_5`
   its figures after the final routing were within 1.1 ps of sign-off's
   (setup +8 against +6.9 ps, hold +5 against +5.5 ps).
-* Repeatable placement is shown for the top at eight threads. The bank's
+* Repeatable placement is shown for the top at eight threads, in
+  `release_6` against `release_5` and in `release_10` against `release_7`
+  (the same tree stage database with the new bank). The bank's
   databases from global route on differ in their bytes between builds of
   one commit while its views and sign-off figures match (`top_place_6`).
 * `lite_clk` still reaches its registers through the tree builder's tree
