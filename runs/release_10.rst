@@ -154,7 +154,7 @@ Conclusion
 ----------
 
 The SRAM trunks take the bank's span to 41.0 ps at its sign-off with less
-insertion, about the 50 ps aimed at for the bank. The top does not close around
+insertion, under the 50 ps aimed at for the bank. The top does not close around
 them in ``release_10``: the enable of the log writer's data gate misses
 setup by 2.4 ps, since the gate's clock is 221 ps ahead of the port
 budget's reference. SLVT gates took that path to +6.6 ps in a trial, with
