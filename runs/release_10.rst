@@ -18,7 +18,7 @@ the bank's SRAM trunks of ``bank_tree_1`` into the flow, on branch
   where the incremental route stopped. The same session by hand
   (``trialD``) left one M4 gcell over and stopped at the estimate again, so
   the build was stopped in the bank's flow.
-* ``release_10`` (``f454ac4``) routes every net again at the adjustment that
+* ``release_10`` (``f454ac4``, 18:12 to 20:50, exit status 2) routes every net again at the adjustment that
   the router proposes (0.22 for 0.25), and that route must end clean. The
   trial of that commit on ``release_7``'s tree database (``trialE``) ran
   ahead of the build to the top's sign-off.
@@ -117,6 +117,9 @@ the trial byte for byte. Its own scripts read the same path in flat timing
 and passed the flat clock report::
 
    FAIL setup func slow: WNS -2.4 ps, TNS -2.4 ps, 1 failing endpoints, limit 0 ps
+   own-checks: 4 passed, 1 failed
+   scan-shift: 46 passed, 0 failed
+   xcheck runs: 2 passed, 0 failed
 
    PASS clk insertion: 558.8 ps, limit 600 ps
    PASS clk skew: 92.7 ps (466.1 to 558.8), limit 100 ps
