@@ -18,10 +18,10 @@ the bank's SRAM trunks of ``bank_tree_1`` into the flow, on branch
   where the incremental route stopped. The same session by hand
   (``trialD``) left one M4 gcell over and stopped at the estimate again, so
   the build was stopped in the bank's flow.
-* ``release_10`` (``f454ac4``, 18:12 to 20:50, exit status 2) routes every net again at the adjustment that
-  the router proposes (0.22 for 0.25), and that route must end clean. The
-  trial of that commit on ``release_7``'s tree database (``trialE``) ran
-  ahead of the build to the top's sign-off.
+* ``release_10`` (``f454ac4``, 18:12 to 20:50, exit status 2) routes every
+  net again at the adjustment that the router proposes (0.22 for 0.25), and
+  that route must end clean. The trial of that commit on ``release_7``'s
+  tree database (``trialE``) ran ahead of the build to the top's sign-off.
 
 Bank
 ----
