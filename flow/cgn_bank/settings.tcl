@@ -50,42 +50,6 @@ proc detach_macro_clocks {} {
     }
 }
 
-proc ungated_tree_nets {root} {
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-# The SRAM buffers already hung on a net don't count: with them, the release run's nets reached
-# from one SRAM corner to the next, 180 um from their driver.
-proc net_distance {net x y} {
-    set nearest 1e12
-    foreach iterm [$net getITerms] {
-        if {[string match clkbuf_sram_* [[$iterm getInst] getName]]} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        if {$found} {
-            set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
-        }
-    }
-    return $nearest
-}
-
 # A flop is ungated when its clock comes from the port through buffers and inverters only.
 proc behind_gate {net} {
     for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -191,93 +155,206 @@ proc shape_clock_tree {} {
     puts "ungated delay buffers $delay_buffers, [format %.1f $shortfall] ps behind the gated mean"
 }
 
-# SRAMS ON THE REGISTER TREE
-# No ungated register leaf passes near the SRAMs' clock pins, which sit at their far corners.
-# Each SRAM gets a buffer of its own beside the pin, fed from whichever net of the ungated
-# register tree brings its latency closest to the flops' mean.
-proc complete_clock_tree {} {
-    global sram_clock_pins
+# SRAM CLOCK TREE
+# Hung on nets of the register tree, the SRAM buffers pulled 190 um wires off leaf and root
+# nets, which made those branches up to 40 ps late and spread the SRAMs over 80 ps. The
+# SRAMs get a tree of their own from the clock port instead. The pins that face one channel
+# share a buffer at their centre, fed by repeaters along the channel, and each group is
+# delayed at the port until its SRAMs meet the flops' mean.
+set sram_group_span {30 90}
+set sram_repeater_pitch 90
+# The first buffer of each trunk loads the port net, which every register shares, so it is
+# the smaller BUFx12.
+set sram_port_buffer BUFx12_ASAP7_75t_L
+set sram_port_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set sram_trunk_buffer BUFx16f_ASAP7_75t_L
+set sram_pin_buffer BUFx12_ASAP7_75t_L
+
+proc place_clock_buffer {master name x y input} {
     set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+# Beside the pin, outside the macro
+proc sram_pin_spot {iterm} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set x [expr {[$box xMin] - 4 * $micron}]
+    } else {
+        set x [expr {[$box xMax] + 3 * $micron}]
+    }
+    return [list $x [expr {min($y, [$box yMax] - 2 * $micron)}]]
+}
+
+proc sram_group_latency {pins} {
+    set sum 0.0
+    foreach iterm $pins {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc complete_clock_tree {} {
+    global sram_clock_pins sram_group_span sram_repeater_pitch
+    global sram_port_buffer sram_port_sizes sram_trunk_buffer sram_pin_buffer
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set target [mean_clock_arrival clk slow]
+    set target [flop_mean clk]
     puts "SRAM target latency [format %.1f $target] ps"
 
-    set micron [$block getDbUnitsPerMicron]
-    set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    # GROUPS
+    lassign $sram_group_span span_x span_y
+    set groups {}
     foreach {iterm root} $sram_clock_pins {
-        set inst [$iterm getInst]
-        set name [$inst getName]
         lassign [$iterm getAvgXY] found x y
-        set box [$inst getBBox]
-        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-            set buffer_x [expr {[$box xMin] - 4 * $micron}]
-        } else {
-            set buffer_x [expr {[$box xMax] + 3 * $micron}]
-        }
-        set buffer_y [expr {min($y, [$box yMax] - 2 * $micron)}]
-
-        set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]"]
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer setPlacementStatus PLACED
-        set sram_net [odb::dbNet_create $block "[$buffer getName]_net"]
-        $sram_net setSigType CLOCK
-        [$buffer findITerm Y] connect $sram_net
-        $iterm connect $sram_net
-        set input [$buffer findITerm A]
-
-        # Nets early enough to leave room for the buffer and the wire, nearest first
-        set ranked {}
-        foreach net [ungated_tree_nets [$block findNet $root]] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [string match clkbuf_sram_* [[$driver getInst] getName]]} continue
-            set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
-            if {$arrival < $target - 40} {
-                lappend ranked [list [net_distance $net $buffer_x $buffer_y] $net]
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y members
+            if {abs($x - $seed_x) <= $span_x * $micron && abs($y - $seed_y) <= $span_y * $micron} {
+                lset groups $index 2 [concat $members [list $iterm]]
+                set placed 1
+                break
             }
         }
-        # A net is taken only if every load on it keeps a slew of 100 ps on estimated wires, or
-        # else the one with the least slew: two buffers at 350 ps against 320 ps after routing
-        # (release run) hung on a level-one net whose estimate had not been bounded.
-        set ranked [lsort -real -index 0 $ranked]
-        set best ""
-        set best_error 1e12
-        set best_latency 0
-        set least ""
-        set least_slew 1e12
-        set least_latency 0
-        foreach entry [lrange $ranked 0 7] {
-            set net [lindex $entry 1]
-            $input connect $net
-            estimate_parasitics -placement
-            set latency [get_property [get_pins $name/clk] arrival_max_rise]
-            set slew 0
-            foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-                if {[get_property $pin direction] eq "input"} {
-                    set slew [expr {max($slew, [get_property $pin slew_max])}]
-                }
-            }
-            $input disconnect
-            if {$slew < $least_slew} {
-                set least $net
-                set least_slew $slew
-                set least_latency $latency
-            }
-            if {$slew > 100} continue
-            if {abs($latency - $target) < $best_error} {
-                set best $net
-                set best_error [expr {abs($latency - $target)}]
-                set best_latency $latency
-            }
+        if {!$placed} {
+            lappend groups [list $x $y [list $iterm]]
         }
-        if {$best eq ""} {
-            set best $least
-            set best_latency $least_latency
-            puts "SRAM $name no net under 100 ps, least slew [format %.1f $least_slew] ps"
-        }
-        $input connect $best
-        puts "SRAM $name clk from [$best getName], [format %.1f $best_latency] ps"
     }
+
+    # TRUNKS
+    # Each trunk runs along the port's row first and then up the group's channel, with a
+    # repeater at every pitch.
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    set core [$block getCoreArea]
+    set port_box [$port getBBox]
+    set port_x [expr {min(max([$port_box xCenter], [$core xMin] + 2 * $micron), [$core xMax] - 2 * $micron)}]
+    set port_y [expr {min(max([$port_box yCenter], [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
+    set trunks {}
+    foreach group $groups {
+        set members [lindex $group 2]
+        set xs {}
+        set ys {}
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        if {[llength $members] == 1} {
+            lassign [sram_pin_spot [lindex $members 0]] center_x center_y
+        }
+        set label clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[[lindex $members 0] getInst] getName] _]
+
+        set leg [expr {abs($center_x - $port_x)}]
+        set length [expr {$leg + abs($center_y - $port_y)}]
+        set steps [expr {max(1, int(ceil($length / double($sram_repeater_pitch * $micron))))}]
+        set net $port_net
+        set first ""
+        for {set step 0} {$step < $steps} {incr step} {
+            set along [expr {$length * $step / $steps}]
+            if {$along <= $leg} {
+                set x [expr {$port_x + ($center_x > $port_x ? 1 : -1) * $along}]
+                set y $port_y
+            } else {
+                set x $center_x
+                set y [expr {$port_y + ($center_y > $port_y ? 1 : -1) * ($along - $leg)}]
+            }
+            set master [expr {$step == 0 ? $sram_port_buffer : $sram_trunk_buffer}]
+            set inst [place_clock_buffer $master ${label}_$step $x $y $net]
+            set net [[$inst findITerm Y] getNet]
+            if {$first eq ""} {
+                set first $inst
+            }
+        }
+        set inst [place_clock_buffer $sram_trunk_buffer ${label}_group $center_x $center_y $net]
+        set net [[$inst findITerm Y] getNet]
+        if {[llength $members] == 1} {
+            [lindex $members 0] connect $net
+        } else {
+            foreach iterm $members {
+                lassign [sram_pin_spot $iterm] x y
+                set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+                set pin_buffer [place_clock_buffer $sram_pin_buffer $name $x $y $net]
+                $iterm connect [[$pin_buffer findITerm Y] getNet]
+            }
+        }
+        lappend trunks [list $label $first $members]
+    }
+
+    # GROUP DELAY
+    # Delay buffers go in ahead of each trunk, beside the port, as long as the group's mean
+    # stays no more than 5 ps after the flops' mean. One that goes past it is taken out again,
+    # and the rest is made up by sizing the first trunk buffer down. The trunks load the port
+    # net, so the target is taken again.
+    estimate_parasitics -placement
+    set target [flop_mean clk]
+    puts "SRAM target latency with the trunks [format %.1f $target] ps"
+    foreach trunk $trunks {
+        lassign $trunk label first members
+        estimate_parasitics -placement
+        set shortfall [expr {$target - [sram_group_latency $members]}]
+        puts [format "SRAM group %s: %+.1f ps from the target" $label [expr {-$shortfall}]]
+        set input [$first findITerm A]
+        set count 0
+        while {$shortfall > 5 && $count < 12} {
+            set location [$first getLocation]
+            set inst [place_clock_buffer BUFx4_ASAP7_75t_L ${label}_delay$count \
+                [lindex $location 0] [lindex $location 1] [$input getNet]]
+            $input disconnect
+            $input connect [[$inst findITerm Y] getNet]
+            set input [$inst findITerm A]
+            incr count
+            estimate_parasitics -placement
+            set next [expr {$target - [sram_group_latency $members]}]
+            if {$shortfall - $next < 1} {
+                set shortfall $next
+                break
+            }
+            if {$next < -5} {
+                set output [[$inst findITerm Y] getNet]
+                set load [lindex [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]] 0]
+                $load disconnect
+                $load connect [$input getNet]
+                $input disconnect
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr count -1
+                break
+            }
+            set shortfall $next
+        }
+
+        # SIZING
+        set best [$first getMaster]
+        set best_error [expr {abs($shortfall)}]
+        foreach master $sram_port_sizes {
+            $first swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs($target - [sram_group_latency $members])}]
+            if {$error < $best_error} {
+                set best [$first getMaster]
+                set best_error $error
+            }
+        }
+        $first swapMaster $best
+        puts [format "SRAM group %s: %d SRAMs, %d delay buffers, %s first, %.1f ps off" $label \
+            [llength $members] $count [$best getName] $best_error]
+    }
+
     estimate_parasitics -placement
     foreach {iterm root} $sram_clock_pins {
         set pin [get_pins [[$iterm getInst] getName]/clk]
