@@ -48,3 +48,4 @@ release_2,2026-12-26,5340c11,cgn_top,6_final (SIGNOFF PASS),0.002,0.000,0.006,0,
 top_eco_3,2026-12-27,fd61825,cgn_top,6_final (not signed off),0.005,0.000,0.000,0,,5391.0,33503,81.2,"Clean build with a clock step after routing that is not in the flow (SLVT on the bank branch, BUFx2 ahead of the FIFO macros): bank pins 15 ps earlier, FIFO macros 9 to 14 ps later, but the other placement outcome routed the spine's latest flop to 609.3 ps; hold at SS -0.01 ps. Stopped in the bank's sign-off."
 release_3,2026-12-27,fd61825,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3631.3,25606,53.0,"Release 1.0: one uninterrupted make signoff of a clean checkout; the same cell counts and slack as release_2 at every stage; 28 checks passed."
 release_3,2026-12-27,fd61825,cgn_top,6_final (SIGNOFF PASS),0.002,0.000,0.006,0,0,5381.0,33376,81.2,"Release 1.0: setup +1.6 ps and hold +5.6 ps at sign-off, 29 checks passed; flat timing passes, flat clk 611.7 ps and 112.8 ps."
+bank_tree_1,2026-12-27,bcb204c,cgn_bank,5_1_grt,0.000,0.000,0.000,0,,3615.2,25391,53.0,"Tree stage and global route from the release build's placed bank: the SRAMs on a clock tree of their own from the port. Sinks span 32.6 ps at the tree stage and 43.1 ps at global route (SS late) against 79.9 and 90.2; 4,884 hold buffers against 5,064; setup +16 ps, hold FF +10 ps. Not routed or signed off."
