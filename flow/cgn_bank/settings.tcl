@@ -38,14 +38,14 @@ set tree_buffer_percent 35
 set remove_unused_scan_buffers 0
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
-# flops. Their clock pins are taken off the net here and joined to the register tree below.
+# flops. Their clock pins are taken off the net here and given a tree of their own below.
 proc detach_macro_clocks {} {
     global sram_clock_pins
     set sram_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set iterm [$inst findITerm clk]
-        lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+        lappend sram_clock_pins $iterm
         $iterm disconnect
     }
 }
@@ -217,7 +217,7 @@ proc complete_clock_tree {} {
     # GROUPS
     lassign $sram_group_span span_x span_y
     set groups {}
-    foreach {iterm root} $sram_clock_pins {
+    foreach iterm $sram_clock_pins {
         lassign [$iterm getAvgXY] found x y
         set placed 0
         for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -356,7 +356,7 @@ proc complete_clock_tree {} {
     }
 
     estimate_parasitics -placement
-    foreach {iterm root} $sram_clock_pins {
+    foreach iterm $sram_clock_pins {
         set pin [get_pins [[$iterm getInst] getName]/clk]
         puts "SRAM [get_full_name $pin] latency [format %.1f [get_property $pin arrival_max_rise]] ps"
     }
