@@ -46,12 +46,16 @@ if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
 if {[info procs repair_shift_hold] ne ""} {
     repair_shift_hold
 }
-# The repair's buffers can leave a few gcells one track over after the incremental route
-# (release_7: one gcell at the corner of a bank and the north band), which the router stops on.
-# Detailed routing takes such overflow, and the first global route above must still be clean.
+# The incremental route reroutes only the nets that the repair changed, and it stopped on two
+# gcells one track over beside the top's north port pins (release_7). Where it stops, every net
+# is routed again, and any overflow that is still left goes to detailed routing. Allowed in the
+# incremental route itself, the overflow left no routes for the estimate (EST-0005).
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    puts "INCREMENTAL_ROUTE_STOPPED $message"
+    global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+}
 check_placement -verbose
 
 # ANTENNAS
