@@ -46,15 +46,17 @@ if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
 if {[info procs repair_shift_hold] ne ""} {
     repair_shift_hold
 }
-# The incremental route reroutes only the nets that the repair changed, and it stopped on two
-# gcells one track over beside the top's north port pins (release_7). Where it stops, every net
-# is routed again, and any overflow that is still left goes to detailed routing. Allowed in the
-# incremental route itself, the overflow left no routes for the estimate (EST-0005).
+# The incremental route reroutes only the nets that the repair changed. On the top of
+# release_7 it stopped on two gcells one track over on M4 beside the north port pins, and a full
+# route left one. Where it stops, every net is routed again with the adjustment that the router
+# proposes (GRT-0704), 0.22 in place of 0.25, and that route must end without overflow. Routes
+# that end with overflow allowed give the estimate nothing to read (EST-0005).
 global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
     puts "INCREMENTAL_ROUTE_STOPPED $message"
-    global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+    set_global_routing_layer_adjustment $signal_layers 0.22
+    global_route -congestion_report_file $congestion_report -verbose
 }
 check_placement -verbose
 
