@@ -65,7 +65,12 @@ check_placement -verbose
 repair_antennas -iterations 5
 check_antennas
 
-estimate_parasitics -global_routing
+# The stage's report only. After the second route above, the estimate from global routes was not
+# tried before the release build, so the report falls back to placement if it is refused.
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "ESTIMATE_FROM_PLACEMENT $message"
+    estimate_parasitics -placement
+}
 report_clock_figures 5_1_grt
 report_stage 5_1_grt
 write_db $::env(OUTPUT_DB)
