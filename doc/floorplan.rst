@@ -371,10 +371,20 @@ outside it as the skew limit allows.
 The bank's tree is built by the tree builder with the clock gates clustered
 within 50 um, as registers are. Its delay buffers are taken out again, and
 BUFx4 cells ahead of the ungated register tree bring the port registers to
-the mean of the gated flops (two buffers, ``bank_route_2``). Each SRAM gets a
-BUFx8 of its own beside its clock pin, fed from the ungated tree net that
-brings it nearest the register mean without a load over 100 ps of estimated
-slew.
+the mean of the gated flops (two buffers, ``bank_route_2``).
+
+The SRAMs are kept off the register tree. Hung on its nets, their buffers
+had pulled wires of up to 190 um off leaf and root nets, which made those
+branches 30 to 40 ps late and spread the SRAMs over 80 ps (``bank_tree_1``).
+The SRAM clock pins are grouped by the channel they face (within 30 um across
+and 90 um along it), which gives ``g_map[0..3]``, ``g_map[4..7]`` and
+``u_bitmap``. Each group has a trunk from the bank's clock port along the
+port's row and up its channel, a BUFx16f every 90 um at most, and a BUFx16f
+at the group's centre drives a BUFx12 beside each pin. The first trunk buffer
+loads the port net, which every register shares, so it is a BUFx12 at most.
+BUFx4 delay buffers beside the port bring each group to the flops' mean,
+never more than 5 ps past it, and sizing the first trunk buffer down takes up
+the rest.
 
 The tree builder balances the branches behind clock gates only coarsely: a
 third of each bank's flops (``u_update``, ``u_lookup_lane``,
@@ -429,7 +439,9 @@ estimated wires.
   to the fast corner as a buffer branch, so the macros must sit about 60 ps
   ahead of those flops at the slow corner. Each macro's buffer is fed from
   the nearby tree net that brings it closest to 5 ps inside the early edge
-  of the banks' window, and the heads of the flops that launch the write
+  of the banks' window, or to 70 ps ahead of its late edge where the window
+  is narrower than 75 ps and its early edge would leave too little lead.
+  The heads of the flops that launch the write
   data get one BUFx4 at a time until the data pins keep 10 ps of hold at the
   fast corner, as long as their flops stay inside the window's late edge.
 * A chain of BUFx4 ahead of the ``lite_clk`` tree brings its registers to

@@ -648,8 +648,9 @@ Clock tree
 
 ``clk`` enters in the south band, runs up the spine as a trunk to the middle
 and branches to the four bank ``clk`` pins and to the spine's leaf regions.
-The SRAMs are leaves of the register tree and have no separate tree, so
-their clock pins are balanced like those of flip-flops. Each bank is one
+Inside a bank the SRAMs get trunks of their own from the bank's ``clk``
+port, one for each group of SRAMs that face one channel, each balanced to
+the mean of the bank's flip-flops. Each bank is one
 hardened tree, identical in the four copies. The spine's leaves, from the
 stage 1 registers in the south to the FIFO macros in the north, are balanced
 to the banks' total. ``lite_clk`` enters in the north band and reaches only
