@@ -364,8 +364,16 @@ proc delay_late_gates {} {
         }
         set span [register_span $clock]
         if {$span + 23.0 * $count >= 50.0} {
-            puts "GATE_DELAY [get_full_name $inst]: setup [format %.1f $slack] ps, none, since\
-                [get_full_name $clock]'s registers span [format %.1f $span] ps"
+            # A gate over many registers can't be delayed, so it takes the SLVT twin, whose
+            # setup time on ENA is shorter.
+            set master [get_property $inst ref_name]
+            set faster [twin $master L SL]
+            if {$faster ne ""} {
+                swap [get_full_name $inst] $faster
+                incr delayed
+            }
+            puts "GATE_DELAY [get_full_name $inst]: setup [format %.1f $slack] ps, [expr {$faster ne "" ? "SLVT gate" : "none"}],\
+                since [get_full_name $clock]'s registers span [format %.1f $span] ps"
             continue
         }
         set loads [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
