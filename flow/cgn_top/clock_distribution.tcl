@@ -14,6 +14,9 @@ set gate_group_um 30
 set gate_group_size 8
 set delay_step_ps 26.0
 set head_share 0.9
+# The FIFO macros' clock leads the packer's latest flops by at least this much at the slow corner
+# (see FIFO CLOCKS below).
+set fifo_lead_ps 70.0
 
 # Groups of at most count pins whose bounding box spans at most span, taken in order of height.
 # Each group is {xmin ymin xmax ymax pins}.
@@ -612,14 +615,18 @@ proc build_clock_tree {} {
     # The FIFO macros' write data pins need 50 ps of hold against the packer's flops, which
     # takes the macros' clock about 60 ps ahead of those flops at the slow corner. The macros
     # therefore go to the early edge of the banks' window and the packer's branches towards its
-    # late edge. Each macro's buffer is fed from the nearby tree net that brings its clock pin
-    # closest to 5 ps inside the early edge. Then each head of the flops that launch the write
-    # data gets delay buffers, one at a time, until the data pins keep 10 ps of hold at the fast
-    # corner or its flops would pass the late edge.
+    # late edge. A window narrower than fifo_lead_ps plus 5 ps would not leave that lead, so the
+    # macros then go fifo_lead_ps ahead of the late edge instead, outside the window. Each
+    # macro's buffer is fed from the nearby tree net that brings its clock pin closest to that
+    # target. Then each head of the flops that launch the write data gets delay buffers, one at
+    # a time, until the data pins keep 10 ps of hold at the fast corner or its flops would pass
+    # the late edge.
     lassign [bank_window $bank_pins] window_low window_high
+    set fifo_target [expr {min($window_low + 5, $window_high - $::fifo_lead_ps)}]
+    puts [format "FIFO clock target %.1f ps, window %.1f to %.1f ps" $fifo_target $window_low $window_high]
     set tree_nets [distribution_nets $tap_net]
     foreach iterm $sram_pins {
-        place_fifo_clock $iterm $tree_nets [expr {$window_low + 5}]
+        place_fifo_clock $iterm $tree_nets $fifo_target
     }
     delay_fifo_sources $spine_heads [lmap iterm $sram_pins {$iterm getInst}] 10.0 $window_high \
         $delay_step_ps

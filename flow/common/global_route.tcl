@@ -46,9 +46,18 @@ if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
 if {[info procs repair_shift_hold] ne ""} {
     repair_shift_hold
 }
+# The incremental route reroutes only the nets that the repair changed. On the top of
+# release_7 it stopped on two gcells one track over on M4 beside the north port pins, and a full
+# route left one. Where it stops, every net is routed again with the adjustment that the router
+# proposes (GRT-0704), 0.22 in place of 0.25, and that route must end without overflow. Routes
+# that end with overflow allowed give the estimate nothing to read (EST-0005).
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    puts "INCREMENTAL_ROUTE_STOPPED $message"
+    set_global_routing_layer_adjustment $signal_layers 0.22
+    global_route -congestion_report_file $congestion_report -verbose
+}
 check_placement -verbose
 
 # ANTENNAS
@@ -56,7 +65,12 @@ check_placement -verbose
 repair_antennas -iterations 5
 check_antennas
 
-estimate_parasitics -global_routing
+# The stage's report only. After the second route above, the estimate from global routes was not
+# tried before the release build, so the report falls back to placement if it is refused.
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "ESTIMATE_FROM_PLACEMENT $message"
+    estimate_parasitics -placement
+}
 report_clock_figures 5_1_grt
 report_stage 5_1_grt
 write_db $::env(OUTPUT_DB)
