@@ -32,7 +32,8 @@ BANK_SDC := constraints/cgn_bank_func.sdc
 BANK_MAX_ROUTING_LAYER := M6
 # Placement, the tree and global route are the stages in flow/common, run with the bank's settings.
 BANK_SETTINGS := flow/cgn_bank/settings.tcl
-BANK_STAGE_SCRIPTS := $(BANK_SETTINGS) flow/common/report.tcl flow/common/rc.tcl $(COMMON_TCL) flow/common/mirror.tcl
+BANK_STAGE_SCRIPTS := $(BANK_SETTINGS) flow/common/report.tcl flow/common/rc.tcl $(COMMON_TCL) flow/common/mirror.tcl \
+	flow/common/clock_buffers.tcl
 # Empty keeps the RTL's default.
 EVENT_QUEUE_DEPTH ?=
 BANK_PARAMETERS := $(if $(EVENT_QUEUE_DEPTH),EVENT_QUEUE_DEPTH=$(EVENT_QUEUE_DEPTH))

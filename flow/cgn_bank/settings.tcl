@@ -31,6 +31,7 @@ set setup_endpoint_report 0
 # The placement repair and the tree stage mirror cells for wire length in a fixed order. The
 # tool's command orders its nets by their addresses (see flow/common/mirror.tcl).
 source [file join $flow_dir common mirror.tcl]
+source [file join $flow_dir common clock_buffers.tcl]
 proc mirror_cells {} {
     mirror_for_wirelength
 }
@@ -176,29 +177,12 @@ set sram_port_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx
 set sram_trunk_buffer BUFx16f_ASAP7_75t_L
 set sram_pin_buffer BUFx12_ASAP7_75t_L
 
-proc place_clock_buffer {master name x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    return $inst
-}
-
 # Beside the pin, outside the macro
 proc sram_pin_spot {iterm} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
     set box [[$iterm getInst] getBBox]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-        set x [expr {[$box xMin] - 4 * $micron}]
-    } else {
-        set x [expr {[$box xMax] + 3 * $micron}]
-    }
-    return [list $x [expr {min($y, [$box yMax] - 2 * $micron)}]]
+    return [list [beside_pin $iterm] [expr {min($y, [$box yMax] - 2 * $micron)}]]
 }
 
 proc sram_group_latency {pins} {
@@ -280,22 +264,19 @@ proc complete_clock_tree {} {
                 set y [expr {$port_y + ($center_y > $port_y ? 1 : -1) * ($along - $leg)}]
             }
             set master [expr {$step == 0 ? $sram_port_buffer : $sram_trunk_buffer}]
-            set inst [place_clock_buffer $master ${label}_$step $x $y $net]
-            set net [[$inst findITerm Y] getNet]
+            set net [add_clock_buffer ${label}_$step $master $x $y $net]
             if {$first eq ""} {
-                set first $inst
+                set first [$block findInst ${label}_$step]
             }
         }
-        set inst [place_clock_buffer $sram_trunk_buffer ${label}_group $center_x $center_y $net]
-        set net [[$inst findITerm Y] getNet]
+        set net [add_clock_buffer ${label}_group $sram_trunk_buffer $center_x $center_y $net]
         if {[llength $members] == 1} {
             [lindex $members 0] connect $net
         } else {
             foreach iterm $members {
                 lassign [sram_pin_spot $iterm] x y
                 set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
-                set pin_buffer [place_clock_buffer $sram_pin_buffer $name $x $y $net]
-                $iterm connect [[$pin_buffer findITerm Y] getNet]
+                $iterm connect [add_clock_buffer $name $sram_pin_buffer $x $y $net]
             }
         }
         lappend trunks [list $label $first $members]
@@ -318,10 +299,11 @@ proc complete_clock_tree {} {
         set count 0
         while {$shortfall > 5 && $count < 12} {
             set location [$first getLocation]
-            set inst [place_clock_buffer BUFx4_ASAP7_75t_L ${label}_delay$count \
+            set output [add_clock_buffer ${label}_delay$count BUFx4_ASAP7_75t_L \
                 [lindex $location 0] [lindex $location 1] [$input getNet]]
+            set inst [$block findInst ${label}_delay$count]
             $input disconnect
-            $input connect [[$inst findITerm Y] getNet]
+            $input connect $output
             set input [$inst findITerm A]
             incr count
             estimate_parasitics -placement

@@ -61,17 +61,6 @@ proc lay_feed {net x0 y0 x y stage_length name cell} {
     return $net
 }
 
-# The x of a buffer just outside a macro, on the side of the given pin.
-proc beside_pin {iterm} {
-    set micron [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$iterm getAvgXY] found x y
-    set box [[$iterm getInst] getBBox]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-        return [expr {[$box xMin] - 4 * $micron}]
-    }
-    return [expr {[$box xMax] + 3 * $micron}]
-}
-
 # The spine's column runs through the FIFO macros at its north end, so a node that would stand on
 # a macro goes 3 um past its east edge, into the logic strip.
 proc clear_of_macros {x y} {

@@ -74,6 +74,7 @@ set setup_endpoint_report 1
 # The placement repair and the tree stage mirror cells for wire length in a fixed order. The
 # tool's command gave two outcomes from one database here (see flow/common/mirror.tcl).
 source [file join $flow_dir common mirror.tcl]
+source [file join $flow_dir common clock_buffers.tcl]
 proc mirror_cells {} {
     mirror_for_wirelength
 }
@@ -157,18 +158,6 @@ proc shape_clock_tree {} {
     }
     puts "leaf nets split $split_nets"
     estimate_parasitics -placement
-}
-
-proc add_clock_buffer {name master_name x y input} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    return $output
 }
 
 # Buffers in a chain ahead of the given load pins, all at one spot for the legaliser to spread.

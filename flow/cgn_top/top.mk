@@ -43,7 +43,8 @@ TOP_SESSION := THREADS=$(TOP_THREADS) BANK_DIR=$(BANK) BANK_LIBS="$(TOP_BANK_LIB
 # Placement, the tree and global route are the stages in flow/common, run with the top's settings.
 TOP_SETTINGS := flow/cgn_top/settings.tcl
 TOP_STAGE_SCRIPTS := $(TOP_SETTINGS) flow/cgn_top/open.tcl flow/cgn_top/clocks.tcl flow/cgn_top/clock_distribution.tcl \
-	flow/common/report.tcl flow/common/rc.tcl flow/common/libraries.tcl flow/common/mirror.tcl
+	flow/common/report.tcl flow/common/rc.tcl flow/common/libraries.tcl flow/common/mirror.tcl \
+	flow/common/clock_buffers.tcl
 
 .PHONY: floorplan-top place-top top-global-place top-stitch
 floorplan-top: $(TOP)/2_floorplan.odb
