@@ -476,12 +476,16 @@ handoff-sdc-test:
 # SIGN-OFF
 # Every level from its sources to GDS, then the whole sign-off of each level and the project's
 # own scripts. It takes hours and runs outside CI. The runs record their figures in
-# runs/signoff.csv, which is committed after a run that moved them.
+# runs/signoff.csv, which is committed after a run that moved them. The hand-off is collected
+# again once both levels are signed off, so that its manifest sets sign-off's slack beside that
+# of each written SDC; the first collection, ahead of sign-off, has none to show.
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	signoff run signoff/cgn_bank.toml --record || status=1; \
 	signoff run signoff/cgn_top.toml --record || status=1; \
+	rm -rf $(HANDOFF); \
+	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
