@@ -372,6 +372,65 @@ proc bank_window_offset {bank_pins} {
     return $offset
 }
 
+# LITE CLOCK TRUNK
+# From the lite_clk pin to a tap 3 um north of clk's, in as many stages as clk's trunk, then
+# through one buffer at each level of the spine's binary tree on the way to the slice of the
+# registers, and a last buffer at their middle. Returns the name of the net that drives them.
+proc lay_lite_trunk {tap_x tap_y spine_low spine_high} {
+    global trunk_cell trunk_stage_um feed_stage_um spine_levels
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set lite_port [$block findBTerm lite_clk]
+    set port_net [$lite_port getNet]
+    set port_box [$lite_port getBBox]
+    set core [$block getCoreArea]
+    set inset [expr {2 * $micron}]
+    set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set sink_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set sink_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+    # Trunk to the lite tap
+    set lite_tap_x $tap_x
+    set lite_tap_y [expr {$tap_y + 3 * $micron}]
+    set net [add_clock_buffer clkbuf_lite_trunk_0 $trunk_cell $port_x $port_y $port_net]
+    set length [expr {abs($lite_tap_x - $port_x) + abs($lite_tap_y - $port_y)}]
+    set stages [expr {max(1, int(ceil($length / double($trunk_stage_um * $micron))))}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set x [expr {$port_x + ($lite_tap_x - $port_x) * $stage / double($stages)}]
+        set y [expr {$port_y + ($lite_tap_y - $port_y) * $stage / double($stages)}]
+        set net [add_clock_buffer clkbuf_lite_trunk_$stage $trunk_cell [clear_of_macros $x $y] $y $net]
+    }
+    set net [add_clock_buffer clkbuf_lite_tap $trunk_cell $lite_tap_x $lite_tap_y $net]
+
+    # Along the spine's tree to the registers' slice
+    set index 0
+    set target [expr {min(int(($sink_y - $spine_low) / (($spine_high - $spine_low) / double(1 << $spine_levels))), (1 << $spine_levels) - 1)}]
+    for {set level 1} {$level <= $spine_levels} {incr level} {
+        set index [expr {$target >> ($spine_levels - $level)}]
+        set height [expr {($spine_high - $spine_low) / double(1 << $level)}]
+        set y [expr {$spine_low + ($index + 0.5) * $height + 3 * $micron}]
+        set net [add_clock_buffer clkbuf_lite_spine_${level} $trunk_cell [clear_of_macros $tap_x $y] $y $net]
+    }
+    set last [expr {$spine_low + ($target + 0.5) * ($spine_high - $spine_low) / double(1 << $spine_levels) + 3 * $micron}]
+    set net [lay_feed $net [clear_of_macros $tap_x $last] $last $sink_x $sink_y \
+        [expr {$feed_stage_um * $micron}] clkbuf_lite_feed $trunk_cell]
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+    puts [format "lite_clk trunk %d stages over %.1f um to a tap at %.1f %.1f, %d sinks at %.1f %.1f" \
+        [expr {$stages + 1}] [expr {$length / double($micron)}] [expr {$lite_tap_x / double($micron)}] \
+        [expr {$lite_tap_y / double($micron)}] [llength $sinks] [expr {$sink_x / double($micron)}] \
+        [expr {$sink_y / double($micron)}]]
+    return [$net getName]
+}
+
 proc build_clock_tree {} {
     global bank_pins sram_pins trunk_cell tap_cell trunk_stage_um feed_stage_um large_gate_fanout \
         spine_levels gate_group_um gate_group_size delay_step_ps head_share
@@ -535,15 +594,23 @@ proc build_clock_tree {} {
         $iterm connect [add_clock_buffer clkbuf_sram_$label BUFx12_ASAP7_75t_L $x $y [lindex $nodes $index]]
     }
 
+    # LITE CLOCK
+    # lite_clk is timed as synchronous with clk, so its registers must sit at clk's mean, and
+    # a path that matches clk's in cells and wire tracks it across corners better than a chain
+    # of small buffers. Its trunk therefore runs from its north pin to a tap beside clk's, and
+    # from there along the nodes of clk's binary tree to the slice that holds the register
+    # port, and on to the middle of its registers. The tree builder builds its leaves from
+    # there, and delay_lite_clock adds buffers at the pin only for what is still short.
+    lappend tree_nets [lay_lite_trunk $tap_x $tap_y $spine_low $spine_high]
+
     # TREES
     # The tree builder builds the slice register trees, every gate's subtree and the lite_clk
-    # tree, and leaves the trunk, the distribution and the feeds as they are.
+    # leaves, and leaves the trunks, the distribution and the feeds as they are.
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
-    lappend tree_nets [[[$block findBTerm lite_clk] getNet] getName]
     clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
         -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
