@@ -595,12 +595,12 @@ proc build_clock_tree {} {
     }
 
     # LITE CLOCK
-    # lite_clk is timed as synchronous with clk, so its registers must sit at clk's mean, and
-    # a path that matches clk's in cells and wire tracks it across corners better than a chain
-    # of small buffers. Its trunk therefore runs from its north pin to a tap beside clk's, and
-    # from there along the nodes of clk's binary tree to the slice that holds the register
-    # port, and on to the middle of its registers. The tree builder builds its leaves from
-    # there, and delay_lite_clock adds buffers at the pin only for what is still short.
+    # lite_clk is timed as synchronous with clk, and a path that matches clk's in cells and wire
+    # tracks it across corners better than a chain of small buffers. Its trunk therefore runs
+    # from its north pin to a tap beside clk's, and from there along the nodes of clk's binary
+    # tree to the slice that holds the register port, and on to the middle of its registers.
+    # The tree builder builds its leaves from there, and delay_lite_clock adds buffers at the
+    # pin only for what is still short of the registers' lag after clk at SS (lite_lag_ps).
     lappend tree_nets [lay_lite_trunk $tap_x $tap_y $spine_low $spine_high]
 
     # TREES

@@ -152,4 +152,44 @@ proc balance_routed_clock {} {
     }
     puts [format "ROUTED_BALANCE latest sink %.1f ps, %d leaves delayed by %d buffers" \
         $high $delayed $buffers]
+    balance_routed_lite
+}
+
+# LITE CLOCK AFTER ROUTING
+# Once routed, lite_clk's trunk came out faster than its estimate while clk's spine came slower:
+# in top_clock_3 its registers went from 9 ps after clk's mean at SS to 19 ps ahead of it, and
+# rst_n paths into them missed setup by up to 51.6 ps. The lag is measured again here on
+# extracted wires. While it is under lite_lag_floor_ps, a BUFx4 delay buffer goes in ahead of the
+# trunk's first buffer, up to four, each measured on its placement estimate. A lag over
+# lite_lag_ceiling_ps is only reported, since the crossings into clk then lose setup.
+set lite_lag_floor_ps 20.0
+set lite_lag_ceiling_ps 50.0
+proc lite_lag {} {
+    lassign [register_arrivals clk] clk_late
+    lassign [register_arrivals lite_clk] lite_late
+    return [expr {$lite_late - $clk_late}]
+}
+proc balance_routed_lite {} {
+    global lite_lag_floor_ps lite_lag_ceiling_ps
+    set first [[ord::get_db_block] findInst clkbuf_lite_trunk_0]
+    if {$first eq "NULL"} {
+        error "balance_routed_lite: lite_clk has no trunk (clkbuf_lite_trunk_0)"
+    }
+    set lag [lite_lag]
+    set routed $lag
+    set before [net_pins]
+    lassign [$first getLocation] x y
+    set added 0
+    while {$lag < $lite_lag_floor_ps && $added < 4} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_lite_trunk_0/A] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_lite_routed_delay -net_name clkbuf_lite_routed_delay_net
+        incr added
+        estimate_changed_nets $before
+        sta::delays_invalid
+        sta::arrivals_invalid
+        set lag [lite_lag]
+    }
+    puts [format "LITE_LAG routed %.1f ps after clk's mean at SS, %d delay buffers, %.1f ps%s" \
+        $routed $added $lag [expr {$lag > $lite_lag_ceiling_ps ? ", over the ceiling" : ""}]]
 }

@@ -200,13 +200,20 @@ proc net_distance {net x y} {
 }
 
 # LITE CLOCK DELAY
-# lite_clk reaches only the register port and comes out of the tree builder far shorter than
-# clk. Buffers go in ahead of its tree until its registers sit at clk's mean arrival, because
-# the two clocks are timed as synchronous.
+# lite_clk is timed as synchronous with clk, and both the crossings from clk (rst_n, whose
+# budget counts from clk's reference register) and those to clk bind at the slow corner. On
+# trialF's routed database, with lite_clk's registers 21 ps after clk's mean at SS, the worst
+# rst_n path into a lite_clk register had 12.2 ps of setup slack and the worst lite_clk to clk
+# path 29.5 ps, so lite_clk's registers belong about 30 ps after clk's mean at SS, inside a
+# window of about 10 to 50 ps. Its trunk from the tap region tracks clk across corners, so
+# delay buffers go in ahead of the trunk only until the registers reach that lag at SS. The
+# repair after routing measures the lag again on extracted wires (balance_routed_lite).
+set lite_lag_ps 30.0
 proc lite_shortfall {} {
+    global lite_lag_ps
     lassign [register_arrivals clk] clk_late clk_early
     lassign [register_arrivals lite_clk] lite_late lite_early
-    return [expr {($clk_late - $lite_late + $clk_early - $lite_early) / 2}]
+    return [expr {$clk_late + $lite_lag_ps - $lite_late}]
 }
 
 proc delay_lite_clock {} {
@@ -230,7 +237,7 @@ proc delay_lite_clock {} {
         estimate_parasitics -placement
         set shortfall [lite_shortfall]
     }
-    puts "lite_clk delay buffers $lite_buffers, [format %.1f $shortfall] ps short of clk"
+    puts "lite_clk delay buffers $lite_buffers, [format %.1f $shortfall] ps short of its lag after clk at SS"
 }
 
 
