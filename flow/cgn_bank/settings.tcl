@@ -57,22 +57,8 @@ proc detach_macro_clocks {} {
     }
 }
 
-# A flop is ungated when its clock comes from the port through buffers and inverters only.
-proc behind_gate {net} {
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set master [[$driver getInst] getMaster]
-        if {[string match ICG* [$master getName]]} {
-            return 1
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-
+# A flop is ungated when its clock comes from the port through buffers and inverters only
+# (behind_gate in flow/common/clock_buffers.tcl).
 proc branch_offset {ungated_flops} {
     set sums {gated 0.0 ungated 0.0}
     set counts {gated 0 ungated 0}

@@ -431,6 +431,90 @@ proc lay_lite_trunk {tap_x tap_y spine_low spine_high} {
     return [$net getName]
 }
 
+# LITE CLOCK GATES
+# From the trunk's last net the tree builder makes one tree for the two clock gates and one for
+# the ungated registers, and with the trunk as its root it balances neither against the other:
+# the gated registers came 54 ps after the ungated ones at SS (trialG's tree stage). Delay buffers
+# go in ahead of the ungated tree's roots until its registers meet the gated registers' mean at
+# SS. Returns the number of buffers.
+proc lite_branch_means {} {
+    set sums {gated 0.0 ungated 0.0}
+    set counts {gated 0 ungated 0}
+    foreach pin [all_registers -clock lite_clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *DF* [get_property $cell ref_name]]} {
+            continue
+        }
+        set kind [expr {[behind_gate [[sta::sta_to_db_pin $pin] getNet]] ? "gated" : "ungated"}]
+        dict set sums $kind [expr {[dict get $sums $kind] + [get_property $pin arrival_max_rise]}]
+        dict incr counts $kind
+    }
+    if {[dict get $counts gated] == 0 || [dict get $counts ungated] == 0} {
+        error "lite_clk has [dict get $counts gated] gated and [dict get $counts ungated] ungated registers"
+    }
+    return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] \
+        [expr {[dict get $sums ungated] / [dict get $counts ungated]}]]
+}
+
+proc balance_lite_gates {root_net} {
+    set block [ord::get_db_block]
+    # The ungated tree's roots are the loads of the trunk's last net through which no clock gate
+    # is reached.
+    set roots {}
+    foreach iterm [[$block findNet $root_net] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[string match ICG* [[$inst getMaster] getName]] || $output eq "NULL"} {
+            continue
+        }
+        set gates 0
+        set nets [list [$output getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set master [[$load getInst] getMaster]
+                    if {[string match ICG* [$master getName]]} {
+                        incr gates
+                    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+                        lappend next [[[$load getInst] findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {$gates == 0} {
+            lappend roots [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $roots]} {
+        error "balance_lite_gates: no ungated tree root on $root_net"
+    }
+    lassign [[[sta::sta_to_db_pin [lindex $roots 0]] getInst] getLocation] x y
+    lassign [lite_branch_means] gated ungated
+    set shortfall [expr {$gated - $ungated}]
+    set loads $roots
+    set buffers 0
+    for {set round 0} {$round < 4 && $shortfall > 5} {incr round} {
+        set loads [add_delay_buffers $loads 1 $x $y clkbuf_lite_ungated_delay]
+        estimate_parasitics -placement
+        lassign [lite_branch_means] gated ungated
+        set measured [expr {$gated - $ungated}]
+        set count [expr {max(0, int(round($measured / max(1.0, $shortfall - $measured))))}]
+        set loads [add_delay_buffers $loads $count $x $y clkbuf_lite_ungated_delay]
+        incr buffers [expr {$count + 1}]
+        estimate_parasitics -placement
+        lassign [lite_branch_means] gated ungated
+        set shortfall [expr {$gated - $ungated}]
+    }
+    puts [format "lite_clk ungated delay buffers %d, %.1f ps behind the gated mean at SS" $buffers $shortfall]
+    return $buffers
+}
+
 proc build_clock_tree {} {
     global bank_pins sram_pins trunk_cell tap_cell trunk_stage_um feed_stage_um large_gate_fanout \
         spine_levels gate_group_um gate_group_size delay_step_ps head_share
@@ -601,7 +685,8 @@ proc build_clock_tree {} {
     # tree to the slice that holds the register port, and on to the middle of its registers.
     # The tree builder builds its leaves from there, and delay_lite_clock adds buffers at the
     # pin only for what is still short of the registers' lag after clk at SS (lite_lag_ps).
-    lappend tree_nets [lay_lite_trunk $tap_x $tap_y $spine_low $spine_high]
+    set lite_root [lay_lite_trunk $tap_x $tap_y $spine_low $spine_high]
+    lappend tree_nets $lite_root
 
     # TREES
     # The tree builder builds the slice register trees, every gate's subtree and the lite_clk
@@ -699,6 +784,7 @@ proc build_clock_tree {} {
     }
     puts "heads outside the banks' window: $outside of [llength $spine_heads]"
 
+    balance_lite_gates $lite_root
     delay_lite_clock
     delay_port_registers
     estimate_parasitics -placement

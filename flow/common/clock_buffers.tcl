@@ -24,3 +24,19 @@ proc beside_pin {iterm} {
     }
     return [expr {[$box xMax] + 3 * $micron}]
 }
+
+# Whether a clock net lies behind a clock gate, followed up through buffers and inverters.
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
