@@ -475,6 +475,8 @@ proc balance_lite_gates {root_net} {
         while {[llength $nets]} {
             set next {}
             foreach net $nets {
+                # The tree builder's dummy loads drive no net.
+                if {$net eq "NULL"} continue
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     set master [[$load getInst] getMaster]
