@@ -159,9 +159,10 @@ proc balance_routed_clock {} {
 # Once routed, lite_clk's trunk came out faster than its estimate while clk's spine came slower:
 # in top_clock_3 its registers went from 9 ps after clk's mean at SS to 19 ps ahead of it, and
 # rst_n paths into them missed setup by up to 51.6 ps. The lag is measured again here on
-# extracted wires. While it is under lite_lag_floor_ps, a BUFx4 delay buffer goes in ahead of the
-# trunk's first buffer, up to four, each measured on its placement estimate. A lag over
-# lite_lag_ceiling_ps is only reported, since the crossings into clk then lose setup.
+# extracted wires and trimmed one BUFx4 at a time ahead of the trunk's first buffer, each
+# change measured on its placement estimate. Over the ceiling, the crossings into clk lose
+# setup, and the pin's delay buffers from the tree stage come out again. Under the floor, the
+# rst_n paths lose setup, and delay buffers go in, up to four.
 set lite_lag_floor_ps 20.0
 set lite_lag_ceiling_ps 50.0
 proc lite_lag {} {
@@ -169,15 +170,45 @@ proc lite_lag {} {
     lassign [register_arrivals lite_clk] lite_late
     return [expr {$lite_late - $clk_late}]
 }
+
+proc remeasure_lite_lag {before} {
+    estimate_changed_nets $before
+    sta::delays_invalid
+    sta::arrivals_invalid
+    return [lite_lag]
+}
+
 proc balance_routed_lite {} {
     global lite_lag_floor_ps lite_lag_ceiling_ps
-    set first [[ord::get_db_block] findInst clkbuf_lite_trunk_0]
+    set block [ord::get_db_block]
+    set first [$block findInst clkbuf_lite_trunk_0]
     if {$first eq "NULL"} {
         error "balance_routed_lite: lite_clk has no trunk (clkbuf_lite_trunk_0)"
     }
+    set input [$first findITerm A]
     set lag [lite_lag]
     set routed $lag
     set before [net_pins]
+
+    # REMOVAL
+    set removed 0
+    while {$lag > $lite_lag_ceiling_ps} {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_lite_delay* [[$driver getInst] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        set output [$input getNet]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $input connect $upstream
+        incr removed
+        set lag [remeasure_lite_lag $before]
+    }
+
+    # ADDITION
     lassign [$first getLocation] x y
     set added 0
     while {$lag < $lite_lag_floor_ps && $added < 4} {
@@ -185,11 +216,8 @@ proc balance_routed_lite {} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clkbuf_lite_routed_delay -net_name clkbuf_lite_routed_delay_net
         incr added
-        estimate_changed_nets $before
-        sta::delays_invalid
-        sta::arrivals_invalid
-        set lag [lite_lag]
+        set lag [remeasure_lite_lag $before]
     }
-    puts [format "LITE_LAG routed %.1f ps after clk's mean at SS, %d delay buffers, %.1f ps%s" \
-        $routed $added $lag [expr {$lag > $lite_lag_ceiling_ps ? ", over the ceiling" : ""}]]
+    puts [format "LITE_LAG routed %.1f ps after clk's mean at SS, %d delay buffers removed, %d added, %.1f ps%s" \
+        $routed $removed $added $lag [expr {$lag > $lite_lag_ceiling_ps ? ", over the ceiling" : ""}]]
 }
