@@ -166,9 +166,7 @@ proc balance_routed_clock {} {
 set lite_lag_floor_ps 20.0
 set lite_lag_ceiling_ps 50.0
 proc lite_lag {} {
-    lassign [register_arrivals clk] clk_late
-    lassign [register_arrivals lite_clk] lite_late
-    return [expr {$lite_late - $clk_late}]
+    return [expr {[mean_clock_arrival lite_clk slow] - [mean_clock_arrival clk slow]}]
 }
 
 proc remeasure_lite_lag {before} {
