@@ -434,7 +434,7 @@ proc lay_lite_trunk {tap_x tap_y spine_low spine_high} {
 # LITE CLOCK GATES
 # From the trunk's last net the tree builder makes one tree for the two clock gates and one for
 # the ungated registers, and with the trunk as its root it balances neither against the other:
-# the gated registers came 54 ps after the ungated ones at SS (trialG's tree stage). Delay buffers
+# the gated registers came 54 ps after the ungated ones at SS (top_clock_4). Delay buffers
 # go in ahead of the ungated tree's roots until its registers meet the gated registers' mean at
 # SS. Returns the number of buffers.
 proc lite_branch_means {} {

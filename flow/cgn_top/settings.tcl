@@ -202,7 +202,7 @@ proc net_distance {net x y} {
 # LITE CLOCK DELAY
 # lite_clk is timed as synchronous with clk, and both the crossings from clk (rst_n, whose
 # budget counts from clk's reference register) and those to clk bind at the slow corner. On
-# trialF's routed database, with lite_clk's registers 21 ps after clk's mean at SS, the worst
+# top_eco_5's routed database, with lite_clk's registers 21 ps after clk's mean at SS, the worst
 # rst_n path into a lite_clk register had 12.2 ps of setup slack and the worst lite_clk to clk
 # path 29.5 ps, so lite_clk's registers belong about 30 ps after clk's mean at SS, inside a
 # window of about 10 to 50 ps. Its trunk from the tap region tracks clk across corners, so
