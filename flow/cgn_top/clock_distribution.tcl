@@ -372,6 +372,151 @@ proc bank_window_offset {bank_pins} {
     return $offset
 }
 
+# LITE CLOCK TRUNK
+# From the lite_clk pin to a tap 3 um north of clk's, in as many stages as clk's trunk, then
+# through one buffer at each level of the spine's binary tree on the way to the slice of the
+# registers, and a last buffer at their middle. Returns the name of the net that drives them.
+proc lay_lite_trunk {tap_x tap_y spine_low spine_high} {
+    global trunk_cell trunk_stage_um feed_stage_um spine_levels
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set lite_port [$block findBTerm lite_clk]
+    set port_net [$lite_port getNet]
+    set port_box [$lite_port getBBox]
+    set core [$block getCoreArea]
+    set inset [expr {2 * $micron}]
+    set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set sink_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set sink_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+    # Trunk to the lite tap
+    set lite_tap_x $tap_x
+    set lite_tap_y [expr {$tap_y + 3 * $micron}]
+    set net [add_clock_buffer clkbuf_lite_trunk_0 $trunk_cell $port_x $port_y $port_net]
+    set length [expr {abs($lite_tap_x - $port_x) + abs($lite_tap_y - $port_y)}]
+    set stages [expr {max(1, int(ceil($length / double($trunk_stage_um * $micron))))}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set x [expr {$port_x + ($lite_tap_x - $port_x) * $stage / double($stages)}]
+        set y [expr {$port_y + ($lite_tap_y - $port_y) * $stage / double($stages)}]
+        set net [add_clock_buffer clkbuf_lite_trunk_$stage $trunk_cell [clear_of_macros $x $y] $y $net]
+    }
+    set net [add_clock_buffer clkbuf_lite_tap $trunk_cell $lite_tap_x $lite_tap_y $net]
+
+    # Along the spine's tree to the registers' slice
+    set index 0
+    set target [expr {min(int(($sink_y - $spine_low) / (($spine_high - $spine_low) / double(1 << $spine_levels))), (1 << $spine_levels) - 1)}]
+    for {set level 1} {$level <= $spine_levels} {incr level} {
+        set index [expr {$target >> ($spine_levels - $level)}]
+        set height [expr {($spine_high - $spine_low) / double(1 << $level)}]
+        set y [expr {$spine_low + ($index + 0.5) * $height + 3 * $micron}]
+        set net [add_clock_buffer clkbuf_lite_spine_${level} $trunk_cell [clear_of_macros $tap_x $y] $y $net]
+    }
+    set last [expr {$spine_low + ($target + 0.5) * ($spine_high - $spine_low) / double(1 << $spine_levels) + 3 * $micron}]
+    set net [lay_feed $net [clear_of_macros $tap_x $last] $last $sink_x $sink_y \
+        [expr {$feed_stage_um * $micron}] clkbuf_lite_feed $trunk_cell]
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+    puts [format "lite_clk trunk %d stages over %.1f um to a tap at %.1f %.1f, %d sinks at %.1f %.1f" \
+        [expr {$stages + 1}] [expr {$length / double($micron)}] [expr {$lite_tap_x / double($micron)}] \
+        [expr {$lite_tap_y / double($micron)}] [llength $sinks] [expr {$sink_x / double($micron)}] \
+        [expr {$sink_y / double($micron)}]]
+    return [$net getName]
+}
+
+# LITE CLOCK GATES
+# From the trunk's last net the tree builder makes one tree for the two clock gates and one for
+# the ungated registers, and with the trunk as its root it balances neither against the other:
+# the gated registers came 54 ps after the ungated ones at SS (top_clock_4). Delay buffers
+# go in ahead of the ungated tree's roots until its registers meet the gated registers' mean at
+# SS. Returns the number of buffers.
+proc lite_branch_means {} {
+    set sums {gated 0.0 ungated 0.0}
+    set counts {gated 0 ungated 0}
+    foreach pin [all_registers -clock lite_clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *DF* [get_property $cell ref_name]]} {
+            continue
+        }
+        set kind [expr {[behind_gate [[sta::sta_to_db_pin $pin] getNet]] ? "gated" : "ungated"}]
+        dict set sums $kind [expr {[dict get $sums $kind] + [get_property $pin arrival_max_rise]}]
+        dict incr counts $kind
+    }
+    if {[dict get $counts gated] == 0 || [dict get $counts ungated] == 0} {
+        error "lite_clk has [dict get $counts gated] gated and [dict get $counts ungated] ungated registers"
+    }
+    return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] \
+        [expr {[dict get $sums ungated] / [dict get $counts ungated]}]]
+}
+
+proc balance_lite_gates {root_net} {
+    set block [ord::get_db_block]
+    # The ungated tree's roots are the loads of the trunk's last net through which no clock gate
+    # is reached.
+    set roots {}
+    foreach iterm [[$block findNet $root_net] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[string match ICG* [[$inst getMaster] getName]] || $output eq "NULL"} {
+            continue
+        }
+        set gates 0
+        set nets [list [$output getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                # The tree builder's dummy loads drive no net.
+                if {$net eq "NULL"} continue
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set master [[$load getInst] getMaster]
+                    if {[string match ICG* [$master getName]]} {
+                        incr gates
+                    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+                        lappend next [[[$load getInst] findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {$gates == 0} {
+            lappend roots [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $roots]} {
+        error "balance_lite_gates: no ungated tree root on $root_net"
+    }
+    lassign [[[sta::sta_to_db_pin [lindex $roots 0]] getInst] getLocation] x y
+    lassign [lite_branch_means] gated ungated
+    set shortfall [expr {$gated - $ungated}]
+    set loads $roots
+    set buffers 0
+    for {set round 0} {$round < 4 && $shortfall > 5} {incr round} {
+        set loads [add_delay_buffers $loads 1 $x $y clkbuf_lite_ungated_delay]
+        estimate_parasitics -placement
+        lassign [lite_branch_means] gated ungated
+        set measured [expr {$gated - $ungated}]
+        set count [expr {max(0, int(round($measured / max(1.0, $shortfall - $measured))))}]
+        set loads [add_delay_buffers $loads $count $x $y clkbuf_lite_ungated_delay]
+        incr buffers [expr {$count + 1}]
+        estimate_parasitics -placement
+        lassign [lite_branch_means] gated ungated
+        set shortfall [expr {$gated - $ungated}]
+    }
+    puts [format "lite_clk ungated delay buffers %d, %.1f ps behind the gated mean at SS" $buffers $shortfall]
+    return $buffers
+}
+
 proc build_clock_tree {} {
     global bank_pins sram_pins trunk_cell tap_cell trunk_stage_um feed_stage_um large_gate_fanout \
         spine_levels gate_group_um gate_group_size delay_step_ps head_share
@@ -535,15 +680,24 @@ proc build_clock_tree {} {
         $iterm connect [add_clock_buffer clkbuf_sram_$label BUFx12_ASAP7_75t_L $x $y [lindex $nodes $index]]
     }
 
+    # LITE CLOCK
+    # lite_clk is timed as synchronous with clk, and a path that matches clk's in cells and wire
+    # tracks it across corners better than a chain of small buffers. Its trunk therefore runs
+    # from its north pin to a tap beside clk's, and from there along the nodes of clk's binary
+    # tree to the slice that holds the register port, and on to the middle of its registers.
+    # The tree builder builds its leaves from there, and delay_lite_clock adds buffers at the
+    # pin only for what is still short of the registers' lag after clk at SS (lite_lag_ps).
+    set lite_root [lay_lite_trunk $tap_x $tap_y $spine_low $spine_high]
+    lappend tree_nets $lite_root
+
     # TREES
     # The tree builder builds the slice register trees, every gate's subtree and the lite_clk
-    # tree, and leaves the trunk, the distribution and the feeds as they are.
+    # leaves, and leaves the trunks, the distribution and the feeds as they are.
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
-    lappend tree_nets [[[$block findBTerm lite_clk] getNet] getName]
     clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
         -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
@@ -632,6 +786,7 @@ proc build_clock_tree {} {
     }
     puts "heads outside the banks' window: $outside of [llength $spine_heads]"
 
+    balance_lite_gates $lite_root
     delay_lite_clock
     delay_port_registers
     estimate_parasitics -placement
