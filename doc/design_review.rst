@@ -324,3 +324,75 @@ the review itself, and it found no failing case in the ``lite_clk`` trunk.
      - The delay is measured in the build itself. The trunk was not taken
        into the flow (``top_clock_3``).
      - ``top_clock_3``
+
+``lite_clk`` lag and gate balance
+---------------------------------
+
+The ``lite_clk`` trunk came back with a lag target at SS, a balance of its
+ungated registers against its gated ones and a trim of the lag after
+routing. One reviewer had the specification and the plan of the change with
+the crossing slacks of ``top_eco_5`` and the tree-stage figures of
+``top_clock_5``, and shifted each slack by the change of the lag at its
+corner. Nothing was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S
+     - The trunk keeps ``lite_clk`` after ``clk`` at FF too: +24.2 ps at
+       the tree stage, where the chain's routed build had -40.4 ps. The
+       ``rst_n`` paths into ``lite_clk`` registers then lose about 65 ps
+       of hold at FF, and the hold buffers that mend them cost setup at
+       SS, where those paths had 12.2 ps.
+     - serious
+     - None in the flow. The reviewer's fix, a registered copy of
+       ``rst_n`` for the register port, changes the RTL and the minimum
+       reset length, which this change keeps. The routed trial kept
+       +6.6 ps of setup at SS and +16.5 ps of hold at FF on those paths.
+     - crossing table of ``top_clock_5``, sign-off slack of the release
+       build
+   * - T
+     - The lag's window was set from setup at SS only. ``clk`` to
+       ``lite_clk`` hold at FF falls by the same 65 ps.
+     - minor
+     - The hold repair mends it, since those paths have over 300 ps of
+       setup.
+     - ``top_clock_5``: +16.4 ps of hold at FF
+   * - U
+     - The trim after routing could only add delay. A lag that routing
+       moves past 50 ps costs the ``lite_clk`` to ``clk`` paths their
+       setup.
+     - serious
+     - The trim also takes the pin's delay buffers out again while the lag
+       is over 50 ps (``02ee72a``).
+     - ``LITE_LAG`` line of ``top_clock_5``: 53.1 ps routed, one buffer
+       out, 27.1 ps
+   * - V
+     - One BUFx4 is about 26 ps at SS, wider than the tree stage's 10 ps
+       tolerance and the trim's 20 ps band, so the lag can land anywhere
+       in a step.
+     - minor
+     - None. The window is 40 ps wide, and sign-off bounds the result.
+     - ``top_clock_5`` (+42.8 ps at the tree stage against 30 ps)
+   * - W
+     - A gate delay for an enable that misses setup moves that gate's
+       registers later. It checks their span but neither their paths into
+       ``clk`` nor the port skew.
+     - serious
+     - None in the flow. In the trial the read data gate got one buffer,
+       and sign-off's port skew and setup passed.
+     - sign-off clocks and slack of ``top_clock_5`` and of the release
+       build
+   * - X
+     - Four buffers that leave the lag short get no further action, and
+       the trim has no bound at FF.
+     - minor
+     - None. The stage log reports the lag after the trim, and sign-off
+       times the result.
+     - ``LITE_LAG`` line of each build

@@ -421,7 +421,7 @@ the script from the positions of the pins it serves.
   a BUFx16f every 100 um.
 
 The tree builder is given only the slice roots, the gates' output nets and
-``lite_clk``, so it builds nothing above them. It does not balance the
+the last net of ``lite_clk``'s trunk, so it builds nothing above them. It does not balance the
 branches against each other, which the next steps do at the slow corner on
 estimated wires.
 
@@ -444,10 +444,28 @@ estimated wires.
   The heads of the flops that launch the write
   data get one BUFx4 at a time until the data pins keep 10 ps of hold at the
   fast corner, as long as their flops stay inside the window's late edge.
-* A chain of BUFx4 ahead of the ``lite_clk`` tree brings its registers to
-  ``clk``'s mean, because the two clocks are timed as synchronous. Leaf nets
-  whose loads span more than 90 um are split, and port registers more than
-  30 ps ahead of the mean get a buffer on their leaf.
+* Leaf nets whose loads span more than 90 um are split, and port registers
+  more than 30 ps ahead of the mean get a buffer on their leaf.
+
+``lite_clk`` enters in the north band, and its 107 registers sit within
+15 um of its pin. It gets a trunk of its own that matches ``clk``'s in cells
+and wire, so that the two track across corners: BUFx16f stages from the pin
+to a tap 3 um north of ``clk``'s (4 stages over 273 um), one BUFx16f at each
+level of the spine's binary tree on the way to the register port's slice,
+and one feed stage to the middle of the registers. The tree builder builds
+one tree for the two clock gates and one for the ungated registers from the
+feed, and BUFx4 buffers ahead of the ungated tree bring its registers to the
+gated ones' mean (two buffers, 54 ps in ``top_clock_4``).
+
+The two clocks are timed as synchronous, and the crossings bind at SS. A
+``rst_n`` path into a ``lite_clk`` register counts from ``clk``'s reference
+register and needs ``lite_clk`` late, and a ``lite_clk`` path into ``clk``
+needs it early. With the registers 21 ps after ``clk``'s mean, the routed
+database of ``top_eco_5`` had 12.2 ps of setup on the first and 29.5 ps on
+the second, so the lag may lie between about 10 and 50 ps at SS. BUFx4
+buffers at the pin bring it to 30 ps at the tree stage. Once routed, the
+repair after routing reads it again on extracted wires and takes a pin
+buffer out while it is over 50 ps, or adds one while it is under 20 ps.
 
 No clock net has a non-default rule. The double-width trunk of
 ``top_route_5`` overflowed global route beside the M7 straps over the banks,
@@ -490,10 +508,10 @@ the late derate.
 The flat estimate at the tree stage is 550.9 ps of insertion and 88.9 ps of
 skew, against 600 ps and 100 ps. The skew is set by the banks' own window
 (87 ps), so the spine's sinks must stay inside it. Routing moved the
-release's arrivals by up to 25 ps, which leaves little room. A bank tree
-whose sinks span 33 ps at the tree stage was built (``bank_tree_1``) but is
-not in the flow yet, because the FIFO macros' rule above still places them
-by the banks' window.
+release's arrivals by up to 25 ps, which leaves little room. With the
+bank's SRAMs on trunks of their own (``bank_tree_1``) the banks' flops span
+59 ps through both levels against 82 ps, and the spine's own span sets the
+skew (92.7 ps in ``release_10``).
 
 After routing, the repair stage first balances the top's clock on extracted
 parasitics. Each leaf whose earliest flop lies more than 90 ps ahead of the

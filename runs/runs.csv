@@ -67,3 +67,5 @@ release_9,2026-12-27,d21c26f,cgn_bank,(stopped in the bank flow),,,,,,,,,"A full
 top_eco_5,2026-12-27,d26df90,cgn_top,6_final (sign-off slack and clocks only),0.007,0.000,0.002,0,0,5423.6,32794,81.2,"Repair after routing and finish on trialE's routed top (release_10's commit, bank with SRAM trunks): a clock gate whose enable misses setup and whose registers span too much for a delay takes its SLVT twin (5 gates). Sign-off slack and clocks pass: setup +6.6 ps, hold +1.7 ps at FF. Not in a clean build."
 release_10,2026-12-27,f454ac4,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"The bank's SRAM trunks in a clean build: the bank of release_7; clock skew 41.0 ps at sign-off; 28 checks passed, the lock check included."
 release_10,2026-12-27,f454ac4,cgn_top,6_final (SIGNOFF FAIL),-0.000,-0.000,0.003,0,0,5423.6,32794,81.2,"Top around the new bank, rerouted at 0.22 where the incremental global route stopped: setup -2.4 ps at sign-off on log_wready into the log writer's data clock gate enable, 28 checks passed; flat clk 558.8 ps and 92.7 ps, lite_clk 539.7 and 16.8 ps. Tree, global route and detailed route as in its trial (trialE) byte for byte. Not released."
+top_clock_4,2026-12-27,2337e81,cgn_top,4_1_tree (stopped),-0.049,-0.332,-0.072,,,4938.9,26836,80.9,"lite_clk trunk from the tap region with a lag of 30 ps after clk's mean at SS: the tree builder balanced lite_clk's gated registers against its ungated ones no longer, and they spread over 54.8 ps. Stopped in the tree stage."
+top_clock_5,2026-12-27,64a8e0e,cgn_top,6_final (sign-off slack and clocks only),0.007,0.000,0.003,0,0,5431.2,32877,81.2,"lite_clk trunk with its ungated registers balanced to the gated mean (lite_clk registers 3.9 ps at the tree stage) and the lag trimmed after routing (53.1 ps routed, one pin buffer out, 27.1 ps). Sign-off slack and clocks pass: setup +6.6 ps, hold +3.4 ps at FF; flat lite_clk 568.0 ps and 35.0 ps, clk 545.2 ps and 94.2 ps."
