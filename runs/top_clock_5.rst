@@ -11,15 +11,17 @@ top of ``top_clock_4`` it has two changes:
   time, and under 20 ps it adds BUFx4 ahead of the trunk, up to four.
 
 It ran from global placement to the final database at eight threads in a
-copy of ``top_eco_5``'s build (commit ``e6d85c0``, then ``02ee72a`` and
-``64a8e0e`` for the repair after routing), followed by sign-off's slack and
-clocks and the flat clock report.
+copy of ``top_eco_5``'s build, followed by sign-off's slack and clocks and
+the flat clock report. Two stages stopped on faults of the scripts and ran
+again:
 
-The first repair after routing stopped at once, since the lag was read with
-a procedure of the tree stage that the stage does not load
-(``invalid command name "register_arrivals"``). It now reads the sign-off
-helper's mean arrivals, and the stage ran again from the same routed
-database.
+* The tree stage of ``e6d85c0`` stopped on the tree builder's dummy loads,
+  whose outputs drive no net (``invalid command name "NULL"``). The walk
+  down the ungated tree skips them (``010c6d9``).
+* The repair after routing of ``02ee72a`` read the lag with a procedure of
+  the tree stage that it does not load (``invalid command name
+  "register_arrivals"``). It now reads the sign-off helper's mean arrivals
+  (``64a8e0e``), and the stage ran again from the same routed database.
 
 Result
 ------
