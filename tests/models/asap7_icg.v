@@ -1,4 +1,4 @@
-// The project's own test model of the LVT ICGx1 clock gate, for which the kit has no Verilog.
+// The project's own test models of the ICGx1 clock gates, for which the kit has no Verilog.
 module ICGx1_ASAP7_75t_L (
     input  CLK,
     input  ENA,
@@ -13,5 +13,17 @@ module ICGx1_ASAP7_75t_L (
             enable_latched <= ENA | SE;
 
     assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// The SLVT twin, which the repair after routing may swap in, behaves alike.
+module ICGx1_ASAP7_75t_SL (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    ICGx1_ASAP7_75t_L lvt (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
