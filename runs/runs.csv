@@ -69,3 +69,5 @@ release_10,2026-12-27,f454ac4,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,
 release_10,2026-12-27,f454ac4,cgn_top,6_final (SIGNOFF FAIL),-0.000,-0.000,0.003,0,0,5423.6,32794,81.2,"Top around the new bank, rerouted at 0.22 where the incremental global route stopped: setup -2.4 ps at sign-off on log_wready into the log writer's data clock gate enable, 28 checks passed; flat clk 558.8 ps and 92.7 ps, lite_clk 539.7 and 16.8 ps. Tree, global route and detailed route as in its trial (trialE) byte for byte. Not released."
 top_clock_4,2026-12-27,2337e81,cgn_top,4_1_tree (stopped),-0.049,-0.332,-0.072,,,4938.9,26836,80.9,"lite_clk trunk from the tap region with a lag of 30 ps after clk's mean at SS: the tree builder balanced lite_clk's gated registers against its ungated ones no longer, and they spread over 54.8 ps. Stopped in the tree stage."
 top_clock_5,2026-12-27,64a8e0e,cgn_top,6_final (sign-off slack and clocks only),0.007,0.000,0.003,0,0,5431.2,32877,81.2,"lite_clk trunk with its ungated registers balanced to the gated mean (lite_clk registers 3.9 ps at the tree stage) and the lag trimmed after routing (53.1 ps routed, one pin buffer out, 27.1 ps). Sign-off slack and clocks pass: setup +6.6 ps, hold +3.4 ps at FF; flat lite_clk 568.0 ps and 35.0 ps, clk 545.2 ps and 94.2 ps."
+release_11,2026-12-27,77d640c,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"The bank's SRAM trunks from a clean checkout, the bank of release_10: clock skew 41.0 ps at 261.6 ps of insertion; 28 checks passed, the lock check included."
+release_11,2026-12-27,77d640c,cgn_top,6_final (SIGNOFF PASS; make signoff status 2),0.007,0.000,0.002,0,0,5424.6,32817,81.2,"Top with SLVT clock gates where an enable misses setup (five gates), the databases of release_10 to detailed routing byte for byte: 29 checks passed; flat clk 560.6 ps and 95.0 ps, lite_clk 538.1 and 16.3 ps; own checks 5 of 5. The scan flush could not build the top netlist (no test model of the SLVT gate), so the build is not a release."
