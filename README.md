@@ -206,25 +206,24 @@ Built and not released:
 
 * The bank's SRAMs on trunks of their own from the bank's clock port
   (`bank_tree_1`), with the top's FIFO macros placed 70 ps ahead of the
-  banks' late edge where the window is narrow, on branch `bank-tree-2`. In
-  `release_7` and in `release_10` (commit `f454ac4`) the bank passed its
-  sign-off with 41.0 ps of clock skew against 69.7 ps, at 261.6 ps of
-  insertion against 264.5 ps. At the top the banks' flops then span 59 ps
-  through both levels against 82 ps, and the flat `clk` report read 558.8 ps
-  and 92.7 ps in the trial of that commit (`trialE`), now set by the spine's
-  own span. The top's global route stopped on two gcells one track over after
-  its repair (`release_7`), which the stage now routes again at the
-  adjustment that the router proposes. The top then misses setup at sign-off
-  by 2.4 ps, from `log_wready` into the enable of the log writer's data
-  clock gate, whose clock comes 221 ps ahead of the port budget's reference
-  register. With SLVT clock gates where an enable misses setup, a trial
-  on that routed database passed sign-off's slack and clocks (setup
-  +6.6 ps, hold +1.7 ps, branch `bank-tree-3`), not yet in a clean build.
-  See `runs/release_10.rst`.
-* `lite_clk` from a tap beside `clk`'s (`top_clock_3`, branch `lite-tap`).
-  It tracks `clk` across corners at the tree stage, but routed it came
-  19 ps ahead of `clk` at SS, and the `rst_n` crossings into `lite_clk`
-  registers missed setup by up to 51.6 ps.
+  banks' late edge where the window is narrow, a second global route at the
+  router's proposed adjustment where the incremental one stops on overflow,
+  and SLVT clock gates where an enable misses setup and a delay cannot
+  serve (`top_eco_5`). The clean build of that flow, `release_11` (commit
+  `77d640c`), gave SIGNOFF PASS at both levels: the bank's clock skew 41.0 ps
+  against 69.7 ps at 261.6 ps of insertion, the top's setup +6.6 ps and hold
+  +1.7 ps at FF, flat `clk` 560.6 ps and 95.0 ps, and every own script
+  passed. Its scan flush could not build the top's netlist, since the test
+  models lacked the SLVT clock gate, so `make signoff` ended with status 2
+  and the build is not a release. The model is now in `tests/models` (the
+  flush of that netlist then passed 40 of 40 chains by hand). See
+  `runs/release_11.rst`.
+* `lite_clk` from a trunk to the tap region (`top_clock_5`), with its
+  ungated registers balanced against its gated ones and its lag after `clk`
+  trimmed on extracted wires after routing. A trial passed sign-off's slack
+  and clocks (setup +6.6 ps, hold +3.4 ps) and the flat clock report
+  (`lite_clk` 568.0 ps and 35.0 ps). The clean build of commit `c30a745`
+  (`release_12`) holds it and the bank's trunks.
 
 In release 1.1 since release 1.0:
 
