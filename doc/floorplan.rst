@@ -552,43 +552,51 @@ crosses the spine into its enable, and ``lite_clk``'s flat skew rose from
      - ``release_4``
      - ``release_5``
      - ``release_6``
+     - ``release_12``
    * - bank tree, mean insertion and skew
      - 264.5 ps, 69.7 ps
      - the same bank
      - the same bank
      - the same bank
+     - 261.6 ps, 41.0 ps
    * - bank ``clk`` pins in the top
      - 307.3 to 309.3 ps
      - 252 to 261 ps
      - 257 to 264 ps
      - 256 to 263 ps
+     - 248 to 258 ps
    * - spine register mean, ``clk``
      - 522.7 ps
      - 478.4 ps
      - 485.9 ps
      - 484.9 ps
+     - 471.1 ps
    * - FIFO macro clock pins
      - 498.9, 511.1 ps
      - 468.2, 480.2 ps
      - 473.3, 485.5 ps
      - 472.4, 484.7 ps
+     - 452.6, 451.0 ps
    * - spine register mean, ``lite_clk``
      - 559.9 ps
      - 501.5 ps
      - 510.8 ps
      - 509.4 ps
+     - 509.5 ps
    * - ``clk`` through both levels, insertion and skew (flat)
      - 611.7 ps, 112.8 ps
      - 563.6 ps, 110.0 ps
      - 569.3 ps, 96.0 ps
      - 567.9 ps, 95.5 ps
+     - 545.2 ps, 94.2 ps
    * - ``lite_clk`` through both levels, insertion and skew (flat)
      - 596.8 ps, 5.2 ps
      - 540.8 ps, 16.8 ps
      - 570.2 ps, 45.3 ps
      - 568.7 ps, 45.2 ps
+     - 568.0 ps, 35.0 ps
 
-The routed top tree of ``release_6`` is drawn by level in
+The routed top tree of ``release_12`` is drawn by level in
 ``figures/cgn_top_clock.png``, and the bank's of ``release_3`` (the same bank)
 in ``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
 

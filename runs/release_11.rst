@@ -47,7 +47,7 @@ repair after routing   2 Vt swaps                      no balance buffers, 5 SLV
                                                        SLVT, 3 Vt swaps, 355 hold
                                                        buffers
 finish (Vt polish)     none                            no swap needed
-final                  +15 ps setup, +6 ps hold (FF)   +7 ps setup, +2 ps hold (FF)
+final                  +15 ps setup, +8 ps hold (FF)   +7 ps setup, +2 ps hold (FF)
 =====================  ==============================  ==============================
 
 The top's databases from placement to detailed routing are those of

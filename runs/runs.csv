@@ -71,3 +71,5 @@ top_clock_4,2026-12-27,2337e81,cgn_top,4_1_tree (stopped),-0.049,-0.332,-0.072,,
 top_clock_5,2026-12-27,64a8e0e,cgn_top,6_final (sign-off slack and clocks only),0.007,0.000,0.003,0,0,5431.2,32877,81.2,"lite_clk trunk with its ungated registers balanced to the gated mean (lite_clk registers 3.9 ps at the tree stage) and the lag trimmed after routing (53.1 ps routed, one pin buffer out, 27.1 ps). Sign-off slack and clocks pass: setup +6.6 ps, hold +3.4 ps at FF; flat lite_clk 568.0 ps and 35.0 ps, clk 545.2 ps and 94.2 ps."
 release_11,2026-12-27,77d640c,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"The bank's SRAM trunks from a clean checkout, the bank of release_10: clock skew 41.0 ps at 261.6 ps of insertion; 28 checks passed, the lock check included."
 release_11,2026-12-27,77d640c,cgn_top,6_final (SIGNOFF PASS; make signoff status 2),0.007,0.000,0.002,0,0,5424.6,32817,81.2,"Top with SLVT clock gates where an enable misses setup (five gates), the databases of release_10 to detailed routing byte for byte: 29 checks passed; flat clk 560.6 ps and 95.0 ps, lite_clk 538.1 and 16.3 ps; own checks 5 of 5. The scan flush could not build the top netlist (no test model of the SLVT gate), so the build is not a release."
+release_12,2026-12-28,c30a745,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"Release 1.3 from a clean checkout: the bank of release_11 (the same views), clock skew 41.0 ps at 261.6 ps of insertion; 28 checks passed, the lock check included."
+release_12,2026-12-28,c30a745,cgn_top,6_final (SIGNOFF PASS),0.007,0.000,0.003,0,0,5432.2,32900,81.2,"Release 1.3: the bank's SRAM trunks and lite_clk's trunk to the tap region (top_clock_5's final database byte for byte); 29 checks passed; flat clk 545.2 ps and 94.2 ps, lite_clk 568.0 and 35.0 ps; own checks 5 of 5, scan flush 46 of 46, four-state 2 of 2; the hand-off manifest carries sign-off's figures."

@@ -12,20 +12,23 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
 The picture is drawn from the routed databases of the release build
-`release_6` by `scripts/floorplan_picture.py`: the banks with their
+`release_12` by `scripts/floorplan_picture.py`: the banks with their
 orientation and SRAM outlines, the two log FIFO macros, the spine's
 standard-cell density and the north and south pin bands.
 
-**The signed-off release is release 1.2, commit `6a24849` (run
-`release_6`).** One uninterrupted `make signoff` of a clean checkout gave
+**The signed-off release is release 1.3, commit `c30a745` (run
+`release_12`).** One uninterrupted `make signoff` of a clean checkout gave
 SIGNOFF PASS at both levels, and every own script passed with it: flat
 timing in both modes at SS and FF, and the clock through both levels at
-567.9 ps of insertion and 95.5 ps of skew for `clk` (limits 600 ps and
-100 ps) and 568.7 ps and 45.2 ps for `lite_clk`. Its top placement now
-repeats from build to build. Release 1.1 (commit `fc9d9ec`, run `release_5`)
-and release 1.0 (commit `fd61825`, run `release_3`) stay buildable from
-their commits. Release 1.0 was signed off at both levels but missed the
-clock targets through both levels (611.7 ps and 112.8 ps).
+545.2 ps of insertion and 94.2 ps of skew for `clk` (limits 600 ps and
+100 ps) and 568.0 ps and 35.0 ps for `lite_clk`. The bank carries its SRAMs
+on clock trunks of their own, which took the bank's own clock skew from
+69.7 to 41.0 ps, and `lite_clk` comes from a trunk to the tap region beside
+`clk`'s. Releases 1.2 (commit `6a24849`, run `release_6`), 1.1 (commit
+`fc9d9ec`, run `release_5`) and 1.0 (commit `fd61825`, run `release_3`)
+stay buildable from their commits. Release 1.0 was signed off at both
+levels but missed the clock targets through both levels (611.7 ps and
+112.8 ps).
 
 ## Release 1.0
 
@@ -98,80 +101,120 @@ leaf that its wire holds over the slew target onto a twin of its driver, at
 a target of 56 ps at SS (`top_eco_4`), which took the worst clock pin from
 58.0 to 55.7 ps at TT.
 
+## Release 1.3
+
+Release 1.3 is commit `c30a745`. Its run, `release_12`, cloned the
+repository into an empty folder beside the locked project files, linked
+`build/` to an empty folder and ran `make signoff` once at the pinned thread
+counts, from 23:26 to 03:11, with other builds running beside it for its first
+hour. Nothing was stopped, rerun or run by hand, and `make signoff` ended
+with status 0. The run record is `runs/release_12.rst`, and excerpts are in
+`runs/excerpts/`.
+
+| level | verdict | passed | not applicable |
+|---|---|---|---|
+| `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
+| `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
+
+The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`,
+the scan flush 46 of 46 chains and the four-state check 2 of 2 runs.
+`.ci/run` passed (`make ci`, 4 of 4) in a fresh clone of `7d6a0b1`, which
+has the release's flow, with an empty HOME (11 min 11 s). Against release
+1.2 it changes the following:
+
+* The bank's SRAMs are on clock trunks of their own from the bank's clock
+  port (`bank_tree_1`). The bank's clock skew at its sign-off went from
+  69.7 to 41.0 ps, at 261.6 ps of mean insertion against 264.5 ps.
+* `lite_clk` comes from a trunk of BUFx16f to a tap beside `clk`'s and along
+  the spine's tree, in place of the tree builder's tree and 15 BUFx4 at its
+  pin. Its registers sit 38.4 ps after `clk`'s mean at SS at sign-off
+  (27.1 ps before the read data gate's delay for `rst_n`), inside the window
+  of about 10 to 50 ps that the crossings allow, and the repair after
+  routing trims that lag on extracted wires (`top_clock_5`).
+* The top places the FIFO macros 70 ps ahead of the banks' late edge where
+  the banks' window is too narrow for its early edge to give that lead.
+* Where the top's incremental global route after its repair stops on
+  overflow, every net is routed again at the adjustment that the router
+  proposes (0.22 for 0.25).
+* In the repair after routing, a clock gate whose enable misses setup and
+  whose registers span too much for a delay takes its SLVT twin.
+* `make signoff` collects the hand-off again after sign-off, so that its
+  manifest sets sign-off's slack beside the written SDC's.
+
 ## Targets and measured results
 
 Figures of the release runs `release_3` (release 1.0), `release_5`
-(release 1.1) and `release_6` (release 1.2), each from its sign-off and own
-scripts. "Same" repeats the figure of the column before it. Slack is at the slow
+(release 1.1), `release_6` (release 1.2) and `release_12` (release 1.3),
+each from its sign-off and own scripts. "Same" repeats the figure of the column before it. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at the
 fast corner, both on extracted parasitics. Flat timing and the flat clock
 report are the project's own scripts on both levels' netlists and SPEF as
 sign-off exported them, with the port budgets at the registers that the
-top's sign-off chose. The state column is that of `release_6`.
+top's sign-off chose. The state column is that of `release_12`.
 
-| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | state |
-|---|---|---|---|---|---|
-| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | met |
-| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | met |
-| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | met |
-| latency spread across banks | 0 | 0 | 0 | same | met |
-| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | met |
-| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | met |
-| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | met |
-| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | met |
-| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | met |
-| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | met |
-| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | met |
-| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | met |
-| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | met |
-| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | met |
-| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | met |
-| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | met |
-| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | met |
-| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | met |
-| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | met |
-| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | met |
-| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | met |
-| DRC and LVS | clean | clean at both levels | clean at both levels | same | met |
-| router markers | none | none at either level | none at either level | same | met |
-| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | met |
-| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | met |
-| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | met |
-| SRAM macros | 38 | 38 | 38 | same | met |
-| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | met |
-| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | met |
-| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | met |
-| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | met |
-| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | met |
+| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | release 1.3 (`release_12`) | state |
+|---|---|---|---|---|---|---|
+| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | same | met |
+| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | same | met |
+| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | same | met |
+| latency spread across banks | 0 | 0 | 0 | same | same | met |
+| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | same | met |
+| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | same | met |
+| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | same | met |
+| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | same | met |
+| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | same | met |
+| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | +15.2 ps, +6.2 ps | met |
+| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | +6.6 ps | met |
+| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | +3.4 ps at FF (both modes), +26.6 ps at SS | met |
+| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | setup +6.6 ps; hold +26.6 ps SS, +3.4 ps FF; shift hold +38.4 ps SS, +4.3 ps FF | met |
+| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | 545.2 ps | met |
+| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | 94.2 ps (451.0 to 545.2 ps) | met |
+| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | 568.0 ps, 35.0 ps | met |
+| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | 261.6 ps, 41.0 ps | met |
+| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | 43.3 ps bank, 52.1 ps top | met |
+| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | 23.3 ps bank, 37.1 ps top | met |
+| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | same | met |
+| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 1.10% top at 248.1 mW | met |
+| DRC and LVS | clean | clean at both levels | clean at both levels | same | same | met |
+| router markers | none | none at either level | none at either level | same | same | met |
+| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | same | met |
+| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | 53.0% | met |
+| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | 8.6% bank, 5.0% spine | met |
+| SRAM macros | 38 | 38 | 38 | same | 38 | met |
+| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | same | met |
+| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | same | met |
+| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | same | met |
+| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | 46 of 46 | met |
+| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | 13 of 13 in both runs | met |
+| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | PASS and PASS | met |
 
 ## Size
 
 The requirements estimate about 112,000 placed cells, 24,000 a bank and
-16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_6` measured
-(with `release_3` in brackets where it differs):
+16,000 for the spine. With `EVENT_QUEUE_DEPTH` at 32, `release_12` measured
+(with `release_6` in brackets where it differs):
 
 | level | synthesis | placed, before the tree | after the tree and its hold repair | routed, final |
 |---|---|---|---|---|
-| `cgn_bank` (each) | 19,154 | 19,071 | 25,308 (5,064 hold buffers) | 25,606 (111 more at global route) |
-| `cgn_top` (spine) | 22,490 | 25,297 | 29,807 (2,104 hold buffers) [30,331, 2,498] | 32,610 (about 2,000 hold buffers at global route, 256 after routing) [33,353] |
-| total | 99,106 | 101,581 | 131,039 [131,563] | 135,034 [135,777] |
+| `cgn_bank` (each) | 19,154 | 19,071 | 25,143 (4,884 hold buffers) [25,308, 5,064] | 25,391 (248 more at global route) [25,606] |
+| `cgn_top` (spine) | 22,490 | 25,295 [25,297] | 29,786 (2,184 hold buffers) [29,807, 2,104] | 32,877 (39 hold buffers at global route by the log's count, 434 after routing) [32,610] |
+| total | 99,106 | 101,579 [101,581] | 130,358 [131,039] | 134,441 [135,034] |
 
 Before the tree the bank is below its estimate and the spine above it: the
 32-entry completion buffer alone is about 6,500 cells, and the spine carries
 the log packer and writer with their 512-bit beats. The total placed before
-the tree, 101,581, is 9% under the estimate. Nothing was padded or cut. The
+the tree, 101,579, is 9% under the estimate. Nothing was padded or cut. The
 tree and the hold repair add the rest.
 
 ## Clock cost at the top
 
-| figure | `release_3` | `release_4` | `release_5` | `release_6` |
-|---|---|---|---|---|
-| `clk` tree levels, routed | 17 | 14 | 14 | 14 |
-| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 |
-| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 |
-| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 |
-| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW |
+| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` |
+|---|---|---|---|---|---|
+| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 |
+| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW |
 
 The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
@@ -182,9 +225,49 @@ of leaf drivers, 4 cut buffers and one delay ahead of a `lite_clk` gate,
 177 cells against `release_4`'s 5 cut buffers: 172 more clock cells and
 0.09 mW more clock power. `release_6` has 4 clock cells more than
 `release_5`: the twins of the two halved leaves and one more twin and cut.
-Clock power is the sign-off's figure for the clock network, at its activity.
+`release_12` has 185 `clk` cells and two levels fewer than `release_6`:
+with the banks' narrower window the balance after routing delayed no leaf.
+Its `lite_clk` has 33 clock cells in 16 levels against 39 in 22. Its global
+route figure is the stage log's count of hold buffers (RSZ-0032). The same
+count reads 13 in `release_6`'s log, so the earlier columns' "about 2,000"
+is not that count. Clock power is the sign-off's figure for the clock
+network, at its activity.
 
 ## Landed and open
+
+In release 1.3 since release 1.2, each with its run record in `runs/`:
+
+* The bank's SRAMs on clock trunks of their own from the bank's clock port
+  (`bank_tree_1`). Hung on the register tree, their buffers had pulled long
+  wires off its leaf and root nets. The bank's clock skew at its sign-off
+  went from 69.7 to 41.0 ps, and its flops span 69.7 ps through both
+  levels against 89.3 ps in `release_6`. The flat `clk` skew is now set by the
+  spine's own span.
+* `lite_clk` from a trunk of BUFx16f to a tap beside `clk`'s and along the
+  spine's tree (`top_clock_3` to `top_clock_5`), so that it tracks `clk`
+  across corners. BUFx4 buffers ahead of its ungated tree meet its gated
+  registers' mean, which the tree builder no longer balances from the
+  trunk. The registers sit 30 ps after `clk`'s mean at SS at the tree stage,
+  inside the window of about 10 to 50 ps that the crossings allow, and the
+  repair after routing trims that lag on extracted wires: routed it read
+  53.1 ps, one pin buffer came out, and it ended at 27.1 ps.
+* The FIFO macros 70 ps ahead of the banks' late edge where the banks'
+  window is too narrow for its early edge to give that lead.
+* A second global route at the router's proposed adjustment where the
+  incremental one after the repair stops on overflow (`release_7` to
+  `release_10`).
+* The SLVT twin for a clock gate whose enable misses setup where a delay
+  cannot serve (`top_eco_5`).
+* The hand-off collected again after sign-off, so that the manifest sets
+  sign-off's slack beside the written SDC's.
+* Design review of the `lite_clk` lag and gate balance
+  (`doc/design_review.rst`, findings S to X).
+
+The clean build `release_11` (commit `77d640c`), with the bank's trunks and
+without the `lite_clk` trunk, gave SIGNOFF PASS at both levels but is not a
+release: its top had five SLVT clock gates, which the scan flush's test
+models lacked (`runs/release_11.rst`). The model is in `tests/models` since
+`fbe44bb`.
 
 In release 1.2 since release 1.1, each with its run record in `runs/`:
 
@@ -201,29 +284,6 @@ In release 1.2 since release 1.1, each with its run record in `runs/`:
   (`top_eco_4`). The worst clock pin went from 58.0 to 55.7 ps at TT.
 * Design review of three further clock changes (`doc/design_review.rst`,
   findings P to R).
-
-Built and not released:
-
-* The bank's SRAMs on trunks of their own from the bank's clock port
-  (`bank_tree_1`), with the top's FIFO macros placed 70 ps ahead of the
-  banks' late edge where the window is narrow, a second global route at the
-  router's proposed adjustment where the incremental one stops on overflow,
-  and SLVT clock gates where an enable misses setup and a delay cannot
-  serve (`top_eco_5`). The clean build of that flow, `release_11` (commit
-  `77d640c`), gave SIGNOFF PASS at both levels: the bank's clock skew 41.0 ps
-  against 69.7 ps at 261.6 ps of insertion, the top's setup +6.6 ps and hold
-  +1.7 ps at FF, flat `clk` 560.6 ps and 95.0 ps, and every own script
-  passed. Its scan flush could not build the top's netlist, since the test
-  models lacked the SLVT clock gate, so `make signoff` ended with status 2
-  and the build is not a release. The model is now in `tests/models` (the
-  flush of that netlist then passed 40 of 40 chains by hand). See
-  `runs/release_11.rst`.
-* `lite_clk` from a trunk to the tap region (`top_clock_5`), with its
-  ungated registers balanced against its gated ones and its lag after `clk`
-  trimmed on extracted wires after routing. A trial passed sign-off's slack
-  and clocks (setup +6.6 ps, hold +3.4 ps) and the flat clock report
-  (`lite_clk` 568.0 ps and 35.0 ps). The clean build of commit `c30a745`
-  (`release_12`) holds it and the bank's trunks.
 
 In release 1.1 since release 1.0:
 
@@ -272,33 +332,30 @@ In release 1.1 since release 1.0:
 
 Open:
 
-* Thin margins in `release_6`: the flat `clk` skew passes by 4.5 ps (the
-  low log FIFO macro at 472.4 ps to the packer's delayed flops at
-  567.9 ps), hold at FF by 4.3 ps and the clock pin slew by 4.3 ps at TT.
-* The bank span. The banks' own flops span 87 ps under the late derate
-  (69.7 ps at the bank's sign-off) in the release. The SRAM trunks above
-  bring the bank to 41.0 ps at its sign-off, but they are not released,
-  since the top then misses setup by 2.4 ps, and the flat skew would still
-  be set by the spine (92.7 ps).
+* Thin margins in `release_12`: the flat `clk` skew passes by 5.8 ps
+  (451.0 to 545.2 ps), hold at FF by 3.4 ps and setup by
+  6.6 ps. The `rst_n` paths into `lite_clk` registers keep 6.6 ps of setup
+  at SS, and the paths from `clk` into them 16.4 ps of hold at FF
+  (`top_clock_5`, findings S and T).
+* Release 1.3's commit `c30a745` has no test model of the SLVT clock gate.
+  Its own build swapped in none, so its scan flush passed. A build of that
+  commit whose repair swaps one in stops in the flush, as `release_11` did;
+  the model is in `tests/models` from `fbe44bb` on.
 * The repair after routing times the clock nets that it changes on
-  placement estimates, not on routed and extracted wires. In `release_5`
-  its figures after the final routing were within 1.1 ps of sign-off's
-  (setup +8 against +6.9 ps, hold +5 against +5.5 ps).
-* Repeatable placement is shown for the top at eight threads, in
-  `release_6` against `release_5` and in `release_10` against `release_7`
-  (the same tree stage database with the new bank). The bank's
-  databases from global route on differ in their bytes between builds of
-  one commit while its views and sign-off figures match (`top_place_6`).
-* `lite_clk` still reaches its registers through the tree builder's tree
-  from its north pin and a BUFx4 chain that matches `clk`'s mean (15
-  buffers), with one more BUFx4 ahead of its read data gate. Its flat skew is
-  45.2 ps against 100 ps. The chain leaves `lite_clk` 33 ps after `clk` at SS
-  and 24 ps ahead of it at FF at the tree stage. The tree from the tap region
-  needs an SS target after `clk`'s reference register and a balance on
-  extracted wires (`top_clock_3`).
+  placement estimates, not on routed and extracted wires. Its delay for a
+  clock gate checks the span of the gate's registers but not their paths
+  into `clk` or the port skew (finding W), and the `lite_clk` trim steps by
+  one BUFx4 of about 26 ps at SS (finding V).
+* Repeatable placement is shown for the top at eight threads: `release_11`
+  wrote `release_10`'s databases to detailed routing, and `release_12`
+  wrote `top_clock_5`'s to the repair after routing, byte for byte. The
+  bank's databases from global route on differ in their bytes between
+  builds of one commit while its views and sign-off figures match.
 * The Vt pass of the repair after routing prints a worst slack of about
-  -1,860 ps after its first swaps. It is the timer's running figure, and the
-  next search finds no such endpoint; its cause was not traced.
+  -1,800 ps after its first swaps in some builds (`release_12`), and a
+  plausible figure in others (`release_11`). It is the timer's running
+  figure, and the next search finds no such endpoint; its cause was not
+  traced.
 * Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8,
   and `alloc` fails its rate floor of 0.5 there (about 0.4 a cycle), in
   the depth runner, not the bench list; the inbound pipe's lookup index is
@@ -311,11 +368,9 @@ Open:
   `release_5`). The hand-off's written shift SDC names other reference
   registers than sign-off, because the kit's clock gate passes no edge in
   OpenSTA with its scan enable held, and its hold reads up to 28 ps better
-  than sign-off's. `make signoff` builds the hand-off before it signs off,
-  so the manifest of a clean build has no sign-off figures beside the
-  written SDC's. The bank's `settings.tcl` and the top's distribution repeat
-  the walk of a clock tree's buffer nets. The sign-off's mutant draws leave
-  the survivors listed in the verification note.
+  than sign-off's. The bank's `settings.tcl` and the top's distribution
+  repeat the walk of a clock tree's buffer nets. The sign-off's mutant
+  draws leave the survivors listed in the verification note.
 
 ## Layout of the repository
 
