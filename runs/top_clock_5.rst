@@ -67,15 +67,15 @@ flat clock report:
 The crossings, worst slack on sign-off's parasitics with the functional
 constraints (an OpenSTA session on sign-off's exported database):
 
-==================================  ======================  ======================
-path group                          ``top_eco_5``           ``top_clock_5``
-==================================  ======================  ======================
-``lite_clk`` to ``clk``, setup SS   +29.5 ps                +52.0 ps
-``rst_n`` to ``lite_clk``, setup SS +12.2 ps                +6.6 ps
-``clk`` to ``lite_clk``, hold FF    +54.4 ps                +16.4 ps
-``rst_n`` to ``lite_clk``, hold FF  +57.1 ps                +16.5 ps
-``lite_clk`` to ``clk``, hold FF    +12.1 ps                +23.7 ps
-==================================  ======================  ======================
+===================================  =============  ===============
+path group                           ``top_eco_5``  ``top_clock_5``
+===================================  =============  ===============
+``lite_clk`` to ``clk``, setup SS    +29.5 ps       +52.0 ps
+``rst_n`` to ``lite_clk``, setup SS  +12.2 ps       +6.6 ps
+``clk`` to ``lite_clk``, hold FF     +54.4 ps       +16.4 ps
+``rst_n`` to ``lite_clk``, hold FF   +57.1 ps       +16.5 ps
+``lite_clk`` to ``clk``, hold FF     +12.1 ps       +23.7 ps
+===================================  =============  ===============
 
 The trunk leaves ``lite_clk`` after ``clk`` at FF too, so the hold margins
 of the paths into ``lite_clk`` fell by about 40 ps, and the ``rst_n`` setup
