@@ -96,9 +96,10 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # The repair can reach its buffer limit (RSZ-0060) on the hold misses of late branches. The
 # stage then goes on with the endpoints reported, and the repair at global route takes the rest.
-if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
-        -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -max_buffer_percent $tree_buffer_percent \
-        -verbose} message]} {
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+    -max_buffer_percent $tree_buffer_percent -verbose
+if {[catch {repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent $tree_buffer_percent -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }
 detailed_placement

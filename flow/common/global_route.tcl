@@ -38,9 +38,10 @@ repair_design -slew_margin $route_slew_margin {*}$wire_length_limit -verbose
 set_case_analysis 0 [get_ports scan_en]
 # The repair can reach its buffer limit (RSZ-0060) on the hold misses of late branches. The
 # stage then goes on, and the next one repairs what is left.
-if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) \
-        -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 -max_buffer_percent $route_buffer_percent \
-        -verbose} message]} {
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+    -max_buffer_percent $route_buffer_percent -verbose
+if {[catch {repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent $route_buffer_percent -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }
 if {[info procs repair_shift_hold] ne ""} {

@@ -36,6 +36,18 @@ foreach vt $vt_tags {
 # CELL CHOICES
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH at the floorplan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *ASRHQN*}
+# The kit's hold buffers fall under *xp*. Hold repair alone takes them: a HB4xp67 gives 32 to
+# 37 ps at FF for 1.4 times a BUFx2's area, where a BUFx2 gives 14.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {args} {
+    set cells [get_lib_cells $::hold_cells]
+    unset_dont_use $cells
+    set failed [catch {repair_timing -hold {*}$args} message]
+    set_dont_use $cells
+    if {$failed} {
+        return -code error $message
+    }
+}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell BUFx2_ASAP7_75t_L
