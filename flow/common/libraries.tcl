@@ -37,7 +37,9 @@ foreach vt $vt_tags {
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH at the floorplan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *ASRHQN*}
 # The kit's hold buffers fall under *xp*. Hold repair alone takes them: a HB4xp67 gives 32 to
-# 37 ps at FF for 1.4 times a BUFx2's area, where a BUFx2 gives 14.
+# 37 ps at FF for 1.4 times a BUFx2's area, where a BUFx2 gives 14. At SS a loaded HB4xp67 takes
+# over 80 ps, which the scan_in paths' setup slack cannot pay, so a second pass gives what is
+# left BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {args} {
     set cells [get_lib_cells $::hold_cells]
@@ -47,6 +49,7 @@ proc repair_hold {args} {
     if {$failed} {
         return -code error $message
     }
+    repair_timing -hold {*}$args
 }
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
