@@ -121,6 +121,12 @@ proc repair_setup_by_vt {} {
                 }
             }
         }
+
+        # A pin's slack brings required times up to date only down to that pin's level, so an
+        # endpoint below it whose arrival changed keeps a required time of zero. The worst slack
+        # reads it as it stands (-1,803.4 ps at u_lite_slave.read_address_ready in release_12,
+        # whose slack was +88.6 ps), so the pending required times are found first.
+        sta::find_requireds
         puts "VT_PASS setup $pass endpoints [llength $ends] worst [format %.1f [worst_slack -max -scene slow]] ps"
     }
     set left [lmap path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
