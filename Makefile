@@ -126,16 +126,14 @@ $(BANK)/cgn_bank_%.lib: $(BANK)/.stamps/views | $(BANK)/logs
 	$(OPENROAD) flow/cgn_bank/views.tcl > $(BANK)/logs/view_$*.log
 
 # CLOCK TREE
-# Margins in ps. A scan step under one leaf has about 16 ps of hold slack at the fast corner, so
-# with the chains in placement order a margin of 25 ps put a buffer on nearly every step (8,000
-# in all). With the chains restitched on the tree, 20 ps covers the 4 to 6 ps that the top's
-# flat timing loses inside a bank and what detailed routing takes. The clock gates' enables,
-# clocked at the head of their branches, ended 4 ps short of setup with a setup margin of 20 ps
-# (bank_route_6), so the margin is 30 ps. The release run missed hold by 1.1 ps at one port
-# register, whose clock arrives 25 ps after the register mean, with a hold margin of 20 ps, so the
-# margin is 25 ps.
+# Margins in ps. The clock gates' enables, clocked at the head of their branches, ended 4 ps short
+# of setup with a setup margin of 20 ps (bank_route_6), so the setup margin is 30 ps. Hold is
+# repaired to 12 ps before routing: the 8 ps that the repair after routing keeps for flat timing,
+# and the 95th percentile of the estimate's error at global route for scan steps (2.1 ps), port
+# paths (2.5 ps) and register paths (4.7 ps) in hold_census_1. The rest is left to that repair,
+# on extracted wires.
 BANK_SETUP_MARGIN := 30
-BANK_HOLD_MARGIN := 25
+BANK_HOLD_MARGIN := 12
 
 bank-cts: $(BANK)/4_cts.odb
 

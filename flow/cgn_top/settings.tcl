@@ -362,7 +362,7 @@ proc repair_shift_hold {} {
     # the new mode leaves without a check, so every arrival is computed again after each read.
     read_sdc $::env(SHIFT_SDC_FILE)
     sta::arrivals_invalid
-    if {[catch {repair_hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose} \
+    if {[catch {repair_hold shift $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose} \
             message]} {
         puts "REPAIR STOPPED $message"
     }

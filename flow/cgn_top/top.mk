@@ -139,10 +139,13 @@ check-floorplan-test: $(CHECK_TEST_DB) scripts/check_floorplan.py tests/floorpla
 	@echo "check-floorplan-test: 1 passed, 0 failed"
 
 # CLOCK TREE
-# Margins in ps.
+# Margins in ps. A scan step's hold estimate erred by 1.9 ps at the 95th percentile before routing
+# (hold_census_1), so scan steps are repaired to 6 ps there and left to the repair after routing.
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
-TOP_MARGINS := SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_SCAN_HOLD_MARGIN := 6
+TOP_MARGINS := SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN)
 TOP_TIMING_SCRIPTS := flow/cgn_top/open.tcl flow/cgn_top/clocks.tcl flow/common/report.tcl \
 	flow/common/rc.tcl flow/common/libraries.tcl
 
@@ -170,7 +173,7 @@ $(TOP)/4_cts.odb: $(TOP)/.stamps/4_cts
 # run). A margin of 25 ps found 9,128 endpoints, nearly every scan step, and the repair had not
 # ended after 25 minutes (top_v6), so the repair at global route keeps 15 ps, in both modes.
 TOP_SHIFT_SDC := constraints/cgn_top_shift.sdc
-TOP_GRT_MARGINS := SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=15
+TOP_GRT_MARGINS := SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=15 SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN)
 $(TOP)/.stamps/5_1_grt: flow/common/global_route.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC) \
 		$(TOP_SHIFT_SDC) $(TOP_BANK_LIBS) $(TOP)/4_cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) '$(TOP_PLACE_SETTINGS) $(TOP_GRT_MARGINS) views $(TOP_BANK_VIEWS)'
@@ -198,8 +201,9 @@ $(TOP)/5_route.odb: $(TOP)/.stamps/5_route
 # clock pin at 64.0 ps at the slow corner and 60.07 ps at sign-off's typical one, against 60 ps:
 # where the wire sets the slew, the corners differ little. At a target of 60 ps its driver went
 # to SLVT, and after routing again it read 62.6 ps at SS and 60.26 ps at TT, so the clock pins
-# are held to 56 ps at the slow corner, and a leaf still over it is halved.
-TOP_ECO_SETTINGS := HOLD_MARGIN=12 SETUP_TARGET=10 CLOCK_SLEW_TARGET=56
+# are held to 56 ps at the slow corner, and a leaf still over it is halved. Scan steps keep 10 ps:
+# in release_12 two of them ended under 10 ps from 12.
+TOP_ECO_SETTINGS := HOLD_MARGIN=12 SCAN_HOLD_MARGIN=10 SETUP_TARGET=10 CLOCK_SLEW_TARGET=56
 .PHONY: eco-top
 eco-top: $(TOP)/5_2_eco.odb
 

@@ -98,7 +98,7 @@ estimate_parasitics -placement
 # stage then goes on with the endpoints reported, and the repair at global route takes the rest.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
     -max_buffer_percent $tree_buffer_percent -verbose
-if {[catch {repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+if {[catch {repair_hold func $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
         -max_buffer_percent $tree_buffer_percent -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }

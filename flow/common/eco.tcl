@@ -407,11 +407,11 @@ set setup_swaps [repair_setup_by_vt]
 
 # HOLD REPAIR
 # Shift gets a pass of its own, since the flow's constraints hold scan_en at 0.
-if {[catch {repair_hold -hold_margin $hold_target -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_hold func $hold_target -max_buffer_percent 2 -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }
 read_mode $::env(SHIFT_SDC_FILE)
-if {[catch {repair_hold -hold_margin $hold_target -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_hold shift $hold_target -max_buffer_percent 2 -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }
 read_mode $::env(SDC_FILE)

@@ -40,7 +40,7 @@ set_case_analysis 0 [get_ports scan_en]
 # stage then goes on, and the next one repairs what is left.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
     -max_buffer_percent $route_buffer_percent -verbose
-if {[catch {repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+if {[catch {repair_hold func $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
         -max_buffer_percent $route_buffer_percent -verbose} message]} {
     puts "REPAIR STOPPED $message"
 }

@@ -39,20 +39,39 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # The kit's hold buffers fall under *xp*. Hold repair alone takes them: a HB4xp67 gives 32 to
 # 37 ps at FF for 1.4 times a BUFx2's area, where a BUFx2 gives 14. At SS a loaded HB4xp67 takes
 # over 80 ps, which the scan_in paths' setup slack cannot pay, so a second pass gives what is
-# left BUFx2.
+# left BUFx2. The shift-mode passes see shift's 10 ns of setup only, and a HB4xp67 that one of
+# them put on rst_n cost its functional paths 88 ps at SS, so they take BUFx2 alone.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-proc repair_hold {args} {
-    set cells [get_lib_cells $::hold_cells]
-    unset_dont_use $cells
-    set failed [catch {repair_timing -hold {*}$args} message]
-    set_dont_use $cells
-    if {$failed} {
-        return -code error $message
+proc hold_pass {delay_cells margin args} {
+    if {$delay_cells} {
+        set cells [get_lib_cells $::hold_cells]
+        unset_dont_use $cells
+        set failed [catch {repair_timing -hold -hold_margin $margin {*}$args} message]
+        set_dont_use $cells
+        if {$failed} {
+            return -code error $message
+        }
     }
-    repair_timing -hold {*}$args
+    repair_timing -hold -hold_margin $margin {*}$args
 }
-set tie_high {TIEHIx1_ASAP7_75t_L H}
-set tie_low {TIELOx1_ASAP7_75t_L L}
-set buffer_cell BUFx2_ASAP7_75t_L
-set tap_cell TAPCELL_ASAP7_75t_L
-set site_name asap7sc7p5t
+
+# A scan step's estimate errs least, so SCAN_HOLD_MARGIN may be lower than the stage's margin.
+# The other endpoints are repaired first with the scan inputs held out by a false path of the
+# session's own, which is taken off again before the scan steps' pass and never written out.
+proc repair_hold {mode margin args} {
+    set delay_cells [expr {$mode eq "func"}]
+    set scan_margin $margin
+    if {[info exists ::env(SCAN_HOLD_MARGIN)] && $::env(SCAN_HOLD_MARGIN) ne ""} {
+        set scan_margin $::env(SCAN_HOLD_MARGIN)
+    }
+    if {$scan_margin < $margin} {
+        set scan_inputs [get_pins */SI]
+        set_false_path -hold -to $scan_inputs
+        set failed [catch {hold_pass $delay_cells $margin {*}$args} message]
+        unset_path_exceptions -hold -to $scan_inputs
+        if {$failed} {
+            return -code error $message
+        }
+    }
+    hold_pass $delay_cells $scan_margin {*}$args
+}
