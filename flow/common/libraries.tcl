@@ -36,6 +36,12 @@ foreach vt $vt_tags {
 # CELL CHOICES
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH at the floorplan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *ASRHQN*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set site_name asap7sc7p5t
+
 # The kit's hold buffers fall under *xp*. Hold repair alone takes them: a HB4xp67 gives 32 to
 # 37 ps at FF for 1.4 times a BUFx2's area, where a BUFx2 gives 14. At SS a loaded HB4xp67 takes
 # over 80 ps, which the scan_in paths' setup slack cannot pay, so a second pass gives what is
