@@ -59,6 +59,21 @@ if {[catch {global_route -end_incremental -congestion_report_file $congestion_re
     set_global_routing_layer_adjustment $signal_layers 0.22
     global_route -congestion_report_file $congestion_report -verbose
 }
+
+# ACCESS POINTS
+# The incremental route gives the moved cells new pin-access classes in an order that changes
+# from run to run, which changes the database but not the points. The catalog is cleared and
+# built again by a full pin access, to keep the stage's database repeatable.
+if {$pin_access_before_route} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        $inst setPinAccessIdx -1
+    }
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+    }
+    pin_access
+}
 check_placement -verbose
 
 # ANTENNAS
