@@ -73,3 +73,8 @@ release_11,2026-12-27,77d640c,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,
 release_11,2026-12-27,77d640c,cgn_top,6_final (SIGNOFF PASS; make signoff status 2),0.007,0.000,0.002,0,0,5424.6,32817,81.2,"Top with SLVT clock gates where an enable misses setup (five gates), the databases of release_10 to detailed routing byte for byte: 29 checks passed; flat clk 560.6 ps and 95.0 ps, lite_clk 538.1 and 16.3 ps; own checks 5 of 5. The scan flush could not build the top netlist (no test model of the SLVT gate), so the build is not a release."
 release_12,2026-12-28,c30a745,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.006,0,0,3615.2,25391,53.0,"Release 1.3 from a clean checkout: the bank of release_11 (the same views), clock skew 41.0 ps at 261.6 ps of insertion; 28 checks passed, the lock check included."
 release_12,2026-12-28,c30a745,cgn_top,6_final (SIGNOFF PASS),0.007,0.000,0.003,0,0,5432.2,32900,81.2,"Release 1.3: the bank's SRAM trunks and lite_clk's trunk to the tap region (top_clock_5's final database byte for byte); 29 checks passed; flat clk 545.2 ps and 94.2 ps, lite_clk 568.0 and 35.0 ps; own checks 5 of 5, scan flush 46 of 46, four-state 2 of 2; the hand-off manifest carries sign-off's figures."
+bank_hold_1,2026-12-28,51b2402,cgn_bank,5_1_grt,0.000,0.000,-0.009,0,,3609.7,23916,52.9,"The kit's HB delay cells for hold repair at release 1.3's 25 ps margin: 3,472 HB4xp67 hold cells at global route against 4,955 BUFx2; the scan_in paths stayed 9.4 ps short at FF, where a HB4xp67 costs more than their 88 ps of setup."
+bank_hold_2,2026-12-28,51b2402,cgn_bank,5_1_grt,0.000,0.000,-0.009,0,,3304.3,20939,51.9,"As bank_hold_1 with a 12 ps hold margin before routing: 506 hold cells at global route; the scan_in paths still short, fixed by a second pass with BUFx2."
+bank_hold_3,2026-12-28,728dc37,cgn_bank,6_final (sign-off slack and clocks only),0.000,0.000,0.000,0,0,3314.3,21059,51.9,"Delay cells at 12 ps with the BUFx2 second pass: 627 hold cells after routing (533 HB4xp67, 94 BUFx2) against 4,955; sign-off setup +15.4 ps, hold +7.5 ps at FF, clock skew 41.7 ps, port skew 19.9 ps."
+top_hold_1,2026-12-28,728dc37,cgn_top,5_1_grt (stopped),-0.076,-1.223,0.000,0,,5385.3,30906,81.2,"Delay cells at the top's old margins with release 1.3's bank views: 3,423 hold cells at global route against 4,776; the shift-mode pass put HB4xp67 on rst_n and log_bresp[0], -91.4 ps of functional setup into the lite_clk read data gate."
+release_13,2026-12-28,6a2f805,cgn_bank,1_synth (failed),,,,,,,,,"make signoff stopped in the bank's synthesis: the hold repair's edit had cut the library settings' tie, buffer, tap and site names (can't read buffer_cell)."
