@@ -396,3 +396,60 @@ corner. Nothing was run for the review itself.
      - None. The stage log reports the lag after the trim, and sign-off
        times the result.
      - ``LITE_LAG`` line of each build
+
+Hold repair by class
+--------------------
+
+The hold strategy of release 1.4 (the kit's delay cells for hold repair, a
+second pass with BUFx2, and the bank's margins before routing cut from 25 to
+12 ps) was reviewed in the same way. The reviewer had the specification, the
+plan's budgets chapter with its hold repair section, and a summary of the
+change with release 1.3's counts. The cases were a scan step under one leaf
+at FF in shift mode, a mapping SRAM's write data pin, a bank port register
+in each of the four placements in flat timing, and a path from a bank into
+the spine at FF. Nothing was run for the review itself. The scan step, the
+SRAM pin and the path into the spine passed as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y
+     - A bank port register in flat timing. The plan gave every port path's
+       buffers to the bank, which covers only 0 ps of minimum input delay,
+       and named no repair for the spine side. In the worst placement the
+       spine side must also cover the port register's clock arriving after
+       the spine register's and the OCV on their unshared tree, which the
+       bank's one netlist cannot follow.
+     - serious
+     - The plan now says that the top repairs the paths between the spine
+       and the bank pins, both ways, against the bank's timing views in
+       each placement, and finishes them on extracted wires. This is what
+       the flow did in release 1.3 (380 bank input pins at the top).
+     - flat timing at FF in both modes, and the top's sign-off, of the
+       release build
+   * - Z
+     - The skew budget adds 50 and 50 ps without a derate, while the
+       insertion budget is derated. Two sinks 100 ps apart at nominal read
+       more once derated early and late.
+     - minor
+     - None. The flat clock script measures skew as the spread of late
+       (derated) arrivals, for the reason written in it, and that spread is
+       the figure held to 100 ps.
+     - flat clock report of the release build
+   * - AA
+     - The margin derivation did not follow from its numbers: 8 + 4.7 ps
+       was rounded down to 12 ps, the clock gate enables (5.3 ps) were left
+       out, the flat loss was put down to a cause that does not apply to a
+       path inside one bank, and the error sample leaves out the endpoints
+       that a later stage had to repair.
+     - minor
+     - The plan now states which classes 12 ps covers and which it leaves
+       to the repair after routing, gives the flat loss as measured, and
+       names the endpoints left out of the sample.
+     - the repair after routing's hold counts in the release build

@@ -386,6 +386,22 @@ BUFx4 delay buffers beside the port bring each group to the flops' mean,
 never more than 5 ps past it, and sizing the first trunk buffer down takes up
 the rest.
 
+The SRAMs' arrival also sets their inputs' hold, since a fakeram input needs
+50 ps of hold at every corner. Once routed, the groups do not sit together.
+In ``bank_hold_3`` on sign-off's SPEF, ``g_map[0..3]`` are clocked at 280 to
+289 ps at SS and ``u_bitmap`` at 278 ps, while ``g_map[4..7]`` sit at 245 to
+248 ps and the flops' mean at 257 ps. The late SRAMs carry nearly all of the
+SRAM inputs' hold cells (``hold_census_1``: 183 on ``u_bitmap`` and 111 on
+``g_map[0..2]``, against 30 on write data nets that several macros share). Their write data ends 7.5
+to 23.1 ps over hold at FF with those cells, and their inputs keep 86 to
+372 ps of setup at SS. Clocking the late groups 35 ps earlier, level with
+``g_map[4..7]``, would therefore take most of their hold cells away and still
+leave 51 ps of setup on the worst input (``g_map[3]`` address). The flat
+window would not widen, since ``g_map[7]`` already sets the banks' earliest
+SRAM (459.3 ps in ``u_bank0``, 8.3 ps above the floor of 451.0 ps). Release
+1.4 keeps the trunks aimed at the flops' mean, and the earlier target is
+open.
+
 The tree builder balances the branches behind clock gates only coarsely: a
 third of each bank's flops (``u_update``, ``u_lookup_lane``,
 ``u_hairpin_lane``) came one buffer level deeper and 90 ps after the rest in

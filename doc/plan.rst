@@ -1037,6 +1037,136 @@ Single-cycle paths
      - 1000 - 30 - 240 = 730 ps, less setup
      - *estimate*, macro clock to output
 
+Hold repair
+~~~~~~~~~~~
+
+Hold must pass at FF in both modes, with 10 ps of hold uncertainty and 5%
+OCV, at each level on extracted wires and flat across the hierarchy. The
+repair runs three times at each level, and each run repairs to a margin on
+top of the uncertainty: at the tree stage and at global route on estimated
+wires, and after detailed routing on extracted ones. Only the last run sees
+the wires that sign-off sees, so the two earlier margins need only cover the
+error of their estimate, and the last one the loss in flat timing.
+
+The error was measured per endpoint on ``release_12`` by
+``scripts/hold_error.py``: the slack that each stage read at FF, less
+sign-off's slack on extracted wires, for endpoints whose fan-in got no later
+hold buffer. A positive error means the stage saw more slack than sign-off.
+
+.. list-table:: Estimate error at FF, ``release_12`` (ps, 95th percentile and largest)
+   :header-rows: 1
+   :widths: 28 12 18 18 12 12
+
+   * - class
+     - level
+     - tree stage
+     - global route
+     - bank ends
+     - top ends
+   * - scan step
+     - both
+     - 1.1 / 11.5 bank, 1.8 / 49.3 top
+     - 2.1 / 11.3 bank, 1.9 / 45.2 top
+     - 3,761
+     - 7,176
+   * - SRAM input
+     - both
+     - 8.6 / 31.4 bank, 0.5 / 7.5 top
+     - 9.9 / 20.3 bank, 2.8 / 4.9 top
+     - 1,177
+     - 528
+   * - register to register
+     - both
+     - 3.9 / 39.2 bank, 20.2 / 50.6 top
+     - 4.7 / 13.9 bank, 18.3 / 45.3 top
+     - 3,672
+     - 6,933
+   * - port path
+     - both
+     - 3.3 / 13.5 bank, 13.0 / 25.1 top
+     - 2.5 / 6.7 bank, 12.0 / 27.4 top
+     - 219
+     - 1,199
+   * - clock gate enable
+     - both
+     - 2.1 / 6.6 bank, 13.1 / 24.0 top
+     - 5.3 / 6.9 bank, 8.3 / 43.6 top
+     - 70
+     - 161
+   * - bank input pin
+     - top
+     - 19.5 / 27.2
+     - 26.2 / 34.3
+     -
+     - 380
+
+The margins follow from it.
+
+* The bank's repair after routing keeps 8 ps on extracted wires, which
+  covers the 4 to 6 ps by which flat timing has read hold inside a bank
+  worse than the bank timed alone.
+* The bank's tree stage and global route repair to 12 ps. With the 8 ps to
+  be left after routing, that covers the 95th percentile of the error at
+  global route of the scan steps (2.1 ps) and the port paths (2.5 ps), and
+  leaves the register paths (4.7 ps) and the clock gate enables (5.3 ps)
+  within 1.3 ps of theirs. An endpoint past its percentile is left to the
+  repair after routing, and so are the SRAM inputs, whose estimate is
+  pessimistic by 11 ps on average but spreads to 9.9 ps the other way at the
+  95th percentile. The sample leaves out the endpoints whose fan-in got a
+  later hold buffer (51 scan steps and 42 register paths of the bank at the
+  tree stage, none at global route), which are the ones that the estimate
+  read too well.
+* The top keeps 10 ps at the tree stage, 15 ps at global route and 12 ps
+  after routing. Its register paths err by 18 to 20 ps at the 95th
+  percentile because the repair after routing changes clock nets, so the
+  top's hold is set by its repair on extracted wires. The full reroute after
+  that repair moved hold by up to 8 ps (``release_12`` ended at +3.4 ps
+  from 12 ps).
+* The top's scan steps are a class of their own. Their estimate errs by
+  1.8 and 1.9 ps at the 95th percentile before routing, and they stay inside
+  the spine, so flat timing takes nothing from them. They are repaired to
+  6 ps before routing and to 10 ps after it, where two of them ended under
+  10 ps from 12 ps in ``release_12``. The other endpoints are repaired first
+  at the stage's margin, with the scan inputs held out by a false path of
+  the repair's own session, which is taken off before the scan steps' pass.
+  In the bank the scan steps keep the bank's margins, since flat timing
+  reads hold inside a bank 4 to 6 ps worse.
+
+Each repair uses the kit's hold buffers first. HB4xp67 gives 32 to 37 ps at
+FF and 56 to 74 ps at SS, for 1.4 times a BUFx2's area, where a BUFx2 gives
+14 ps at FF. The flow bars ``*xp*`` cells otherwise, so only the hold repair
+frees them. A second pass with BUFx2 takes the endpoints where a delay cell
+would cost more setup than the path has (the bank's ``scan_in`` paths, 88 ps
+of setup at SS).
+
+Classes of endpoint:
+
+* A scan step under one leaf has no skew to cover. Its SI pin needs only
+  what the launching flop's clock to output at FF leaves short of the hold
+  time and the uncertainty. On ``release_12`` a step had 14.9 ps of slack
+  without buffers at the median and 8.5 ps at the 5th percentile, so at a
+  12 ps margin only the steps below it take a delay cell, one each. Shift
+  setup has a 10 ns clock and is not at risk.
+* An SRAM input needs 50 ps of hold at every corner, so an input of a late
+  SRAM takes one or two delay cells. Once routed, ``g_map[0..3]`` and
+  ``u_bitmap`` are clocked 30 to 40 ps after ``g_map[4..7]``, and they carry
+  nearly all of the SRAM inputs' hold cells. Clocking them level with
+  ``g_map[4..7]`` would leave their inputs at least 51 ps of setup and would
+  not widen the flat window, whose bank SRAMs start at ``g_map[7]`` (459.3 ps
+  in ``u_bank0``, 8.3 ps above the floor of 451.0 ps). The trunks stay aimed
+  at the flops' mean in release 1.4, and the floorplan note gives the
+  trade.
+* A bank port register sees its input at the edge that the spine launches
+  it, with 0 ps of minimum input delay, so every port path takes its buffers
+  inside the bank whatever the margin. This covers the register's own hold
+  time and uncertainty.
+* Paths between the spine and the bank pins, both ways, are repaired at the
+  top against the bank's timing views, which carry the clock latency to the
+  port registers, in each of the four placements. The top's repair after
+  routing finishes them on extracted wires, since their estimate errs by up
+  to 26.2 ps at the 95th percentile. Flat timing at FF in both modes then
+  covers all four placements with both netlists.
+
 IR drop
 ~~~~~~~
 
