@@ -453,3 +453,54 @@ SRAM pin and the path into the spine passed as written.
        to the repair after routing, gives the flat loss as measured, and
        names the endpoints left out of the sample.
      - the repair after routing's hold counts in the release build
+
+The top's scan steps as a class of their own, and BUFx2 alone in the
+shift-mode passes, came after a top trial (``top_hold_1``) and were reviewed
+the same way. The reviewer had the specification, the budgets chapter as
+changed and a summary of the trial and the change. The cases were a scan
+step under one spine leaf at FF in shift mode, a flop that drives both a
+functional D pin and the next SI pin, a chain that crosses between the spine
+and a bank, and a repair that stops while the scan inputs are held out.
+Nothing was run for the review. The shared flop output passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AB
+     - A spine SI pin fed from a bank's ``scan_out`` would launch inside a
+       bank and lose the flat loss on top of the reroute's 8.6 ps: 10 - 8.6
+       - 6 = -4.6 ps.
+     - serious as posed
+     - None needed. No spine SI pin is fed from a bank: the bank chains run
+       from the top's ``scan_in`` ports to the banks and out to
+       ``scan_out`` (``cgn_top``'s port map), so a bank pin is repaired at
+       the top's full margin as in release 1.3. The plan now says so.
+     - flat timing at FF in shift mode of the release build
+   * - AC
+     - The plan gave the reroute's move as up to 8 ps, while its own figure
+       is 12 - 3.4 = 8.6 ps, which leaves a scan step 1.4 ps.
+     - minor
+     - The plan states 8.6 ps and the 1.4 ps left.
+     - top sign-off hold at FF in shift mode of the release build
+   * - AD
+     - One HB4xp67 at 56 to 74 ps fits in the ``scan_in`` paths' 88 ps, so
+       the stated reason for the BUFx2 pass did not follow.
+     - minor
+     - The plan cites the loaded cell's delay behind a port, 87.5 ps at SS
+       in ``top_hold_1``.
+     - ``bank_hold_1``
+   * - AE
+     - A repair that stops while the scan inputs are held out could leave
+       the false path in place for the stage's later reports or a written
+       SDC.
+     - minor
+     - None needed. ``repair_hold`` takes the exception off before it
+       passes an error on, and no report runs between the two passes. The
+       plan now says so.
+     - ``flow/common/libraries.tcl``

@@ -1120,15 +1120,19 @@ The margins follow from it.
   after routing. Its register paths err by 18 to 20 ps at the 95th
   percentile because the repair after routing changes clock nets, so the
   top's hold is set by its repair on extracted wires. The full reroute after
-  that repair moved hold by up to 8 ps (``release_12`` ended at +3.4 ps
+  that repair moved hold by up to 8.6 ps (``release_12`` ended at +3.4 ps
   from 12 ps).
 * The top's scan steps are a class of their own. Their estimate errs by
   1.8 and 1.9 ps at the 95th percentile before routing, and they stay inside
   the spine, so flat timing takes nothing from them. They are repaired to
   6 ps before routing and to 10 ps after it, where two of them ended under
-  10 ps from 12 ps in ``release_12``. The other endpoints are repaired first
-  at the stage's margin, with the scan inputs held out by a false path of
-  the repair's own session, which is taken off before the scan steps' pass.
+  10 ps from 12 ps in ``release_12``. A step that the reroute moves as far
+  as the worst endpoint did keeps 1.4 ps. The other endpoints are repaired
+  first at the stage's margin, with the scan inputs held out by a false path
+  of the repair's own session, which is taken off before the scan steps'
+  pass and before an error of the repair is passed on. Every spine SI pin
+  is driven from the spine, since the bank chains run from the top's
+  ``scan_in`` ports to the banks and back to ``scan_out``.
   In the bank the scan steps keep the bank's margins, since flat timing
   reads hold inside a bank 4 to 6 ps worse.
 
@@ -1137,7 +1141,8 @@ FF and 56 to 74 ps at SS, for 1.4 times a BUFx2's area, where a BUFx2 gives
 14 ps at FF. The flow bars ``*xp*`` cells otherwise, so only the hold repair
 frees them. A second pass with BUFx2 takes the endpoints where a delay cell
 would cost more setup than the path has (the bank's ``scan_in`` paths, 88 ps
-of setup at SS).
+of setup at SS, where a HB4xp67 behind a port read 87.5 ps in
+``top_hold_1``).
 
 Classes of endpoint:
 
