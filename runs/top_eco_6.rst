@@ -8,8 +8,10 @@ nets that the repair changed: new nets, nets whose pins changed, and every
 net of a new or moved cell. A Vt swap keeps its nets' wires. Where the
 router stops on a pin without an access point (DRT-1231) or ends with
 violations, the nets that its report names lose their wires too, and it
-runs again, four times at most. The change is commit ``3fcce8c`` on the
-branch ``eco-route-trial``, not in the flow.
+runs again, four times at most. The change is not in the flow. It is kept
+as a patch of ``flow/common/eco.tcl`` in
+``runs/excerpts/top_eco_6_route.patch`` (commit ``3fcce8c`` on the branch
+``eco-route-trial``).
 
 Cause of the old failure
 ------------------------
