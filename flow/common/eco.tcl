@@ -370,17 +370,21 @@ proc delay_late_gates {} {
         }
         set span [register_span $clock]
         if {$span + 23.0 * $count >= 50.0} {
-            # A gate over many registers can't be delayed, so it takes the SLVT twin, whose
-            # setup time on ENA is shorter.
+            # A gate whose registers leave no room for the whole delay takes the SLVT twin, whose
+            # setup time on ENA is 12 ps shorter, and as many buffers as the span allows. With
+            # the twin alone the lite_clk read data gate ended 3.2 ps short in top_hold_2.
             set master [get_property $inst ref_name]
             set faster [twin $master L SL]
             if {$faster ne ""} {
                 swap [get_full_name $inst] $faster
                 incr delayed
             }
-            puts "GATE_DELAY [get_full_name $inst]: setup [format %.1f $slack] ps, [expr {$faster ne "" ? "SLVT gate" : "none"}],\
-                since [get_full_name $clock]'s registers span [format %.1f $span] ps"
-            continue
+            set count [expr {max(0, int(floor((50.0 - $span) / 23.0 - 0.001)))}]
+            puts "GATE_DELAY [get_full_name $inst]: setup [format %.1f $slack] ps, [expr {$faster ne "" ? "SLVT gate" : "none"}]\
+                and $count buffers, since [get_full_name $clock]'s registers span [format %.1f $span] ps"
+            if {$count == 0} {
+                continue
+            }
         }
         set loads [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
         lassign [[sta::sta_to_db_inst $inst] getLocation] x y
