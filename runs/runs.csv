@@ -78,3 +78,6 @@ bank_hold_2,2026-12-28,51b2402,cgn_bank,5_1_grt,0.000,0.000,-0.009,0,,3304.3,209
 bank_hold_3,2026-12-28,728dc37,cgn_bank,6_final (sign-off slack and clocks only),0.000,0.000,0.000,0,0,3314.3,21059,51.9,"Delay cells at 12 ps with the BUFx2 second pass: 627 hold cells after routing (533 HB4xp67, 94 BUFx2) against 4,955; sign-off setup +15.4 ps, hold +7.5 ps at FF, clock skew 41.7 ps, port skew 19.9 ps."
 top_hold_1,2026-12-28,728dc37,cgn_top,5_1_grt (stopped),-0.076,-1.223,0.000,0,,5385.3,30906,81.2,"Delay cells at the top's old margins with release 1.3's bank views: 3,423 hold cells at global route against 4,776; the shift-mode pass put HB4xp67 on rst_n and log_bresp[0], -91.4 ps of functional setup into the lite_clk read data gate."
 release_13,2026-12-28,6a2f805,cgn_bank,1_synth (failed),,,,,,,,,"make signoff stopped in the bank's synthesis: the hold repair's edit had cut the library settings' tie, buffer, tap and site names (can't read buffer_cell)."
+top_hold_2,2026-12-28,6de15d1,cgn_top,6_final (stage figures),-0.005,-0.005,0.009,0,0,5243.9,29518,81.1,"The top's scan steps repaired to 6 ps before routing and 10 ps after, BUFx2 alone in shift-mode passes, release 1.3's bank views: 2,025 hold cells after routing against 5,393; the lite_clk read data gate's enable ended 5.1 ps short at SS with its SLVT twin alone."
+top_eco_6,2026-12-28,3fcce8c,cgn_top,5_2_eco (by hand; release_12's routed database),0.008,0.000,-0.002,0,0,,,,"Routing again only the 871 nets that the repair changed, with the kept wires copied from the routed database: 0 violations after four passes in 16:51 at four threads; hold at FF -2.1 ps at u_registers.response_data[0] on the stage's extraction, cause open; not in the flow."
+release_14,2026-12-28,6de15d1,cgn_top,5_route (stopped by hand),,,,,,,,,"Stopped in the top's detailed routing: top_hold_2 of the same commit had ended 5.1 ps short of setup on the lite_clk read data gate. Its bank matched bank_hold_3 and wrote the same global route database as release_15's."
