@@ -43,3 +43,30 @@ alone (12 ps of setup time). Release 1.3 had found the gate 8.9 ps short and
 given it one BUFx4. The repair after routing now gives such a gate its SLVT
 twin and as many BUFx4 as the span allows (``2200890``). The stage was run
 again from this trial's routed database with that change (below).
+
+With the change, from the same routed database::
+
+   GATE_DELAY u_lite_slave.u_read_data_gate.u_icg: setup -14.6 ps, SLVT gate and 1 buffers, since lite_clk's registers span 4.5 ps
+   VT_PASS setup 1 endpoints 4 worst 8.3 ps
+   FIGURES stage 5_2_eco ... setup_slack_slow_ns 0.004 ... hold_slack_fast_ns 0.008 cells 29519
+
+Sign-off's slack and clocks on the final database, both passed
+(``signoff run signoff/cgn_top.toml --only slack,clocks``, with release
+1.3's bank views):
+
+=====================  ===================  ===================
+figure                 ``release_12``       ``top_hold_2``
+=====================  ===================  ===================
+setup at SS            +6.6 ps              +1.7 ps
+hold at FF, both       +3.4 ps              +7.6 ps
+modes
+hold at SS             +26.6 ps             +28.7 ps
+clock skew             78.4 ps              82.3 ps
+port skew              37.1 ps              38.7 ps
+clock pin slew         52.1 ps              52.7 ps
+=====================  ===================  ===================
+
+Setup is 4.9 ps worse. The worst path is the other thin path from
+``rst_n`` into ``lite_clk``, to ``u_lite_slave.response_code_held[1]``
+(finding S), whose cells are all SLVT already. The stage's own extraction
+read it 6.6 ps better than sign-off after the full reroute.
