@@ -81,3 +81,4 @@ release_13,2026-12-28,6a2f805,cgn_bank,1_synth (failed),,,,,,,,,"make signoff st
 top_hold_2,2026-12-28,6de15d1,cgn_top,6_final (stage figures),-0.005,-0.005,0.009,0,0,5243.9,29518,81.1,"The top's scan steps repaired to 6 ps before routing and 10 ps after, BUFx2 alone in shift-mode passes, release 1.3's bank views: 2,025 hold cells after routing against 5,393; the lite_clk read data gate's enable ended 5.1 ps short at SS with its SLVT twin alone."
 top_eco_6,2026-12-28,3fcce8c,cgn_top,5_2_eco (by hand; release_12's routed database),0.008,0.000,-0.002,0,0,,,,"Routing again only the 871 nets that the repair changed, with the kept wires copied from the routed database: 0 violations after four passes in 16:51 at four threads; hold at FF -2.1 ps at u_registers.response_data[0] on the stage's extraction, cause open; not in the flow."
 release_14,2026-12-28,6de15d1,cgn_top,5_route (stopped by hand),,,,,,,,,"Stopped in the top's detailed routing: top_hold_2 of the same commit had ended 5.1 ps short of setup on the lite_clk read data gate. Its bank matched bank_hold_3 and wrote the same global route database as release_15's."
+top_hold_2,2026-12-28,2200890,cgn_top,6_final (sign-off slack and clocks only; repair after routing run again),0.002,0.000,0.008,0,0,5244.0,29519,81.1,"The same trial's repair after routing with the gate's SLVT twin and one BUFx4: sign-off setup +1.7 ps (rst_n into lite_clk), hold +7.6 ps at FF, clock skew 82.3 ps, port skew 38.7 ps."
