@@ -73,8 +73,8 @@ def buffer_class(start, end, sinks):
 def main():
     parser = argparse.ArgumentParser(description="Hold buffers by the endpoint that they serve")
     parser.add_argument("--level", choices=("bank", "top"), required=True)
-    parser.add_argument("--build", type=Path, default=Path("/var/cache/hiunchuli/r12/build"))
-    parser.add_argument("--work", type=Path, default=Path("/var/cache/hiunchuli/census/hold_census"))
+    parser.add_argument("--build", type=Path, default=REPO / "build")
+    parser.add_argument("--work", type=Path, default=REPO / "build" / "checks" / "hold_census")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="read the sessions' earlier results")
     args = parser.parse_args()

@@ -194,8 +194,8 @@ def report(level, mode, sessions, build):
 def main():
     parser = argparse.ArgumentParser(description="Hold slack by stage against sign-off, by endpoint class")
     parser.add_argument("--level", choices=("bank", "top"), required=True)
-    parser.add_argument("--build", type=Path, default=Path("/var/cache/hiunchuli/r12/build"))
-    parser.add_argument("--work", type=Path, default=Path("/var/cache/hiunchuli/census/hold_error"))
+    parser.add_argument("--build", type=Path, default=REPO / "build")
+    parser.add_argument("--work", type=Path, default=REPO / "build" / "checks" / "hold_error")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sessions", type=int, default=2)
     parser.add_argument("--reuse", action="store_true", help="read the sessions' earlier results")
