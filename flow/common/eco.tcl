@@ -200,11 +200,13 @@ dict for {name net} $slow_nets {
 # the net, the whole group where it spans 50 um or less. One cut of a leaf over 143 um had left
 # two flops 66 um from a BUFx4, at 72 ps.
 # Where the driver is a buffer and the far group is part of its loads, the group gets a twin of
-# the driver beside it, fed from the driver's own input, so that the near loads no longer carry
-# the long wire. In release_4 a buffer at the far group's centre left that wire on the driver's
-# net: 8 flops of the near group read 95 ps at the slow corner and 73.9 ps at sign-off's typical
-# one. The twin's own net is then cut again, its group getting a buffer at its centre.
-proc clone_clock_driver {db_net iterms} {
+# the driver at its centre, fed from the driver's own input, so that the near loads no longer
+# carry the long wire. In release_4 a buffer at the far group's centre left that wire on the
+# driver's net: 8 flops of the near group read 95 ps at the slow corner and 73.9 ps at sign-off's
+# typical one. A twin beside the driver needed a buffer at the group's centre as well, and that
+# level put u_registers.share_shift[0] 26 ps after every other sink in top_hold_3 (flat clk skew
+# 102.7 ps).
+proc clone_clock_driver {db_net iterms {location {}}} {
     set block [ord::get_db_block]
     set inst [[$db_net getFirstOutput] getInst]
     set index 0
@@ -214,6 +216,9 @@ proc clone_clock_driver {db_net iterms} {
     set name clkbuf_eco_twin$index
     set twin [odb::dbInst_create $block [$inst getMaster] $name]
     lassign [$inst getLocation] x y
+    if {[llength $location]} {
+        lassign $location x y
+    }
     $twin setOrient [$inst getOrient]
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
@@ -292,16 +297,17 @@ proc cut_clock_net {db_net depth} {
             set far $low
         }
     }
+    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
     if {[llength $far] < [llength $loads] && [string match BUF* $driver_master]} {
-        set twin_net [clone_clock_driver $db_net [lmap load $far {lindex $load 2}]]
+        set twin_net [clone_clock_driver $db_net [lmap load $far {lindex $load 2}] \
+            [list $far_x $far_y]]
         puts "CLOCK_SLEW twin [$db_net getName]: [llength $far] of [llength $loads] loads, \
             [format %.0f [expr {$reach / double($micron)}]] um from the driver"
         cut_clock_net $db_net [expr {$depth + 1}]
         cut_clock_net $twin_net [expr {$depth + 1}]
         return
     }
-    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
-    set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
     set pins [lmap load $far {
         set iterm [lindex $load 2]
         get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
