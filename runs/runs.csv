@@ -83,3 +83,4 @@ top_eco_6,2026-12-28,3fcce8c,cgn_top,5_2_eco (by hand; release_12's routed datab
 release_14,2026-12-28,6de15d1,cgn_top,5_route (stopped by hand),,,,,,,,,"Stopped in the top's detailed routing: top_hold_2 of the same commit had ended 5.1 ps short of setup on the lite_clk read data gate. Its bank matched bank_hold_3 and wrote the same global route database as release_15's."
 top_hold_2,2026-12-28,2200890,cgn_top,6_final (sign-off slack and clocks only; repair after routing run again),0.002,0.000,0.008,0,0,5244.0,29519,81.1,"The same trial's repair after routing with the gate's SLVT twin and one BUFx4: sign-off setup +1.7 ps (rst_n into lite_clk), hold +7.6 ps at FF, clock skew 82.3 ps, port skew 38.7 ps."
 top_hold_3,2026-12-28,2200890,cgn_top,6_final (sign-off slack and clocks only),0.006,0.000,0.003,0,0,5224.9,29327,81.1,"The top of release_15 from release_14's global route: 1,865 hold cells against 5,393; sign-off setup +5.9 ps, hold +3.1 ps at FF; its routed and final databases are release_15's byte for byte."
+top_hold_4,2026-12-28,6a9c805,cgn_top,6_final (sign-off slack and clocks and the flat clock report only),0.008,0.000,0.007,0,0,5224.1,29319,81.1,"The far group's clock twin at the group's centre, from top_hold_3's routed database: flat clk skew 74.9 ps (102.7 ps before), insertion 549.1 ps; sign-off setup +7.8 ps, hold +7.1 ps at FF; 1,862 hold cells."
