@@ -84,3 +84,5 @@ release_14,2026-12-28,6de15d1,cgn_top,5_route (stopped by hand),,,,,,,,,"Stopped
 top_hold_2,2026-12-28,2200890,cgn_top,6_final (sign-off slack and clocks only; repair after routing run again),0.002,0.000,0.008,0,0,5244.0,29519,81.1,"The same trial's repair after routing with the gate's SLVT twin and one BUFx4: sign-off setup +1.7 ps (rst_n into lite_clk), hold +7.6 ps at FF, clock skew 82.3 ps, port skew 38.7 ps."
 top_hold_3,2026-12-28,2200890,cgn_top,6_final (sign-off slack and clocks only),0.006,0.000,0.003,0,0,5224.9,29327,81.1,"The top of release_15 from release_14's global route: 1,865 hold cells against 5,393; sign-off setup +5.9 ps, hold +3.1 ps at FF; its routed and final databases are release_15's byte for byte."
 top_hold_4,2026-12-28,6a9c805,cgn_top,6_final (sign-off slack and clocks and the flat clock report only),0.008,0.000,0.007,0,0,5224.1,29319,81.1,"The far group's clock twin at the group's centre, from top_hold_3's routed database: flat clk skew 74.9 ps (102.7 ps before), insertion 549.1 ps; sign-off setup +7.8 ps, hold +7.1 ps at FF; 1,862 hold cells."
+release_15,2026-12-28,2200890,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3314.3,21059,51.9,"Release 1.4 candidate: the bank of release_14 byte for byte, 627 hold cells, 55.64 mW; 28 checks passed, the lock check included."
+release_15,2026-12-28,2200890,cgn_top,6_final (SIGNOFF PASS; make signoff status 2),0.006,0.000,0.003,0,0,5225.9,29350,81.1,"29 checks passed, 247.01 mW, 1,865 hold cells; flat timing passed, scan flush 46 of 46, four-state 2 of 2, but the flat clk skew read 102.7 ps against 100 ps (u_registers.share_shift[0] behind a clock cut's buffer), so it is not a release."

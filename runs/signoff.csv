@@ -5,33 +5,33 @@ cgn_bank,bench_alloc_rate_subscriber,0.6275
 cgn_bank,bench_check_rate,1
 cgn_bank,bench_latency_bank_spread_cycles,0
 cgn_bank,bench_verdict_latency_cycles,12
-cgn_bank,cell_area_um2,3615.2
+cgn_bank,cell_area_um2,3314.31
 cgn_bank,core_area_um2,28923.9
 cgn_bank,die_area_um2,29262.6
 cgn_bank,excepted_endpoints,0
 cgn_bank,exceptions,2
-cgn_bank,hold_slack_ns,0.006173
+cgn_bank,hold_slack_ns,0.007487
 cgn_bank,period_ns,1
-cgn_bank,power_mw,55.8019
-cgn_bank,setup_slack_ns,0.015205
+cgn_bank,power_mw,55.6401
+cgn_bank,setup_slack_ns,0.01537
 cgn_bank,synth_cells,19154
 cgn_bank,timed_endpoints,17798
-cgn_bank,wire_length_um,303153
+cgn_bank,wire_length_um,296476
 cgn_top,bench_alloc_latency_cycles,12
 cgn_top,bench_alloc_rate_rows,0.5007
 cgn_top,bench_alloc_rate_subscriber,0.6275
 cgn_top,bench_check_rate,1
 cgn_top,bench_latency_bank_spread_cycles,0
 cgn_top,bench_verdict_latency_cycles,12
-cgn_top,cell_area_um2,5432.25
+cgn_top,cell_area_um2,5225.88
 cgn_top,core_area_um2,154828
 cgn_top,die_area_um2,155163
 cgn_top,excepted_endpoints,0
 cgn_top,exceptions,2
-cgn_top,hold_slack_ns,0.0034
+cgn_top,hold_slack_ns,0.003056
 cgn_top,period_ns,1
-cgn_top,power_mw,248.101
-cgn_top,setup_slack_ns,0.006572
+cgn_top,power_mw,247.009
+cgn_top,setup_slack_ns,0.005864
 cgn_top,synth_cells,22490
 cgn_top,timed_endpoints,32754
-cgn_top,wire_length_um,434271
+cgn_top,wire_length_um,420039

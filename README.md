@@ -30,6 +30,13 @@ stay buildable from their commits. Release 1.0 was signed off at both
 levels but missed the clock targets through both levels (611.7 ps and
 112.8 ps).
 
+Release 1.4, the hold-buffer and power recovery, has a candidate build
+(`release_15`, commit `2200890`) with SIGNOFF PASS at both levels, 83% fewer
+hold buffers and lower power at both levels, but its flat `clk` skew read
+102.7 ps against 100 ps, so it is not a release. The cause is mended on
+`main` (`6a9c805`, trial `top_hold_4` at 74.9 ps), which awaits its own
+`make signoff`.
+
 ## Release 1.0
 
 Release 1.0 is commit `fd61825`. Its run, `release_3`, cloned the repository
@@ -42,6 +49,9 @@ stopped, rerun or run by hand). The run record is `runs/release_3.rst`, and
 excerpts are in `runs/excerpts/`. It gave SIGNOFF PASS for `cgn_bank` (28
 checks) and for `cgn_top` (29 checks), with an empty pending list, and `make
 signoff` ended with a failure status because the flat clock report failed.
+Its testbench is older than the locked testbench and cases that later
+releases carry, so a rebuild of `fd61825` beside those locked files fails
+sign-off's lock item.
 
 ## Release 1.1
 
@@ -141,6 +151,65 @@ has the release's flow, with an empty HOME (11 min 11 s). Against release
 * `make signoff` collects the hand-off again after sign-off, so that its
   manifest sets sign-off's slack beside the written SDC's.
 
+## Release 1.4 candidate
+
+Release 1.4 has not gone out. Its candidate run, `release_15`, cloned commit
+`2200890` into an empty folder beside the locked project files, linked
+`build/` to an empty folder and ran `make signoff` once at the pinned thread
+counts, from 05:44 to 08:46, with trials beside it. It gave SIGNOFF PASS
+at both levels, but the flat clock report failed, so `make signoff` ended
+with status 2 and the build is not a release (`runs/release_15.rst`).
+
+| level | verdict | passed | not applicable |
+|---|---|---|---|
+| `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
+| `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
+
+Own scripts: `own-checks: 4 passed, 1 failed`. Flat timing passed in both
+modes at SS and FF, and the `clk` skew through both levels was 102.7 ps
+against 100 ps. The scan flush passed 46 of 46 chains, with the SLVT clock gate model and the delay cells, and the four-state check 2 of 2 runs. The repair after routing had cut a `share_clk` leaf
+with a twin beside the driver and a buffer at the one far flop, which put
+`u_registers.share_shift[0]` 26 ps after every other sink. Commit `6a9c805`
+puts the twin at the far group instead. From `release_15`'s routed top
+(trial `top_hold_4`) the flat skew was 74.9 ps, and sign-off's slack and
+clocks passed. That commit has not yet had its own `make signoff`.
+
+The candidate met the job's cost targets against release 1.3 (hold buffers
+counted by query, `hold_census_1` and `hold_census_2`; power at sign-off's
+workload activity):
+
+| figure | limit | release 1.3 (`release_12`) | candidate (`release_15`) | `top_hold_4` (top only) |
+|---|---|---|---|---|
+| hold buffers, bank (each) | at most 2,477 | 4,955 (BUFx2) | 627 (533 HB4xp67, 94 BUFx2) | same bank |
+| hold buffers, spine | at most 2,696 | 5,393 (BUFx2) | 1,865 (HB4xp67) | 1,862 |
+| hold buffers, chip | | 25,213 | 4,373 | 4,370 |
+| bank cells, cell area, utilisation | area below 3,615.2 um2, 53% +- 3 | 25,391, 3,615.2 um2, 53.0% | 21,059, 3,314.3 um2, 51.9% | same bank |
+| top cells, cell area | area below 5,432.2 um2 | 32,900, 5,432.2 um2 | 29,350, 5,225.9 um2 | 5,224.1 um2 (stage figure) |
+| sign-off power, bank | below 55.8 mW | 55.8 mW | 55.64 mW | not run |
+| sign-off power, top (clock) | below 248.1 mW | 248.1 mW (4.65 mW) | 247.01 mW (4.60 mW) | not run |
+| bank setup, hold at FF | 0 | +15.2 ps, +6.2 ps | +15.4 ps, +7.5 ps | same bank |
+| top setup, hold at FF (both modes), hold at SS | 0 | +6.6, +3.4, +26.6 ps | +5.9, +3.1, +20.0 ps | +7.8, +7.1, +23.0 ps |
+| flat setup SS, hold SS and FF | 0 | +6.6, +26.6, +3.4 ps | +5.9, +20.0, +3.1 ps | not run |
+| flat shift hold SS and FF | 0 | +38.4, +4.3 ps | +33.1, +6.8 ps | not run |
+| flat `clk` insertion and skew | 600 ps, 100 ps | 545.2 ps, 94.2 ps | 576.2 ps, 102.7 ps (fail) | 549.1 ps, 74.9 ps |
+| flat `lite_clk` insertion and skew | 600 ps, 100 ps | 568.0 ps, 35.0 ps | 551.6 ps, 4.3 ps | not run |
+| bank clock skew, insertion | plan about 250 ps | 41.0 ps, 261.6 ps | 41.7 ps, 257.4 ps | same bank |
+| port skew, bank and top | 50 ps | 23.3 ps, 37.1 ps | 19.9 ps, 34.3 ps | top 35.0 ps |
+| clock pin slew, bank and top | 60 ps | 43.3 ps, 52.1 ps | 35.6 ps, 53.3 ps | top 51.5 ps |
+| static IR drop, bank and top | 1.0%, 2.0% | 0.73%, 1.10% | 0.73%, 0.98% | not run |
+
+Figures worse than release 1.3's in the candidate, with their causes:
+
+* Top setup at SS (+5.9 against +6.6 ps) and flat setup: the `rst_n` paths
+  into `lite_clk` registers (finding S), whose cells are all SLVT.
+* Top hold at FF (+3.1 against +3.4 ps) and at SS (+20.0 against +26.6 ps):
+  the hold repair works to smaller margins. `top_hold_4` reads +7.1 ps at FF.
+* Flat `clk` skew and insertion, and top clock pin slew (53.3 against
+  52.1 ps): the `share_clk` cut above, mended in `6a9c805`.
+* Bank clock skew (41.7 against 41.0 ps) and flat shift hold at SS (+33.1
+  against +38.4 ps): within the noise of a different placement of the
+  repairs' cells. These were not traced further.
+
 ## Targets and measured results
 
 Figures of the release runs `release_3` (release 1.0), `release_5`
@@ -234,6 +303,42 @@ is not that count. Clock power is the sign-off's figure for the clock
 network, at its activity.
 
 ## Landed and open
+
+On `main` since release 1.3, each with its run record in `runs/`. Every item but the last was built in `release_15`:
+
+* A census of the hold buffers by the endpoint that each serves, with
+  area, stage and share of sign-off's power (`scripts/hold_census.py`), and
+  a measure of each stage's hold estimate against sign-off's extracted slack
+  per endpoint (`scripts/hold_error.py`, `hold_census_1`). Release 1.3 had
+  4,955 hold buffers in each bank, 3,922 of them on scan steps, and 5,393 in
+  the spine, 25,213 on the chip. The tool's own count (RSZ-0032) can fall
+  short of the instances that a repair leaves, so the README's earlier
+  counts from the stage logs were low for the spine.
+* The kit's hold buffers (HB1xp67 to HB4xp67, LVT) for hold repair alone,
+  with a second pass of BUFx2 where a delay cell would cost more setup than
+  the path has, and BUFx2 alone in the shift-mode passes, which see only
+  shift's setup (`bank_hold_1`, `top_hold_1`). The rest of the dont-use
+  list stands.
+* Hold margins from the measured error (the plan's budgets chapter). The
+  bank repairs to 12 ps before routing (25 ps before) and keeps 8 ps on
+  extracted wires after it. The top's scan steps are repaired to 6 ps before
+  routing and 10 ps after it, the other endpoints at the top's margins as
+  before (`bank_hold_2`, `bank_hold_3`, `top_hold_2`).
+* The Vt pass of the repair after routing finds the pending required times
+  before it prints its worst slack (`eco_vt_1`). Release 1.3's -1,803.4 ps
+  was a required time left at zero by pin queries above the endpoint.
+* The bank's global route repeats byte for byte: the incremental route
+  numbered the moved cells' pin-access classes in an order that changed
+  from run to run, so the catalog is built again after it.
+* The scan flush's test model of the SLVT clock gate (`fbe44bb`), which
+  release 1.3's commit lacks.
+* Design review of the hold strategy (`doc/design_review.rst`, findings Y
+  to AE).
+* A clock gate whose registers leave no room for the whole delay takes its
+  SLVT twin and as many BUFx4 as their span allows (`top_hold_2`).
+* The repair after routing puts a clock leaf's twin driver at the far
+  group's centre, so the group needs no buffer of its own (`top_hold_4`,
+  `6a9c805`). Not yet in a `make signoff`.
 
 In release 1.3 since release 1.2, each with its run record in `runs/`:
 
@@ -332,30 +437,40 @@ In release 1.1 since release 1.0:
 
 Open:
 
-* Thin margins in `release_12`: the flat `clk` skew passes by 5.8 ps
-  (451.0 to 545.2 ps), hold at FF by 3.4 ps and setup by
-  6.6 ps. The `rst_n` paths into `lite_clk` registers keep 6.6 ps of setup
-  at SS, and the paths from `clk` into them 16.4 ps of hold at FF
-  (`top_clock_5`, findings S and T).
-* Release 1.3's commit `c30a745` has no test model of the SLVT clock gate.
-  Its own build swapped in none, so its scan flush passed. A build of that
-  commit whose repair swaps one in stops in the flush, as `release_11` did;
-  the model is in `tests/models` from `fbe44bb` on.
+* Thin margins in `release_15`: top hold at FF passes by 3.1 ps and setup
+  by 5.9 ps (`top_hold_4`: 7.1 and 7.8 ps), and the `rst_n` paths into
+  `lite_clk` registers set the setup figure. A top scan step that the
+  reroute after the repair moves as far as release 1.3's worst endpoint
+  (8.6 ps) keeps 1.4 ps (finding AC).
+* The late SRAM groups (`g_map[0..3]`, `u_bitmap`) are clocked 30 to 40 ps
+  after `g_map[4..7]` once routed and carry nearly all of the SRAM inputs'
+  hold cells. An earlier target for them would leave at least 51 ps of
+  setup and not widen the flat window (floorplan note); it is not built.
+* The repair after routing still routes every signal net again. Routing
+  only the changed nets, with the kept wires copied from the routed
+  database, routed the top clean in 16:51 at four threads (`top_eco_6`),
+  but ended 2.1 ps short of hold at FF at one register behind a split clock
+  leaf, with no full reroute of the same repair to compare, so it is not in
+  the flow.
+* The flow's shift-mode sessions read the kit's clock gate models, which
+  time CLK to GCLK only under a condition on the enables, so a shift-mode
+  session times 2,871 of the bank's 8,899 hold checks (`hold_census_1`).
+  The functional passes repair the same scan steps, and sign-off times all
+  of them.
 * The repair after routing times the clock nets that it changes on
   placement estimates, not on routed and extracted wires. Its delay for a
   clock gate checks the span of the gate's registers but not their paths
   into `clk` or the port skew (finding W), and the `lite_clk` trim steps by
   one BUFx4 of about 26 ps at SS (finding V).
-* Repeatable placement is shown for the top at eight threads: `release_11`
-  wrote `release_10`'s databases to detailed routing, and `release_12`
-  wrote `top_clock_5`'s to the repair after routing, byte for byte. The
-  bank's databases from global route on differ in their bytes between
-  builds of one commit while its views and sign-off figures match.
-* The Vt pass of the repair after routing prints a worst slack of about
-  -1,800 ps after its first swaps in some builds (`release_12`), and a
-  plausible figure in others (`release_11`). It is the timer's running
-  figure, and the next search finds no such endpoint; its cause was not
-  traced.
+* Release 1.3's commit `c30a745` has no test model of the SLVT clock gate,
+  so a build of it whose repair swaps one in stops in the scan flush, as
+  `release_11` did. The step that swaps a clock gate to SLVT came with
+  release 1.3's flow (`top_eco_5`), and release 1.4 carries the model.
+* Repeatable builds are shown for the bank and the top's placement, not yet
+  for a whole top. `release_14` and `release_15` wrote the same bank
+  databases byte for byte from synthesis to the final one, and the same
+  views, and the same top databases to the tree stage, where `release_14`
+  was stopped.
 * Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8,
   and `alloc` fails its rate floor of 0.5 there (about 0.4 a cycle), in
   the depth runner, not the bench list; the inbound pipe's lookup index is
@@ -363,9 +478,7 @@ Open:
   the four-state check, though no control output); the clear record waits
   for the banks to drain, so after a formula change the ports stay closed
   until a stalled log drains; at the global route stage the port budgets'
-  reference register is chosen before parasitics are estimated. The repair
-  after routing routes every signal net again (21 minutes at the top in
-  `release_5`). The hand-off's written shift SDC names other reference
+  reference register is chosen before parasitics are estimated. The hand-off's written shift SDC names other reference
   registers than sign-off, because the kit's clock gate passes no edge in
   OpenSTA with its scan enable held, and its hold reads up to 28 ps better
   than sign-off's. The bank's `settings.tcl` and the top's distribution
