@@ -269,6 +269,21 @@ The requirements estimate about 112,000 placed cells, 24,000 a bank and
 | `cgn_top` (spine) | 22,490 | 25,295 [25,297] | 29,786 (2,184 hold buffers) [29,807, 2,104] | 32,877 (39 hold buffers at global route by the log's count, 434 after routing) [32,610] |
 | total | 99,106 | 101,579 [101,581] | 130,358 [131,039] | 134,441 [135,034] |
 
+The release 1.4 candidate `release_15` has the same synthesis and placement
+counts and far fewer hold buffers: 20,826 bank cells after the tree stage
+and 21,059 routed, 28,184 spine cells after the tree stage and 29,350
+routed, 113,586 on the chip. Hold buffers by the endpoint that they serve,
+counted by query in the final databases (`hold_census_1`,
+`hold_census_2`):
+
+| class | bank, `release_12` | bank, `release_15` | spine, `release_12` | spine, `release_15` |
+|---|---|---|---|---|
+| scan step | 3,922 | 205 | 2,467 | 453 |
+| SRAM input | 324 | 143 | 424 | 377 |
+| register to register | 276 | 105 | 585 | 320 |
+| port path | 433 | 174 | 1,917 | 715 |
+| all | 4,955 (361.4 um2) | 627 (61.3 um2) | 5,393 (393.2 um2) | 1,865 (190.3 um2) |
+
 Before the tree the bank is below its estimate and the spine above it: the
 32-entry completion buffer alone is about 6,500 cells, and the spine carries
 the log packer and writer with their 512-bit beats. The total placed before
@@ -277,13 +292,15 @@ tree and the hold repair add the rest.
 
 ## Clock cost at the top
 
-| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` |
-|---|---|---|---|---|---|
-| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 |
-| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 |
-| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 |
-| hold buffers: tree stage, global route, after routing | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 |
-| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW |
+| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` | `release_15` |
+|---|---|---|---|---|---|---|
+| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 | not counted |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 | not counted |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 | not counted |
+| hold buffers: tree stage, global route, after routing (stage logs) | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 | |
+| hold buffers in the database after the tree stage, global route and routing (by query) | | | | | 2,682, 4,776, 5,393 | 1,108, 1,684, 1,865 |
+| hold buffers by class: scan step, SRAM input, register, port | | | | | 2,467, 424, 585, 1,917 | 453, 377, 320, 715 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW | 4.60 mW |
 
 The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
@@ -304,7 +321,8 @@ network, at its activity.
 
 ## Landed and open
 
-On `main` since release 1.3, each with its run record in `runs/`. Every item but the last was built in `release_15`:
+On `main` since release 1.3, each with its run record in `runs/`. Every
+item but the last was built in `release_15`:
 
 * A census of the hold buffers by the endpoint that each serves, with
   area, stage and share of sign-off's power (`scripts/hold_census.py`), and
