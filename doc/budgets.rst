@@ -50,9 +50,10 @@ and the bank pin, in both directions.
   routed, ``top_route_3``). The bank's own insertion (273 ps,
   ``bank_route_2``) is therefore not charged to its ports.
 * The minimum of 0 asks the bank to take its inputs at the edge at which the
-  spine launches them. The bank's own hold repair keeps 25 ps of margin, for
-  the 4 to 6 ps that flat timing loses against the bank timed alone and the
-  10 ps that detailed routing took from the repaired slack.
+  spine launches them. The bank's own hold repair keeps 8 ps on extracted
+  wires after routing, for the 4 to 6 ps that flat timing loses against the
+  bank timed alone, and 12 ps before routing (the plan's hold repair
+  budget). Release 1.3 kept 25 ps before routing.
 
 Alone, the bank met both budgets at sign-off with +16.2 ps of setup and +14.1
 ps of hold over all its paths, and its port registers sat within 16 ps of the
