@@ -301,8 +301,11 @@ the review itself, and it found no failing case in the ``lite_clk`` trunk.
        group ends about 25 ps past the mean, against the rule's 5 ps.
      - minor
      - None in the flow. The bank's sign-off bounds the result: its clock
-       skew is 41.0 ps, against 69.7 ps before.
-     - bank sign-off of ``release_7`` and ``release_10``
+       skew is 41.0 ps, against 69.7 ps before. The cause stated here was
+       tested in ``bank_sram_1`` and withdrawn: with the first buffer kept
+       at BUFx12 the group stayed as late, and the estimate error lies on
+       ``g_map[4..7]``.
+     - bank sign-off of ``release_7`` and ``release_10``; ``bank_sram_1``
    * - Q
      - In a window of about 48 ps the packer's branches can take only one
        BUFx4 step before the late edge, so the FIFO macros lead the packer
