@@ -399,8 +399,16 @@ to 23.1 ps over hold at FF with those cells, and their inputs keep 86 to
 leave 51 ps of setup on the worst input (``g_map[3]`` address). The flat
 window would not widen, since ``g_map[7]`` already sets the banks' earliest
 SRAM (459.3 ps in ``u_bank0``, 8.3 ps above the floor of 451.0 ps). Release
-1.4 keeps the trunks aimed at the flops' mean, and the earlier target is
-open.
+1.4 keeps the trunks aimed at the flops' mean. Two bank trials since then
+tested the trade. Keeping the first trunk buffer at BUFx12 did not move the
+late groups (``bank_sram_1``): the estimate holds for them, and it is
+``g_map[4..7]`` that routes 33 ps earlier than estimated. The SRAM inputs'
+hold cells are put in at the tree stage, on the estimate. Aiming
+``g_map[0..3]`` and ``u_bitmap`` 30 ps before the flops' mean at the tree
+stage took the SRAM inputs' hold cells from 143 to 69, left at least
+78.4 ps of setup on those groups' inputs and passed the bank's sign-off
+slack and clocks (``bank_sram_2``). Flat timing and the top were not run on
+it, so it is not yet in the flow.
 
 The tree builder balances the branches behind clock gates only coarsely: a
 third of each bank's flops (``u_update``, ``u_lookup_lane``,
@@ -612,9 +620,9 @@ crosses the spine into its enable, and ``lite_clk``'s flat skew rose from
      - 568.7 ps, 45.2 ps
      - 568.0 ps, 35.0 ps
 
-The routed top tree of ``release_12`` is drawn by level in
-``figures/cgn_top_clock.png``, and the bank's of ``release_3`` (the same bank)
-in ``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
+The routed top tree of ``release_16`` is drawn by level in
+``figures/cgn_top_clock.png``, and the bank's of ``release_16`` in
+``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
 
 Open
 ~~~~

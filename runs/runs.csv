@@ -86,3 +86,7 @@ top_hold_3,2026-12-28,2200890,cgn_top,6_final (sign-off slack and clocks only),0
 top_hold_4,2026-12-28,6a9c805,cgn_top,6_final (sign-off slack and clocks and the flat clock report only),0.008,0.000,0.007,0,0,5224.1,29319,81.1,"The far group's clock twin at the group's centre, from top_hold_3's routed database: flat clk skew 74.9 ps (102.7 ps before), insertion 549.1 ps; sign-off setup +7.8 ps, hold +7.1 ps at FF; 1,862 hold cells."
 release_15,2026-12-28,2200890,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3314.3,21059,51.9,"Release 1.4 candidate: the bank of release_14 byte for byte, 627 hold cells, 55.64 mW; 28 checks passed, the lock check included."
 release_15,2026-12-28,2200890,cgn_top,6_final (SIGNOFF PASS; make signoff status 2),0.006,0.000,0.003,0,0,5225.9,29350,81.1,"29 checks passed, 247.01 mW, 1,865 hold cells; flat timing passed, scan flush 46 of 46, four-state 2 of 2, but the flat clk skew read 102.7 ps against 100 ps (u_registers.share_shift[0] behind a clock cut's buffer), so it is not a release."
+release_16,2026-12-28,bc18933,cgn_bank,6_final (SIGNOFF PASS),0.015,0.000,0.007,0,0,3314.3,21059,51.9,"Release 1.4: the bank of release_15 byte for byte, 627 hold cells, 55.64 mW; 28 checks passed, the lock check included."
+release_16,2026-12-28,bc18933,cgn_top,6_final (SIGNOFF PASS; make signoff status 0),0.008,0.000,0.007,0,0,5225.1,29342,81.1,"Release 1.4: 29 checks passed, 247.00 mW, 1,862 hold cells; flat timing passed (hold +4.7 ps at FF in both modes), flat clk 549.1 ps and 74.9 ps, scan flush 46 of 46, four-state 2 of 2."
+bank_sram_1,2026-12-28,1ce0a45,cgn_bank,6_final (sign-off slack clocks and power only),0.017,0.000,0.008,0,0,3318.8,21091,51.9,"SRAM trunks with the first buffer kept at BUFx12: the late groups stayed late, so finding P's cause is withdrawn; 648 hold cells, skew 36.3 ps."
+bank_sram_2,2026-12-28,655b094,cgn_bank,6_final (sign-off slack clocks and power only),0.022,0.000,0.009,0,0,3308.2,20985,51.9,"g_map[0..3] and u_bitmap aimed 30 ps before the flops' mean: SRAM input hold cells 143 to 69, bank 627 to 544; setup +22.1 ps, hold +8.5 ps, 55.65 mW; not in the flow."

@@ -23,15 +23,15 @@ cgn_top,bench_alloc_rate_subscriber,0.6275
 cgn_top,bench_check_rate,1
 cgn_top,bench_latency_bank_spread_cycles,0
 cgn_top,bench_verdict_latency_cycles,12
-cgn_top,cell_area_um2,5225.88
+cgn_top,cell_area_um2,5225.06
 cgn_top,core_area_um2,154828
 cgn_top,die_area_um2,155163
 cgn_top,excepted_endpoints,0
 cgn_top,exceptions,2
-cgn_top,hold_slack_ns,0.003056
+cgn_top,hold_slack_ns,0.007129
 cgn_top,period_ns,1
-cgn_top,power_mw,247.009
-cgn_top,setup_slack_ns,0.005864
+cgn_top,power_mw,247.001
+cgn_top,setup_slack_ns,0.007819
 cgn_top,synth_cells,22490
 cgn_top,timed_endpoints,32754
-cgn_top,wire_length_um,420039
+cgn_top,wire_length_um,419749

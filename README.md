@@ -12,30 +12,26 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
 The picture is drawn from the routed databases of the release build
-`release_12` by `scripts/floorplan_picture.py`: the banks with their
+`release_16` by `scripts/floorplan_picture.py`: the banks with their
 orientation and SRAM outlines, the two log FIFO macros, the spine's
 standard-cell density and the north and south pin bands.
 
-**The signed-off release is release 1.3, commit `c30a745` (run
-`release_12`).** One uninterrupted `make signoff` of a clean checkout gave
-SIGNOFF PASS at both levels, and every own script passed with it: flat
-timing in both modes at SS and FF, and the clock through both levels at
-545.2 ps of insertion and 94.2 ps of skew for `clk` (limits 600 ps and
-100 ps) and 568.0 ps and 35.0 ps for `lite_clk`. The bank carries its SRAMs
-on clock trunks of their own, which took the bank's own clock skew from
-69.7 to 41.0 ps, and `lite_clk` comes from a trunk to the tap region beside
-`clk`'s. Releases 1.2 (commit `6a24849`, run `release_6`), 1.1 (commit
-`fc9d9ec`, run `release_5`) and 1.0 (commit `fd61825`, run `release_3`)
-stay buildable from their commits. Release 1.0 was signed off at both
-levels but missed the clock targets through both levels (611.7 ps and
-112.8 ps).
+**The signed-off release is release 1.4, commit `bc18933` (run
+`release_16`),** the hold-buffer and power recovery. One uninterrupted `make
+signoff` of a clean checkout gave SIGNOFF PASS at both levels, the lock
+check included, and every own script passed: flat timing in both modes at
+SS and FF, and the clock through both levels at 549.1 ps of insertion and
+74.9 ps of skew for `clk` (limits 600 ps and 100 ps) and 549.5 ps and
+4.5 ps for `lite_clk`. It has 4,370 hold buffers on the chip against release
+1.3's 25,213, and lower power and cell area at both levels. Releases 1.3
+(commit `c30a745`, run `release_12`), 1.2 (commit `6a24849`, run
+`release_6`), 1.1 (commit `fc9d9ec`, run `release_5`) and 1.0 (commit
+`fd61825`, run `release_3`) stay buildable from their commits. Release 1.0
+was signed off at both levels but missed the clock targets through both
+levels (611.7 ps and 112.8 ps), and its bench is older than the locked one,
+so a rebuild of `fd61825` beside the locked files fails the lock item.
 
-Release 1.4, the hold-buffer and power recovery, has a candidate build
-(`release_15`, commit `2200890`) with SIGNOFF PASS at both levels, 83% fewer
-hold buffers and lower power at both levels, but its flat `clk` skew read
-102.7 ps against 100 ps, so it is not a release. The cause is mended on
-`main` (`6a9c805`, trial `top_hold_4` at 74.9 ps), which awaits its own
-`make signoff`.
+The pictures are drawn from `release_16`'s routed databases.
 
 ## Release 1.0
 
@@ -151,111 +147,114 @@ has the release's flow, with an empty HOME (11 min 11 s). Against release
 * `make signoff` collects the hand-off again after sign-off, so that its
   manifest sets sign-off's slack beside the written SDC's.
 
-## Release 1.4 candidate
+## Release 1.4
 
-Release 1.4 has not gone out. Its candidate run, `release_15`, cloned commit
-`2200890` into an empty folder beside the locked project files, linked
+Release 1.4 is commit `bc18933`. Its run, `release_16`, cloned the
+repository into an empty folder beside the locked project files, linked
 `build/` to an empty folder and ran `make signoff` once at the pinned thread
-counts, from 05:44 to 08:46, with trials beside it. It gave SIGNOFF PASS
-at both levels, but the flat clock report failed, so `make signoff` ended
-with status 2 and the build is not a release (`runs/release_15.rst`).
+counts, from 09:31 to 12:26, with bank trials beside it. Nothing was
+stopped, rerun or run by hand, and `make signoff` ended with status 0
+(`runs/release_16.rst`, excerpts in `runs/excerpts/`).
 
 | level | verdict | passed | not applicable |
 |---|---|---|---|
 | `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
 | `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
 
-Own scripts: `own-checks: 4 passed, 1 failed`. Flat timing passed in both
-modes at SS and FF, and the `clk` skew through both levels was 102.7 ps
-against 100 ps. The scan flush passed 46 of 46 chains, with the SLVT clock gate model and the delay cells, and the four-state check 2 of 2 runs. The repair after routing had cut a `share_clk` leaf
-with a twin beside the driver and a buffer at the one far flop, which put
-`u_registers.share_shift[0]` 26 ps after every other sink. Commit `6a9c805`
-puts the twin at the far group instead. From `release_15`'s routed top
-(trial `top_hold_4`) the flat skew was 74.9 ps, and sign-off's slack and
-clocks passed. That commit has not yet had its own `make signoff`.
+The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`,
+the scan flush 46 of 46 chains (with the SLVT clock gate model and the delay
+cells) and the four-state check 2 of 2 runs. The bank's databases are
+`release_15`'s byte for byte, and the top's are `release_15`'s to routing
+and `top_hold_4`'s from the repair after routing on.
 
-The candidate met the job's cost targets against release 1.3 (hold buffers
+The candidate before it, `release_15` (commit `2200890`), gave SIGNOFF PASS
+at both levels, but its flat `clk` skew read 102.7 ps against 100 ps, so it
+is not a release: the repair after routing had cut a `share_clk` leaf with a
+twin beside the driver and a buffer at the one far flop, which put
+`u_registers.share_shift[0]` 26 ps after every other sink. Commit `6a9c805`
+puts the twin at the far group instead (`top_hold_4`).
+
+Release 1.4 met the job's cost targets against release 1.3 (hold buffers
 counted by query, `hold_census_1` and `hold_census_2`; power at sign-off's
 workload activity):
 
-| figure | limit | release 1.3 (`release_12`) | candidate (`release_15`) | `top_hold_4` (top only) |
+| figure | limit | release 1.3 (`release_12`) | candidate (`release_15`) | release 1.4 (`release_16`) |
 |---|---|---|---|---|
-| hold buffers, bank (each) | at most 2,477 | 4,955 (BUFx2) | 627 (533 HB4xp67, 94 BUFx2) | same bank |
+| hold buffers, bank (each) | at most 2,477 | 4,955 (BUFx2) | 627 (533 HB4xp67, 94 BUFx2) | same as `release_15` |
 | hold buffers, spine | at most 2,696 | 5,393 (BUFx2) | 1,865 (HB4xp67) | 1,862 |
 | hold buffers, chip | | 25,213 | 4,373 | 4,370 |
-| bank cells, cell area, utilisation | area below 3,615.2 um2, 53% +- 3 | 25,391, 3,615.2 um2, 53.0% | 21,059, 3,314.3 um2, 51.9% | same bank |
-| top cells, cell area | area below 5,432.2 um2 | 32,900, 5,432.2 um2 | 29,350, 5,225.9 um2 | 5,224.1 um2 (stage figure) |
-| sign-off power, bank | below 55.8 mW | 55.8 mW | 55.64 mW | not run |
-| sign-off power, top (clock) | below 248.1 mW | 248.1 mW (4.65 mW) | 247.01 mW (4.60 mW) | not run |
-| bank setup, hold at FF | 0 | +15.2 ps, +6.2 ps | +15.4 ps, +7.5 ps | same bank |
+| bank cells, cell area, utilisation | area below 3,615.2 um2, 53% +- 3 | 25,391, 3,615.2 um2, 53.0% | 21,059, 3,314.3 um2, 51.9% | same as `release_15` |
+| top cells, cell area | area below 5,432.2 um2 | 32,900, 5,432.2 um2 | 29,350, 5,225.9 um2 | 29,342, 5,225.1 um2 |
+| sign-off power, bank | below 55.8 mW | 55.8 mW | 55.64 mW | 55.64 mW |
+| sign-off power, top (clock) | below 248.1 mW | 248.1 mW (4.65 mW) | 247.01 mW (4.60 mW) | 247.00 mW (4.59 mW) |
+| bank setup, hold at FF | 0 | +15.2 ps, +6.2 ps | +15.4 ps, +7.5 ps | same as `release_15` |
 | top setup, hold at FF (both modes), hold at SS | 0 | +6.6, +3.4, +26.6 ps | +5.9, +3.1, +20.0 ps | +7.8, +7.1, +23.0 ps |
-| flat setup SS, hold SS and FF | 0 | +6.6, +26.6, +3.4 ps | +5.9, +20.0, +3.1 ps | not run |
-| flat shift hold SS and FF | 0 | +38.4, +4.3 ps | +33.1, +6.8 ps | not run |
+| flat setup SS, hold SS and FF | 0 | +6.6, +26.6, +3.4 ps | +5.9, +20.0, +3.1 ps | +7.8, +23.0, +4.7 ps |
+| flat shift hold SS and FF | 0 | +38.4, +4.3 ps | +33.1, +6.8 ps | +33.7, +4.7 ps |
 | flat `clk` insertion and skew | 600 ps, 100 ps | 545.2 ps, 94.2 ps | 576.2 ps, 102.7 ps (fail) | 549.1 ps, 74.9 ps |
-| flat `lite_clk` insertion and skew | 600 ps, 100 ps | 568.0 ps, 35.0 ps | 551.6 ps, 4.3 ps | not run |
-| bank clock skew, insertion | plan about 250 ps | 41.0 ps, 261.6 ps | 41.7 ps, 257.4 ps | same bank |
-| port skew, bank and top | 50 ps | 23.3 ps, 37.1 ps | 19.9 ps, 34.3 ps | top 35.0 ps |
-| clock pin slew, bank and top | 60 ps | 43.3 ps, 52.1 ps | 35.6 ps, 53.3 ps | top 51.5 ps |
-| static IR drop, bank and top | 1.0%, 2.0% | 0.73%, 1.10% | 0.73%, 0.98% | not run |
+| flat `lite_clk` insertion and skew | 600 ps, 100 ps | 568.0 ps, 35.0 ps | 551.6 ps, 4.3 ps | 549.5 ps, 4.5 ps |
+| bank clock skew, insertion | plan about 250 ps | 41.0 ps, 261.6 ps | 41.7 ps, 257.4 ps | same as `release_15` |
+| port skew, bank and top | 50 ps | 23.3 ps, 37.1 ps | 19.9 ps, 34.3 ps | 19.9 ps, 35.0 ps |
+| clock pin slew, bank and top | 60 ps | 43.3 ps, 52.1 ps | 35.6 ps, 53.3 ps | 35.6 ps, 51.5 ps |
+| static IR drop, bank and top | 1.0%, 2.0% | 0.73%, 1.10% | 0.73%, 0.98% | 0.73%, 0.98% |
 
-Figures worse than release 1.3's in the candidate, with their causes:
+Figures worse than release 1.3's in release 1.4, with their causes:
 
-* Top setup at SS (+5.9 against +6.6 ps) and flat setup: the `rst_n` paths
-  into `lite_clk` registers (finding S), whose cells are all SLVT.
-* Top hold at FF (+3.1 against +3.4 ps) and at SS (+20.0 against +26.6 ps):
-  the hold repair works to smaller margins. `top_hold_4` reads +7.1 ps at FF.
-* Flat `clk` skew and insertion, and top clock pin slew (53.3 against
-  52.1 ps): the `share_clk` cut above, mended in `6a9c805`.
-* Bank clock skew (41.7 against 41.0 ps) and flat shift hold at SS (+33.1
-  against +38.4 ps): within the noise of a different placement of the
-  repairs' cells. These were not traced further.
+* Top and flat hold at SS (+23.0 against +26.6 ps) and flat shift hold at
+  SS (+33.7 against +38.4 ps): the hold repair works to smaller margins. At
+  FF, where hold binds, all three are better than release 1.3's.
+* Flat `clk` insertion (549.1 against 545.2 ps), inside its 600 ps: the
+  latest sink moved with the repair's leaf twins and clock drivers; not
+  traced further.
+* Bank clock skew (41.7 against 41.0 ps): within the noise of a different
+  placement of the repairs' cells. Not traced further.
 
 ## Targets and measured results
 
 Figures of the release runs `release_3` (release 1.0), `release_5`
-(release 1.1), `release_6` (release 1.2) and `release_12` (release 1.3),
-each from its sign-off and own scripts. "Same" repeats the figure of the column before it. Slack is at the slow
+(release 1.1), `release_6` (release 1.2), `release_12` (release 1.3) and
+`release_16` (release 1.4), each from its sign-off and own scripts. "Same" repeats the figure of the column before it. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at the
 fast corner, both on extracted parasitics. Flat timing and the flat clock
 report are the project's own scripts on both levels' netlists and SPEF as
 sign-off exported them, with the port budgets at the registers that the
-top's sign-off chose. The state column is that of `release_12`.
+top's sign-off chose. The state column is that of `release_16`.
 
-| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | release 1.3 (`release_12`) | state |
-|---|---|---|---|---|---|---|
-| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | same | met |
-| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | same | met |
-| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | same | met |
-| latency spread across banks | 0 | 0 | 0 | same | same | met |
-| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | same | met |
-| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | same | met |
-| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | same | met |
-| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | same | met |
-| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | same | met |
-| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | +15.2 ps, +6.2 ps | met |
-| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | +6.6 ps | met |
-| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | +3.4 ps at FF (both modes), +26.6 ps at SS | met |
-| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | setup +6.6 ps; hold +26.6 ps SS, +3.4 ps FF; shift hold +38.4 ps SS, +4.3 ps FF | met |
-| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | 545.2 ps | met |
-| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | 94.2 ps (451.0 to 545.2 ps) | met |
-| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | 568.0 ps, 35.0 ps | met |
-| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | 261.6 ps, 41.0 ps | met |
-| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | 43.3 ps bank, 52.1 ps top | met |
-| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | 23.3 ps bank, 37.1 ps top | met |
-| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | same | met |
-| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 1.10% top at 248.1 mW | met |
-| DRC and LVS | clean | clean at both levels | clean at both levels | same | same | met |
-| router markers | none | none at either level | none at either level | same | same | met |
-| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | same | met |
-| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | 53.0% | met |
-| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | 8.6% bank, 5.0% spine | met |
-| SRAM macros | 38 | 38 | 38 | same | 38 | met |
-| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | same | met |
-| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | same | met |
-| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | same | met |
-| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | 46 of 46 | met |
-| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | 13 of 13 in both runs | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | PASS and PASS | met |
+| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | release 1.3 (`release_12`) | release 1.4 (`release_16`) | state |
+|---|---|---|---|---|---|---|---|
+| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | same | same | met |
+| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | same | same | met |
+| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | same | same | met |
+| latency spread across banks | 0 | 0 | 0 | same | same | same | met |
+| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | same | same | met |
+| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | same | same | met |
+| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | same | same | met |
+| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | same | same | met |
+| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | same | same | met |
+| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | +15.2 ps, +6.2 ps | +15.4 ps, +7.5 ps | met |
+| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | +6.6 ps | +7.8 ps | met |
+| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | +3.4 ps at FF (both modes), +26.6 ps at SS | +7.1 ps at FF (both modes), +23.0 ps at SS | met |
+| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | setup +6.6 ps; hold +26.6 ps SS, +3.4 ps FF; shift hold +38.4 ps SS, +4.3 ps FF | setup +7.8 ps; hold +23.0 ps SS, +4.7 ps FF; shift hold +33.7 ps SS, +4.7 ps FF | met |
+| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | 545.2 ps | 549.1 ps | met |
+| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | 94.2 ps (451.0 to 545.2 ps) | 74.9 ps (474.2 to 549.1 ps) | met |
+| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | 568.0 ps, 35.0 ps | 549.5 ps, 4.5 ps | met |
+| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | 261.6 ps, 41.0 ps | 257.4 ps, 41.7 ps | met |
+| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | 43.3 ps bank, 52.1 ps top | 35.6 ps bank, 51.5 ps top | met |
+| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | 23.3 ps bank, 37.1 ps top | 19.9 ps bank, 35.0 ps top | met |
+| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | same | same | met |
+| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 1.10% top at 248.1 mW | 0.73% bank, 0.98% top at 247.0 mW | met |
+| DRC and LVS | clean | clean at both levels | clean at both levels | same | same | same | met |
+| router markers | none | none at either level | none at either level | same | same | same | met |
+| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | same | same | met |
+| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | 53.0% | 51.9% | met |
+| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | 8.6% bank, 5.0% spine | 10.1% bank, 5.5% spine | met |
+| SRAM macros | 38 | 38 | 38 | same | 38 | same | met |
+| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | same | same | met |
+| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | same | same | met |
+| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | same | same | met |
+| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | 46 of 46 | 46 of 46 | met |
+| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | 13 of 13 in both runs | 13 of 13 in both runs | met |
+| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | PASS and PASS | PASS and PASS | met |
 
 ## Size
 
@@ -269,20 +268,20 @@ The requirements estimate about 112,000 placed cells, 24,000 a bank and
 | `cgn_top` (spine) | 22,490 | 25,295 [25,297] | 29,786 (2,184 hold buffers) [29,807, 2,104] | 32,877 (39 hold buffers at global route by the log's count, 434 after routing) [32,610] |
 | total | 99,106 | 101,579 [101,581] | 130,358 [131,039] | 134,441 [135,034] |
 
-The release 1.4 candidate `release_15` has the same synthesis and placement
-counts and far fewer hold buffers: 20,826 bank cells after the tree stage
-and 21,059 routed, 28,184 spine cells after the tree stage and 29,350
-routed, 113,586 on the chip. Hold buffers by the endpoint that they serve,
+Release 1.4 (`release_16`) has the same synthesis and placement counts and
+far fewer hold buffers: 20,826 bank cells after the tree stage and 21,059
+routed, 28,184 spine cells after the tree stage and 29,342 routed, 113,578
+on the chip. Hold buffers by the endpoint that they serve,
 counted by query in the final databases (`hold_census_1`,
-`hold_census_2`):
+`hold_census_2`, and for `release_16`'s spine `runs/release_16.rst`):
 
-| class | bank, `release_12` | bank, `release_15` | spine, `release_12` | spine, `release_15` |
+| class | bank, `release_12` | bank, `release_16` | spine, `release_12` | spine, `release_16` |
 |---|---|---|---|---|
-| scan step | 3,922 | 205 | 2,467 | 453 |
+| scan step | 3,922 | 205 | 2,467 | 452 |
 | SRAM input | 324 | 143 | 424 | 377 |
-| register to register | 276 | 105 | 585 | 320 |
-| port path | 433 | 174 | 1,917 | 715 |
-| all | 4,955 (361.4 um2) | 627 (61.3 um2) | 5,393 (393.2 um2) | 1,865 (190.3 um2) |
+| register to register | 276 | 105 | 585 | 319 |
+| port path | 433 | 174 | 1,917 | 714 |
+| all | 4,955 (361.4 um2) | 627 (61.3 um2) | 5,393 (393.2 um2) | 1,862 (190.0 um2) |
 
 Before the tree the bank is below its estimate and the spine above it: the
 32-entry completion buffer alone is about 6,500 cells, and the spine carries
@@ -292,15 +291,15 @@ tree and the hold repair add the rest.
 
 ## Clock cost at the top
 
-| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` | `release_15` |
-|---|---|---|---|---|---|---|
-| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 | not counted |
-| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 | not counted |
-| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 | not counted |
-| hold buffers: tree stage, global route, after routing (stage logs) | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 | |
-| hold buffers in the database after the tree stage, global route and routing (by query) | | | | | 2,682, 4,776, 5,393 | 1,108, 1,684, 1,865 |
-| hold buffers by class: scan step, SRAM input, register, port | | | | | 2,467, 424, 585, 1,917 | 453, 377, 320, 715 |
-| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW | 4.60 mW |
+| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` | `release_15` | `release_16` |
+|---|---|---|---|---|---|---|---|
+| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 | not counted | 12 |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 | not counted | 1,171 |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 | not counted | not counted |
+| hold buffers: tree stage, global route, after routing (stage logs) | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 | | |
+| hold buffers in the database after the tree stage, global route and routing (by query) | | | | | 2,682, 4,776, 5,393 | 1,108, 1,684, 1,865 | 1,108, 1,684, 1,862 |
+| hold buffers by class: scan step, SRAM input, register, port | | | | | 2,467, 424, 585, 1,917 | 453, 377, 320, 715 | 452, 377, 319, 714 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW | 4.60 mW | 4.59 mW |
 
 The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
@@ -321,8 +320,7 @@ network, at its activity.
 
 ## Landed and open
 
-On `main` since release 1.3, each with its run record in `runs/`. Every
-item but the last was built in `release_15`:
+In release 1.4 since release 1.3, each with its run record in `runs/`:
 
 * A census of the hold buffers by the endpoint that each serves, with
   area, stage and share of sign-off's power (`scripts/hold_census.py`), and
@@ -356,7 +354,25 @@ item but the last was built in `release_15`:
   SLVT twin and as many BUFx4 as their span allows (`top_hold_2`).
 * The repair after routing puts a clock leaf's twin driver at the far
   group's centre, so the group needs no buffer of its own (`top_hold_4`,
-  `6a9c805`). Not yet in a `make signoff`.
+  `6a9c805`).
+
+Trials since release 1.4, on the branch `sram-trim` and not in the flow
+on `main`:
+
+* `bank_sram_1`: the bank's SRAM trunks with the first buffer kept at
+  BUFx12 and the trim made by the last delay buffer's size. The late groups
+  stayed late (278 to 286 ps at SS against `g_map[4..7]`'s 247 to 250 ps),
+  so the sized-down first buffer was not their cause (finding P's cause is
+  withdrawn): it is `g_map[4..7]` that routes 33 ps earlier than its
+  estimate. The SRAM inputs' hold cells are put in at the tree stage, on
+  the estimate.
+* `bank_sram_2`: `g_map[0..3]` and `u_bitmap`, whose inputs keep 68 ps of
+  setup or more, aimed 30 ps before the flops' mean at the tree stage. The
+  SRAM inputs' hold cells went from 143 to 69 and the bank's from 627 to
+  544, and sign-off's slack, clocks and power passed (setup +22.1 ps, hold
+  +8.5 ps at FF, clock skew 42.6 ps, 55.65 mW). The rest of sign-off, the
+  top and flat timing were not run on it, so it waits for the next
+  release's `make signoff`.
 
 In release 1.3 since release 1.2, each with its run record in `runs/`:
 
@@ -455,21 +471,24 @@ In release 1.1 since release 1.0:
 
 Open:
 
-* Thin margins in `release_15`: top hold at FF passes by 3.1 ps and setup
-  by 5.9 ps (`top_hold_4`: 7.1 and 7.8 ps), and the `rst_n` paths into
-  `lite_clk` registers set the setup figure. A top scan step that the
+* Thin margins in `release_16`: top hold at FF passes by 7.1 ps, flat hold
+  at FF by 4.7 ps and setup by 7.8 ps. A top scan step that the
   reroute after the repair moves as far as release 1.3's worst endpoint
   (8.6 ps) keeps 1.4 ps (finding AC).
-* The late SRAM groups (`g_map[0..3]`, `u_bitmap`) are clocked 30 to 40 ps
-  after `g_map[4..7]` once routed and carry nearly all of the SRAM inputs'
-  hold cells. An earlier target for them would leave at least 51 ps of
-  setup and not widen the flat window (floorplan note); it is not built.
+* The SRAM groups `g_map[0..3]` and `u_bitmap` are clocked 30 to 40 ps
+  after `g_map[4..7]` once routed in release 1.4 and carry nearly all of the
+  SRAM inputs' hold cells. The earlier target for them is built and
+  measured at the bank in `bank_sram_2` (above) but is not in a release.
 * The repair after routing still routes every signal net again. Routing
   only the changed nets, with the kept wires copied from the routed
   database, routed the top clean in 16:51 at four threads (`top_eco_6`),
   but ended 2.1 ps short of hold at FF at one register behind a split clock
   leaf, with no full reroute of the same repair to compare, so it is not in
-  the flow.
+  the flow. The same change on release 1.4's repair, from `release_16`'s
+  routed top (`top_eco_7`, branch `eco-route-2`), routed 380 of 30,199 nets
+  with no violation, and the stage's own figures read setup +11 ps and hold
+  +6 ps at FF, against +6 and +7 ps for `release_16`'s full reroute. Its
+  sign-off was not run, so it is not recorded as a comparison.
 * The flow's shift-mode sessions read the kit's clock gate models, which
   time CLK to GCLK only under a condition on the enables, so a shift-mode
   session times 2,871 of the bank's 8,899 hold checks (`hold_census_1`).
@@ -484,11 +503,11 @@ Open:
   so a build of it whose repair swaps one in stops in the scan flush, as
   `release_11` did. The step that swaps a clock gate to SLVT came with
   release 1.3's flow (`top_eco_5`), and release 1.4 carries the model.
-* Repeatable builds are shown for the bank and the top's placement, not yet
-  for a whole top. `release_14` and `release_15` wrote the same bank
-  databases byte for byte from synthesis to the final one, and the same
-  views, and the same top databases to the tree stage, where `release_14`
-  was stopped.
+* Repeatable builds: `release_14`, `release_15` and `release_16` wrote the
+  same bank databases and views byte for byte, and `release_16` wrote
+  `release_15`'s top databases to the routed one and `top_hold_4`'s from the
+  repair after routing on. No two full builds of one commit have been
+  compared from synthesis to the final top.
 * Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8,
   and `alloc` fails its rate floor of 0.5 there (about 0.4 a cycle), in
   the depth runner, not the bench list; the inbound pipe's lookup index is
