@@ -163,7 +163,9 @@ stopped, rerun or run by hand, and `make signoff` ended with status 0
 
 The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`,
 the scan flush 46 of 46 chains (with the SLVT clock gate model and the delay
-cells) and the four-state check 2 of 2 runs. The bank's databases are
+cells) and the four-state check 2 of 2 runs. `.ci/run` passed (`make ci`, 4 of 4)
+in a fresh clone of `5f82644`, which has the release's flow, with an empty
+HOME. The bank's databases are
 `release_15`'s byte for byte, and the top's are `release_15`'s to routing
 and `top_hold_4`'s from the repair after routing on.
 
@@ -486,9 +488,10 @@ Open:
   leaf, with no full reroute of the same repair to compare, so it is not in
   the flow. The same change on release 1.4's repair, from `release_16`'s
   routed top (`top_eco_7`, branch `eco-route-2`), routed 380 of 30,199 nets
-  with no violation, and the stage's own figures read setup +11 ps and hold
-  +6 ps at FF, against +6 and +7 ps for `release_16`'s full reroute. Its
-  sign-off was not run, so it is not recorded as a comparison.
+  with no violation in 5:34 against 16:54, and sign-off's slack and clocks
+  passed: setup +9.7 ps and hold +5.5 ps at FF, against `release_16`'s
+  +7.8 and +7.1 ps. The rest of sign-off and flat timing were not run on
+  it, so it is not in the flow.
 * The flow's shift-mode sessions read the kit's clock gate models, which
   time CLK to GCLK only under a condition on the enables, so a shift-mode
   session times 2,871 of the bank's 8,899 hold checks (`hold_census_1`).
