@@ -159,6 +159,11 @@ set sram_repeater_pitch 90
 # The first buffer of each trunk loads the port net, which every register shares, so it is
 # the smaller BUFx12. The last delay buffer ahead of it takes one of the trim sizes.
 set sram_port_buffer BUFx12_ASAP7_75t_L
+# Groups whose inputs have setup to spare are aimed that much before the flops' mean, which
+# their write data and address need as hold. At sign-off (bank_sram_1, SS) the inputs of
+# g_map[0..3] kept 68 to 132 ps of setup and u_bitmap's 168 ps, and g_map[4..7]'s only 17 ps,
+# so the first two are aimed 30 ps early and g_map[4..7] at the mean.
+set sram_group_lead {{g_map\[[0-3]\]\.*} 30 {u_bitmap\.*} 30}
 set sram_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_trunk_buffer BUFx16f_ASAP7_75t_L
 set sram_pin_buffer BUFx12_ASAP7_75t_L
@@ -182,7 +187,7 @@ proc sram_group_latency {pins} {
 
 proc complete_clock_tree {} {
     global sram_clock_pins sram_group_span sram_repeater_pitch
-    global sram_port_buffer sram_delay_sizes sram_trunk_buffer sram_pin_buffer
+    global sram_port_buffer sram_delay_sizes sram_group_lead sram_trunk_buffer sram_pin_buffer
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
@@ -281,8 +286,16 @@ proc complete_clock_tree {} {
     puts "SRAM target latency with the trunks [format %.1f $target] ps"
     foreach trunk $trunks {
         lassign $trunk label first members
+        set lead 0
+        foreach {pattern value} $sram_group_lead {
+            if {[regexp "^$pattern" [[[lindex $members 0] getInst] getName]]} {
+                set lead $value
+            }
+        }
+        set group_target [expr {$target - $lead}]
+        puts [format "SRAM group %s: target %.1f ps (%.0f ps lead)" $label $group_target $lead]
         estimate_parasitics -placement
-        set shortfall [expr {$target - [sram_group_latency $members]}]
+        set shortfall [expr {$group_target - [sram_group_latency $members]}]
         puts [format "SRAM group %s: %+.1f ps from the target" $label [expr {-$shortfall}]]
         set input [$first findITerm A]
         set count 0
@@ -297,7 +310,7 @@ proc complete_clock_tree {} {
             set input [$last findITerm A]
             incr count
             estimate_parasitics -placement
-            set next [expr {$target - [sram_group_latency $members]}]
+            set next [expr {$group_target - [sram_group_latency $members]}]
             if {$shortfall - $next < 1} {
                 set shortfall $next
                 break
@@ -314,7 +327,7 @@ proc complete_clock_tree {} {
             foreach master $sram_delay_sizes {
                 $last swapMaster [[ord::get_db] findMaster $master]
                 estimate_parasitics -placement
-                set error [expr {abs($target - [sram_group_latency $members])}]
+                set error [expr {abs($group_target - [sram_group_latency $members])}]
                 if {$error < $best_error} {
                     set best [$last getMaster]
                     set best_error $error
@@ -329,7 +342,7 @@ proc complete_clock_tree {} {
             $load disconnect
             $load connect $source
             estimate_parasitics -placement
-            set error [expr {abs($target - [sram_group_latency $members])}]
+            set error [expr {abs($group_target - [sram_group_latency $members])}]
             if {$error < $best_error} {
                 [$last findITerm A] disconnect
                 odb::dbInst_destroy $last
