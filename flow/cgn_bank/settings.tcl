@@ -288,7 +288,9 @@ proc complete_clock_tree {} {
         lassign $trunk label first members
         set lead 0
         foreach {pattern value} $sram_group_lead {
-            if {[regexp "^$pattern" [[[lindex $members 0] getInst] getName]]} {
+            # The database escapes the brackets of an instance name.
+            set name [string map {\\ ""} [[[lindex $members 0] getInst] getName]]
+            if {[regexp "^$pattern" $name]} {
                 set lead $value
             }
         }
