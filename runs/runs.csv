@@ -91,3 +91,4 @@ release_16,2026-12-28,bc18933,cgn_top,6_final (SIGNOFF PASS; make signoff status
 bank_sram_1,2026-12-28,1ce0a45,cgn_bank,6_final (sign-off slack clocks and power only),0.017,0.000,0.008,0,0,3318.8,21091,51.9,"SRAM trunks with the first buffer kept at BUFx12: the late groups stayed late, so finding P's cause is withdrawn; 648 hold cells, skew 36.3 ps."
 bank_sram_2,2026-12-28,655b094,cgn_bank,6_final (sign-off slack clocks and power only),0.022,0.000,0.009,0,0,3308.2,20985,51.9,"g_map[0..3] and u_bitmap aimed 30 ps before the flops' mean: SRAM input hold cells 143 to 69, bank 627 to 544; setup +22.1 ps, hold +8.5 ps, 55.65 mW; not in the flow."
 top_eco_7,2026-12-28,520cfca,cgn_top,6_final (sign-off slack and clocks only),0.010,0.000,0.006,0,0,5224.1,29319,81.1,"Only the 380 nets that release 1.4's repair changed routed again, from release_16's routed top: clean in 5:34 against 16:54; sign-off setup +9.7 ps and hold +5.5 ps at FF against +7.8 and +7.1 ps; not in the flow."
+bank_eco_1,2026-12-28,34fdba6,cgn_bank,6_final (sign-off slack clocks power DRC and LVS only),0.019,0.000,0.008,0,0,3308.2,20985,51.9,"The merged flow's changed-nets route on bank_sram_2's routed bank: 14 of 21,826 nets, clean in 3:58 against 14:56; setup +19.1 ps and hold +8.1 ps at FF against +22.1 and +8.5 ps; release_17's bank matched it byte for byte."
