@@ -195,15 +195,17 @@ $(TOP)/5_route.odb: $(TOP)/.stamps/5_route
 	@grep "^ROUTER_VIOLATIONS" $(TOP)/logs/5_route.log
 
 # REPAIR AFTER ROUTING
-# Every signal wire is routed again after the repair, which moved hold by up to 8 ps: with a
+# The repair once routed every signal wire again, which moved hold by up to 8 ps: with a
 # margin of 8 ps, a trial on release_4's routed database ended at +1 ps (func) and -0.0 ps
 # (shift) at FF on the repair's own extraction, so the margin is 12 ps. The same trial left one
 # clock pin at 64.0 ps at the slow corner and 60.07 ps at sign-off's typical one, against 60 ps:
 # where the wire sets the slew, the corners differ little. At a target of 60 ps its driver went
 # to SLVT, and after routing again it read 62.6 ps at SS and 60.26 ps at TT, so the clock pins
 # are held to 56 ps at the slow corner, and a leaf still over it is halved. Scan steps keep 10 ps:
-# in release_12 two of them ended under 10 ps from 12.
-TOP_ECO_SETTINGS := HOLD_MARGIN=12 SCAN_HOLD_MARGIN=10 SETUP_TARGET=10 CLOCK_SLEW_TARGET=56
+# in release_12 two of them ended under 10 ps from 12. Data pins are held to 280 ps, 12% under
+# sign-off's 320 ps limit, which reads them about 6% slower than this stage.
+TOP_ECO_SETTINGS := HOLD_MARGIN=12 SCAN_HOLD_MARGIN=10 SETUP_TARGET=10 CLOCK_SLEW_TARGET=56 \
+	DATA_SLEW_TARGET=280
 .PHONY: eco-top
 eco-top: $(TOP)/5_2_eco.odb
 

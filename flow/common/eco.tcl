@@ -327,6 +327,86 @@ foreach entry $cut_nets {
     cut_clock_net [lindex $entry 0] 0
 }
 
+# DATA PIN SLEW
+# Sign-off's extraction reads data pin slews about 6% above this stage's. In release_17 a BUFx10
+# driving 85 loads read 313 ps here and 330 ps at sign-off against its 320 ps limit. A signal
+# net over the target gets a twin of its buffer driver at the centre of the half of its loads
+# away from the driver, fed from the driver's own input, so that no level is added.
+proc twin_data_driver {db_net iterms location} {
+    set block [ord::get_db_block]
+    set inst [[$db_net getFirstOutput] getInst]
+    set index 0
+    while {[$block findInst eco_slew_twin$index] ne "NULL"} {
+        incr index
+    }
+    set name eco_slew_twin$index
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    lassign $location x y
+    $twin setOrient [$inst getOrient]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$twin findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+set data_slew_twins 0
+if {[info exists ::env(DATA_SLEW_TARGET)]} {
+    set data_slew_target $::env(DATA_SLEW_TARGET)
+    set slow_data_nets [dict create]
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin slew_max] > $data_slew_target} {
+                dict set slow_data_nets [$db_net getName] $db_net
+                break
+            }
+        }
+    }
+    dict for {name db_net} $slow_data_nets {
+        set driver [$db_net getFirstOutput]
+        set driver_master [[[$driver getInst] getMaster] getName]
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {![string match BUF* $driver_master] || [llength $loads] < 4} {
+            puts "DATA_SLEW left $name: driver $driver_master, [llength $loads] loads"
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -real -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
+        set far $high
+        if {abs([lindex $low 0 $axis] - $origin) > abs([lindex $high end $axis] - $origin)} {
+            set far $low
+        }
+        set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        twin_data_driver $db_net [lmap load $far {lindex $load 2}] [list $far_x $far_y]
+        incr data_slew_twins
+        puts "DATA_SLEW twin $name: $driver_master, [llength $far] of [llength $loads] loads"
+    }
+    puts "DATA_SLEW [dict size $slow_data_nets] nets over [format %.0f $data_slew_target] ps, $data_slew_twins twins"
+}
+
 # After the clock drivers changed, the incremental update once read a setup slack of -1,136 ps
 # that a full update did not, so every delay is computed again, the changed clock nets with
 # their placement estimates.
