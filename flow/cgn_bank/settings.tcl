@@ -157,14 +157,9 @@ proc shape_clock_tree {} {
 set sram_group_span {30 90}
 set sram_repeater_pitch 90
 # The first buffer of each trunk loads the port net, which every register shares, so it is
-# the smaller BUFx12. The last delay buffer ahead of it takes one of the trim sizes.
+# the smaller BUFx12.
 set sram_port_buffer BUFx12_ASAP7_75t_L
-# Groups whose inputs have setup to spare are aimed that much before the flops' mean, which
-# their write data and address need as hold. At sign-off (bank_sram_1, SS) the inputs of
-# g_map[0..3] kept 68 to 132 ps of setup and u_bitmap's 168 ps, and g_map[4..7]'s only 17 ps,
-# so the first two are aimed 30 ps early and g_map[4..7] at the mean.
-set sram_group_lead {{g_map\[[0-3]\]\.*} 30 {u_bitmap\.*} 30}
-set sram_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_port_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set sram_trunk_buffer BUFx16f_ASAP7_75t_L
 set sram_pin_buffer BUFx12_ASAP7_75t_L
 
@@ -187,7 +182,7 @@ proc sram_group_latency {pins} {
 
 proc complete_clock_tree {} {
     global sram_clock_pins sram_group_span sram_repeater_pitch
-    global sram_port_buffer sram_delay_sizes sram_group_lead sram_trunk_buffer sram_pin_buffer
+    global sram_port_buffer sram_port_sizes sram_trunk_buffer sram_pin_buffer
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
@@ -275,93 +270,63 @@ proc complete_clock_tree {} {
 
     # GROUP DELAY
     # Delay buffers go in ahead of each trunk, beside the port, as long as the group's mean
-    # stays no more than 5 ps after the flops' mean. The rest is made up by the size of the last
-    # delay buffer, or by taking it out again. The first trunk buffer keeps its size: sized down
-    # to BUFx4 to trim a group, it drove up to 90 um of trunk, and once routed those groups came
-    # 30 to 40 ps after the rest, which cost their inputs most of the SRAMs' hold cells. A delay
-    # buffer drives only the few microns to the next one, so its estimate holds. The trunks load
-    # the port net, so the target is taken again.
+    # stays no more than 5 ps after the flops' mean. One that goes past it is taken out again,
+    # and the rest is made up by sizing the first trunk buffer down. The trunks load the port
+    # net, so the target is taken again.
     estimate_parasitics -placement
     set target [flop_mean clk]
     puts "SRAM target latency with the trunks [format %.1f $target] ps"
     foreach trunk $trunks {
         lassign $trunk label first members
-        set lead 0
-        foreach {pattern value} $sram_group_lead {
-            # The database escapes the brackets of an instance name.
-            set name [string map {\\ ""} [[[lindex $members 0] getInst] getName]]
-            if {[regexp "^$pattern" $name]} {
-                set lead $value
-            }
-        }
-        set group_target [expr {$target - $lead}]
-        puts [format "SRAM group %s: target %.1f ps (%.0f ps lead)" $label $group_target $lead]
         estimate_parasitics -placement
-        set shortfall [expr {$group_target - [sram_group_latency $members]}]
+        set shortfall [expr {$target - [sram_group_latency $members]}]
         puts [format "SRAM group %s: %+.1f ps from the target" $label [expr {-$shortfall}]]
         set input [$first findITerm A]
         set count 0
-        set last ""
         while {$shortfall > 5 && $count < 12} {
             set location [$first getLocation]
             set output [add_clock_buffer ${label}_delay$count BUFx4_ASAP7_75t_L \
                 [lindex $location 0] [lindex $location 1] [$input getNet]]
-            set last [$block findInst ${label}_delay$count]
+            set inst [$block findInst ${label}_delay$count]
             $input disconnect
             $input connect $output
-            set input [$last findITerm A]
+            set input [$inst findITerm A]
             incr count
             estimate_parasitics -placement
-            set next [expr {$group_target - [sram_group_latency $members]}]
+            set next [expr {$target - [sram_group_latency $members]}]
             if {$shortfall - $next < 1} {
                 set shortfall $next
+                break
+            }
+            if {$next < -5} {
+                set output [[$inst findITerm Y] getNet]
+                set load [lindex [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]] 0]
+                $load disconnect
+                $load connect [$input getNet]
+                $input disconnect
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr count -1
                 break
             }
             set shortfall $next
         }
 
-        # TRIM
-        # The last delay buffer is sized, or taken out, to the smallest error.
-        set trim none
-        if {$last ne ""} {
-            set best [$last getMaster]
-            set best_error [expr {abs($shortfall)}]
-            foreach master $sram_delay_sizes {
-                $last swapMaster [[ord::get_db] findMaster $master]
-                estimate_parasitics -placement
-                set error [expr {abs($group_target - [sram_group_latency $members])}]
-                if {$error < $best_error} {
-                    set best [$last getMaster]
-                    set best_error $error
-                }
-            }
-            $last swapMaster $best
-            set trim [$best getName]
-            # Without the last delay buffer
-            set output [[$last findITerm Y] getNet]
-            set source [[$last findITerm A] getNet]
-            set load [lindex [lsearch -all -inline -not [$output getITerms] [$last findITerm Y]] 0]
-            $load disconnect
-            $load connect $source
+        # SIZING
+        set best [$first getMaster]
+        set best_error [expr {abs($shortfall)}]
+        foreach master $sram_port_sizes {
+            $first swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
-            set error [expr {abs($group_target - [sram_group_latency $members])}]
+            set error [expr {abs($target - [sram_group_latency $members])}]
             if {$error < $best_error} {
-                [$last findITerm A] disconnect
-                odb::dbInst_destroy $last
-                odb::dbNet_destroy $output
-                incr count -1
+                set best [$first getMaster]
                 set best_error $error
-                set trim none
-            } else {
-                $load disconnect
-                $load connect $output
             }
-        } else {
-            set best_error [expr {abs($shortfall)}]
         }
-        estimate_parasitics -placement
-        puts [format "SRAM group %s: %d SRAMs, %d delay buffers, last %s, %s first, %.1f ps off" \
-            $label [llength $members] $count $trim [[$first getMaster] getName] $best_error]
+        $first swapMaster $best
+        puts [format "SRAM group %s: %d SRAMs, %d delay buffers, %s first, %.1f ps off" $label \
+            [llength $members] $count [$best getName] $best_error]
     }
 
     estimate_parasitics -placement
