@@ -203,9 +203,10 @@ $(TOP)/5_route.odb: $(TOP)/.stamps/5_route
 # to SLVT, and after routing again it read 62.6 ps at SS and 60.26 ps at TT, so the clock pins
 # are held to 56 ps at the slow corner, and a leaf still over it is halved. Scan steps keep 10 ps:
 # in release_12 two of them ended under 10 ps from 12. Data pins are held to 280 ps, 12% under
-# sign-off's 320 ps limit, which reads them about 6% slower than this stage.
+# sign-off's 320 ps limit, which reads them about 6% slower than this stage. Only the nets that
+# the repair changed are routed again (top_eco_7).
 TOP_ECO_SETTINGS := HOLD_MARGIN=12 SCAN_HOLD_MARGIN=10 SETUP_TARGET=10 CLOCK_SLEW_TARGET=56 \
-	DATA_SLEW_TARGET=280
+	DATA_SLEW_TARGET=280 ECO_ROUTE_CHANGED=1
 .PHONY: eco-top
 eco-top: $(TOP)/5_2_eco.odb
 

@@ -147,7 +147,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set routed_pins [net_pins]
+set route_changed [expr {[info exists ::env(ECO_ROUTE_CHANGED)] && $::env(ECO_ROUTE_CHANGED)}]
+if {$route_changed} {
+    set routed_pins [net_pins]
+}
 global_route -start_incremental
 
 # CLOCK BALANCE
@@ -541,112 +544,125 @@ if {$changed + $setup_swaps + $clock_swaps == 0} {
 }
 
 # CHANGED NETS
-# A Vt swap keeps the footprint and the pins, so its nets keep their wires.
-set reroute [dict create]
-dict for {name pins} [net_pins] {
-    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} {
-        dict set reroute $name 1
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] 1
+# The top routes again only the nets that the repair changed. The bank removes every signal
+# wire and routes all of them again, as in release 1.4, so that its signed-off databases and
+# views repeat byte for byte and the top above them with them.
+if {!$route_changed} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-}
-puts "ECO_ROUTE [dict size $reroute] of [llength [$block getNets]] nets: [lsort [dict keys $reroute]]"
+    detailed_route -output_drc [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt] -verbose 1
+} else {
+    # A Vt swap keeps the footprint and the pins, so its nets keep their wires.
+    set reroute [dict create]
+    dict for {name pins} [net_pins] {
+        if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} {
+            dict set reroute $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] 1
+            }
+        }
+    }
+    puts "ECO_ROUTE [dict size $reroute] of [llength [$block getNets]] nets: [lsort [dict keys $reroute]]"
 
-# KEPT WIRES
-# Extraction rewrites every wire, and the detailed router reads the rewritten wires as
-# violations: 487,620 at 30% of its first pass on the bank, where the routed database as read
-# gave none. The kept wires are therefore copied from the input database.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(INPUT_DB)
-set routed_block [[$routed getChip] getBlock]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+    # KEPT WIRES
+    # Extraction rewrites every wire, and the detailed router reads the rewritten wires as
+    # violations: 487,620 at 30% of its first pass on the bank, where the routed database as read
+    # gave none. The kept wires are therefore copied from the input database.
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $::env(INPUT_DB)
+    set routed_block [[$routed getChip] getBlock]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set source [$routed_block findNet [$net getName]]
+        if {![dict exists $reroute [$net getName]] && $source ne "NULL" && [$source getWire] ne "NULL"} {
+            [odb::dbWire_create $net] append [$source getWire]
+        }
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set source [$routed_block findNet [$net getName]]
-    if {![dict exists $reroute [$net getName]] && $source ne "NULL" && [$source getWire] ne "NULL"} {
-        [odb::dbWire_create $net] append [$source getWire]
-    }
-}
-odb::dbDatabase_destroy $routed
+    odb::dbDatabase_destroy $routed
 
-# DETAILED ROUTE
-# Where the router stops on a pin without an access point (DRT-1231) or ends with violations,
-# the nets named in its log and report lose their wires too and it runs again.
-proc pin_net {pin} {
-    set block [ord::get_db_block]
-    if {[string match PIN/* $pin]} {
-        set bterm [$block findBTerm [string range $pin 4 end]]
-        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-}
 
-proc router_neighbours {report log} {
-    set nets [dict create]
-    if {[file exists $report]} {
-        set stream [open $report]
-        foreach line [split [read $stream] \n] {
-            if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
-                foreach source $sources {
-                    if {[string match net:* $source]} {
-                        set net [[ord::get_db_block] findNet [string range $source 4 end]]
-                        dict set nets $net 1
+    # DETAILED ROUTE
+    # Where the router stops on a pin without an access point (DRT-1231) or ends with violations,
+    # the nets named in its log and report lose their wires too and it runs again.
+    proc pin_net {pin} {
+        set block [ord::get_db_block]
+        if {[string match PIN/* $pin]} {
+            set bterm [$block findBTerm [string range $pin 4 end]]
+            return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            return NULL
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+
+    proc router_neighbours {report log} {
+        set nets [dict create]
+        if {[file exists $report]} {
+            set stream [open $report]
+            foreach line [split [read $stream] \n] {
+                if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+                    foreach source $sources {
+                        if {[string match net:* $source]} {
+                            set net [[ord::get_db_block] findNet [string range $source 4 end]]
+                            dict set nets $net 1
+                        }
                     }
                 }
             }
+            close $stream
         }
-        close $stream
-    }
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-        dict set nets [pin_net $pin] 1
-    }
-    return [lmap net [dict keys $nets] {
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+            dict set nets [pin_net $pin] 1
         }
-        set net
-    }]
-}
+        return [lmap net [dict keys $nets] {
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set net
+        }]
+    }
 
-set drc_report [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
-for {set pass 1} {1} {incr pass} {
-    file delete $drc_report
-    set router_log ""
-    set failed [catch {tee -variable router_log \
-        [list detailed_route -output_drc $drc_report -verbose 1]} message]
-    if {!$failed && [drt::detailed_route_num_drvs] == 0} {
-        break
-    }
-    set neighbours [router_neighbours $drc_report $router_log]
-    set result [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}]
-    puts "ECO_ROUTE pass $pass $result, [llength $neighbours] nets cleared:\
-        [lsort [lmap net $neighbours {$net getName}]]"
-    if {$pass == 4 || [llength $neighbours] == 0} {
-        error "the detailed router did not finish"
-    }
-    foreach net $neighbours {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    set drc_report [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
+    for {set pass 1} {1} {incr pass} {
+        file delete $drc_report
+        set router_log ""
+        set failed [catch {tee -variable router_log \
+            [list detailed_route -output_drc $drc_report -verbose 1]} message]
+        if {!$failed && [drt::detailed_route_num_drvs] == 0} {
+            break
+        }
+        set neighbours [router_neighbours $drc_report $router_log]
+        set result [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}]
+        puts "ECO_ROUTE pass $pass $result, [llength $neighbours] nets cleared:\
+            [lsort [lmap net $neighbours {$net getName}]]"
+        if {$pass == 4 || [llength $neighbours] == 0} {
+            error "the detailed router did not finish"
+        }
+        foreach net $neighbours {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
 }
