@@ -507,3 +507,88 @@ Nothing was run for the review. The shared flop output passed.
        passes an error on, and no report runs between the two passes. The
        plan now says so.
      - ``flow/common/libraries.tcl``
+
+Earlier SRAM clock in the bank
+------------------------------
+
+The earlier target for ``g_map[0..3]`` and ``u_bitmap`` (``bank_sram_2``) was
+reviewed in the same way. It was then built in ``release_17``, which was not
+a release, and taken back out of the flow (``runs/release_17.rst``). The reviewer had the
+specification, the plan and its budgets chapter, and a summary of the change
+with ``bank_sram_2``'s arrivals, setup and hold figures. The cases were a
+write data pin of ``g_map[0]`` at FF, the address of ``g_map[3]`` at SS,
+``u_bitmap``'s read data into its registers at FF, and the flat window's
+floor of 451.0 ps in the four placements. Nothing was run for the review
+itself. The address setup (at least 78.4 ps left) and the read data hold
+(about 150 ps left) passed as written. The summary had swapped the two macro
+masters, which the plan and the interface name correctly, and no figure
+depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AF
+     - The aim is not what routing delivers. Aimed 30 ps before the flops'
+       mean, ``g_map[0..3]`` landed 3.1 to 11.1 ps before it at SS and 7.7
+       to 15.2 ps after it at FF, while ``g_map[4..7]``, aimed at the mean,
+       landed 25 to 29 ps before it at SS. The routed order of the groups is
+       not the order that the aim asks for.
+     - serious
+     - None in this release. Part of the shortfall is the trunk itself:
+       ``g_map[0..3]`` has no delay buffer left and reads 11.1 ps off its
+       target at the tree stage, since a trunk led by a BUFx12 cannot be
+       made faster. The rest is the estimate's error, measured per endpoint
+       below (AJ). A target set on routed arrivals at FF stays open.
+     - bank sign-off of ``release_17`` (clock skew 43.1 ps)
+   * - AG
+     - A ``g_map[0]`` write data pin at FF still needs 84 to 92 ps from its
+       flop's clock to output and wire, since the group arrives after the
+       flops at FF. It passes through the hold repair, not the clock.
+     - minor
+     - None needed for timing. The floorplan note gives the routed offsets
+       instead of the aim.
+     - bank sign-off hold at FF and flat hold at FF in both modes of
+       ``release_17``
+   * - AH
+     - The flat window's floor. The banks' earliest SRAM at SS moves about
+       1.5 ps earlier, and any group more than about 36 ps before the flops'
+       mean at SS would fall under 451.0 ps in ``u_bank0``, which is only
+       6 ps past the aim.
+     - minor
+     - None in the flow. In ``release_17`` the banks' earliest SRAMs read
+       433.0 ps and the flat ``clk`` skew 120.5 ps, but the routed trunk had
+       moved every sink 42 ps earlier and the latest sink came late behind
+       a clock twin, so the bound could not be judged there. The target is
+       out of the flow until it can.
+     - flat clock report of ``release_17``
+   * - AI
+     - The bank's flops' mean moves 4.1 ps earlier at SS and 1.7 ps at FF,
+       so a top built on the old bank views would lose about 1.7 ps of hold
+       out of the bank.
+     - minor
+     - None needed. A build makes the top on the new bank's views, and the
+       top's tree and port budgets follow them.
+     - top sign-off and flat hold at FF in both modes of ``release_17``
+       (port skew 42.1 ps, flat hold +0.2 ps at FF, at a spine path)
+   * - AJ
+     - The tree stage now reads the late groups' skew more favourably than
+       the routed tree, beyond the 12 ps margin.
+     - minor
+     - ``hold_error.py`` ran on ``release_17``'s bank. At the tree stage the
+       SRAM inputs' error is -9.1 ps on average with its 95th percentile at
+       +11.9 ps (optimistic) and the largest at +31.4 ps, against -11.3,
+       +8.6 and +31.4 ps in ``release_12``. The repair after routing covers
+       the tail on extracted wires.
+     - ``release_17`` (``runs/release_17.rst``), bank sign-off hold at FF
+   * - AK
+     - The plan's clock tree section still said that every SRAM trunk is
+       balanced to the flops' mean.
+     - minor
+     - None. The change is out of the flow, so the plan stands.
+     - none (document)

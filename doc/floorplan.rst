@@ -407,8 +407,13 @@ hold cells are put in at the tree stage, on the estimate. Aiming
 ``g_map[0..3]`` and ``u_bitmap`` 30 ps before the flops' mean at the tree
 stage took the SRAM inputs' hold cells from 143 to 69, left at least
 78.4 ps of setup on those groups' inputs and passed the bank's sign-off
-slack and clocks (``bank_sram_2``). Flat timing and the top were not run on
-it, so it is not yet in the flow.
+slack and clocks (``bank_sram_2``). A full build with it (``release_17``)
+passed the bank's sign-off with 544 hold cells (69 on SRAM inputs), but its
+top came out with a trunk 42 ps faster than ``release_16``'s and a flat
+``clk`` skew of 120.5 ps, so the bound of finding AH could not be judged, and
+the target went back out of the flow. What it costs in setup is known (at
+least 78.4 ps left on the early groups' inputs). What it does to the flat
+window must be measured on a top whose trunk holds still.
 
 The tree builder balances the branches behind clock gates only coarsely: a
 third of each bank's flops (``u_update``, ``u_lookup_lane``,
