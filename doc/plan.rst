@@ -1121,7 +1121,10 @@ The margins follow from it.
   percentile because the repair after routing changes clock nets, so the
   top's hold is set by its repair on extracted wires. The full reroute after
   that repair moved hold by up to 8.6 ps (``release_12`` ended at +3.4 ps
-  from 12 ps).
+  from 12 ps). Since release 1.4.1 the top routes again only the nets that
+  the repair changed, so the rest keep the wires that the repair timed, and
+  ``release_18`` ended at +5.5 ps. The margin stays at 12 ps, because the
+  changed clock nets are still timed on estimates.
 * The top's scan steps are a class of their own. Their estimate errs by
   1.8 and 1.9 ps at the 95th percentile before routing, and they stay inside
   the spine, so flat timing takes nothing from them. They are repaired to

@@ -28,10 +28,10 @@ cgn_top,core_area_um2,154828
 cgn_top,die_area_um2,155163
 cgn_top,excepted_endpoints,0
 cgn_top,exceptions,2
-cgn_top,hold_slack_ns,0.007129
+cgn_top,hold_slack_ns,0.005504
 cgn_top,period_ns,1
-cgn_top,power_mw,247.001
-cgn_top,setup_slack_ns,0.007819
+cgn_top,power_mw,246.996
+cgn_top,setup_slack_ns,0.009717
 cgn_top,synth_cells,22490
 cgn_top,timed_endpoints,32754
-cgn_top,wire_length_um,419749
+cgn_top,wire_length_um,419908

@@ -12,26 +12,27 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
 The picture is drawn from the routed databases of the release build
-`release_16` by `scripts/floorplan_picture.py`: the banks with their
+`release_18` by `scripts/floorplan_picture.py`: the banks with their
 orientation and SRAM outlines, the two log FIFO macros, the spine's
 standard-cell density and the north and south pin bands.
 
-**The signed-off release is release 1.4, commit `bc18933` (run
-`release_16`),** the hold-buffer and power recovery. One uninterrupted `make
-signoff` of a clean checkout gave SIGNOFF PASS at both levels, the lock
-check included, and every own script passed: flat timing in both modes at
-SS and FF, and the clock through both levels at 549.1 ps of insertion and
-74.9 ps of skew for `clk` (limits 600 ps and 100 ps) and 549.5 ps and
-4.5 ps for `lite_clk`. It has 4,370 hold buffers on the chip against release
-1.3's 25,213, and lower power and cell area at both levels. Releases 1.3
-(commit `c30a745`, run `release_12`), 1.2 (commit `6a24849`, run
-`release_6`), 1.1 (commit `fc9d9ec`, run `release_5`) and 1.0 (commit
-`fd61825`, run `release_3`) stay buildable from their commits. Release 1.0
-was signed off at both levels but missed the clock targets through both
-levels (611.7 ps and 112.8 ps), and its bench is older than the locked one,
-so a rebuild of `fd61825` beside the locked files fails the lock item.
+**The signed-off release is release 1.4.1, commit `44ab83a` (run
+`release_18`),** a top-level update of release 1.4. The repair after routing
+at the top now routes again only the nets that it changed, and it holds data
+pins to a slew target under sign-off's limit. The bank partition is release
+1.4's, byte for byte. One uninterrupted `make signoff` of a clean checkout
+gave SIGNOFF PASS at both levels, the lock check included, and every own
+script passed: flat timing in both modes at SS and FF, and the clock through
+both levels at 549.6 ps of insertion and 76.0 ps of skew for `clk` (limits 600 ps and 100 ps) and 551.0 ps and 4.7 ps for
+`lite_clk`. Releases 1.4 (commit `bc18933`, run `release_16`), 1.3 (commit
+`c30a745`, run `release_12`), 1.2 (commit `6a24849`, run `release_6`), 1.1
+(commit `fc9d9ec`, run `release_5`) and 1.0 (commit `fd61825`, run
+`release_3`) stay buildable from their commits. Release 1.0 was signed off
+at both levels but missed the clock targets through both levels (611.7 ps
+and 112.8 ps), and its bench is older than the locked one, so a rebuild of
+`fd61825` beside the locked files fails the lock item.
 
-The pictures are drawn from `release_16`'s routed databases.
+The pictures are drawn from `release_18`'s routed databases.
 
 ## Release 1.0
 
@@ -211,52 +212,130 @@ Figures worse than release 1.3's in release 1.4, with their causes:
 * Bank clock skew (41.7 against 41.0 ps): within the noise of a different
   placement of the repairs' cells. Not traced further.
 
+## Release 1.4.1
+
+Release 1.4.1 is commit `44ab83a`. Its run, `release_18`, cloned the
+repository into an empty folder beside the locked project files, linked
+`build/` to an empty folder and ran `make signoff` once at the pinned thread
+counts, from 18:00 to 20:18, with trials beside it. Nothing was stopped,
+rerun or run by hand, and `make signoff` ended with status 0
+(`runs/release_18.rst`, excerpts in `runs/excerpts/`).
+
+| level | verdict | passed | not applicable |
+|---|---|---|---|
+| `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
+| `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
+
+The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`, the scan flush 46 of 46 chains and
+the four-state check 2 of 2 runs. @@CI@@
+
+Against release 1.4 the flow changes only in the repair after routing
+(`flow/common/eco.tcl`, `flow/cgn_top/top.mk`):
+
+* The top routes again only the nets that the repair changed: new nets, nets
+  whose pins changed and every net of a new or moved cell. The kept wires are
+  copied from the routed database, since extraction rewrites them, and where
+  the router stops or ends with violations the nets that it names lose their
+  wires and it runs again (`top_eco_6`, `top_eco_7`). In `release_18` it
+  routed 380 of 30,199 nets with no violation. The bank still routes every
+  signal net again, so that its databases and views stay release 1.4's and
+  the top's stages up to routing repeat with them (`bank_eco_1` ran the
+  changed-nets route on a bank cleanly as well).
+* Data pins are held to 280 ps of slew at the top, 12% under sign-off's
+  320 ps, which reads them about 6% slower than the stage's own
+  extraction. A net over it gets a twin of its buffer driver at the centre
+  of its far half of loads (`release_17`). No net of `release_18` was over
+  it.
+
+The bank's databases and views are `release_16`'s byte for byte, and so are
+the top's databases up to routing. From the repair on, the top's databases
+are `top_eco_7`'s.
+
+| figure | limit | release 1.3 (`release_12`) | release 1.4 (`release_16`) | release 1.4.1 (`release_18`) |
+|---|---|---|---|---|
+| top setup at SS | 0 | +6.6 ps | +7.8 ps | +9.7 ps |
+| top hold at FF (both modes), at SS | 0 | +3.4 ps, +26.6 ps | +7.1 ps, +23.0 ps | +5.5 ps, +19.5 ps |
+| flat setup SS, hold SS and FF | 0 | +6.6, +26.6, +3.4 ps | +7.8, +23.0, +4.7 ps | +9.7, +19.5, +5.5 ps |
+| flat shift hold SS and FF | 0 | +38.4, +4.3 ps | +33.7, +4.7 ps | +34.0, +6.9 ps |
+| flat `clk` insertion and skew | 600 ps, 100 ps | 545.2 ps, 94.2 ps | 549.1 ps, 74.9 ps | 549.6 ps, 76.0 ps |
+| flat `lite_clk` insertion and skew | 600 ps, 100 ps | 568.0 ps, 35.0 ps | 549.5 ps, 4.5 ps | 551.0 ps, 4.7 ps |
+| top clock skew, port skew | port skew 50 ps | 78.4 ps, 37.1 ps | 65.3 ps, 35.0 ps | 65.8 ps, 33.9 ps |
+| top clock pin slew | 60 ps | 52.1 ps | 51.5 ps | 50.5 ps |
+| top cells, cell area | area below 5,432.2 um2 | 32,900, 5,432.2 um2 | 29,342, 5,225.1 um2 | same |
+| sign-off power, top (clock) | below 248.1 mW | 248.1 mW (4.65 mW) | 247.00 mW (4.59 mW) | 247.00 mW (4.59 mW) |
+| static IR drop, top | 2.0% | 1.10% | 0.98% | 0.98% |
+| repair after routing, detailed route | | all nets | all nets, 16:54 | 380 nets, 5:18 |
+| hold buffers, bank, spine, chip | | 4,955, 5,393, 25,213 | 627, 1,862, 4,370 | same |
+
+Figures worse than release 1.4's, with their causes:
+
+* Top hold at FF (+5.5 against +7.1 ps) and at SS (+19.5 against
+  +23.0 ps): the unchanged nets keep the routed database's wires, which the
+  repair timed, where release 1.4's full reroute moved every net and happened
+  to end 1.6 ps better at FF. Both are above release 1.3's at FF.
+* Flat hold at SS (+19.5 against +23.0 ps), for the same reason. Flat hold
+  at FF is better (+5.5 against +4.7 ps in functional mode, +6.9 against
+  +4.7 ps in shift mode).
+* Flat `clk` insertion and skew (549.6 and 76.0 ps against 549.1 and
+  74.9 ps) and `lite_clk` (551.0 and 4.7 ps against 549.5 and 4.5 ps), inside
+  their 600 and 100 ps: the clock nets that the repair changed are routed
+  once among kept wires instead of among rerouted ones. Not traced further.
+
+The candidate before it, `release_17` (commit `34fdba6`), also carried the
+bank's earlier SRAM clock (`bank_sram_2`). Its bank passed sign-off with 544
+hold cells, but its top failed sign-off on 18 pins of one net at 329.9 ps
+against 320 ps, and its flat `clk` skew read 120.5 ps: its routed trunk came
+42 ps faster than `release_16`'s and the `share_clk` twin left two registers
+24 ps after every other sink (`runs/release_17.rst`). The data pin slew
+target came from it, and the SRAM target went back out of the flow
+(floorplan note).
+
 ## Targets and measured results
 
 Figures of the release runs `release_3` (release 1.0), `release_5`
 (release 1.1), `release_6` (release 1.2), `release_12` (release 1.3) and
-`release_16` (release 1.4), each from its sign-off and own scripts. "Same" repeats the figure of the column before it. Slack is at the slow
+`release_16` (release 1.4) and `release_18` (release 1.4.1), each from its sign-off and own scripts. "Same" repeats the figure of the column before it. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at the
 fast corner, both on extracted parasitics. Flat timing and the flat clock
 report are the project's own scripts on both levels' netlists and SPEF as
 sign-off exported them, with the port budgets at the registers that the
-top's sign-off chose. The state column is that of `release_16`.
+top's sign-off chose. The state column is that of `release_18`.
 
-| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | release 1.3 (`release_12`) | release 1.4 (`release_16`) | state |
-|---|---|---|---|---|---|---|---|
-| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | same | same | met |
-| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | same | same | met |
-| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | same | same | met |
-| latency spread across banks | 0 | 0 | 0 | same | same | same | met |
-| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | same | same | met |
-| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | same | same | met |
-| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | same | same | met |
-| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | same | same | met |
-| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | same | same | met |
-| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | +15.2 ps, +6.2 ps | +15.4 ps, +7.5 ps | met |
-| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | +6.6 ps | +7.8 ps | met |
-| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | +3.4 ps at FF (both modes), +26.6 ps at SS | +7.1 ps at FF (both modes), +23.0 ps at SS | met |
-| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | setup +6.6 ps; hold +26.6 ps SS, +3.4 ps FF; shift hold +38.4 ps SS, +4.3 ps FF | setup +7.8 ps; hold +23.0 ps SS, +4.7 ps FF; shift hold +33.7 ps SS, +4.7 ps FF | met |
-| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | 545.2 ps | 549.1 ps | met |
-| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | 94.2 ps (451.0 to 545.2 ps) | 74.9 ps (474.2 to 549.1 ps) | met |
-| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | 568.0 ps, 35.0 ps | 549.5 ps, 4.5 ps | met |
-| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | 261.6 ps, 41.0 ps | 257.4 ps, 41.7 ps | met |
-| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | 43.3 ps bank, 52.1 ps top | 35.6 ps bank, 51.5 ps top | met |
-| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | 23.3 ps bank, 37.1 ps top | 19.9 ps bank, 35.0 ps top | met |
-| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | same | same | met |
-| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 1.10% top at 248.1 mW | 0.73% bank, 0.98% top at 247.0 mW | met |
-| DRC and LVS | clean | clean at both levels | clean at both levels | same | same | same | met |
-| router markers | none | none at either level | none at either level | same | same | same | met |
-| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | same | same | met |
-| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | 53.0% | 51.9% | met |
-| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | 8.6% bank, 5.0% spine | 10.1% bank, 5.5% spine | met |
-| SRAM macros | 38 | 38 | 38 | same | 38 | same | met |
-| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | same | same | met |
-| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | same | same | met |
-| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | same | same | met |
-| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | 46 of 46 | 46 of 46 | met |
-| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | 13 of 13 in both runs | 13 of 13 in both runs | met |
-| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | PASS and PASS | PASS and PASS | met |
+| target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | release 1.3 (`release_12`) | release 1.4 (`release_16`) | release 1.4.1 (`release_18`) | state |
+|---|---|---|---|---|---|---|---|---|
+| inbound checks accepted per cycle (workload run) | 1.0 | 1.0 | 1.0 | 1.0 | same | same | same | met |
+| verdict latency, port to port | at most 14 cycles | 12 | 12 | same | same | same | same | met |
+| allocation latency, port to port | at most 16 cycles | 12 | 12 | same | same | same | same | met |
+| latency spread across banks | 0 | 0 | 0 | same | same | same | same | met |
+| allocations a cycle into one bank, distinct rows (`alloc`) | one every two cycles | not measured | 0.50 | same | same | same | same | met |
+| one subscriber's back-to-back allocations (`alloc`) | one a cycle while credits last | not measured | 10 one a cycle, then 0.61 | same | same | same | same | met |
+| bench runs passing, RTL | all | 16 of 16 top, 15 of 15 bank | same | same | same | same | same | met |
+| gatesim, synthesised and routed netlists | all | 24 of 24 items at each level | 24 of 24 items at each level | same | same | same | same | met |
+| coverage, lines and branches | 90% | 99.6% and 99.3% top, 99.5% and 98.8% bank | same | same | same | same | same | met |
+| bank setup and hold slack | 0 | +15.5 ps, +6.8 ps | same | same | +15.2 ps, +6.2 ps | +15.4 ps, +7.5 ps | same | met |
+| top setup slack | 0 | +1.6 ps | +6.9 ps | +9.4 ps | +6.6 ps | +7.8 ps | +9.7 ps | met |
+| top hold slack | 0 | +5.6 ps at FF, +7.5 ps at SS | +5.5 ps at FF (both modes), +17.3 ps at SS | +4.3 ps at FF (both modes), +17.1 ps at SS | +3.4 ps at FF (both modes), +26.6 ps at SS | +7.1 ps at FF (both modes), +23.0 ps at SS | +5.5 ps at FF (both modes), +19.5 ps at SS | met |
+| flat setup and hold, both levels | 0 | setup +1.6 ps; hold +7.5 ps SS, +4.7 ps FF | setup +6.9 ps; hold +17.3 ps SS, +5.5 ps FF; shift hold +38.7 ps SS, +7.3 ps FF | setup +9.4 ps; hold +17.1 ps SS, +4.3 ps FF; shift hold +36.1 ps SS, +7.9 ps FF | setup +6.6 ps; hold +26.6 ps SS, +3.4 ps FF; shift hold +38.4 ps SS, +4.3 ps FF | setup +7.8 ps; hold +23.0 ps SS, +4.7 ps FF; shift hold +33.7 ps SS, +4.7 ps FF | setup +9.7 ps; hold +19.5 ps SS, +5.5 ps FF; shift hold +34.0 ps SS, +6.9 ps FF | met |
+| clk insertion through both levels (flat) | 600 ps | 611.7 ps | 569.3 ps | 567.9 ps | 545.2 ps | 549.1 ps | 549.6 ps | met |
+| clk skew through both levels (flat) | 100 ps | 112.8 ps (498.9 to 611.7 ps) | 96.0 ps (473.3 to 569.3 ps) | 95.5 ps (472.4 to 567.9 ps) | 94.2 ps (451.0 to 545.2 ps) | 74.9 ps (474.2 to 549.1 ps) | 76.0 ps (473.6 to 549.6 ps) | met |
+| lite_clk insertion and skew (flat) | 600 ps, 100 ps | 596.8 ps, 5.2 ps | 570.2 ps, 45.3 ps | 568.7 ps, 45.2 ps | 568.0 ps, 35.0 ps | 549.5 ps, 4.5 ps | 551.0 ps, 4.7 ps | met |
+| bank clock tree, mean insertion and skew | plan about 250 ps | 264.5 ps, 69.7 ps | same | same | 261.6 ps, 41.0 ps | 257.4 ps, 41.7 ps | same | met |
+| clock pin slew | at most 60 ps | 33.8 ps bank, 56.8 ps top | 33.8 ps bank, 58.0 ps top | 33.8 ps bank, 55.7 ps top | 43.3 ps bank, 52.1 ps top | 35.6 ps bank, 51.5 ps top | 35.6 ps bank, 50.5 ps top | met |
+| port skew at port registers | 50 ps | 43.2 ps bank, 39.2 ps top | 43.2 ps bank, 30.9 ps top | 43.2 ps bank, 36.3 ps top | 23.3 ps bank, 37.1 ps top | 19.9 ps bank, 35.0 ps top | 19.9 ps bank, 33.9 ps top | met |
+| pin slew | at most 320 ps | no pin over at either level | no pin over at either level | same | same | same | same | met |
+| static IR drop | 1.0% bank, 2.0% top | 0.73% bank, 0.94% top at 247.5 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 0.96% top at 248.0 mW | 0.73% bank, 1.10% top at 248.1 mW | 0.73% bank, 0.98% top at 247.0 mW | 0.73% bank, 0.98% top at 247.0 mW | met |
+| DRC and LVS | clean | clean at both levels | clean at both levels | same | same | same | same | met |
+| router markers | none | none at either level | none at either level | same | same | same | same | met |
+| die area (locked goal) | 29,700 um2 bank, 157,200 um2 top | 29,263 um2, 155,163 um2 | same | same | same | same | same | met |
+| bank utilisation, macros counted | 53% +- 3 points | 53.0% | 53.0% | same | 53.0% | 51.9% | same | met |
+| SLVT share | at most 35% | 9.0% bank, 5.0% spine | 9.0% bank, 5.0% spine | same | 8.6% bank, 5.0% spine | 10.1% bank, 5.5% spine | same | met |
+| SRAM macros | 38 | 38 | 38 | same | 38 | same | same | met |
+| mutants, top draw | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20) | same | same | same | same | same | met |
+| mutants, bank draw | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 90% (18 of 20) | same | same | same | same | same | met |
+| scan chains | at most about 800 flops | 627 a bank chain, 472 spine, 105 lite_clk | same | same | same | same | same | met |
+| scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | same | 46 of 46 | 46 of 46 | same | met |
+| four-state check, idle data 0 and X | no control output X | 13 of 13 outputs known in both runs | 13 of 13 in both runs | same | 13 of 13 in both runs | 13 of 13 in both runs | same | met |
+| SIGNOFF PASS at both levels | required | PASS and PASS | PASS and PASS | same | PASS and PASS | PASS and PASS | PASS and PASS | met |
 
 ## Size
 
@@ -293,15 +372,15 @@ tree and the hold repair add the rest.
 
 ## Clock cost at the top
 
-| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` | `release_15` | `release_16` |
-|---|---|---|---|---|---|---|---|
-| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 | not counted | 12 |
-| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 | not counted | 1,171 |
-| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 | not counted | not counted |
-| hold buffers: tree stage, global route, after routing (stage logs) | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 | | |
-| hold buffers in the database after the tree stage, global route and routing (by query) | | | | | 2,682, 4,776, 5,393 | 1,108, 1,684, 1,865 | 1,108, 1,684, 1,862 |
-| hold buffers by class: scan step, SRAM input, register, port | | | | | 2,467, 424, 585, 1,917 | 453, 377, 320, 715 | 452, 377, 319, 714 |
-| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW | 4.60 mW | 4.59 mW |
+| figure | `release_3` | `release_4` | `release_5` | `release_6` | `release_12` | `release_15` | `release_16` | `release_18` |
+|---|---|---|---|---|---|---|---|---|
+| `clk` tree levels, routed | 17 | 14 | 14 | 14 | 12 | not counted | 12 | 12 |
+| `clk` clock cells, routed (buffers and gates) | 1,285 | 1,208 | 1,380 | 1,384 | 1,199 | not counted | 1,171 | 1,171 |
+| `clk` buffer area at the tree stage | 245.8 um2 | 322.4 um2 | 322.4 um2 | 322.4 um2 | 321.6 um2 | not counted | not counted | not counted |
+| hold buffers: tree stage, global route, after routing (stage logs) | 2,498, 57, 199 | 2,102, about 2,000, 324 | 2,104, about 2,000, 257 | 2,104, about 2,000, 256 | 2,184, 39, 434 | | | |
+| hold buffers in the database after the tree stage, global route and routing (by query) | | | | | 2,682, 4,776, 5,393 | 1,108, 1,684, 1,865 | 1,108, 1,684, 1,862 | 1,108, 1,684, 1,862 |
+| hold buffers by class: scan step, SRAM input, register, port | | | | | 2,467, 424, 585, 1,917 | 453, 377, 320, 715 | 452, 377, 319, 714 | 452, 377, 319, 714 |
+| clock power at the sign-off's activity | 4.26 mW | 4.56 mW | 4.65 mW | 4.67 mW | 4.65 mW | 4.60 mW | 4.59 mW | 4.59 mW |
 
 The trunk and the slice trees use BUFx16f, so the tree has fewer cells but
 more area. The shallower tree took 400 hold buffers off the tree stage, but
@@ -321,6 +400,21 @@ is not that count. Clock power is the sign-off's figure for the clock
 network, at its activity.
 
 ## Landed and open
+
+In release 1.4.1 since release 1.4, each with its run record in `runs/`:
+
+* The top's repair after routing routes again only the nets that it changed
+  (`top_eco_6`, `top_eco_7`, `release_18`): 380 of 30,199 nets in 5:18
+  against 16:54 for all of them, with no violation. The bank keeps its full
+  reroute, so that its signed-off databases repeat.
+* A data pin slew target of 280 ps in the top's repair after routing, with a
+  twin of the buffer driver for a net over it (`release_17`).
+* Two builds of one commit compared from synthesis to the final top:
+  `release_17` and a second top build beside it wrote the same databases
+  byte for byte, and `release_18` wrote `release_16`'s bank and top up to
+  routing and `top_eco_7`'s top from the repair on.
+* Design review of the earlier SRAM clock (`doc/design_review.rst`,
+  findings AF to AK).
 
 In release 1.4 since release 1.3, each with its run record in `runs/`:
 
@@ -358,23 +452,27 @@ In release 1.4 since release 1.3, each with its run record in `runs/`:
   group's centre, so the group needs no buffer of its own (`top_hold_4`,
   `6a9c805`).
 
-Trials since release 1.4, on the branch `sram-trim` and not in the flow
-on `main`:
+Trials since release 1.4 that are not in the flow:
 
 * `bank_sram_1`: the bank's SRAM trunks with the first buffer kept at
   BUFx12 and the trim made by the last delay buffer's size. The late groups
   stayed late (278 to 286 ps at SS against `g_map[4..7]`'s 247 to 250 ps),
   so the sized-down first buffer was not their cause (finding P's cause is
   withdrawn): it is `g_map[4..7]` that routes 33 ps earlier than its
-  estimate. The SRAM inputs' hold cells are put in at the tree stage, on
-  the estimate.
-* `bank_sram_2`: `g_map[0..3]` and `u_bitmap`, whose inputs keep 68 ps of
-  setup or more, aimed 30 ps before the flops' mean at the tree stage. The
-  SRAM inputs' hold cells went from 143 to 69 and the bank's from 627 to
-  544, and sign-off's slack, clocks and power passed (setup +22.1 ps, hold
-  +8.5 ps at FF, clock skew 42.6 ps, 55.65 mW). The rest of sign-off, the
-  top and flat timing were not run on it, so it waits for the next
-  release's `make signoff`.
+  estimate.
+* `bank_sram_2`: `g_map[0..3]` and `u_bitmap` aimed 30 ps before the flops'
+  mean at the tree stage. The SRAM inputs' hold cells went from 143 to 69
+  and the bank's from 627 to 544, and sign-off's slack, clocks and power
+  passed (setup +22.1 ps, hold +8.5 ps at FF, clock skew 42.6 ps).
+* `release_17`, the full build with `bank_sram_2`'s target and the
+  changed-nets route, is not a release: its bank passed sign-off, but its top
+  failed on pin slew and its flat `clk` skew read 120.5 ps, with a routed
+  trunk 42 ps faster than `release_16`'s (above). The SRAM target is out of
+  the flow until the flat window can be judged on a top whose trunk holds
+  still (floorplan note, finding AH).
+* `bank_eco_1`: the changed-nets route on a bank whose repair placed seven
+  cells, 14 nets in 3:58 against 14:56, clean, with sign-off's slack,
+  clocks, power, DRC and LVS passing.
 
 In release 1.3 since release 1.2, each with its run record in `runs/`:
 
@@ -473,25 +571,27 @@ In release 1.1 since release 1.0:
 
 Open:
 
-* Thin margins in `release_16`: top hold at FF passes by 7.1 ps, flat hold
-  at FF by 4.7 ps and setup by 7.8 ps. A top scan step that the
+* Thin margins in `release_18`: top hold at FF passes by 5.5 ps, flat hold
+  at FF by 5.5 ps and setup by 9.7 ps. A top scan step that the
   reroute after the repair moves as far as release 1.3's worst endpoint
-  (8.6 ps) keeps 1.4 ps (finding AC).
+  (8.6 ps) keeps 1.4 ps (finding AC); with only the changed nets routed
+  again, the unchanged ones no longer move.
 * The SRAM groups `g_map[0..3]` and `u_bitmap` are clocked 30 to 40 ps
-  after `g_map[4..7]` once routed in release 1.4 and carry nearly all of the
-  SRAM inputs' hold cells. The earlier target for them is built and
-  measured at the bank in `bank_sram_2` (above) but is not in a release.
-* The repair after routing still routes every signal net again. Routing
-  only the changed nets, with the kept wires copied from the routed
-  database, routed the top clean in 16:51 at four threads (`top_eco_6`),
-  but ended 2.1 ps short of hold at FF at one register behind a split clock
-  leaf, with no full reroute of the same repair to compare, so it is not in
-  the flow. The same change on release 1.4's repair, from `release_16`'s
-  routed top (`top_eco_7`, branch `eco-route-2`), routed 380 of 30,199 nets
-  with no violation in 5:34 against 16:54, and sign-off's slack and clocks
-  passed: setup +9.7 ps and hold +5.5 ps at FF, against `release_16`'s
-  +7.8 and +7.1 ps. The rest of sign-off and flat timing were not run on
-  it, so it is not in the flow.
+  after `g_map[4..7]` once routed and carry nearly all of the bank's SRAM
+  inputs' hold cells (143 of 627). The earlier target for them
+  (`bank_sram_2`) was built in `release_17` and taken back out, since that
+  build's flat window could not be judged (finding AH). The aim also falls
+  short once routed (finding AF).
+* The top's clock trunk from the `clk` pin to the tap may take any clock
+  layer from M4 to M7. Routed, its tap output came at 203.1 ps in
+  `release_16` and 160.8 ps in `release_17` from tree-stage estimates within
+  2 ps of each other, so the chip's insertion and the flat window move with
+  the router's layer choice. A build whose bank views change can land either
+  way (`release_17`).
+* The repair's SLVT twin of a `share_clk` leaf put two `share_shift`
+  registers 24 ps after every other sink in `release_17` and left one spine
+  path at +0.2 ps of hold at FF, as in `release_15`: the twin's net is timed
+  on placement estimates.
 * The flow's shift-mode sessions read the kit's clock gate models, which
   time CLK to GCLK only under a condition on the enables, so a shift-mode
   session times 2,871 of the bank's 8,899 hold checks (`hold_census_1`).
@@ -506,11 +606,10 @@ Open:
   so a build of it whose repair swaps one in stops in the scan flush, as
   `release_11` did. The step that swaps a clock gate to SLVT came with
   release 1.3's flow (`top_eco_5`), and release 1.4 carries the model.
-* Repeatable builds: `release_14`, `release_15` and `release_16` wrote the
-  same bank databases and views byte for byte, and `release_16` wrote
-  `release_15`'s top databases to the routed one and `top_hold_4`'s from the
-  repair after routing on. No two full builds of one commit have been
-  compared from synthesis to the final top.
+* Repeatable builds: two builds of one commit (`release_17` and a second
+  top build) matched from synthesis to the final top, and `release_18`
+  repeated `release_16`'s bank and top up to routing. The SPEF differed
+  only in its date stamp, and the GDS files were not compared.
 * Weaknesses: `fullload` fails its steady-ready rule at event queue depth 8,
   and `alloc` fails its rate floor of 0.5 there (about 0.4 a cycle), in
   the depth runner, not the bench list; the inbound pipe's lookup index is
@@ -522,7 +621,8 @@ Open:
   registers than sign-off, because the kit's clock gate passes no edge in
   OpenSTA with its scan enable held, and its hold reads up to 28 ps better
   than sign-off's. The bank's `settings.tcl` and the top's distribution
-  repeat the walk of a clock tree's buffer nets. The sign-off's mutant
+  repeat the walk of a clock tree's buffer nets, and the repair after
+  routing's data pin twin repeats the clock twin's cell creation. The sign-off's mutant
   draws leave the survivors listed in the verification note.
 
 ## Layout of the repository
