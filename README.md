@@ -227,7 +227,8 @@ rerun or run by hand, and `make signoff` ended with status 0
 | `cgn_top` | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
 
 The pending list is empty. Own scripts: `own-checks: 5 passed, 0 failed`, the scan flush 46 of 46 chains and
-the four-state check 2 of 2 runs. @@CI@@
+the four-state check 2 of 2 runs. `.ci/run` passed (`make ci`, 4 of 4) in a
+fresh clone of `dd9a934`, which has the release's flow, with an empty HOME.
 
 Against release 1.4 the flow changes only in the repair after routing
 (`flow/common/eco.tcl`, `flow/cgn_top/top.mk`):
@@ -272,14 +273,17 @@ Figures worse than release 1.4's, with their causes:
 * Top hold at FF (+5.5 against +7.1 ps) and at SS (+19.5 against
   +23.0 ps): the unchanged nets keep the routed database's wires, which the
   repair timed, where release 1.4's full reroute moved every net and happened
-  to end 1.6 ps better at FF. Both are above release 1.3's at FF.
+  to end 1.6 ps better at FF. At FF the top stays above release 1.3's
+  +3.4 ps. At SS it is under release 1.3's +26.6 ps, as release 1.4's was,
+  since both repair hold to smaller margins.
 * Flat hold at SS (+19.5 against +23.0 ps), for the same reason. Flat hold
   at FF is better (+5.5 against +4.7 ps in functional mode, +6.9 against
   +4.7 ps in shift mode).
 * Flat `clk` insertion and skew (549.6 and 76.0 ps against 549.1 and
   74.9 ps) and `lite_clk` (551.0 and 4.7 ps against 549.5 and 4.5 ps), inside
-  their 600 and 100 ps: the clock nets that the repair changed are routed
-  once among kept wires instead of among rerouted ones. Not traced further.
+  their 600 and 100 ps. The only difference from release 1.4's build is that
+  the clock nets that the repair changed are routed among kept wires instead
+  of rerouted ones. Not traced further.
 
 The candidate before it, `release_17` (commit `34fdba6`), also carried the
 bank's earlier SRAM clock (`bank_sram_2`). Its bank passed sign-off with 544
