@@ -391,10 +391,13 @@ ci: ci-model ci-function ci-early ci-floorplan
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_cgn.py
 
+# The ECO's bench runs on the patched copy.
 ci-function:
 	python3 tests/make_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/cgn_top.toml --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/cgn_top_eco1.toml --only lock,design,bench
 
 # CI stops the bank at placement, so the top's early run reads views of the placed bank.
 ci-early: bank-place top-synth
@@ -440,13 +443,18 @@ $(TOP)/cgn_top_%.lib: $(TOP)/.stamps/views
 HANDOFF := build/handoff
 HANDOFF_SDC := build/handoff_sdc
 
+# Since release 1.5 the top's views are those of the ECO'd top (section "RELEASE 1.5 ECO").
+HANDOFF_TOP = $(ECO1_TOP)
+HANDOFF_NOTE := "The top's views come from release 1.5's ECO: flow/cgn_top/eco1.tcl on release 1.4.1's final top ($(TOP)/6_final.odb), with the RTL patched by eco/lookup_index_gate.patch."
+
 .PHONY: handoff handoff-sdc-test
 handoff: bank-finish bank-views
-	$(MAKE) --no-print-directory finish-top top-views TOP_BANK_VIEWS=lib
-	@! grep "LEF Cell 'cgn_bank' ignored" $(TOP)/logs/6_gds.log
+	$(MAKE) --no-print-directory finish-top top-views eco1-synth eco1 eco1-views TOP_BANK_VIEWS=lib
+	@! grep "LEF Cell 'cgn_bank' ignored" $(TOP)/logs/6_gds.log $(HANDOFF_TOP)/logs/6_gds.log
 	@rm -rf $(HANDOFF) $(HANDOFF_SDC)
-	python3 scripts/handoff_sdc.py write --top $(TOP) --bank $(BANK) --output $(HANDOFF_SDC)
-	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF)
+	python3 scripts/handoff_sdc.py write --top $(HANDOFF_TOP) --bank $(BANK) --output $(HANDOFF_SDC)
+	python3 scripts/manifest.py --top $(HANDOFF_TOP) --top-signoff cgn_top_eco1 --note $(HANDOFF_NOTE) \
+		--bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF)
 
 # The check must fail on the bank's committed SDC, which sources the sign-off helper, and on a
 # written SDC in which one port budget names a register that does not exist.
@@ -477,14 +485,28 @@ handoff-sdc-test:
 # runs/signoff.csv, which is committed after a run that moved them. The hand-off is collected
 # again once both levels are signed off, so that its manifest sets sign-off's slack beside that
 # of each written SDC; the first collection, ahead of sign-off, has none to show.
+# Since release 1.5 the run also signs off the ECO'd top, which it does beside release 1.4.1's
+# top, and the own scripts run on the ECO'd top.
+ECO1_CHECKS := TOP=$(ECO1_TOP) CHECKS=build/checks_eco1 \
+	FLAT_TOP_NETLIST=build/signoff/cgn_top_eco1/layout/final.v \
+	FLAT_TOP_SPEF=build/signoff/cgn_top_eco1/parasitics/{code}.spef \
+	FLAT_TOP_BUDGETS=build/signoff/cgn_top_eco1/timing/{mode}/{code}/effective.sdc
+
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	signoff run signoff/cgn_bank.toml --record || status=1; \
-	signoff run signoff/cgn_top.toml --record || status=1; \
+	signoff run signoff/cgn_top.toml --record > build/signoff_cgn_top.log 2>&1 & top=$$!; \
+	signoff run signoff/cgn_top_eco1.toml --record || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff_cgn_top.log; \
 	rm -rf $(HANDOFF); \
-	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) xcheck || status=1; \
+	python3 scripts/manifest.py --top $(HANDOFF_TOP) --top-signoff cgn_top_eco1 --note $(HANDOFF_NOTE) \
+		--bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF) || status=1; \
+	$(MAKE) -f scripts/checks.mk own-checks $(ECO1_CHECKS) || status=1; \
+	$(MAKE) eco1-scan-shift || status=1; \
+	$(MAKE) xcheck eco1-xcheck || status=1; \
 	exit $$status
+
+-include flow/cgn_top/eco1.mk
+-include tests/xcheck/eco.mk

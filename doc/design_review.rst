@@ -592,3 +592,108 @@ depends on it.
      - minor
      - None. The change is out of the flow, so the plan stands.
      - none (document)
+
+Release 1.5 lookup index gating
+-------------------------------
+
+The ECO of release 1.5 (the ECO note, section "Lookup index gating") was
+reviewed before it was built, by one reviewer who had the specification, the
+interface specification, the ECO note and the RTL patch. The cases were a
+check into bank 2 with the other banks idle, the first check after each
+reset, a check during initialisation, setup at SS with OCV from the stage-3
+registers through the gate, hold at FF on the new gates, scan shift through
+the launch registers, and the launch registers beside the four bank
+placements. Nothing was run for the review. Every case passed as written:
+each bank's pins carry ``lookup_valid & index`` at every clock edge, and the
+changed paths keep hundreds of picoseconds of setup and tens of hold. The
+findings are about the note's claims and the script's guards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AL
+     - The note put the shared index register "in the middle of the spine",
+       but at y = 134 to 241 um it is below every north pin group, so the
+       north banks' branches are longer. The plan still said that each link
+       register sits beside its bank's pin group within about 80 um.
+     - minor
+     - The ECO note and the plan's bank link section now describe the shared
+       register and its branch lengths. Equal latency holds in cycles,
+       since every branch is one stage with at least 480 ps of slack.
+     - ECO stage log (``ECO1_TIMING``), top sign-off of ``cgn_top_eco1``
+   * - AM
+     - The power claim. A branch bit toggles 7/32 of cycles instead of 1/2
+       at one check a cycle spread over the banks (56% less), not counting
+       the gates' own input loads, the valid nets' new branches, or pulses
+       where the gate's inputs arrive apart. Sign-off counts the new cells
+       but not the banks' own saving.
+     - minor
+     - The note gives the saving as an estimate with these loads, and the
+       release records the sign-off figure and the toggle rates at the
+       workload.
+     - sign-off power of ``cgn_top_eco1`` in the release run
+   * - AN
+     - "Exactly, in every cycle" is too strong: at power-up the pins are
+       unknown until the link's reset arrives, and a combinational pin can
+       pulse within a cycle where a register could not.
+     - note
+     - The rule reads "at every clock edge, from the link's reset on". The
+       bench's check starts once the first reset has ended.
+     - ``eco/bench_index_assertion.patch`` in every bench run
+   * - AO
+     - Bit 6 has no buffer in its tree, so its gates stand at the inverter
+       after its register and the enable buffer's net may stretch. The script
+       checked gate outputs only.
+     - minor
+     - The script also stops on any new cell's input over the 280 ps slew
+       target. Bit 6's inverter is at (143.9, 242.2) um, beside the banks 0
+       and 1 clusters.
+     - ECO stage log: worst new input slew 210.5 ps by estimate
+   * - AP
+     - The script's setup target (10 ps) and hold margin (12 ps) are above
+       the top's worst figures (+9.7 and +5.5 ps), so a check over the whole
+       design would stop at once.
+     - note
+     - The checks cover only the paths through the new cells, which end at
+       the banks' input registers. The extracted figures after routing are
+       printed too.
+     - ECO stage log (``ECO1_TIMING extracted``)
+   * - AQ
+     - The netlist keeps one index register under its old name, and the
+       patched RTL has four under a new one.
+     - note
+     - None in the configuration. Equivalence matches merged and renamed
+       registers.
+     - ``equiv`` of ``cgn_top_eco1``
+   * - AR
+     - The banks' pin registers now capture ``valid & index`` in a scan
+       capture cycle, so capture patterns of release 1.4.1 would no longer
+       apply.
+     - note
+     - None. The project makes no capture patterns; the scan flush runs on
+       the ECO'd netlist.
+     - scan flush of the ECO'd netlist
+   * - AS
+     - The patch's comment said the bank decodes its macro from the pins
+       "with no request", which is false in silicon.
+     - note
+     - The comment now names the shift in simulation and the toggling.
+     - none (comment)
+   * - AT
+     - A gate that is sized up changes width after its fill run is chosen.
+     - note
+     - None needed. The script sizes every gate before it takes fill.
+     - ECO stage log
+   * - AU
+     - The simulation X could be removed in the bank's decode instead, which
+       is equivalent to the bank's netlist.
+     - note
+     - Not taken, since the bank partition is not touched in release 1.5.
+       The ECO also quiets the branch wires.
+     - none

@@ -749,7 +749,7 @@ and the bank's pins. The lookup path is five cycles from pin to pin.
    * - ``lookup_valid``, ``lookup_index``
      - in
      - 1, 13
-     - inbound check, never waits
+     - inbound check, never waits; the index is zero while valid is low
    * - ``lookup_result_valid``, ``lookup_result_status``, ``lookup_result_port``
      - out
      - 1, 2, 16
@@ -757,7 +757,8 @@ and the bank's pins. The lookup path is five cycles from pin to pin.
    * - ``hairpin_valid``, ``hairpin_index``, ``hairpin_sequence``
      - in
      - 1, 13, 5
-     - hairpin check, one credit each
+     - hairpin check, one credit each; the index is zero unless a hairpin
+       check goes to some bank
    * - ``hairpin_result_valid``, ``hairpin_result_sequence``, ``hairpin_result_status``, ``hairpin_result_port``
      - out
      - 1, 5, 2, 16

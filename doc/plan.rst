@@ -455,6 +455,22 @@ boundary. All four links have the same number of stages, and the four pin
 groups lie at equal distances from the middle of the spine. The round trip is
 therefore the same for all banks.
 
+A bank's ``lookup_index`` pins are zero at every clock edge at which its
+``lookup_valid`` pin is low, and ``hairpin_index`` is zero unless a hairpin
+check is launched. The bank decodes its macro enables from both indexes even
+without a request, which is 0 in silicon but X in simulation for an X index,
+and an idle bank's pins need not toggle. The hairpin index is zeroed in the
+outbound pipe. The lookup index is gated after the link's index register by
+the link's own valid register, since release 1.5 (the ECO note, section
+"Lookup index gating").
+
+Launch registers that load the same net in all four links are one register
+in the netlist, because synthesis merges them. The lookup index register is
+such a set of 13 flops in the spine at y = 134 to 241 um, below the pin
+groups, and reaches the far pin through up to about 180 um of buffered wire.
+The path is still one stage for every bank, with at least 480 ps of setup
+slack at the slow corner in release 1.5.
+
 Verdict merge and outbound join
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -974,6 +990,8 @@ therefore set 750 ps input and output delay on all signal ports.
   wire.
 * Inside the spine, 750 ps covers the launch register's clock to output and
   at most about 80 um from the register to the far end of the pin group.
+  The merged lookup index register is further away (section "Decoders and
+  bank links") and fits with room to spare.
 * The delays count from the clock at the port registers. Both ends sit at
   the same 550 ps of insertion, so the bank's constraints must not charge the
   bank's insertion to its ports.

@@ -798,10 +798,56 @@ result that silicon could assert unrequested: a two-state run with random idle
 data on six seeds gave the same 13 control outputs cycle by cycle as the
 zero-data run. The outbound pipe now zeroes the index unless a check is
 launched (commit 5117ecb), and both runs pass 13 of 13. The lookup index of
-the inbound pipe is ungated in the same way and leaves the banks' SRAM
-enables X with idle data X. No control output shows it in this check, which
-does not run the ager, so it is listed as a weakness and the RTL is left as
-it is.
+the inbound pipe was ungated in the same way in release 1.4.1 and left the
+banks' SRAM enables X with idle data X. No control output showed it, and it
+was listed as a weakness. Release 1.5 gates it at each bank's pins (the ECO
+note, section "Lookup index gating").
+
+Release 1.5's copy of the check (``eco/xcheck_watch.patch``, run by ``make
+eco1-xcheck`` on the patched RTL) also watches, in both runs, the 13
+``lookup_index`` pins of each bank and the ``ce_in`` and ``we_in`` pins of
+the 36 SRAM macros in the banks. ``make eco1-xcheck-test`` runs it on release
+1.4.1's RTL with idle data X, where it must fail on the index pins and on a
+macro enable.
+
+.. list-table:: Watched bank pins, release 1.5's copy of the check
+   :header-rows: 1
+
+   * - RTL
+     - idle data
+     - index pins
+     - SRAM enables
+   * - release 1.4.1
+     - 0
+     - known
+     - 16 of 18 X in each bank from cycle 259
+   * - release 1.4.1
+     - X
+     - 13 of 13 X in each bank from cycle 0
+     - 16 of 18 X in each bank from cycle 259
+   * - release 1.5
+     - 0 and X
+     - known
+     - 16 of 18 X in each bank from cycle 259
+
+The enables have a second source of X, inside the bank. ``held_row`` in
+``cgn_bank_update`` has no reset and reaches the access arbiter as
+``write_row`` while ``write_request`` is low, and the arbiter decodes
+``8'(write_request && !init_active) << write_row[10:8]``. That is the same
+shift of a zero by an X, so from the end of initialisation (cycle 259) the
+eight mapping macros of every bank read X on ``ce_in`` and ``we_in`` in RTL
+simulation, with idle data 0 or X, while the gates compute 0. The bitmap
+macro is not affected. The bank is not changed in release 1.5, so the check
+fails on the enables and stays listed as open. Gating ``write_row`` with
+``write_request`` in the same way passed both runs 21 of 21 and the twelve
+bench runs in a trial on a scratch copy, which is not in any release.
+
+Each bank's index pins must also be zero while its ``lookup_valid`` pin is
+low. The sign-off's bench may not reach inside the design, so the rule is an
+immediate assertion in the patched RTL (``eco/lookup_index_check.patch``, in
+``cgn_top`` at each bank's pins from the link's reset on), which every bench
+run evaluates. With release 1.4.1's link and the assertion, the workload and
+resets runs stopped on it in their first cycles.
 
 What the bench does not check
 -----------------------------

@@ -138,14 +138,14 @@ def write(arguments):
 
 # SIGN-OFF FIGURES
 # Sign-off's slack is taken only where its report was made on the same routed database.
-def signoff_figures(signoff, run, level):
-    report = os.path.join(signoff, level, "report.json")
+def signoff_figures(signoff, run, name):
+    report = os.path.join(signoff, name, "report.json")
     database = os.path.join(run, "6_final.odb")
     if not os.path.exists(report) or not os.path.exists(database):
         return {}, "no sign-off report"
     with open(report) as handle:
         data = json.load(handle)
-    if data.get("inputs", {}).get(f"build/{level}/6_final.odb") != sha256(database):
+    if data.get("inputs", {}).get(database) != sha256(database):
         return {}, "sign-off report of another database"
     return data.get("figures", {}), report
 
@@ -206,13 +206,13 @@ def check_one(handoff, level, mode, work):
     return figures, faults
 
 
-def check(handoff, signoff, runs, work):
+def check(handoff, signoff, runs, work, names=None):
     os.makedirs(work, exist_ok=True)
     rows = []
     notes = []
     failures = 0
     for level, run in runs.items():
-        official, origin = signoff_figures(signoff, run, level)
+        official, origin = signoff_figures(signoff, run, (names or {}).get(level, level))
         notes.append(f"{level}: sign-off figures from {origin}")
         for mode in MODES:
             figures, faults = check_one(handoff, level, mode, work)

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="folder of the SDC files written from the routed databases")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's output, for its slack")
     parser.add_argument("--output", required=True, help="hand-off folder, which must not exist")
+    parser.add_argument("--top-signoff", default="cgn_top", help="name of the top's sign-off run")
+    parser.add_argument("--note", action="append", default=[], help="a further note for the manifest")
     args = parser.parse_args()
 
     levels = {"cgn_top": args.top, "cgn_bank": args.bank}
@@ -96,7 +98,8 @@ def main():
 
     # TIMING WITH THE WRITTEN SDC
     failures, timing = handoff_sdc.check(args.output, args.signoff, {"cgn_bank": args.bank, "cgn_top": args.top},
-                                         os.path.join(args.sdc, "check"))
+                                         os.path.join(args.sdc, "check"),
+                                         {"cgn_bank": "cgn_bank", "cgn_top": args.top_signoff})
     print("\n".join(timing))
     if failures:
         print(f"manifest: {failures} written SDC files failed in a plain session", file=sys.stderr)
@@ -117,7 +120,7 @@ def main():
             cells = [cell.ljust(width) for cell, width in zip(line, widths)]
             handle.write("  ".join(cells + [line[4]]).rstrip() + "\n")
         handle.write("\n")
-        for note in NOTES:
+        for note in NOTES + args.note:
             handle.write(note + "\n")
         handle.write("\n")
         for line in timing:

@@ -12,7 +12,10 @@ XCHECK_RTL="$rtl_files" OUTPUT="$work/cgn_top.v" \
     yosys -q -l "$work/rtl_verilog.log" -c "$root/tests/xcheck/rtl_verilog.tcl" > /dev/null
 
 # SIMULATION
-iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$root/tests/xcheck/xcheck_tb.sv" \
+# XCHECK_TB can name another testbench, such as a patched copy of this one.
+testbench=${XCHECK_TB:-$root/tests/xcheck/xcheck_tb.sv}
+[[ -f $testbench ]] || { echo "xcheck: 0 passed, 1 failed (no testbench $testbench)"; exit 1; }
+iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$testbench" \
     "$root"/tests/models/asap7_*.v "$root"/macros/*.v "$work/cgn_top.v" > "$work/build.log" 2>&1
 vvp -n "$work/xcheck.vvp" "$@" > "$work/run.log" 2>&1
 grep -E "^(PASS|FAIL|xcheck)" "$work/run.log"
