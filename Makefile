@@ -485,8 +485,8 @@ handoff-sdc-test:
 # runs/signoff.csv, which is committed after a run that moved them. The hand-off is collected
 # again once both levels are signed off, so that its manifest sets sign-off's slack beside that
 # of each written SDC; the first collection, ahead of sign-off, has none to show.
-# Since release 1.5 the run also signs off the ECO'd top, which it does beside release 1.4.1's
-# top, and the own scripts run on the ECO'd top.
+# Since release 1.5 the run also signs off the ECO'd top after release 1.4.1's top, and the own
+# scripts run on the ECO'd top.
 ECO1_CHECKS := TOP=$(ECO1_TOP) CHECKS=build/checks_eco1 \
 	FLAT_TOP_NETLIST=build/signoff/cgn_top_eco1/layout/final.v \
 	FLAT_TOP_SPEF=build/signoff/cgn_top_eco1/parasitics/{code}.spef \
@@ -496,10 +496,8 @@ ECO1_CHECKS := TOP=$(ECO1_TOP) CHECKS=build/checks_eco1 \
 signoff: handoff
 	@status=0; \
 	signoff run signoff/cgn_bank.toml --record || status=1; \
-	signoff run signoff/cgn_top.toml --record > build/signoff_cgn_top.log 2>&1 & top=$$!; \
+	signoff run signoff/cgn_top.toml --record || status=1; \
 	signoff run signoff/cgn_top_eco1.toml --record || status=1; \
-	wait $$top || status=1; \
-	cat build/signoff_cgn_top.log; \
 	rm -rf $(HANDOFF); \
 	python3 scripts/manifest.py --top $(HANDOFF_TOP) --top-signoff cgn_top_eco1 --note $(HANDOFF_NOTE) \
 		--bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF) || status=1; \
