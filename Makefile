@@ -487,7 +487,7 @@ handoff-sdc-test:
 # of each written SDC; the first collection, ahead of sign-off, has none to show.
 # Since release 1.5 the run also signs off the ECO'd top after release 1.4.1's top, and the own
 # scripts run on the ECO'd top.
-ECO1_CHECKS := TOP=$(ECO1_TOP) CHECKS=build/checks_eco1 \
+ECO1_CHECKS = TOP=$(ECO1_TOP) CHECKS=build/checks_eco1 \
 	FLAT_TOP_NETLIST=build/signoff/cgn_top_eco1/layout/final.v \
 	FLAT_TOP_SPEF=build/signoff/cgn_top_eco1/parasitics/{code}.spef \
 	FLAT_TOP_BUDGETS=build/signoff/cgn_top_eco1/timing/{mode}/{code}/effective.sdc

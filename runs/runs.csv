@@ -94,3 +94,5 @@ top_eco_7,2026-12-28,520cfca,cgn_top,6_final (sign-off slack and clocks only),0.
 bank_eco_1,2026-12-28,34fdba6,cgn_bank,6_final (sign-off slack clocks power DRC and LVS only),0.019,0.000,0.008,0,0,3308.2,20985,51.9,"The merged flow's changed-nets route on bank_sram_2's routed bank: 14 of 21,826 nets, clean in 3:58 against 14:56; setup +19.1 ps and hold +8.1 ps at FF against +22.1 and +8.5 ps; release_17's bank matched it byte for byte."
 release_17,2026-12-28,34fdba6,cgn_top,6_final (SIGNOFF FAIL top on pin slew; bank PASS; make signoff status 2),0.013,0.000,0.000,0,0,5210.4,29224,81.1,"Not a release: 18 pins of one BUFx10 net at 329.9 ps at FF against 320 ps; flat clk skew 120.5 ps (418.9 to 539.4) with the routed trunk 42 ps faster than release_16's and share_shift late behind a repair twin; top hold +0.2 ps at FF; bank with the earlier SRAM clock passed (544 hold cells); a second top build of the commit matched byte for byte."
 release_18,2026-12-28,44ab83a,cgn_top,6_final (SIGNOFF PASS; make signoff status 0),0.010,0.000,0.006,0,0,5225.1,29342,81.1,"Release 1.4.1: 29 checks passed, 247.00 mW, 1,862 hold cells; only the 380 nets that the repair changed routed again (5:18); flat timing passed (hold +5.5 ps at FF, +6.9 ps in shift), flat clk 549.6 ps and 76.0 ps, scan flush 46 of 46, four-state 2 of 2; bank and top to routing are release_16's byte for byte."
+lookup_gate_1,2026-12-28,25c23f3,cgn_top,6_final ECO (SIGNOFF FAIL on frozen except list and record; frozen alone then passed),0.009,0.000,0.005,0,0,5229.9,29398,81.1,"Trial of release 1.5's ECO on release_18's final top: 52 AND2 gates and 4 enable buffers, 168 fill cells displaced, 85 nets routed again clean in about 6 minutes; power 246.990 mW against 246.996; index pin toggles 0.446 to 0.129 a cycle; setup +9.3 ps (trunk coupling to one new wire moved every clk sink 1.2 ps); without the enable buffers bank 2's valid read 346.7 ps of slew."
+release_19,2026-12-29,29a4871,cgn_top,6_final ECO (SIGNOFF PASS at three levels; make signoff error on own scripts),0.009,0.000,0.005,0,0,5229.9,29398,81.1,"Release 1.5: cgn_bank 28, cgn_top 29 and cgn_top_eco1 30 checks passed, frozen and equivalence included; base rebuilt byte for byte and the ECO'd top matched lookup_gate_1; 246.990 mW; Vt mix and IR drop of the top could not run (empty make variable, fixed after), and the four-state copy failed the SRAM enables (held_row, pending)."

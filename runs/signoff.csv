@@ -35,3 +35,21 @@ cgn_top,setup_slack_ns,0.009717
 cgn_top,synth_cells,22490
 cgn_top,timed_endpoints,32754
 cgn_top,wire_length_um,419908
+cgn_top_eco1,bench_alloc_latency_cycles,12
+cgn_top_eco1,bench_alloc_rate_rows,0.5007
+cgn_top_eco1,bench_alloc_rate_subscriber,0.6275
+cgn_top_eco1,bench_check_rate,1
+cgn_top_eco1,bench_latency_bank_spread_cycles,0
+cgn_top_eco1,bench_verdict_latency_cycles,12
+cgn_top_eco1,cell_area_um2,5229.9
+cgn_top_eco1,core_area_um2,154828
+cgn_top_eco1,die_area_um2,155163
+cgn_top_eco1,excepted_endpoints,0
+cgn_top_eco1,exceptions,2
+cgn_top_eco1,hold_slack_ns,0.005416
+cgn_top_eco1,period_ns,1
+cgn_top_eco1,power_mw,246.99
+cgn_top_eco1,setup_slack_ns,0.009341
+cgn_top_eco1,synth_cells,22806
+cgn_top_eco1,timed_endpoints,32754
+cgn_top_eco1,wire_length_um,421534

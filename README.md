@@ -12,19 +12,29 @@ hardened bank partition (`cgn_bank`), with 38 SRAM macros.
 ![Floorplan of cgn_top: four mirrored banks with their SRAMs, the spine with its cells and log FIFOs, and the pin bands](doc/figures/cgn_top_floorplan.png)
 
 The picture is drawn from the routed databases of the release build
-`release_18` by `scripts/floorplan_picture.py`: the banks with their
+`release_19` (the top after its ECO) by `scripts/floorplan_picture.py`: the banks with their
 orientation and SRAM outlines, the two log FIFO macros, the spine's
 standard-cell density and the north and south pin bands.
 
-**The signed-off release is release 1.4.1, commit `44ab83a` (run
-`release_18`),** a top-level update of release 1.4. The repair after routing
-at the top now routes again only the nets that it changed, and it holds data
-pins to a slew target under sign-off's limit. The bank partition is release
-1.4's, byte for byte. One uninterrupted `make signoff` of a clean checkout
-gave SIGNOFF PASS at both levels, the lock check included, and every own
-script passed: flat timing in both modes at SS and FF, and the clock through
-both levels at 549.6 ps of insertion and 76.0 ps of skew for `clk` (limits 600 ps and 100 ps) and 551.0 ps and 4.7 ps for
-`lite_clk`. Releases 1.4 (commit `bc18933`, run `release_16`), 1.3 (commit
+**The current release is release 1.5, commit `29a4871` (run `release_19`),**
+release 1.4.1 with one functional ECO on its routed top: each bank's
+lookup index pins are zero unless its lookup is launched. The ECO is a script
+on release 1.4.1's final top database and patches in `eco/` to a copy of the
+RTL, so `make` still builds release 1.4.1's databases, and `release_19`
+rebuilt them byte for byte. One uninterrupted `make signoff` of a clean
+checkout gave SIGNOFF PASS for `cgn_bank`, `cgn_top` and the ECO'd top
+`cgn_top_eco1`, the lock check, the `[frozen]` table and equivalence against
+the patched RTL included. The run's own scripts did not all pass, so release
+1.5 is not signed off in full. Flat timing in both modes, the flat clock
+report, utilisation, the scan flush (46 of 46) and the four-state check of the
+control outputs passed. Vt mix and IR drop could not run on the ECO'd top,
+because the release's Makefile handed them an empty top folder (fixed since;
+both passed when run by hand on `release_19`'s databases). The four-state
+check's new copy, which also watches the banks' SRAM enables, reads X on the
+mapping macros' enables from a register in the bank that has no reset
+(`held_row`), which this release does not change; it stands in the pending
+list. `make signoff` ended with an error on these. Release 1.4.1 (commit `44ab83a`, run `release_18`) is the last release
+with every target met. Releases 1.4 (commit `bc18933`, run `release_16`), 1.3 (commit
 `c30a745`, run `release_12`), 1.2 (commit `6a24849`, run `release_6`), 1.1
 (commit `fc9d9ec`, run `release_5`) and 1.0 (commit `fd61825`, run
 `release_3`) stay buildable from their commits. Release 1.0 was signed off
@@ -32,7 +42,7 @@ at both levels but missed the clock targets through both levels (611.7 ps
 and 112.8 ps), and its bench is older than the locked one, so a rebuild of
 `fd61825` beside the locked files fails the lock item.
 
-The pictures are drawn from `release_18`'s routed databases.
+The pictures are drawn from `release_19`'s routed databases, the top's after the ECO.
 
 ## Release 1.0
 
@@ -294,6 +304,84 @@ against 320 ps, and its flat `clk` skew read 120.5 ps: its routed trunk came
 target came from it, and the SRAM target went back out of the flow
 (floorplan note).
 
+## Release 1.5
+
+Release 1.5 is commit `29a4871`. Its run, `release_19`, cloned the
+repository into an empty folder beside the locked project files, linked
+`build/` to an empty folder and ran `make signoff` once at the pinned thread
+counts, from 22:37 to 01:15, with CI and records written beside it. Nothing was stopped
+or rerun, and `make signoff` ended with an error (`runs/release_19.rst`,
+excerpts in `runs/excerpts/`). The bank's and release 1.4.1's top databases
+came out as `release_18`'s byte for byte (the bank's GDS differs in its
+header). Own scripts on the ECO'd top: flat timing and the flat clock
+report passed, and so did utilisation and the bank's half of Vt mix; Vt mix
+and IR drop of the top failed because the run's Makefile set the top folder
+with `:=` before the ECO's makefile defined it, so the scripts were given
+`/3_place.odb` and `/6_final.odb`. Both passed by hand on `release_19`'s
+ECO'd top with the folder given (SLVT 5.5% of 29,398 cells; IR drop
+below). The scan flush passed 46 of 46, the released four-state check 2 of
+2 runs, and its new copy 0 of 2 (pending). `.ci/run` passed (`make ci`, 4 of
+4) in a fresh clone of `29a4871` with an empty HOME in about 10 minutes.
+
+| level | verdict | passed | not applicable |
+|---|---|---|---|
+| `cgn_bank` | SIGNOFF PASS | 28, the lock check included | frozen, antenna, rebuilt, levels, faults, record |
+| `cgn_top` (release 1.4.1's top) | SIGNOFF PASS | 29, the lock check included | frozen, antenna, rebuilt, faults, record |
+| `cgn_top_eco1` (the ECO'd top) | SIGNOFF PASS | 30, the lock, frozen, equivalence and goals checks included | antenna, rebuilt, faults, record |
+
+The change is the ECO note's (`doc/eco.rst`, reviewed as findings AL to AU
+of the design review). Synthesis had merged the four links' index registers
+into one set of 13 flops, so the gate follows that register, with the link's
+own valid register as its enable: each bank sees at every clock edge what a
+gated register would hold, and the clock tree is not touched. The ECO stage
+(`flow/cgn_top/eco1.tcl`, `make eco1`) reads release 1.4.1's final top,
+adds 52 AND2x2 gates beside the last driver that each bank pin shares with
+another bank and one BUFx2 enable buffer a bank, each in the place of the
+fill cells of its width nearest its target, checks the new paths, routes
+again only the 85 nets whose pins changed and writes the database, DEF,
+netlist and SPEF. It took 7:53 (`ECO1_TIME 473 s`), with no router
+violation. GDS, views and the hand-off follow from it, and the manifest
+names it. The RTL patch is `eco/lookup_index_gate.patch`; the assertion
+that each bank's index pins are zero while its valid is low is in
+`eco/lookup_index_check.patch`, since sign-off's bench may not reach inside
+the design, and every bench run evaluates it. The ECO's database repeated the
+trial `lookup_gate_1` byte for byte.
+
+| figure | target | release 1.4.1 (`release_18`) | release 1.5 (`release_19`) |
+|---|---|---|---|
+| start cells moved, removed, resized (frozen check) | none | | 0, 0, 0 |
+| cells added | at most 112 (twice the planned 56) | | 56 |
+| clock tree | unchanged | | unchanged (frozen `clock_tree`) |
+| nets routed again (ECO stage, sign-off's count) | only the changed | | 85, 91 |
+| ECO stage run time | minutes | | 7:53 |
+| sign-off power at the workload | below 246.996 mW | 246.996 mW | 246.990 mW |
+| index pin toggles a cycle, mean of 52 bits | | 0.446 | 0.129 (0.122 to 0.143 by bank) |
+| top setup at SS, hold at FF | 0 | +9.7 ps, +5.5 ps | +9.3 ps, +5.4 ps |
+| flat setup SS, hold SS and FF | 0 | +9.7, +19.5, +5.5 ps | +9.3, +20.6, +5.4 ps |
+| flat shift hold SS and FF | 0 | +34.0, +6.9 ps | +34.0, +6.9 ps |
+| flat `clk` insertion and skew | 600 ps, 100 ps | 549.6 ps, 76.0 ps | 550.9 ps, 76.0 ps |
+| flat `lite_clk` insertion and skew | 600 ps, 100 ps | 551.0 ps, 4.7 ps | 551.0 ps, 4.7 ps |
+| scan flush, ECO'd netlist | 46 of 46 | 46 of 46 | 46 of 46 |
+| four-state check, control outputs | 13 of 13 in both runs | met | 13 of 13 in both runs |
+| four-state copy, bank index pins and SRAM enables | known in both runs | not watched | index pins known, mapping macros' enables X (pending) |
+
+The index pins' toggle rates come from sign-off's activity of the workload
+run on the final netlists. Figures worse than release 1.4.1's, with their
+causes:
+
+* Top and flat setup (+9.3 against +9.7 ps) on the path from `log_wready`
+  into the enable of `u_log.u_writer.u_data_gate`, which the ECO does not
+  touch, and hold at FF (+5.4 against +5.5 ps). The new wire
+  `eco1_u_bank3_lookup_index_4` runs beside the clock trunk net
+  `clkbuf_trunk_1_net` and adds 0.54 fF of coupling, so every `clk` sink
+  arrives 1.2 to 1.3 ps later. The skew does not change, but a port path's
+  budget and its capture clock move apart by a few tenths of a picosecond.
+* Flat `clk` insertion (550.9 against 549.6 ps), for the same reason.
+* The power falls by 0.006 mW only. The spine's index register and its
+  buffer tree up to the gates toggle as before, the 56 new cells take
+  0.025 mW, and each bank counts with its own run's power, which does not
+  see its quieter pins.
+
 ## Targets and measured results
 
 Figures of the release runs `release_3` (release 1.0), `release_5`
@@ -303,7 +391,9 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at the
 fast corner, both on extracted parasitics. Flat timing and the flat clock
 report are the project's own scripts on both levels' netlists and SPEF as
 sign-off exported them, with the port budgets at the registers that the
-top's sign-off chose. The state column is that of `release_18`.
+top's sign-off chose. The state column is that of `release_18`. Release 1.5
+(`release_19`) changes only the top by its ECO, and its figures and the ECO's
+own targets are in the section on release 1.5 above.
 
 | target | limit | release 1.0 (`release_3`) | release 1.1 (`release_5`) | release 1.2 (`release_6`) | release 1.3 (`release_12`) | release 1.4 (`release_16`) | release 1.4.1 (`release_18`) | state |
 |---|---|---|---|---|---|---|---|---|
@@ -404,6 +494,48 @@ is not that count. Clock power is the sign-off's figure for the clock
 network, at its activity.
 
 ## Landed and open
+
+In release 1.5 since release 1.4.1 (`lookup_gate_1`, `release_19`):
+
+* Each bank's lookup index pins are zero unless its lookup is launched, as
+  an ECO on release 1.4.1's routed top with its own sign-off configuration
+  (`signoff/cgn_top_eco1.toml`): the patched RTL's synthesis for
+  equivalence, a `[frozen]` table from release 1.4.1's final top that keeps
+  the ports, pins, pin order, outline, every start cell's placement and the
+  clock tree, and goals on power and the cells added, moved and removed.
+* The four-state check's copy (`eco/xcheck_watch.patch`) also watches the
+  banks' index pins and the enables of their 36 SRAM macros. It fails on
+  release 1.4.1's RTL with idle data X on the index pins of every bank
+  (`make eco1-xcheck-test`), and on the patched RTL it passes the index pins.
+* An RTL assertion on each bank's index pins, which failed the workload and
+  resets runs on release 1.4.1's link.
+* CI also runs lock, design and bench on the patched copy (`make ci`, 4 of
+  4, about 10 minutes in a fresh clone with an empty HOME).
+* The plan, the interface's bank port table and the verification note state
+  the rule. The plan also says now that the four links' index registers are
+  one merged register in the spine, up to about 180 um from the far pin.
+
+Open in release 1.5:
+
+* No run of one commit has yet passed every own script with the ECO.
+  `release_19`'s Vt mix and IR drop of the top could not run, since its
+  Makefile handed them an empty top folder. The variable is fixed, and both
+  scripts passed by hand on `release_19`'s databases, which is not a release
+  run.
+* The four-state copy reads X on the `ce_in` and `we_in` pins of the eight
+  mapping macros of every bank from cycle 259, with idle data 0 and X. The
+  bank's `held_row` has no reset and reaches the arbiter as `write_row`,
+  which shifts a zero by it, as the index did; the gates compute 0. The bank
+  is not changed in this release, so it stands in `signoff/pending`. Gating
+  `write_row` with its request passed both runs on a scratch copy.
+* The power saving is small (0.006 mW at sign-off), for the reasons under
+  release 1.5 above. Gating ahead of the shared register would need 39 more
+  flops on the clock tree.
+* One new wire couples to the clock trunk (1.2 ps on every `clk` sink). The
+  ECO stage keeps no spacing to clock nets.
+* The ECO stage repeats the finish's output and extraction block and the
+  top's stream and view rules, since the frozen scripts stay as they are
+  (found by `duplicates`).
 
 In release 1.4.1 since release 1.4, each with its run record in `runs/`:
 
@@ -618,7 +750,8 @@ Open:
   and `alloc` fails its rate floor of 0.5 there (about 0.4 a cycle), in
   the depth runner, not the bench list; the inbound pipe's lookup index is
   not gated by its valid, so the banks' SRAM enables follow idle data (X in
-  the four-state check, though no control output); the clear record waits
+  the four-state check, though no control output; gated at the bank pins in
+  release 1.5); the clear record waits
   for the banks to drain, so after a formula change the ports stay closed
   until a stalled log drains; at the global route stage the port budgets'
   reference register is chosen before parasitics are estimated. The hand-off's written shift SDC names other reference
@@ -638,10 +771,11 @@ Open:
 | `model/` | Python reference model and its tests |
 | `tb/`, `tests/` | self-checking top-level testbench, case generator and generated cases, parity and queue-depth runners, four-state check, scan flush, floorplan check test |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis, floorplan, power grid and views by level; placement, clock tree, global route, routing, repair after routing and finish in `flow/common` for both levels, with each level's `settings.tcl` |
+| `flow/` | synthesis, floorplan, power grid and views by level; placement, clock tree, global route, routing, repair after routing and finish in `flow/common` for both levels, with each level's `settings.tcl`; release 1.5's ECO in `flow/cgn_top/eco1.tcl` and `eco1.mk` |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan flush, four-state check, flat timing, clock report, Vt mix, utilisation, IR drop), feed points, hand-off manifest and the pictures |
+| `eco/` | release 1.5's patches to copies of the RTL and the four-state check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, floorplan note, integration notes, partition budgets, design review, verification |
+| `doc/` | specification (`plan.rst`), interface, floorplan note, integration notes, partition budgets, design review, verification, ECO note |
 | `runs/` | run table `runs.csv`, sign-off record `signoff.csv`, a record of each run that decided something, and report excerpts |
 
 ## Tools
@@ -658,6 +792,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the bench with its mutants through `signoff`, the
+bench of release 1.5's patched copy (lock, design and bench), the
 bank flow through placement with early sign-off of both levels, and the
 floorplan and scan check with its failing-input test. Stages are rebuilt when
 the content of an input changes. `make bank-finish` and `make finish-top` run
@@ -668,7 +803,13 @@ bench at event queue depths 8, 16 and 32. `make handoff` builds the hand-off
 views of both levels (GDS, netlist with scan, SPEF for each corner, SDC for
 both modes, LEF and Liberty at three corners) with a manifest in
 `build/handoff`, each level's SDC written from the routed database among them
-(`make handoff-sdc-test` shows its check failing on a bad SDC), and `make
-signoff` rebuilds every level from its sources,
-runs the whole sign-off of both with `--record` and the own scripts, and
+(`make handoff-sdc-test` shows its check failing on a bad SDC). Since release
+1.5 the top's views are those of the ECO'd top, and the manifest says so.
+`make eco1` applies release 1.5's ECO to the finished top into
+`build/eco1/cgn_top` (with `eco1-sources`, `eco1-synth`, `eco1-views` and
+`eco1-scan-shift` beside it), and `make eco1-xcheck` and `make
+eco1-xcheck-test` run the four-state check's patched copy on the patched RTL
+and on release 1.4.1's. `make signoff` rebuilds every level from its sources,
+applies the ECO, runs the whole sign-off of `cgn_bank`, `cgn_top` and
+`cgn_top_eco1` with `--record` and the own scripts on the ECO'd top, and
 fails at the end if any of them failed.
