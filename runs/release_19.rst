@@ -43,8 +43,9 @@ What failed
 
   The trial had run them with the folder given by hand. The variable is now
   set with ``=``. Both then passed by hand on this run's databases, outside
-  the run: SLVT 5.5% of 29,398 cells at the top, and the IR drop given in
-  the README.
+  the run: SLVT 5.5% of 29,398 cells at the top, and a static drop of
+  8.43 mV (1.20%) on VDD and 7.70 mV (1.10%) on VSS against the top's 2.0%
+  share (``runs/excerpts/release_19_by_hand.txt``).
 * The four-state check's copy failed both runs on the SRAM enables of the
   mapping macros, from the bank's ``held_row`` (pending list). The released
   check passed 2 of 2.

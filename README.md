@@ -318,8 +318,9 @@ report passed, and so did utilisation and the bank's half of Vt mix; Vt mix
 and IR drop of the top failed because the run's Makefile set the top folder
 with `:=` before the ECO's makefile defined it, so the scripts were given
 `/3_place.odb` and `/6_final.odb`. Both passed by hand on `release_19`'s
-ECO'd top with the folder given (SLVT 5.5% of 29,398 cells; IR drop
-below). The scan flush passed 46 of 46, the released four-state check 2 of
+ECO'd top with the folder given (SLVT 5.5% of 29,398 cells; static IR drop
+1.20% on VDD and 1.10% on VSS against the top's 2.0% share,
+`runs/excerpts/release_19_by_hand.txt`). The scan flush passed 46 of 46, the released four-state check 2 of
 2 runs, and its new copy 0 of 2 (pending). `.ci/run` passed (`make ci`, 4 of
 4) in a fresh clone of `29a4871` with an empty HOME in about 10 minutes.
 
