@@ -1328,6 +1328,7 @@ Status
 ------
 
 Figures marked *estimate* above are the planning values. The measured ones,
-with the run that produced each, are in the README and in the run records.
+with the run that produced each, are in the README (the current release),
+the release history (earlier releases) and the run records.
 The stamp bound, the credit loops and the packer pause are counted from the
 stages above and are exercised by the bench, not proven.

@@ -1,7 +1,7 @@
 lookup_gate_1: the lookup index ECO on release 1.4.1's routed top
 ==================================================================
 
-We ran the ECO of release 1.5 (the ECO note, section "Lookup index gating")
+The ECO of release 1.5 (the ECO note, section "Lookup index gating") ran
 on the final top database of ``release_18``, before the release run, in a
 work tree of commits ``25c23f3`` and ``bfe11c7``. The bank and the top up to
 its final database were ``release_18``'s files, linked in. Each stage was run
@@ -67,8 +67,8 @@ The bench may not reach inside the design, so the rule is an immediate
 assertion in the patched RTL at each bank's pins in ``cgn_top``
 (``eco/lookup_index_check.patch``), which Verilator evaluates in every run.
 With it, the patched RTL passed lock, design and bench (16 of 16 items). A
-copy with the assertion and release 1.4.1's link failed both runs that we
-gave it::
+copy with the assertion and release 1.4.1's link failed both runs that it
+was given::
 
     fail run/test=workload: %Error: cgn_top.sv:489: Assertion failed in cgn_top_tb.dut.g_index_check[0]: 'assert' failed.
     fail run/test=resets: %Error: cgn_top.sv:489: Assertion failed in cgn_top_tb.dut.g_index_check[0]: 'assert' failed.

@@ -38,8 +38,8 @@ The log path sees ``rst_n`` two cycles late (``cgn_reset_pipe``), as the
 interface specification allows (up to three), so the writer can still issue a
 burst in those cycles. The RTL counts it with the old bursts, drains its 16
 beats with WSTRB 0 and waits for its response before a new address. The bench
-took an address that first rose after ``rst_n`` fell for a new burst. We
-checked that on a scratch copy of the committed RTL and generator, with a wait
+took an address that first rose after ``rst_n`` fell for a new burst. That was
+checked on a scratch copy of the committed RTL and generator, with a wait
 of k cycles inserted after the flush and k swept from 0 to 120: k = 44 (issue
 one cycle after the reset) and k = 47 (issue on the reset's first edge) failed
 with the same message, every other k passed. The bench now counts an address

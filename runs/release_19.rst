@@ -13,7 +13,7 @@ from 22:37 to 01:15. Nothing was stopped or rerun. The run rebuilt release
 
 The bank's and the top's final databases were ``release_18``'s byte for byte
 (MD5 of ``6_final.odb`` and of the top's netlist); the bank's GDS differed
-from ``release_18``'s, which we did not trace. The ECO stage printed::
+from ``release_18``'s, which was not traced in the run; read record by record afterwards, the two files differ only in their date stamps (see ``release_20``). The ECO stage printed::
 
     ECO1_TIMING setup 468.5 ps hold 71.4 ps input slew 210.5 ps, 0 gates resized
     ECO1_FILL removed 168 fill cells
