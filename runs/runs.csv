@@ -96,3 +96,4 @@ release_17,2026-12-28,34fdba6,cgn_top,6_final (SIGNOFF FAIL top on pin slew; ban
 release_18,2026-12-28,44ab83a,cgn_top,6_final (SIGNOFF PASS; make signoff status 0),0.010,0.000,0.006,0,0,5225.1,29342,81.1,"Release 1.4.1: 29 checks passed, 247.00 mW, 1,862 hold cells; only the 380 nets that the repair changed routed again (5:18); flat timing passed (hold +5.5 ps at FF, +6.9 ps in shift), flat clk 549.6 ps and 76.0 ps, scan flush 46 of 46, four-state 2 of 2; bank and top to routing are release_16's byte for byte."
 lookup_gate_1,2026-12-28,25c23f3,cgn_top,6_final ECO (SIGNOFF FAIL on frozen except list and record; frozen alone then passed),0.009,0.000,0.005,0,0,5229.9,29398,81.1,"Trial of release 1.5's ECO on release_18's final top: 52 AND2 gates and 4 enable buffers, 168 fill cells displaced, 85 nets routed again clean in about 6 minutes; power 246.990 mW against 246.996; index pin toggles 0.446 to 0.129 a cycle; setup +9.3 ps (trunk coupling to one new wire moved every clk sink 1.2 ps); without the enable buffers bank 2's valid read 346.7 ps of slew."
 release_19,2026-12-29,29a4871,cgn_top,6_final ECO (SIGNOFF PASS at three levels; make signoff error on own scripts),0.009,0.000,0.005,0,0,5229.9,29398,81.1,"Release 1.5: cgn_bank 28, cgn_top 29 and cgn_top_eco1 30 checks passed, frozen and equivalence included; base rebuilt byte for byte and the ECO'd top matched lookup_gate_1; 246.990 mW; Vt mix and IR drop of the top could not run (empty make variable, fixed after), and the four-state copy failed the SRAM enables (held_row, pending)."
+release_20,2026-12-29,8da6538,cgn_top,6_final ECO (SIGNOFF PASS at three levels; make signoff error on the four-state copy only),0.009,0.000,0.005,0,0,5229.9,29398,81.1,"Release 1.5: cgn_bank 28, cgn_top 29 and cgn_top_eco1 30 checks passed, lock, frozen and equivalence included; own scripts 5 of 5 (Vt mix 5.5% SLVT, IR drop 1.20% of the 2.0% share), flat timing and clocks passed, scan flush 46 of 46, released four-state check 2 of 2; the copy that watches the bank pins failed the mapping macros' enables from held_row (pending); every database as release_19's, GDS equal but date stamps; 246.990 mW."
