@@ -132,4 +132,5 @@ What failed or went unchecked
   release, and the kit has no antenna rules or LVS deck (sign-off's notes in
   the excerpts).
 * CI (``.ci/run``, ``make ci``) passed 4 of 4 in a fresh clone of
-  ``8da6538`` with an empty HOME in 658 s, beside this run.
+  ``8da6538`` with an empty HOME in 658 s, beside this run, and again on
+  ``269a57b`` (this record's commit) in 663 s.
