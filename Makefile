@@ -20,7 +20,7 @@ CLOCK_PERIOD_PS := 1000
 .PHONY: FORCE
 FORCE:
 
-COMMON_TCL := flow/common/libraries.tcl flow/common/open.tcl flow/common/trunk.tcl
+COMMON_TCL := flow/common/libraries.tcl flow/common/open.tcl
 SYNTH_SCRIPTS := flow/common/synth.tcl flow/common/libraries.tcl
 
 # BANK
@@ -134,18 +134,16 @@ $(BANK)/cgn_bank_%.lib: $(BANK)/.stamps/views | $(BANK)/logs
 # on extracted wires.
 BANK_SETUP_MARGIN := 30
 BANK_HOLD_MARGIN := 12
-# Lead of the early SRAM groups on the flops' mean, in ps. Zero aims every group at the mean.
-BANK_SRAM_LEAD_PS ?= 0
 
 bank-cts: $(BANK)/4_cts.odb
 
 $(BANK)/.stamps/4_cts: flow/common/cts.tcl flow/common/clock_balance.tcl flow/common/restitch.py \
 		$(BANK_STAGE_SCRIPTS) $(BANK_SDC) $(BANK)/3_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) "layers $(BANK_MAX_ROUTING_LAYER)" \
-		"margins $(BANK_SETUP_MARGIN) $(BANK_HOLD_MARGIN)" "sram lead $(BANK_SRAM_LEAD_PS)"
+		"margins $(BANK_SETUP_MARGIN) $(BANK_HOLD_MARGIN)"
 
 $(BANK)/4_cts.odb: $(BANK)/.stamps/4_cts | $(BANK)/logs $(BANK)/reports
-	INPUT_DB=$(BANK)/3_place.odb OUTPUT_DB=$@ SDC_FILE=$(BANK_SDC) SRAM_LEAD_PS=$(BANK_SRAM_LEAD_PS) \
+	INPUT_DB=$(BANK)/3_place.odb OUTPUT_DB=$@ SDC_FILE=$(BANK_SDC) \
 	REPORT_DIR=$(BANK)/reports MAX_ROUTING_LAYER=$(BANK_MAX_ROUTING_LAYER) \
 	SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN) LEVEL_SETTINGS=$(BANK_SETTINGS) \
 	$(OPENROAD) flow/common/cts.tcl > $(BANK)/logs/4_cts.log
@@ -472,49 +470,26 @@ $(TOP)/cgn_top_%.lib: $(TOP)/.stamps/views
 # The committed SDC files need the sign-off helper, so each level's constraints are also written
 # from its routed database, with the port budgets at their reference registers. The manifest
 # loads each of them in a plain OpenSTA session with the hand-off's own views.
-# The kit's clock gate passes no clock in OpenSTA while scan_en is 1, so the hand-off carries
-# copies of the kit's sequential Liberty files whose clock gate arcs have no when condition.
 HANDOFF := build/handoff
 HANDOFF_SDC := build/handoff_sdc
-ICG_MODEL := $(HANDOFF_SDC)/liberty
-ICG_KIT_VIEWS := $(foreach vt,LVT SLVT,$(foreach code,SS TT FF,\
-	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(code)_nldm_220123.lib))
 
 .PHONY: handoff handoff-sdc-test
 handoff: bank-finish bank-views
 	$(MAKE) --no-print-directory finish-top top-views TOP_BANK_VIEWS=lib
 	@! grep "LEF Cell 'cgn_bank' ignored" $(TOP)/logs/6_gds.log
 	@rm -rf $(HANDOFF) $(HANDOFF_SDC)
-	python3 scripts/icg_model.py --output $(ICG_MODEL) $(ICG_KIT_VIEWS)
 	python3 scripts/handoff_sdc.py write --top $(TOP) --bank $(BANK) --output $(HANDOFF_SDC)
-	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF) \
-		--ahead-of-signoff
+	python3 scripts/manifest.py --top $(TOP) --bank $(BANK) --sdc $(HANDOFF_SDC) --output $(HANDOFF)
 
 # The check must fail on the bank's committed SDC, which sources the sign-off helper, and on a
-# written SDC in which one port budget names a register that does not exist. The shift hold
-# comparison must fail where the bank's shift inputs count from a later register, here the one
-# nearest the mean of the registers clocked in shift, and where sign-off has no report. The clock
-# gate model must not be made from a file that is already corrected, nor from a cut one.
-# It needs the bank's sign-off in build/signoff.
+# written SDC in which one port budget names a register that does not exist.
 HANDOFF_SDC_TEST := $(HANDOFF_SDC)/test
-LATER_REGISTER = $$(awk '$$1 == "REFERENCE" {print $$3}' $(HANDOFF_SDC)/cgn_bank_shift.log)
-ICG_TEST_VIEW := $(HANDOFF)/liberty/$(notdir $(firstword $(ICG_KIT_VIEWS)))
 
 handoff-sdc-test:
 	@rm -rf $(HANDOFF_SDC_TEST)
-	@mkdir -p $(HANDOFF_SDC_TEST)/cgn_bank $(HANDOFF_SDC_TEST)/later/cgn_bank $(HANDOFF_SDC_TEST)/icg/cut
-	@ln -s $$(realpath $(HANDOFF)/liberty) $(HANDOFF_SDC_TEST)/liberty
-	@ln -s $$(realpath $(HANDOFF)/liberty) $(HANDOFF_SDC_TEST)/later/liberty
-	@head -n 20000 $(firstword $(ICG_KIT_VIEWS)) > $(HANDOFF_SDC_TEST)/icg/cut/$(notdir $(firstword $(ICG_KIT_VIEWS)))
-	@if python3 scripts/icg_model.py --output $(HANDOFF_SDC_TEST)/icg/corrected $(ICG_TEST_VIEW) \
-			> $(HANDOFF_SDC_TEST)/icg_corrected.txt 2>&1; then \
-		echo "icg_model.py passed a corrected file"; exit 1; fi
-	@if python3 scripts/icg_model.py --output $(HANDOFF_SDC_TEST)/icg/cut_model $(HANDOFF_SDC_TEST)/icg/cut/*.lib \
-			> $(HANDOFF_SDC_TEST)/icg_cut.txt 2>&1; then \
-		echo "icg_model.py passed a cut file"; exit 1; fi
+	@mkdir -p $(HANDOFF_SDC_TEST)/cgn_bank
 	@for view in $(HANDOFF)/cgn_bank/cgn_bank.v $(HANDOFF)/cgn_bank/cgn_bank_*.spef; do \
 		ln -s $$(realpath $$view) $(HANDOFF_SDC_TEST)/cgn_bank/; \
-		ln -s $$(realpath $$view) $(HANDOFF_SDC_TEST)/later/cgn_bank/; \
 	done
 	@cp constraints/cgn_bank_func.sdc $(HANDOFF_SDC_TEST)/cgn_bank/cgn_bank_func_resolved.sdc
 	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' \
@@ -522,27 +497,12 @@ handoff-sdc-test:
 	@if python3 scripts/handoff_sdc.py check --levels cgn_bank --handoff $(HANDOFF_SDC_TEST) \
 			--work $(HANDOFF_SDC_TEST)/check > $(HANDOFF_SDC_TEST)/check.txt 2>&1; then \
 		echo "handoff_sdc.py passed two bad SDC files"; exit 1; fi
-	@cp $(HANDOFF)/cgn_bank/cgn_bank_func_resolved.sdc $(HANDOFF_SDC_TEST)/later/cgn_bank/
-	@later=$(LATER_REGISTER); test -n "$$later" && \
-	sed "/^set_input_delay/s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$$later}]|" \
-		$(HANDOFF)/cgn_bank/cgn_bank_shift_resolved.sdc > $(HANDOFF_SDC_TEST)/later/cgn_bank/cgn_bank_shift_resolved.sdc
-	@if python3 scripts/handoff_sdc.py check --levels cgn_bank --shift-hold --handoff $(HANDOFF_SDC_TEST)/later \
-			--work $(HANDOFF_SDC_TEST)/later/check > $(HANDOFF_SDC_TEST)/later.txt 2>&1; then \
-		echo "handoff_sdc.py passed a shift SDC kinder than sign-off"; exit 1; fi
-	@if python3 scripts/handoff_sdc.py check --levels cgn_bank --shift-hold --handoff $(HANDOFF_SDC_TEST)/later \
-			--signoff $(HANDOFF_SDC_TEST)/none --work $(HANDOFF_SDC_TEST)/none/check > $(HANDOFF_SDC_TEST)/none.txt 2>&1; then \
-		echo "handoff_sdc.py passed without a sign-off report"; exit 1; fi
-	@grep -h "^FAIL" $(HANDOFF_SDC_TEST)/check.txt $(HANDOFF_SDC_TEST)/later.txt $(HANDOFF_SDC_TEST)/none.txt \
-		$(HANDOFF_SDC_TEST)/icg_corrected.txt $(HANDOFF_SDC_TEST)/icg_cut.txt
+	@grep "^FAIL" $(HANDOFF_SDC_TEST)/check.txt
 	@passed=0; \
 	grep -q "^FAIL sdc cgn_bank func: sources a file" $(HANDOFF_SDC_TEST)/check.txt && passed=$$((passed + 1)); \
 	grep -q "^FAIL sdc cgn_bank shift: the session stopped .*not found" $(HANDOFF_SDC_TEST)/check.txt && passed=$$((passed + 1)); \
-	grep -q "^FAIL shift hold cgn_bank SS inputs" $(HANDOFF_SDC_TEST)/later.txt && passed=$$((passed + 1)); \
-	grep -q "^FAIL shift hold cgn_bank: no sign-off report" $(HANDOFF_SDC_TEST)/none.txt && passed=$$((passed + 1)); \
-	grep -q "^FAIL icg model .*: no clock gate clock arc" $(HANDOFF_SDC_TEST)/icg_corrected.txt && passed=$$((passed + 1)); \
-	grep -q "^FAIL icg model .*: .*groups are still open" $(HANDOFF_SDC_TEST)/icg_cut.txt && passed=$$((passed + 1)); \
-	echo "handoff-sdc-test: $$passed passed, $$((6 - passed)) failed"; \
-	test $$passed -eq 6
+	echo "handoff-sdc-test: $$passed passed, $$((2 - passed)) failed"; \
+	test $$passed -eq 2
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the whole sign-off of each level and the project's

@@ -697,143 +697,3 @@ findings are about the note's claims and the script's guards.
      - Not taken, since the bank partition is not touched in release 1.5.
        The ECO also quiets the branch wires.
      - none
-
-Release 2.0 base
-----------------
-
-Before the next base was built, one reviewer who had only the specification
-and the plan of this release worked eight cases through it: a spare group at a
-pin band or in a channel, the bank's spares in its four placements, the spare
-flops in sign-off's checks and the scan flush, a tie cell's fanout and
-antenna, the reserve's leakage against the drop shares, the trunk rule against
-the tracks and straps, a metal-only ECO at the spine's bank 2 link, and the
-flat ``clk`` window with the trunk on fixed layers. Nothing was run for the
-review. Findings AX and BA were confirmed by trials before the build
-(``runs/spare_grid_1.rst``), and BC by ``runs/trunk_route_1.rst``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 34 8 30 24
-
-   * - no.
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - AV
-     - The plan moved grid points that fall on a macro instead of dropping
-       them, and at the top the banks are macros. The spine alone took about
-       53 groups of 17 cells against a cap of 48, and the first trial placed
-       114 groups (7.2%). There is no 12 um channel at the top: the banks
-       of one side are 10 um apart and hold no cells.
-     - major
-     - The top's groups are held to the spine column between the west and
-       east banks, where every standard cell and every pin lies (29,332 of
-       29,342 cells in ``release_20``), in rows that hold a pair of groups
-       beside the column's edges and one on its centre line in turn, 14 um
-       apart. The top's group has one cell of each kind (13 cells), the
-       bank's keeps 17. The floorplan note, section "Spare cells", derives
-       both.
-     - ``SPARES`` line of each placement stage, floorplan check (CI, bank),
-       spare figures of the release run
-   * - AW
-     - One bank layout serves four placements. Does coverage hold in each?
-     - note
-     - Mirroring keeps Manhattan distance, so coverage, ties and the pin
-       edge groups hold in every placement. The top's link groups are
-       placed at each bank's own pin group by query.
-     - floorplan check of the bank
-   * - AX
-     - Spare flops with tied clock pins are unclocked registers, so
-       ``check_setup`` is not clean and sign-off's ``constrained`` fails.
-       ``structure`` and ``equiv`` may also object to registers that the
-       synthesised netlist lacks.
-     - major
-     - The spare flops' clock pins go on the level's clock port net before
-       the tree stage, so that the tree builder takes them as sinks, and D
-       is tied low. An OpenSTA trial reported the tied clock pin as
-       unclocked and the clocked one as clean. Sign-off's ``structure`` (6
-       of 6) and ``equiv`` (6 of 6) passed on release_20's bank with such
-       spares added.
-     - sign-off ``constrained``, ``structure``, ``equiv`` and ``gatesim``
-       of both levels in the release run
-   * - AY
-     - Plain DFFHQN spares on no chain break the rule of full scan.
-     - major
-     - Written as the reserve's exception. A spare flop has D tied and Q
-       open, so it holds no state that a test must observe. An ECO that
-       takes one into the function must put it on a chain or record the
-       loss of coverage.
-     - floorplan check (no spare on a chain), scan flush of every chain
-   * - AZ
-     - One TIELO drives every input of its group, 30 in the bank's group
-       and 25 in the top's. Its antenna, and its load against a limit.
-     - minor
-     - The tie net never switches. No SDC sets a fanout limit, and
-       sign-off's electrical check holds its load to the Liberty's. The tie
-       nets are dont_touch, so no repair buffers them. They are short M1
-       and M2 nets.
-     - sign-off ``electrical`` and ``antenna`` of both levels
-   * - BA
-     - (found by the trial of AX) A tie net named as its TIELO instance
-       (``spare_N_tielo``) made the netlist unreadable for sign-off
-       ("Cannot add cell ... a signal with the same name").
-     - major
-     - The tie net is ``spare_N_low``.
-     - every sign-off check that reads the final netlist
-   * - BB
-     - The plan gave a 2.0% drop share to each level. The specification
-       splits 1.0% inside a bank and 2.0% at the top.
-     - minor
-     - The plan is corrected. The own drop check has always held the
-       specification's shares. The reserve's leakage is given apart in the
-       size table.
-     - own IR drop check, sign-off power
-   * - BC
-     - The router's clock layer range covers every clock net that drives
-       no register, clock gate or macro, not only the trunk, and a net into
-       an SRAM or a bank pin counts as a leaf.
-     - minor
-     - Stated in the floorplan note. Every non-leaf clock net runs on M5
-       and M6, and the trunk nets carry the rule as well. The stubs from
-       the buffers beside the bank pins are leaf nets and not part of the
-       trunk. M4 and M5 were tried as the pair and put ``lite_clk`` 60 ps
-       late.
-     - own trunk check, run record ``trunk_route_1``
-   * - BD
-     - The top's grid has M7 straps, where the specification carries the
-       top's power on M8 and M9 and gives it M7 for signals.
-     - note
-     - Not changed in this release. The straps have been in the top's grid
-       since its first build, and sign-off's supply layer is M9.
-     - open item
-   * - BE
-     - The tree is balanced on estimates before the rule and the layers
-       apply, with about 50 ps of the 600 ps insertion to spare.
-     - minor
-     - The estimates already take clock nets as M5 wire. The flat window is
-       read on the routed design. A dev build showed the bank alignment at
-       the tap stepping 89 ps at a time, and it now places one buffer
-       beside each branch (offset 23.6 ps to -10.2 ps in one round).
-     - flat clock report of the release run
-   * - BF
-     - An ECO at the bank 2 link that needs a flop and two gates: the flop
-       cannot be scanned, and a used spare keeps its ``spare_`` name, which
-       a ``[frozen]`` exception by that pattern would hide.
-     - note
-     - The ECO note's method renames a spare when it is taken and narrows
-       the exception to the unused ones. The flop is already on a leaf, so
-       only its D and Q are rewired.
-     - the next ECO's ``[frozen]`` table
-   * - BG
-     - The fix of the mapping macros' enables should remove the cause, not
-       be the smaller netlist, and a reset of ``held_row`` may hide an
-       enable that is decoded with no update in flight.
-     - note
-     - The smaller netlist was the rule of this change (reset, 19,005 cells,
-       against a gated decode, 19,110). The access arbiter shifts
-       ``write_request && !init_active`` by the row's macro bits, so the
-       decode is zero without a request whatever ``held_row`` holds. The
-       reset only removes the X that the shift shows in simulation, and
-       both forms passed the four-state check.
-     - four-state check, bench on the final netlists (``gatesim``)

@@ -1,38 +1,15 @@
 Functional ECOs
 ===============
 
-Release 1.5 was release 1.4.1 with one functional change made as an ECO on
-the routed top: the patch ``eco/lookup_index_gate.patch`` to a copy of the
-RTL and the script ``flow/cgn_top/eco1.tcl`` on release 1.4.1's final top
-database, signed off as ``cgn_top_eco1`` with a ``[frozen]`` table. Release
-2.0 takes the change into the RTL (``cgn_link`` and ``cgn_top``), so the
-patches, the script and the ECO's sign-off file have left the head. Release
-1.5 still builds from its commit, as the release history gives. The method
-below is kept for the next ECO.
+Release 1.5 is release 1.4.1 with one functional change made as an ECO on
+the routed top. The RTL, constraints and flow scripts of release 1.4.1 stay
+as they are, so ``make`` still rebuilds its databases. The change is the
+patch ``eco/lookup_index_gate.patch`` to a copy of the RTL, and the script
+``flow/cgn_top/eco1.tcl`` on release 1.4.1's final top database. The bank
+partition is not touched, and the top integrates release 1.4.1's bank views.
 
-Metal-only ECOs on release 2.0
-------------------------------
-
-Release 2.0's base carries spare groups at both levels and a fixed clock
-trunk, so a small functional change can be made in the metal layers alone.
-
-* The change is a patch in ``eco/`` to a copy of the RTL and the bench, and a
-  script on the level's final database in a build folder of its own, as for
-  release 1.5. The frozen RTL and scripts stay as they are.
-* Cells come from the nearest spare group (every standard cell is within
-  20 um of one). A taken spare is renamed out of the ``spare_`` prefix and
-  loses its dont_touch, and only its input pins leave the tie net, so the
-  base layers do not change.
-* A spare flop is already on a leaf of the clock tree. Only D and Q are
-  rewired, and the leaf is timed again with the new load. A spare flop is on
-  no scan chain, so the ECO puts it on one or records the coverage lost.
-* The ECO's sign-off file keeps ``base_layers`` in its ``[frozen]`` table
-  and excepts the unused spares by name (``spare_*``), with that reason. The
-  trunk nets keep their rule, and the own trunk check runs on the ECO's
-  database.
-
-Lookup index gating (release 1.5)
----------------------------------
+Lookup index gating
+-------------------
 
 The inbound pipe sends ``{subscriber3[7:2], udp3, offset3}`` to every bank
 link in every cycle, and each link registered it for its bank's

@@ -496,11 +496,11 @@ buffers at the pin bring it to 30 ps at the tree stage. Once routed, the
 repair after routing reads it again on extracted wires and takes a pin
 buffer out while it is over 50 ps, or adds one while it is under 20 ps.
 
-The trunk nets carry a rule of their own (section "Trunk rule" below). The
-double-width trunk of ``top_route_5`` overflowed global route beside the M7
-straps over the banks, and a first trial of this distribution without a rule
-overflowed in the FIFO strip instead, where 3,000 hold buffers on the macros'
-write data pins had gone in (``top_clock_1``).
+No clock net has a non-default rule. The double-width trunk of
+``top_route_5`` overflowed global route beside the M7 straps over the banks,
+and a first trial of this distribution overflowed in the FIFO strip instead,
+where 3,000 hold buffers on the macros' write data pins had gone in
+(``top_clock_1``).
 
 The budget below is derived from the trunk's stages and read at the tree
 stage of ``top_clock_1`` on the release placement, at the slow corner with
@@ -629,43 +629,6 @@ The routed top tree of ``release_16`` is drawn by level in
 ``figures/cgn_top_clock.png``, and the bank's of ``release_16`` in
 ``figures/cgn_bank_clock.png`` (``scripts/clock_picture.py``).
 
-Trunk rule
-~~~~~~~~~~
-
-The trunk nets of both levels carry a non-default rule, ``CLK_TRUNK``, with
-double spacing on M5 and M6 and the default width, and run on those two layers
-only. At the top these are ``clk`` from its pin through the trunk buffers to
-the tap, from the tap to the buffers beside the four bank pins and down the
-spine's binary tree to the slice roots, and ``lite_clk`` from its pin to its
-tap and spine buffers. In the bank they are ``clk`` from its pin to the group
-leads: the port net, the SRAM trunks' repeaters and delay buffers, and the
-delay buffers ahead of the ungated register tree. The short stubs from the
-buffer beside each bank pin to the pin, and every leaf net, keep the default
-rule. ``flow/common/trunk.tcl`` finds the nets by their drivers, named in each
-level's settings.
-
-The pair is M5 and M6 because M7 is the top's only layer over the banks and
-carries its straps at 5.4 um there, M6 is the bank's top layer, and M4 holds
-the macros' pins and their escapes. Both levels already strap M5 and M6 at a
-5.4 um pitch, so a trunk wire has free tracks between straps on both. Double
-spacing takes one track on each side of each trunk wire, about 26 nets a level.
-The width stays at the default. A trunk stage is at most 130 um of M5 or M6
-(19.3 and 11.9 ohm/um), whose wire delay is under 30 ps into a BUFx16f, and a
-double-width trunk of an earlier trial overflowed global route beside the M7
-straps over the banks (``top_route_5``).
-
-The global router holds every clock net that drives no register, clock gate or
-macro to the clock layers, so the rest of the tree's internal nets run on M5
-and M6 too. The rule is given at the global route stage, after the tree, since
-the timing repair of the tree stage stops on a net with a rule (ODB-0445). On
-``release_20``'s tree, M5 and M6 left setup and hold met after the stage's
-repair and the bank pins within 1 ps of ``release_20``, but put the log FIFO
-macros 20 ps later and 382 more hold buffers into the top at that stage. M4
-and M5, tried on the same tree, put ``lite_clk``'s registers 107 ps after
-``clk``'s mean, against a window of 10 to 50 ps (``runs/trunk_route_1.rst``).
-The own trunk check reads every routed trunk net and fails on wire off M5 and
-M6 farther than 1 um from the net's pins, or on a trunk net without the rule.
-
 Open
 ~~~~
 
@@ -696,137 +659,14 @@ Routing layers
      - supply
    * - ``cgn_bank``
      - M2 to M6
-     - M5 and M6 (trunk and tree), leaves as signals
+     - M4 to M6
      - M4
      - M1 and M2 rails, M5 and M6 straps, pins on M6
    * - ``cgn_top``
      - M2 to M7
-     - M5 and M6 (trunk and tree), leaves as signals
+     - M4 to M7
      - M5 and M7
      - M1, M2 and M5 to M9, pins on M9
 
 M8 and M9 carry only the power grid. Both levels were routed with no router
 marker (``bank_route_2``, ``top_route_3``).
-
-Spare cells
------------
-
-Each level carries a reserve of spare cells for metal-only ECOs. The groups
-are placed by ``flow/common/spares.tcl`` in the placement stage, after the tie
-repair and the buffer removal and before global placement, and are FIXED and
-dont_touch from then on, so the placer spreads the logic around them and no
-repair moves, resizes or buffers them. Every spare instance and net is named
-``spare_<group>_<kind>``, so one pattern names the reserve for a later
-``[frozen]`` table.
-
-The group
-~~~~~~~~~
-
-The cells follow the ECOs that this design has needed. Release 1.5's lookup
-index gating took AND2 gates and a buffer, a state bit needs a flop, and a
-polarity fix an inverter. The other two-input functions and the and-or terms
-are there so that one ECO rarely needs a second group. The kit has no 2:1 mux
-cell, so an AO22 with one of the group's inverters on the select is the mux.
-
-.. list-table:: Spare group
-   :header-rows: 1
-
-   * - cell
-     - ``cgn_bank``
-     - ``cgn_top``
-   * - INVx2, BUFx2, AND2x2, DFFHQNx1
-     - 2 each
-     - 1 each
-   * - NAND2x1, NOR2x1, OR2x2, XOR2x1, AO22x1, AOI22x1, OAI22x1
-     - 1 each
-     - 1 each
-   * - TIELOx1, TIEHIx1
-     - 1 each
-     - 1 each
-   * - cells in a group
-     - 17
-     - 13
-
-Every cell is LVT, the data path's flavour. A spare that has to be faster is
-an ECO of the base layers anyway, and LVT keeps the reserve's leakage low.
-Every input is tied to the group's TIELO net (``spare_<group>_low``; the net
-must not share the instance's name, which the netlist readers refuse), every
-output is open, and the TIEHI's output is left for an ECO that needs a
-constant one. The tie net never switches, has no SDC fanout limit, and is
-dont_touch, so no repair splits it.
-
-The flops' clock pins are on the level's clock port net before the tree
-stage, so the tree builder takes them as ordinary sinks on nearby leaves. A
-tied clock pin would be an unclocked register to ``check_setup``, which an
-OpenSTA trial showed and which sign-off's ``constrained`` check would fail.
-With D tied low the flops carry no timing path and get no hold buffer. An ECO
-that uses one rewires only D and Q. The spares are plain DFFHQN and sit on no
-scan chain: they hold no state that a test has to observe, and an ECO that
-takes one into the function must put it on a chain or record the loss of
-coverage.
-
-Placement
-~~~~~~~~~
-
-The target is every standard cell within 20 um (Manhattan) of a spare cell,
-and the stage holds every row site of its region to that distance. Rows,
-macros with their halos, blockages and taps are read from the database. A
-group is two rows tall and about 2.6 um wide, with a free site each side of
-every cell for the flow's placement padding.
-
-In the bank the anchors stand on a staggered grid, rows of anchors 20 um
-apart, anchors 40 um apart along a row, alternate rows offset by half. The
-Manhattan balls of radius 20 um about them tile the plane, so one group serves
-800 um\ :sup:`2` of rows. An anchor that falls in a macro or halo moves to
-the nearest free spot, and what is then still farther than 20 um, mostly the
-22.6 um columns between the mapping macros, is filled greedily by the spot
-that brings the most uncovered row length within reach. Three more groups
-stand along the pin edge, where the port registers sit and the bank's ECOs
-land.
-
-At the top every standard cell and every pin lies in the spine between the
-west and east banks (29,332 of 29,342 cells of ``release_20`` within x = 115 to
-187 um), so the groups are held to that column. A lattice leaves a 58 um
-column's edges uncovered, and the first trial, which also covered the pin
-bands and channels over the banks, needed 114 groups of 17 cells (7.2%). In
-the column, rows 14 um apart hold a pair of groups beside the column's edges
-and one on its centre line in turn, three groups per 28 um, which a scan of a
-periodic strip gives as the sparsest such pattern that keeps 20 um. One group
-stands at each bank's pin group (the bank links) and one every 40 um along the
-pipes from the packet ports to the links, where the top's ECOs land. The
-budget then allows one cell of each kind in a group.
-
-Budget
-~~~~~~
-
-The reserve is held to 3% of each level's routed cells and is counted apart
-from the design in the size table, outside the requirements' size estimate.
-The placement stage checks it against the placed cells, at 3% in the bank and
-3.5% at the top, which grew by 16% from placement to routing in
-``release_20``. The stage prints a ``SPARES`` line and stops if a site stays
-beyond 20 um or the budget is exceeded. The CI floorplan check holds the placed
-bank to coverage (on the cells themselves), ties, open outputs, no spare on a
-chain and the budget, and fails on a copy with one group deleted and one spare
-output on a functional net.
-
-.. list-table:: Spare cells at placement, trials on ``release_20``'s floorplans (``runs/spare_grid_1.rst``)
-   :header-rows: 1
-
-   * - level
-     - groups
-     - cells
-     - area (um\ :sup:`2`)
-     - placed cells
-     - largest site distance
-   * - ``cgn_bank``
-     - 35 (19 grid, 13 fill, 3 pin edge)
-     - 595
-     - 68.9
-     - 2.82%
-     - 19.66 um
-   * - ``cgn_top``
-     - 67 (49 pattern, 9 fill, 4 links, 5 pipes)
-     - 871
-     - 97.7
-     - 3.25%
-     - 19.76 um

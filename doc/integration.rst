@@ -198,9 +198,6 @@ Views and corners
    * - Liberty, slow, typical and fast
      - yes
      - yes
-   * - the kit's sequential Liberty with the clock gate corrected
-     - shared, in ``liberty``
-     - shared, in ``liberty``
 
 .. list-table:: Corners
    :header-rows: 1
@@ -230,152 +227,78 @@ derates like the rest of the view.
 The committed SDC files source the sign-off tool's helper, which picks the
 reference register of each port budget when the file is read. A chip's tools
 have no such helper, so the hand-off also holds each level's SDC as written by
-``write_sdc`` from the routed database (``*_resolved.sdc``), in a plain
-``-clock``, ``-reference_pin`` form. The files set their own units (ps and fF)
-and source nothing. The constraints are read there with the slow, typical and
-fast corners loaded together, so each budget names one register for all
-corners. Sign-off measures each corner in a session of its own and takes, at
-each corner, the register nearest that corner's mean arrival. It names the
-same registers in both modes.
+``write_sdc`` from the routed database (``*_resolved.sdc``). The constraints
+were read there with the slow, typical and fast corners loaded together, so
+each budget names one register, the one nearest the mean arrival at all three
+corners, in a plain ``-clock``, ``-reference_pin`` form. The files set their
+own units (ps and fF) and source nothing. Sign-off measures each corner in a
+session of its own and can pick another register at each.
 
-The functional files name the register nearest the mean arrival at all three
-corners at once. The shift files cannot, because the kit's clock gate passes
-no rising edge in OpenSTA while its scan enable is held at 1. Every register
-behind a clock gate is then unclocked in shift, and the functional register
-and sign-off's own may be among them (in ``release_20`` the bank's functional
-register and two of sign-off's three are).
-Left to the helper, the shift files named the register nearest the mean of
-the ungated registers only, which arrived later than sign-off's and made the
-input hold kinder than sign-off's.
-
-The shift files are therefore written in two steps. The functional session
-finds the register sign-off takes at each corner and its early clock arrival.
-The shift session then takes, for each clock, the register clocked in shift
-whose early arrival is nearest those at the slow and fast corners, where hold
-is timed. An input's hold grows by as much as its reference arrives later, and
-an output's by as much as it arrives earlier. Where the register chosen is
-later than sign-off's at either hold corner, every input's minimum delay on
-that clock is lowered by the largest difference, rounded up to 0.01 ps, and
-where it is earlier the outputs' minimum delays are lowered in the same way.
-The file's header names the register, sign-off's registers and both
-differences. We chose this over naming the functional register because that
-register may be unclocked in shift, and over naming sign-off's registers
-because one file serves every corner and sign-off runs after the files are
-written.
-
-.. list-table:: Shift reference registers (``release_20`` databases, SDC written again with this rule)
+.. list-table:: Reference registers of the written SDC (``release_12``, release 1.3)
    :header-rows: 1
 
-   * - level and clock
-     - register
-     - later, earlier than sign-off's
-     - minimum delay lowered
-   * - ``cgn_bank``, ``clk``
-     - ``u_update.release_row[9]``
-     - 0, 0.19 ps
-     - outputs by 0.19 ps
-   * - ``cgn_top``, ``clk``
-     - ``u_outbound_pipe.u_completion_buffer.g_entry[14].alloc_done``
-     - 0, 0.11 ps
-     - outputs by 0.12 ps
-   * - ``cgn_top``, ``lite_clk``
-     - ``u_lite_slave.write_address_ready``
-     - 3.09, 0 ps
-     - inputs by 3.09 ps
+   * - level and mode
+     - ``clk``
+     - ``lite_clk``
+   * - ``cgn_top``, ``func``
+     - ``scan_out_flop_7``
+     - ``scan_in_flop_39``
+   * - ``cgn_top``, ``shift``
+     - ``u_registers.taken_address[8]$_DFF_P_``
+     - ``u_lite_slave.read_address[0]$_DFFE_PP_``
+   * - ``cgn_bank``, ``func``
+     - ``u_allocator.stage8_port[6]$_DFF_P_``
+     -
+   * - ``cgn_bank``, ``shift``
+     - ``u_lookup_lane.stage6_index[7]$_DFF_P_``
+     -
 
 ``make handoff`` loads each written SDC once in a plain OpenSTA session with
-the hand-off's netlist, SPEF and corrected clock gate model (below), and at the
-top with the bank's Liberty views.
+the hand-off's netlist and SPEF, and at the top with the bank's Liberty views.
 It stops if a line is not read, if reading it gives a warning, or if a loaded
 net has no parasitics, and it records the worst slack in the manifest beside
-sign-off's. The collection after sign-off also compares the shift hold port by
-port at SS and FF. Each port's hold is read from one path an endpoint, as
-sign-off lists its slacks, an output at its own endpoint and an input at every
-endpoint whose worst path starts there. A group of ports fails where any
-port's hold with the written SDC is more than 0.5 ps above sign-off's. Once
-the difference in reference arrival is taken out, the two sessions agree to
-0.03 ps on the bank in ``release_20``, while a different register moves the
-hold by several ps. A port that sign-off times and the written SDC
-leaves untimed fails, and so does a missing or stale sign-off report. The
-collection ahead of sign-off says in its manifest that it made no comparison.
-Every port's figures go to ``shift_port_hold.txt`` beside the manifest. ``make
-handoff-sdc-test`` shows the check failing on the committed SDC, on a budget
-whose register does not exist, on shift inputs moved to a later register and
-without a sign-off report. It also shows the clock gate model's generator
-failing on a file that is already corrected and on one that is cut short.
+sign-off's. ``make handoff-sdc-test`` shows the check failing on the committed
+SDC and on a budget whose register does not exist.
 
-The kit's clock gates (``ICGx1`` to ``ICGx8DC`` in the sequential Liberty
-files) give their clock arc, ``CLK`` to ``GCLK``, the condition ``when :
-"(ENA) + (!ENA * SE)"``. While scan_en holds ``SE`` at 1, OpenSTA then passes
-no rising edge through the gate, and every register behind a gate is untimed
-in shift. Sign-off times shift with its own copy of these files, in which only
-that condition is removed. The hand-off carries the same correction.
-``scripts/icg_model.py`` copies the kit's LVT and SLVT sequential files at SS,
-TT and FF into ``build/handoff_sdc/liberty`` and removes the condition of each
-clock gate arc that holds whenever the test pin is 1, leaving the line's indent
-so that line numbers are kept. It stops if a file has no such arc, does not
-parse, or differs anywhere else, and it lists each change in ``changes.txt``.
-The plain session reads these copies in place of the kit's files, and the
-hand-off holds them in ``liberty`` with a note in the manifest. A chip that
-times shift with the hand-off's views must read them as well. In
-``release_20`` the generator changed 10 arcs in each of the six files, and the
-copies were the same byte for byte as those in sign-off's run folder.
-
-Before the shift rule, the bank's shift inputs were up to 7.08 ps and the
-top's up to 41.64 ps kinder than sign-off's at SS. The table gives the figures
-with the rule, first with the kit's clock gate and then with the corrected
-one.
-
-.. list-table:: Worst shift port hold in ps with the written SDC, with the most above sign-off's in brackets (``release_20`` databases, written again)
+.. list-table:: Worst slack in ps with the written SDC, against sign-off (``release_12``, release 1.3)
    :header-rows: 1
 
-   * - level and ports
-     - ports timed, kit's gate and corrected
-     - SS, kit's gate
-     - SS, corrected
-     - FF, kit's gate
-     - FF, corrected
-     - sign-off SS, FF
-   * - ``cgn_bank``, inputs
-     - 95, 95
-     - 41.3 (-0.08)
-     - 41.3 (-0.08)
-     - 11.6 (-0.18)
-     - 11.6 (-0.18)
-     - 41.4, 11.8
-   * - ``cgn_bank``, outputs
-     - 130, 130
-     - 93.2 (-0.10)
-     - 93.2 (-0.10)
-     - 45.8 (0.01)
-     - 45.8 (0.01)
-     - 93.4, 45.8
-   * - ``cgn_top``, inputs
-     - 129, 286
-     - 54.1 (3.53)
-     - 26.8 (0.00)
-     - 14.3 (-0.05)
-     - 12.0 (-0.05)
-     - 26.9, 12.0
-   * - ``cgn_top``, outputs
-     - 332, 876
-     - 95.8 (0.00)
-     - 74.0 (0.00)
-     - 46.4 (-0.06)
-     - 31.4 (-0.06)
-     - 74.1, 31.5
+   * - level and mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``cgn_top``, ``func``
+     - 8.6 (6.6)
+     - 168.8 (168.8)
+     - 28.1 (26.6)
+     - 4.2 (3.4)
+   * - ``cgn_top``, ``shift``
+     - 6,464.7 (6,463.7)
+     - 6,671.4 (6,668.8)
+     - 33.0 (26.6)
+     - 2.5 (3.4)
+   * - ``cgn_bank``, ``func``
+     - 15.2 (15.2)
+     - 109.7 (108.3)
+     - 23.1 (23.1)
+     - 8.3 (6.2)
+   * - ``cgn_bank``, ``shift``
+     - 6,760.4 (6,766.3)
+     - 6,853.9 (6,858.3)
+     - 29.2 (23.1)
+     - 13.8 (6.2)
 
-With the kit's gate the top failed. 701 of the 1,162 ports that sign-off times
-in shift were untimed (all of ``log_wdata`` and ``log_wstrb``, most packet data
-and every ``lite_rdata``), and ``rst_n`` was 3.53 ps above sign-off's at SS,
-because its worst path at sign-off ends at a ``u_lite_slave.lite_rdata``
-register that the plain session left unclocked. With the corrected gate every
-one of the 1,162 ports is timed, ``rst_n`` is 0.11 ps below sign-off's, and
-both levels pass. The bank's port figures do not move. The worst shift hold of
-each level, which lies inside the level, is then sign-off's at SS, TT and FF
-(``cgn_top`` 20.6, 15.9 and 5.4 ps, ``cgn_bank`` 29.8, 18.9 and 7.5 ps), where
-the kit's gate gave 34.0, 18.9 and 10.4 ps at the top and 35.9, 20.7 and
-10.9 ps in the bank.
+Functional timing agrees with sign-off to 2 ps. Shift does not, for a reason
+in the kit's views. The kit's clock gate passes no rising edge in OpenSTA
+while its scan enable is held at 1, so in shift every register behind a clock
+gate is untimed and left out of the mean arrival. The shift files therefore
+name another register than the functional ones, and the hold slack read with
+them differs from sign-off's (better by up to 28 ps in ``release_3``,
+6.9 ps in ``release_5`` and 9.8 ps in ``release_6``; in ``release_12`` 6.4 ps
+better at SS and 0.9 ps worse at FF), since sign-off times through the gates. A
+chip that times shift with the kit's views must take the functional files'
+registers for shift as well.
 
 A chip that times the block flat, from both netlists and their SPEF, must
 place the port budgets at the same registers as the block's views do (the

@@ -50,22 +50,6 @@ Runs that were built as releases but are not one: ``release_11`` (commit
 scan flush's test models lacked) and ``release_17`` (commit ``34fdba6``, the
 top failed sign-off on pin slew).
 
-Building an earlier release
----------------------------
-
-Every release builds from its own commit. For release 1.5, whose ECO stage
-and patches are no longer in the head::
-
-    git clone <repository> cgn && cd cgn && git checkout 8da6538
-    # the locked project files beside it, as for any release run
-    ln -s <empty folder> build
-    make signoff
-
-Its ``make signoff`` builds release 1.4.1's base, applies ``eco/`` to a copy
-of the RTL, runs ``flow/cgn_top/eco1.tcl`` on the final top and signs off
-``cgn_bank``, ``cgn_top`` and ``cgn_top_eco1``, in about 3 hours 10 minutes
-at the pinned thread counts.
-
 Release 1.5
 -----------
 

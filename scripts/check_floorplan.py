@@ -29,12 +29,6 @@ BANK_CHAINS = 6
 SPINE_CLK_CHAINS = list(range(24, 39))
 SPINE_LITE_CHAINS = [39]
 
-# Spare cells (flow/common/spares.tcl): every instance and net of the reserve starts with the prefix.
-SPARE_PREFIX = "spare_"
-SPARE_RADIUS_UM = 20.0  # every standard cell within this Manhattan distance of a spare cell
-SPARE_BUDGET_PCT = 3.0  # reserve over the level's other placed instances
-SPARE_TIE_MASTER = "TIELOx1"
-
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -158,10 +152,6 @@ def clock_source(net, depth=0):
         if clock_inputs:
             return clock_source(clock_inputs[0].getNet(), depth + 1)
     return None
-
-
-def is_spare(inst):
-    return clean(inst.getName()).startswith(SPARE_PREFIX)
 
 
 def is_flop(inst):
@@ -552,8 +542,7 @@ def check_power_join(block, banks):
 
 
 def check_scan(block, level, banks):
-    # Spare flops are no part of the design's chains; check_spares holds them off every chain.
-    flops = [inst for inst in block.getInsts() if is_flop(inst) and not is_spare(inst)]
+    flops = [inst for inst in block.getInsts() if is_flop(inst)]
     plain = [inst for inst in flops if not is_scan_flop(inst)]
     if plain:
         fail("scan", f"{len(plain)} flops are not scan flops, first {clean(plain[0].getName())}")
@@ -652,111 +641,6 @@ def check_scan(block, level, banks):
         fail("scan", f"{len(missing)} scan flops are on no chain, first {clean(missing[0].getName())}")
 
 
-def check_spares(block, level):
-    """Spare cells: coverage, ties, open outputs, no scan, budget and FIXED."""
-    spares = [inst for inst in block.getInsts() if is_spare(inst)]
-    others = [inst for inst in block.getInsts() if not is_spare(inst)
-              and not inst.getMaster().getName().startswith(("FILL", "DECAP"))]
-    if not spares:
-        fail("spares", f"no spare cells ({SPARE_PREFIX}*) in {level}")
-        return
-    errors = 0
-
-    def report(message):
-        nonlocal errors
-        errors += 1
-        if errors <= 20:
-            fail("spares", message)
-
-    ties = {inst.getId() for inst in spares if inst.getMaster().getName().startswith(SPARE_TIE_MASTER)}
-    groups = {clean(inst.getName()).split("_")[1] for inst in spares}
-    for inst in spares:
-        name = clean(inst.getName())
-        if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
-            report(f"{name} is {inst.getPlacementStatus()}, not FIXED")
-        if inst.getMaster().findMTerm("SI") is not None:
-            report(f"{name} is a scan flop")
-        for iterm in inst.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND"):
-                continue
-            net = iterm.getNet()
-            pin = f"{name}/{iterm.getMTerm().getName()}"
-            if iterm.getMTerm().getName() == "CLK":
-                # A spare flop is clocked, so that the timer sees no unclocked register. Before the
-                # tree its clock pin is on the clock port's net, after it on a leaf of the tree.
-                if net is None or net.getSigType() != "CLOCK" and not any(
-                        bterm.getName() == "clk" for bterm in net.getBTerms()):
-                    report(f"{pin} is not on a clock net")
-            elif iterm.isInputSignal():
-                drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net else []
-                if net is None or len(drivers) != 1 or drivers[0].getInst().getId() not in ties \
-                        or net.getBTerms():
-                    report(f"{pin} is not tied to a spare TIELO")
-            elif iterm.isOutputSignal() and net is not None:
-                loads = [term for term in net.getITerms() if term != iterm and term.isInputSignal()]
-                spare_tie = iterm.getInst().getId() in ties and all(is_spare(term.getInst()) for term in loads)
-                if net.getBTerms() or (loads and not spare_tie):
-                    first = clean(loads[0].getInst().getName()) if loads else clean(net.getBTerms()[0].getName())
-                    report(f"{pin} drives {len(loads)} loads on {clean(net.getName())}, first {first}")
-            # No spare shares a net with a scan chain: no SI pin and no scan port on its nets.
-            if net is not None:
-                for term in net.getITerms():
-                    if term.getMTerm().getName() in ("SI", "SE") and not is_spare(term.getInst()):
-                        report(f"{pin} shares {clean(net.getName())} with the scan pin "
-                               f"{clean(term.getInst().getName())}/{term.getMTerm().getName()}")
-                        break
-
-    # Coverage: each standard cell's centre to the nearest spare cell's box, Manhattan.
-    radius = SPARE_RADIUS_UM * DBU
-    tile = int(radius)
-    tiles = {}
-    for inst in spares:
-        box = inst.getBBox()
-        tiles.setdefault((box.xMin() // tile, box.yMin() // tile), []).append(
-            (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    worst = 0
-    worst_name = None
-    far = 0
-    for inst in others:
-        master = inst.getMaster()
-        if master.isBlock() or master.getName().startswith("TAP") or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
-        x = (box.xMin() + box.xMax()) // 2
-        y = (box.yMin() + box.yMax()) // 2
-        best = None
-        for reach in (1, 3, 8):
-            for dx in range(-reach, reach + 1):
-                for dy in range(-reach, reach + 1):
-                    for x0, y0, x1, y1 in tiles.get((x // tile + dx, y // tile + dy), ()):
-                        distance = max(0, x0 - x, x - x1) + max(0, y0 - y, y - y1)
-                        if best is None or distance < best:
-                            best = distance
-            if best is not None and best <= reach * tile:
-                break
-        if best is None:
-            best = 10 ** 9
-        if best > radius:
-            far += 1
-            if far <= 5:
-                report(f"{clean(inst.getName())} stands {um(best):.2f} um from the nearest spare cell, "
-                       f"more than {SPARE_RADIUS_UM:.0f} um")
-        if best > worst:
-            worst, worst_name = best, clean(inst.getName())
-    if far > 5:
-        report(f"{far} cells in all stand more than {SPARE_RADIUS_UM:.0f} um from the nearest spare cell")
-
-    reserve = 100.0 * len(spares) / max(1, len(others))
-    if reserve > SPARE_BUDGET_PCT:
-        report(f"{len(spares)} spare cells are {reserve:.2f}% of {len(others)} placed instances, "
-               f"more than {SPARE_BUDGET_PCT:.0f}%")
-    if errors == 0:
-        area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in spares)
-        passed("spares", f"{len(groups)} groups, {len(spares)} cells, {area:.1f} um2, {reserve:.2f}% of "
-                         f"{len(others)} placed instances; largest distance {um(worst):.2f} um ({worst_name}); "
-                         "inputs tied, outputs open, no scan, FIXED")
-
-
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed level.")
     parser.add_argument("database")
@@ -807,7 +691,6 @@ def main():
         fail("database", f"unknown level {level}")
         return
     checks.append(lambda: check_scan(block, level, banks))
-    checks.append(lambda: check_spares(block, level))
 
     for check in checks:
         try:

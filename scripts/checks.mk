@@ -31,7 +31,7 @@ FLAT_SMOKE := --smoke --bank-netlist $(CHECKS)/smoke/cgn_bank.v --top-netlist $(
 IR_BANK_DB ?= $(BANK)/6_final.odb
 IR_TOP_DB ?= $(TOP)/6_final.odb
 
-OWN_CHECKS := flat-timing clock-report vt-mix utilisation ir-drop trunk-rule
+OWN_CHECKS := flat-timing clock-report vt-mix utilisation ir-drop
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS) smoke-netlists flat-timing-smoke clock-report-smoke \
 	ir-drop-smoke
@@ -49,10 +49,6 @@ utilisation:
 
 ir-drop:
 	python3 scripts/ir_drop.py --bank-db $(IR_BANK_DB) --top-db $(IR_TOP_DB) --work $(CHECKS)/ir
-
-# The trunk nets are found from the level's settings, so the check reads flow/ as it stands.
-trunk-rule:
-	$(CHECKS_PYTHON) scripts/trunk_check.py $(CHECK_BANK_DB) $(CHECK_TOP_DB) | grep -E "^(PASS|FAIL)"
 
 own-checks:
 	@passed=0; failed=0; \
@@ -121,11 +117,5 @@ own-checks-test: smoke-netlists
 		--bank-share-pct 0.1 --top-share-pct 0.1 --work $(CHECKS)/test/ir; \
 	expect ir-drop-no-database "no routed database" \
 		python3 scripts/ir_drop.py --bank-db $(CHECKS)/test/none.odb --top-db $(CHECKS)/test/none.odb; \
-	expect trunk-rule-dropped "^FAIL trunk cgn_top: [^ ]+ has no CLK_TRUNK rule" \
-		bash -c "$(CHECKS_PYTHON) tests/trunk/break_trunk.py drop-rule $(CHECK_TOP_DB) $(CHECKS)/test/trunk_rule.odb \
-		&& $(CHECKS_PYTHON) scripts/trunk_check.py $(CHECKS)/test/trunk_rule.odb"; \
-	expect trunk-rule-stray-wire "^FAIL trunk cgn_bank: [^ ]+ has [0-9.]+ um of wire on M3" \
-		bash -c "$(CHECKS_PYTHON) tests/trunk/break_trunk.py stray-wire --layer M3 $(CHECK_BANK_DB) \
-		$(CHECKS)/test/trunk_wire.odb && $(CHECKS_PYTHON) scripts/trunk_check.py $(CHECKS)/test/trunk_wire.odb"; \
 	echo "own-checks-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -1,7 +1,6 @@
 import argparse
 import hashlib
 import json
-import math
 import os
 import re
 import subprocess
@@ -13,16 +12,7 @@ SESSION = os.path.join(SCRIPTS, "sdc_session.tcl")
 LEVELS = ["cgn_bank", "cgn_top"]
 MODES = ["func", "shift"]
 CORNER_CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
-HOLD_CORNERS = ("slow", "fast")
-
-# Port hold above sign-off's that fails the written shift SDC. The plain session and sign-off
-# agree to a few hundredths of a ps once the reference arrival is taken out, while another
-# reference register moves the hold by several ps.
-TOLERANCE_PS = 0.5
 THREADS = 4
-
-# Hand-off folder of the kit's sequential Liberty files with the clock gate corrected
-LIBERTY = "liberty"
 
 # Commands that sign-off counts as exceptions, each of which needs its reason beside it
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_multicycle_path", "set_max_delay",
@@ -70,39 +60,16 @@ def reasons(source_text):
     return found
 
 
-# Moves each clock's port budgets to another reference register and lowers their minimum
-# delays, inputs by how much later that register can arrive and outputs by how much earlier.
-def repoint(text, references):
-    lines = []
-    for line in text.splitlines():
-        command = re.match(r"set_(input|output)_delay (\S+) ", line)
-        clock = re.search(r"-clock \[get_clocks \{([^}]*)\}\]", line)
-        if command and clock and clock.group(1) in references:
-            pin, later, earlier = references[clock.group(1)]
-            line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]",
-                          lambda match: f"-reference_pin [get_pins {{{pin}}}]", line)
-            lower = later if command.group(1) == "input" else earlier
-            if " -min " in line and lower > 0:
-                value = float(command.group(2)) - math.ceil(lower * 100) / 100
-                line = f"set_{command.group(1)}_delay {value:.4f} " + line[command.end():]
-        lines.append(line)
-    return "\n".join(lines) + "\n"
-
-
 # WRITING
 # write_sdc gives the constraints as the timer holds them, in the units that the committed file
 # set but without its set_units, and repeats the macros' derates for each corner's copy of their
 # view. The units line is put back and the repeats dropped.
-# The functional session runs first, because it names sign-off's register at each corner. The
-# shift file counts from the register nearest those in early arrival at the hold corners, since
-# the typical corner times no hold and would pull the choice away from them.
 def write(arguments):
     os.makedirs(arguments.output, exist_ok=True)
     runs = {"cgn_bank": arguments.bank, "cgn_top": arguments.top}
     failures = 0
     for level in arguments.levels:
         run = runs[level]
-        targets = []
         for mode in MODES:
             source = os.path.join("constraints", f"{level}_{mode}.sdc")
             raw = os.path.join(arguments.output, f"{level}_{mode}_raw.sdc")
@@ -113,14 +80,8 @@ def write(arguments):
             environment.update({
                 "THREADS": str(THREADS), "INPUT_DB": os.path.join(run, "6_final.odb"),
                 "SPEF_FILE": os.path.join(run, "6_final.spef"), "SDC_FILE": source, "OUTPUT": raw,
-                "BANK_DIR": arguments.bank if level == "cgn_top" else "", "MODE": mode,
-                "TARGETS": " ".join(f"{clock} {corner} {time}" for clock, corner, _, time in targets
-                                    if corner in HOLD_CORNERS),
+                "BANK_DIR": arguments.bank if level == "cgn_top" else "",
             })
-            if mode == "shift" and not targets:
-                print(f"FAIL write {level} {mode}: the functional session named no sign-off registers")
-                failures += 1
-                continue
             with open(log_path, "w") as log:
                 result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(THREADS), WRITER],
                                         env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -131,40 +92,9 @@ def write(arguments):
                 print(f"FAIL write {level} {mode}: no SDC from the session, see {log_path}")
                 failures += 1
                 continue
-            if mode == "func":
-                targets = [line.split()[1:] for line in lines if line.startswith("TARGET ")]
-                complete = all(len(target) == 4 for target in targets)
-                clocks = {target[0] for target in targets if len(target) == 4}
-                if not complete or clocks != {clock for clock, _ in references}:
-                    print(f"FAIL write {level} {mode}: sign-off's registers not found at every corner, see {log_path}")
-                    failures += 1
-                    targets = []
 
             with open(raw) as handle:
                 written = handle.read()
-            notes = []
-            if mode == "shift":
-                chosen = {}
-                for line in lines:
-                    words = line.split()
-                    if words[:1] == ["SHIFT_REFERENCE"] and len(words) == 5:
-                        chosen[words[1]] = (words[2], float(words[3]), float(words[4]))
-                missing = sorted({clock for clock, _ in references} - set(chosen))
-                if missing:
-                    print(f"FAIL write {level} {mode}: no register clocked in shift for {', '.join(missing)}, see {log_path}")
-                    failures += 1
-                    continue
-                written = repoint(written, chosen)
-                for clock in sorted(chosen):
-                    pin, later, earlier = chosen[clock]
-                    signoff_pins = ", ".join(f"{pin_name} at {corner}" for name, corner, pin_name, _ in targets
-                                             if name == clock and corner in HOLD_CORNERS)
-                    notes.append(f"# Port budgets on {clock} count from {pin}, the register clocked in shift whose early "
-                                 f"arrival is nearest that of the register sign-off takes at the slow and fast corners "
-                                 f"({signoff_pins}). It arrives up to {later:.2f} ps later and {earlier:.2f} ps earlier, "
-                                 "by which the inputs' and the outputs' minimum delays are lowered.")
-                references = [(clock, chosen[clock][0]) for clock in sorted(chosen)]
-
             with open(source) as handle:
                 source_text = handle.read()
             exception_reasons = reasons(source_text)
@@ -187,10 +117,9 @@ def write(arguments):
 
             header = [f"# {level}, {mode} mode: {source} as read on the routed database "
                       f"{os.path.join(run, '6_final.odb')}, written by write_sdc."]
-            for clock, pin in references if mode == "func" else []:
+            for clock, pin in references:
                 header.append(f"# Port budgets on {clock} count from {pin}, the register nearest the mean "
                               "clock arrival at the slow, typical and fast corners at once.")
-            header += notes
             units = [line.strip() for line in commands(source_text) if line.strip().startswith("set_units")]
             if not units:
                 faults.append(f"{source} sets no units, in which write_sdc wrote the values")
@@ -222,20 +151,20 @@ def signoff_figures(signoff, run, name):
 
 
 # PLAIN SESSION
-# Each written SDC is loaded once in OpenSTA with the hand-off's netlist, SPEF, corrected clock
-# gate model and, at the top, the bank's Liberty views. The session fails on any line that is not read, on any warning
+# Each written SDC is loaded once in OpenSTA with the hand-off's netlist, SPEF and, at the top,
+# the bank's Liberty views. The session fails on any line that is not read, on any warning
 # while reading, and on any loaded net without parasitics.
 def check_one(handoff, level, mode, work):
     folder = os.path.join(handoff, level)
     sdc = os.path.join(folder, f"{level}_{mode}_resolved.sdc")
     log_path = os.path.join(work, f"{level}_{mode}.log")
     if not os.path.exists(sdc):
-        return None, [f"no SDC {sdc}"], {}
+        return None, [f"no SDC {sdc}"]
     with open(sdc) as handle:
         text = handle.read()
     faults = standalone_faults(text)
     if faults:
-        return None, faults, {}
+        return None, faults
 
     environment = dict(os.environ)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
@@ -243,7 +172,6 @@ def check_one(handoff, level, mode, work):
         "LEVEL": level, "SDC": sdc, "NETLIST": os.path.join(folder, f"{level}.v"),
         "SPEF": os.path.join(folder, f"{level}_{{code}}.spef"),
         "BANK_VIEWS": os.path.join(handoff, "cgn_bank", "cgn_bank_{corner}.lib") if level == "cgn_top" else "",
-        "SEQ_VIEWS": os.path.join(handoff, LIBERTY),
     })
     with open(log_path, "w") as log:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", SESSION],
@@ -254,7 +182,7 @@ def check_one(handoff, level, mode, work):
     faults = []
     if "SDC_BEGIN" not in lines or "SDC_END" not in lines:
         stop = [line for line in lines if line.startswith(("SDC_ERROR", "Error"))]
-        return None, [f"the session stopped ({stop[0] if stop else 'exit ' + str(result.returncode)}), see {log_path}"], {}
+        return None, [f"the session stopped ({stop[0] if stop else 'exit ' + str(result.returncode)}), see {log_path}"]
     read = lines[lines.index("SDC_BEGIN") + 1:lines.index("SDC_END")]
     noise = [line for line in read if re.match(r"(Warning|Error)\b", line)]
     faults += [f"{line} (see {log_path})" for line in noise[:3]]
@@ -275,32 +203,19 @@ def check_one(handoff, level, mode, work):
             figures[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     if result.returncode != 0 or len(figures) != len(CORNER_CODES):
         faults.append(f"no slack at every corner (exit {result.returncode}), see {log_path}")
-
-    # {corner: {port: (direction, worst hold in ps)}}
-    holds = {corner: {} for corner in CORNER_CODES}
-    for line in lines:
-        words = line.split()
-        if words[:1] == ["PORT_HOLD"] and len(words) == 5 and words[1] in holds:
-            corner, direction, port, slack = words[1:]
-            if port not in holds[corner] or float(slack) < holds[corner][port][1]:
-                holds[corner][port] = (direction, float(slack))
-    for corner, ports in holds.items():
-        if not ports:
-            faults.append(f"no port hold at the {corner} corner, see {log_path}")
-    return figures, faults, holds
+    return figures, faults
 
 
 def check(handoff, signoff, runs, work, names=None):
     os.makedirs(work, exist_ok=True)
     rows = []
     notes = []
-    holds = {}
     failures = 0
     for level, run in runs.items():
         official, origin = signoff_figures(signoff, run, (names or {}).get(level, level))
         notes.append(f"{level}: sign-off figures from {origin}")
         for mode in MODES:
-            figures, faults, holds[(level, mode)] = check_one(handoff, level, mode, work)
+            figures, faults = check_one(handoff, level, mode, work)
             for fault in faults:
                 print(f"FAIL sdc {level} {mode}: {fault}")
             if faults:
@@ -318,94 +233,7 @@ def check(handoff, signoff, runs, work, names=None):
     header = ["level", "mode", "corner", "setup_ps", "signoff_setup_ps", "hold_ps", "signoff_hold_ps"]
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     table = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
-    return failures, table + [""] + notes, holds
-
-
-# SHIFT PORT HOLD
-# Sign-off's endpoint slacks, one path an endpoint, read into each port's worst hold in ps:
-# an output at its own endpoint, an input at every endpoint whose worst path starts there.
-def signoff_port_hold(path):
-    with open(path) as handle:
-        rows = [line.rstrip("\n").split("\t") for line in handle]
-    if ["end"] not in rows:
-        raise ValueError(f"{path} stops before its end")
-    directions = {row[1]: row[2] for row in rows if row[0] == "port" and len(row) > 2}
-    holds = {}
-    for row in rows:
-        if row[0] != "slack" or row[1] != "min":
-            continue
-        if len(row) != 7:
-            raise ValueError(f"{path}: unread slack line {' '.join(row)}")
-        if row[3] == "1":
-            port = row[5]
-        elif directions.get(row[6]) == "input":
-            port = row[6]
-        else:
-            continue
-        slack = float(row[4]) * 1000
-        if port not in holds or slack < holds[port][1]:
-            holds[port] = (directions.get(port, "?"), slack)
-    if not holds:
-        raise ValueError(f"{path} holds no port slack")
-    return holds
-
-
-def compare_port_hold(signoff, runs, names, holds):
-    failures = 0
-    rows = []
-    ports = []
-    for level, run in runs.items():
-        name = names[level]
-        _, origin = signoff_figures(signoff, run, name)
-        if not origin.endswith("report.json"):
-            print(f"FAIL shift hold {level}: {origin} for {os.path.join(run, '6_final.odb')} in {signoff}/{name}")
-            failures += 1
-            continue
-        for corner in HOLD_CORNERS:
-            code = CORNER_CODES[corner]
-            path = os.path.join(signoff, name, "timing", "shift", code, "sta.tsv")
-            try:
-                official = signoff_port_hold(path)
-            except (OSError, ValueError) as error:
-                print(f"FAIL shift hold {level} {code}: no sign-off port slack ({error})")
-                failures += 1
-                continue
-            written = holds.get((level, "shift"), {}).get(corner, {})
-            if not written:
-                print(f"FAIL shift hold {level} {code}: no port hold with the written SDC")
-                failures += 1
-                continue
-
-            untimed = sorted(set(official) - set(written))
-            if untimed:
-                print(f"FAIL shift hold {level} {code}: {len(untimed)} ports timed by sign-off are untimed with "
-                      f"the written SDC, such as {', '.join(untimed[:3])}")
-                failures += 1
-            unmatched = sorted(set(written) - set(official))
-            if unmatched:
-                print(f"shift hold {level} {code}: {len(unmatched)} ports have no sign-off figure and are not "
-                      f"compared, such as {', '.join(unmatched[:3])}")
-            for port in sorted(set(written) & set(official)):
-                direction = official[port][0]
-                ports.append([level, code, port, direction, f"{written[port][1]:.2f}", f"{official[port][1]:.2f}",
-                              f"{written[port][1] - official[port][1]:.2f}"])
-            for direction in ("input", "output"):
-                group = [port for port in set(written) & set(official) if official[port][0] == direction]
-                if not group:
-                    continue
-                excess, worst_port = max((written[port][1] - official[port][1], port) for port in group)
-                verdict = "FAIL" if excess > TOLERANCE_PS else "PASS"
-                failures += verdict == "FAIL"
-                rows.append([level, code, f"{direction}s", str(len(group)),
-                             f"{min(written[port][1] for port in group):.1f}",
-                             f"{min(official[port][1] for port in group):.1f}",
-                             f"{excess:.2f}", worst_port, verdict])
-                print(f"{verdict} shift hold {level} {code} {direction}s: written SDC at most {excess:.2f} ps "
-                      f"above sign-off ({worst_port}), {len(group)} ports")
-    header = ["level", "corner", "ports", "count", "hold_ps", "signoff_hold_ps", "most_above_ps", "at", "verdict"]
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    table = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
-    return failures, table, ports
+    return failures, table + [""] + notes
 
 
 def main():
@@ -418,8 +246,6 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--work", default="build/handoff_sdc/check")
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
-    parser.add_argument("--top-signoff", default="cgn_top", help="name of the top's sign-off run")
-    parser.add_argument("--shift-hold", action="store_true", help="compare the shift port hold with sign-off's")
     arguments = parser.parse_args()
 
     if arguments.task == "write":
@@ -427,15 +253,9 @@ def main():
         print(f"handoff-sdc write: {2 * len(arguments.levels) - failures} passed, {failures} failed")
         return 1 if failures else 0
     runs = {level: arguments.bank if level == "cgn_bank" else arguments.top for level in arguments.levels}
-    names = {"cgn_bank": "cgn_bank", "cgn_top": arguments.top_signoff}
-    failures, table, holds = check(arguments.handoff, arguments.signoff, runs, arguments.work, names)
+    failures, table = check(arguments.handoff, arguments.signoff, runs, arguments.work)
     print("\n".join(table))
     print(f"handoff-sdc check: {2 * len(arguments.levels) - failures} passed, {failures} failed")
-    if arguments.shift_hold:
-        hold_failures, hold_table, _ = compare_port_hold(arguments.signoff, runs, names, holds)
-        print("\n".join(hold_table))
-        print(f"handoff-sdc shift hold: {hold_failures} failed")
-        failures += hold_failures
     return 1 if failures else 0
 
 

@@ -19,8 +19,8 @@ NOTES = [
     "The top's min and max_clock_tree_path count the banks' own clock trees.",
     "Each *_resolved.sdc is the level's SDC as read on its routed database and written by write_sdc, "
     "with every port budget at its reference register and no file sourced. It was loaded once in a "
-    "plain OpenSTA session with this hand-off's netlist, SPEF, sequential Liberty copies and, at the "
-    "top, the bank's Liberty views, with the worst slack below.",
+    "plain OpenSTA session with this hand-off's netlist, SPEF and, at the top, the bank's Liberty "
+    "views, with the worst slack below.",
 ]
 
 
@@ -46,31 +46,6 @@ def views(level, run, sdc):
     return rows
 
 
-# The corrected copies of the kit's sequential Liberty files, as icg_model.py listed its changes.
-def clock_gate_model(sdc):
-    folder = os.path.join(sdc, handoff_sdc.LIBERTY)
-    changes = os.path.join(folder, "changes.txt")
-    if not os.path.isfile(changes):
-        return [], None
-    with open(changes) as handle:
-        records = [line.split() for line in handle if line.strip()]
-    if not records:
-        return [], None
-    files = sorted({record[0] for record in records})
-    cells = sorted({record[1].split("_")[0] for record in records})
-    flavours = sorted({record[1].split("_", 1)[-1] for record in records})
-    conditions = sorted({" ".join(record[4:]) for record in records})
-    rows = [(handoff_sdc.LIBERTY, name, os.path.join(folder, name), changes) for name in files + ["changes.txt"]]
-    note = (f"The kit's sequential Liberty files in {handoff_sdc.LIBERTY}/ ({', '.join(files)}) are copies in which "
-            f"{len(records)} clock arcs, CLK to GCLK of the clock gates {', '.join(cells)} (as "
-            f"{' and '.join(flavours)}), lost their condition ({', '.join(conditions)}), and nothing else "
-            f"was changed. {handoff_sdc.LIBERTY}/changes.txt lists each line. With the condition, OpenSTA "
-            "passes no rising edge through a clock gate while scan_en holds SE at 1, and every register "
-            "behind a gate is untimed in shift. The plain session read these copies in place of the kit's "
-            "files, as sign-off does, and a chip that times shift with this hand-off's views must do the same.")
-    return rows, note
-
-
 def git(*command):
     return subprocess.run(["git", *command], check=True, capture_output=True,
                           text=True).stdout
@@ -85,14 +60,10 @@ def main():
     parser.add_argument("--output", required=True, help="hand-off folder, which must not exist")
     parser.add_argument("--top-signoff", default="cgn_top", help="name of the top's sign-off run")
     parser.add_argument("--note", action="append", default=[], help="a further note for the manifest")
-    parser.add_argument("--ahead-of-signoff", action="store_true",
-                        help="leave out the shift port hold comparison, for the collection that precedes sign-off")
     args = parser.parse_args()
 
     levels = {"cgn_top": args.top, "cgn_bank": args.bank}
     rows = [(level, *row) for level, run in levels.items() for row in views(level, run, args.sdc)]
-    model_rows, model_note = clock_gate_model(args.sdc)
-    rows += model_rows
 
     # SOURCES
     # A missing or empty view stops the hand-off before anything is copied.
@@ -102,8 +73,6 @@ def main():
             missing.append(f"{level}/{name} from {source}")
         elif log != "git" and not os.path.isfile(log):
             missing.append(f"log {log} of {level}/{name}")
-    if not model_rows:
-        missing.append(f"the corrected clock gate model from {os.path.join(args.sdc, handoff_sdc.LIBERTY)}")
     if missing:
         print("manifest: missing " + ", ".join(missing), file=sys.stderr)
         return 1
@@ -128,26 +97,13 @@ def main():
         lines.append((f"{level}/{name}", str(size), handoff_sdc.sha256(target), source, log))
 
     # TIMING WITH THE WRITTEN SDC
-    runs = {"cgn_bank": args.bank, "cgn_top": args.top}
-    names = {"cgn_bank": "cgn_bank", "cgn_top": args.top_signoff}
-    failures, timing, holds = handoff_sdc.check(args.output, args.signoff, runs, os.path.join(args.sdc, "check"), names)
+    failures, timing = handoff_sdc.check(args.output, args.signoff, {"cgn_bank": args.bank, "cgn_top": args.top},
+                                         os.path.join(args.sdc, "check"),
+                                         {"cgn_bank": "cgn_bank", "cgn_top": args.top_signoff})
     print("\n".join(timing))
     if failures:
         print(f"manifest: {failures} written SDC files failed in a plain session", file=sys.stderr)
         return 1
-
-    # SHIFT PORT HOLD AGAINST SIGN-OFF
-    if args.ahead_of_signoff:
-        hold_failures = 0
-        hold_table = ["The shift port hold was not compared with sign-off's, because this collection precedes "
-                      "sign-off. The collection after sign-off compares it."]
-        print(f"NOT COMPARED shift hold: {hold_table[0]}")
-    else:
-        hold_failures, hold_table, ports = handoff_sdc.compare_port_hold(args.signoff, runs, names, holds)
-        print("\n".join(hold_table))
-        with open(os.path.join(args.output, "shift_port_hold.txt"), "w") as handle:
-            for row in [["level", "corner", "port", "direction", "hold_ps", "signoff_hold_ps", "above_ps"]] + ports:
-                handle.write("  ".join(row) + "\n")
 
     header = ("view", "bytes", "sha256", "source", "log")
     widths = [max(len(line[column]) for line in [header] + lines) for column in range(4)]
@@ -164,23 +120,13 @@ def main():
             cells = [cell.ljust(width) for cell, width in zip(line, widths)]
             handle.write("  ".join(cells + [line[4]]).rstrip() + "\n")
         handle.write("\n")
-        for note in NOTES + [model_note] + args.note:
+        for note in NOTES + args.note:
             handle.write(note + "\n")
         handle.write("\n")
         for line in timing:
             handle.write(line + "\n")
-        handle.write("\n")
-        handle.write(f"Worst port hold in shift with the written SDC against sign-off's, at the hold corners. A "
-                     f"group fails where a port's hold is above sign-off's by more than {handoff_sdc.TOLERANCE_PS} ps, and "
-                     "shift_port_hold.txt lists every port.\n\n")
-        for line in hold_table:
-            handle.write(line + "\n")
 
     print(f"manifest: {len(lines)} views, {total / 1e6:.1f} MB, commit {commit[:12]}, tree {tree}")
-    if hold_failures:
-        print(f"manifest: the written shift SDC is kinder than sign-off or could not be compared "
-              f"({hold_failures} failures)", file=sys.stderr)
-        return 1
     return 0
 
 

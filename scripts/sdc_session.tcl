@@ -5,22 +5,10 @@ set corners {slow typical fast}
 set codes {slow SS typical TT fast FF}
 
 # LIBRARIES
-# The top's banks are timed by the hand-off's own Liberty views of the bank. The kit's sequential
-# files are read from the hand-off's corrected copies, because the kit's clock gate passes no
-# rising edge while scan_en is 1 and would leave every register behind a gate untimed in shift.
+# The top's banks are timed by the hand-off's own Liberty views of the bank.
 define_corners {*}$corners
 foreach corner $corners {
-    set libs {}
-    foreach lib [concat $lib_files($corner) $macro_libs] {
-        if {[string match asap7sc7p5t_SEQ_* [file tail $lib]]} {
-            set lib [file join $::env(SEQ_VIEWS) [file tail $lib]]
-            if {![file readable $lib]} {
-                puts "Error: no corrected clock gate model $lib"
-                exit 1
-            }
-        }
-        lappend libs $lib
-    }
+    set libs [concat $lib_files($corner) $macro_libs]
     if {$::env(BANK_VIEWS) ne ""} {
         lappend libs [string map [list {{corner}} $corner] $::env(BANK_VIEWS)]
     }
@@ -91,21 +79,6 @@ puts "SDC_END"
 foreach corner $corners {
     puts [format "FIGURE %s setup %.1f hold %.1f" $corner \
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
-}
-
-# PORT HOLD
-# One path an endpoint, as sign-off lists its slacks, so that a port's figure is read the same
-# way on both sides. An input port counts at every endpoint whose worst path starts there.
-foreach corner $corners {
-    foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -scenes $corner] {
-        set pin [$end pin]
-        set start [get_property $end startpoint]
-        if {[$pin is_top_level_port]} {
-            puts [format "PORT_HOLD %s output %s %.2f" $corner [get_full_name $pin] [expr {[$end slack] * 1e12}]]
-        } elseif {[$start is_top_level_port]} {
-            puts [format "PORT_HOLD %s input %s %.2f" $corner [get_full_name $start] [expr {[$end slack] * 1e12}]]
-        }
-    }
 }
 foreach clock [all_clocks] {
     puts "CLOCK [get_name $clock] period [get_property $clock period] propagated [get_property $clock is_propagated]"

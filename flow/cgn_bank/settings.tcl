@@ -4,9 +4,7 @@ source [file join [file dirname [file normalize [info script]]] .. common open.t
 # Placement and its repair keep the session's six threads. The tree and global route run with eight.
 set tree_threads 8
 set signal_layers M2-$::env(MAX_ROUTING_LAYER)
-set clock_layers $trunk_layers
-set trunk_ports {clk}
-set trunk_drivers {clkbuf_sram_*_delay* clkbuf_sram_*_\[0-9\] clkbuf_ungated_delay*}
+set clock_layers M4-$::env(MAX_ROUTING_LAYER)
 
 proc set_cells_and_layers {} {
     uplevel #0 {source [file join $flow_dir common rc.tcl]}
@@ -162,10 +160,6 @@ set sram_repeater_pitch 90
 # the smaller BUFx12.
 set sram_port_buffer BUFx12_ASAP7_75t_L
 set sram_port_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
-# The groups whose inputs had setup to spare at sign-off (bank_sram_1) can be aimed ahead of
-# the flops' mean by SRAM_LEAD_PS, which their write data and address would take as hold.
-set sram_early_groups {{g_map\[[0-3]\]\.*} {u_bitmap\.*}}
-set sram_lead_ps [expr {[info exists ::env(SRAM_LEAD_PS)] ? $::env(SRAM_LEAD_PS) : 0}]
 set sram_trunk_buffer BUFx16f_ASAP7_75t_L
 set sram_pin_buffer BUFx12_ASAP7_75t_L
 
@@ -188,7 +182,7 @@ proc sram_group_latency {pins} {
 
 proc complete_clock_tree {} {
     global sram_clock_pins sram_group_span sram_repeater_pitch
-    global sram_port_buffer sram_port_sizes sram_early_groups sram_lead_ps sram_trunk_buffer sram_pin_buffer
+    global sram_port_buffer sram_port_sizes sram_trunk_buffer sram_pin_buffer
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
@@ -284,15 +278,8 @@ proc complete_clock_tree {} {
     puts "SRAM target latency with the trunks [format %.1f $target] ps"
     foreach trunk $trunks {
         lassign $trunk label first members
-        set group_target $target
-        foreach pattern $sram_early_groups {
-            # The database escapes the brackets of an instance name.
-            if {[regexp "^$pattern" [string map {\\ ""} [[[lindex $members 0] getInst] getName]]]} {
-                set group_target [expr {$target - $sram_lead_ps}]
-            }
-        }
         estimate_parasitics -placement
-        set shortfall [expr {$group_target - [sram_group_latency $members]}]
+        set shortfall [expr {$target - [sram_group_latency $members]}]
         puts [format "SRAM group %s: %+.1f ps from the target" $label [expr {-$shortfall}]]
         set input [$first findITerm A]
         set count 0
@@ -306,7 +293,7 @@ proc complete_clock_tree {} {
             set input [$inst findITerm A]
             incr count
             estimate_parasitics -placement
-            set next [expr {$group_target - [sram_group_latency $members]}]
+            set next [expr {$target - [sram_group_latency $members]}]
             if {$shortfall - $next < 1} {
                 set shortfall $next
                 break
@@ -331,7 +318,7 @@ proc complete_clock_tree {} {
         foreach master $sram_port_sizes {
             $first swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
-            set error [expr {abs($group_target - [sram_group_latency $members])}]
+            set error [expr {abs($target - [sram_group_latency $members])}]
             if {$error < $best_error} {
                 set best [$first getMaster]
                 set best_error $error
@@ -380,15 +367,3 @@ proc set_up_global_route {} {
     set_dont_use $::dont_use_cells
     estimate_parasitics -placement
 }
-
-# SPARE CELLS
-# Groups of 17 spare cells for metal-only ECOs (flow/common/spares.tcl). The grid's covering
-# radius is the whole 20 um: the greedy fill after it plugs what the macros' columns leave. The
-# ECOs of the bank land at its ports, so the pin edge gets a group per grid row over its pins.
-set spare_prefix spare_
-set spare_radius 20.0
-set spare_grid_radius 20.0
-set spare_budget_pct 3.0
-set spare_clock_port clk
-set spare_zones {port_band}
-source [file join $flow_dir common spares.tcl]

@@ -360,16 +360,6 @@ proc bank_window {bank_pins} {
     return [list $low $high]
 }
 
-# Delay buffers ahead of each load pin, beside its cell
-proc delay_each {loads count name} {
-    set result {}
-    foreach pin $loads {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        lappend result [add_delay_buffers $pin $count $x $y $name]
-    }
-    return $result
-}
-
 proc bank_window_offset {bank_pins} {
     set late 0.0
     foreach iterm $bank_pins {
@@ -729,11 +719,9 @@ proc build_clock_tree {} {
     balance_clock_tree $port_net [flop_mean clk] 25 60 clkbuf_balance
 
     # BANK ALIGNMENT
-    # Delay buffers go in ahead of the bank branches or ahead of the spine and the feeds, one
-    # beside each branch's first buffer. Each round measures one buffer on the early side and adds
-    # what the offset needs. An offset under half a buffer's step (13 ps) is left. A single buffer
-    # at the tap, driving the branches' wires, moved the banks by 89 ps in one step and left the
-    # rounds swinging between -66 and +44 ps, with every sink 90 ps later at the end.
+    # Delay buffers go in at the tap, ahead of the bank branches or ahead of the spine and the
+    # feeds. Each round measures one buffer on the early side and adds what the offset needs. An
+    # offset under half a buffer's step (13 ps) is left.
     set bank_loads [lmap iterm $bank_pins {get_pins clkbuf_bank_[[$iterm getInst] getName]/A}]
     set spine_loads {}
     foreach iterm [[$block findNet [$tap_net getName]] getITerms] {
@@ -746,9 +734,9 @@ proc build_clock_tree {} {
     set delay_buffers 0
     for {set round 0} {$round < 4 && abs($offset) > 13} {incr round} {
         if {$offset > 0} {
-            set bank_loads [delay_each $bank_loads 1 clkbuf_bank_delay]
+            set bank_loads [add_delay_buffers $bank_loads 1 $tap_x $tap_y clkbuf_bank_delay]
         } else {
-            set spine_loads [delay_each $spine_loads 1 clkbuf_spine_delay]
+            set spine_loads [add_delay_buffers $spine_loads 1 $tap_x $tap_y clkbuf_spine_delay]
         }
         estimate_parasitics -placement
         set measured [bank_window_offset $bank_pins]
@@ -756,9 +744,9 @@ proc build_clock_tree {} {
         if {$measured * $offset < 0} {
             set count 0
         } elseif {$offset > 0} {
-            set bank_loads [delay_each $bank_loads $count clkbuf_bank_delay]
+            set bank_loads [add_delay_buffers $bank_loads $count $tap_x $tap_y clkbuf_bank_delay]
         } else {
-            set spine_loads [delay_each $spine_loads $count clkbuf_spine_delay]
+            set spine_loads [add_delay_buffers $spine_loads $count $tap_x $tap_y clkbuf_spine_delay]
         }
         incr delay_buffers [expr {$count + 1}]
         estimate_parasitics -placement

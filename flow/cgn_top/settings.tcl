@@ -6,10 +6,7 @@ source [file join $flow_dir cgn_top clocks.tcl]
 set tree_threads ""
 # M8 and M9 carry the power grid only.
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set clock_layers $trunk_layers
-set trunk_ports {clk lite_clk}
-set trunk_drivers {clkbuf_trunk_* clkbuf_tap clkbuf_spine_* clkbuf_lite_trunk_* clkbuf_lite_tap
-    clkbuf_lite_spine_*}
+set clock_layers M4-$::env(MAX_ROUTING_LAYER)
 
 proc set_cells_and_layers {} {
     set_dont_use $::dont_use_cells
@@ -372,46 +369,3 @@ proc repair_shift_hold {} {
     read_sdc $::env(SDC_FILE)
     sta::arrivals_invalid
 }
-
-# SPARE CELLS
-# Groups of 17 spare cells for metal-only ECOs (flow/common/spares.tcl). The ECOs of the top
-# land on the bank links and the spine pipes from the packet ports to them, so each bank's pin
-# group at the spine gets a group, and so does the pipes' path every 40 um.
-set spare_prefix spare_
-set spare_radius 20.0
-set spare_grid_radius 20.0
-# The top grew by 16% from placement to routing in release_20 (25,295 to 29,342 cells), so
-# 3.5% of the placed cells is 3% of the routed ones.
-set spare_budget_pct 3.5
-set spare_clock_port clk
-# With two-row groups about 2.6 um wide, three groups per 28 um of the spine's 58 um of rows
-# keep every site within 20 um. The budget then allows one cell of each kind in a group.
-set spare_single 1
-set spare_column_pitch 28.0
-set spare_column_inset 5.0
-# Every standard cell of the top, its pins too, lies in the spine between the west and the east
-# banks, so the groups are held to that column.
-proc spare_region {} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-    set x0 [$core xMin]
-    set x1 [$core xMax]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "cgn_bank"} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMax] <= $middle} {
-            set x0 [expr {max($x0, [$box xMax])}]
-        } elseif {[$box xMin] >= $middle} {
-            set x1 [expr {min($x1, [$box xMin])}]
-        }
-    }
-    return [list $x0 $x1]
-}
-set spare_zones {bank_links spine_pipes}
-set spare_link_masters {cgn_bank}
-set spare_pipe_ports {in_* out_*}
-set spare_pipe_pitch 40.0
-source [file join $flow_dir common spares.tcl]

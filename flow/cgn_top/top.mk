@@ -42,7 +42,7 @@ TOP_PLACE_SETTINGS := PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 TOP_SESSION := THREADS=$(TOP_THREADS) BANK_DIR=$(BANK) BANK_LIBS="$(TOP_BANK_LIBS)"
 # Placement, the tree and global route are the stages in flow/common, run with the top's settings.
 TOP_SETTINGS := flow/cgn_top/settings.tcl
-TOP_STAGE_SCRIPTS := $(TOP_SETTINGS) flow/cgn_top/open.tcl flow/common/trunk.tcl flow/cgn_top/clocks.tcl flow/cgn_top/clock_distribution.tcl \
+TOP_STAGE_SCRIPTS := $(TOP_SETTINGS) flow/cgn_top/open.tcl flow/cgn_top/clocks.tcl flow/cgn_top/clock_distribution.tcl \
 	flow/common/report.tcl flow/common/rc.tcl flow/common/libraries.tcl flow/common/mirror.tcl \
 	flow/common/clock_buffers.tcl
 
@@ -125,26 +125,18 @@ check-floorplan-top: $(TOP)/3_place.odb
 check-floorplan-bank: $(BANK)/3_place.odb
 	$(CHECK_FLOORPLAN) $< --macro-halo $(BANK_MACRO_HALO) | grep -E "^(level|PASS|FAIL|NOTE|floorplan)"
 
-# The check must fail on a copy of a placed database with one macro turned, and on a copy with
-# one spare group deleted and one spare output on a functional net (both spare findings).
+# The check must fail on a copy of a placed database with one macro turned.
 CHECK_TEST_DB ?= $(BANK)/3_place.odb
 CHECK_TEST_DIR := $(TOP)/check_test
 
-check-floorplan-test: $(CHECK_TEST_DB) scripts/check_floorplan.py tests/floorplan/rotate_macro.py \
-		tests/floorplan/break_spares.py
+check-floorplan-test: $(CHECK_TEST_DB) scripts/check_floorplan.py tests/floorplan/rotate_macro.py
 	@mkdir -p $(CHECK_TEST_DIR)
 	$(OPENROAD_PYTHON) tests/floorplan/rotate_macro.py $< $(CHECK_TEST_DIR)/rotated.odb \
 		| grep "turned to"
 	@if $(CHECK_FLOORPLAN) $(CHECK_TEST_DIR)/rotated.odb > $(CHECK_TEST_DIR)/check.log 2>&1; then \
 		echo "check_floorplan passed a database with a turned macro"; exit 1; fi
 	@grep "^FAIL orientation" $(CHECK_TEST_DIR)/check.log
-	$(OPENROAD_PYTHON) tests/floorplan/break_spares.py $< $(CHECK_TEST_DIR)/spares.odb | grep "^spare"
-	@if $(CHECK_FLOORPLAN) $(CHECK_TEST_DIR)/spares.odb > $(CHECK_TEST_DIR)/spares.log 2>&1; then \
-		echo "check_floorplan passed a database with a spare group deleted and a spare output used"; exit 1; fi
-	@grep "^FAIL spares" $(CHECK_TEST_DIR)/spares.log
-	@grep -q "^FAIL spares: .* from the nearest spare cell" $(CHECK_TEST_DIR)/spares.log
-	@grep -q "^FAIL spares: spare_.* drives" $(CHECK_TEST_DIR)/spares.log
-	@echo "check-floorplan-test: 2 passed, 0 failed"
+	@echo "check-floorplan-test: 1 passed, 0 failed"
 
 # CLOCK TREE
 # Margins in ps. A scan step's hold estimate erred by 1.9 ps at the 95th percentile before routing
@@ -154,7 +146,7 @@ TOP_HOLD_MARGIN := 10
 TOP_SCAN_HOLD_MARGIN := 6
 TOP_MARGINS := SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN)
-TOP_TIMING_SCRIPTS := flow/cgn_top/open.tcl flow/common/trunk.tcl flow/cgn_top/clocks.tcl flow/common/report.tcl \
+TOP_TIMING_SCRIPTS := flow/cgn_top/open.tcl flow/cgn_top/clocks.tcl flow/common/report.tcl \
 	flow/common/rc.tcl flow/common/libraries.tcl
 
 .PHONY: cts-top route-top finish-top top-grt
@@ -192,7 +184,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/.stamps/5_1_grt
 	LEVEL_SETTINGS=$(TOP_SETTINGS) $(OPENROAD) flow/common/global_route.tcl > $(TOP)/logs/5_1_grt.log
 	@grep -E "^(FIGURES|CLOCKS)" $(TOP)/logs/5_1_grt.log
 
-$(TOP)/.stamps/5_route: flow/common/route.tcl flow/cgn_top/open.tcl flow/common/libraries.tcl flow/common/trunk.tcl \
+$(TOP)/.stamps/5_route: flow/common/route.tcl flow/cgn_top/open.tcl flow/common/libraries.tcl \
 		$(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) '$(TOP_PLACE_SETTINGS)'
 

@@ -12,7 +12,6 @@ source [file join $flow_dir common clock_balance.tcl]
 
 # MACRO CLOCK PINS
 detach_macro_clocks
-detach_spare_clocks
 
 # CLOCK TREE
 # A level with a distribution of its own lays it out in build_clock_tree. Otherwise the tree
@@ -32,7 +31,6 @@ if {[llength [info procs build_clock_tree]]} {
     complete_clock_tree
 }
 global_connect
-attach_spare_clocks
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -6,7 +6,7 @@ if {[info exists ::env(CLOCK_REPORTS)]} {
 }
 set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $trunk_layers
+    -clock M4-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set setup_target $::env(SETUP_TARGET)
 set hold_target $::env(HOLD_MARGIN)

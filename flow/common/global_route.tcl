@@ -16,7 +16,6 @@ if {[info procs buffer_register_inputs] ne ""} {
 }
 
 # GLOBAL ROUTE
-apply_trunk_rule
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set congestion_report [file join $::env(REPORT_DIR) 5_1_grt_congestion.rpt]

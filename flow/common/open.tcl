@@ -1,6 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $flow_dir common libraries.tcl]
-source [file join $flow_dir common trunk.tcl]
 set_thread_count 6
 source $platform_dir/liberty_suppressions.tcl
 

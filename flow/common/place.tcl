@@ -11,10 +11,6 @@ repair_tie_fanout -separation 2 [get_lib_pins */[lindex $tie_high 0]/[lindex $ti
 # SYNTHESIS BUFFERS
 remove_buffers
 
-# SPARE CELLS
-# Placed and FIXED before global placement, so the placer spreads the logic around them.
-place_spares
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ set_thread_count $::env(THREADS)
 
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $trunk_layers
+    -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc [file join $::env(REPORT_DIR) 5_route_drc.rpt] \
     -drc_report_iter_step 5 -verbose 1
 
