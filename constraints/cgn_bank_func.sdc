@@ -8,9 +8,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM views are typical only, so they carry twice the cell derate.
+# The SRAM views are typical only, so they carry twice the cell derate: 10% on their delays, and
+# 10% on their setup and hold checks, which -cell_delay does not reach. The hold check is raised
+# by an early factor above 1, so both checks read 55 ps for the views' 50 ps.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 
 # MODE
 # Scan shift is off in functional operation.
