@@ -69,7 +69,9 @@
       "+test=registers",
             "+test=resets",
       "+test=clearstall",
-      "+test=random_start +seed=7"
+      "+test=random_start +seed=7",
+      "+test=logreopen",
+      "+test=logclosed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -308,6 +308,28 @@ them in the saturation sweeps of ``ageing``.
      - random inputs with both resets high for a random number of cycles,
        then both resets together at their minimum lengths and a normal run
        with an exact log.
+   * - ``logreopen``
+     - a new ring opened with LOG_ERROR still set, after SLVERR on a burst
+       of a 64 KiB ring and after SLVERR on the padded burst sent when
+       LOG_ENABLE is cleared. Then a DECERR to the closed ring's padded burst
+       is freed 0 to 11 cycles after the register port takes the CONTROL
+       write that opens the next ring (``OP_OPEN_RELEASE``, 0x30), so that
+       it lands before, in and after the start of the new ring. RING_WRITE
+       must count every OKAY of the new ring. The run failed on the RTL
+       before the fix in the writer's OKAY count (``register read 050:
+       expected 00004c00 (mask ffffffff), seen 00000000``), in 7 of its 14
+       RING_WRITE reads.
+   * - ``logclosed``
+     - a 4 KiB ring at 0x100000 that is full with bursts waiting behind it
+       when LOG_ENABLE is cleared. RING_SIZE and then RING_BASE are
+       rewritten, and the closed ring must issue nothing until the reader
+       moves RING_READ, and then only inside its own ring. The next ring
+       takes the new values, and a ring is opened while the closed one has
+       bursts in flight and queued. The bench checks every burst address,
+       the room test and the reader's records against the base and size
+       taken when LOG_ENABLE was set. The run failed on the RTL before the
+       fix (``log AW at cycle 2237: expected address 0000100000 (RING_BASE +
+       issued 4096), seen 0000101000``).
 
 The restart at the end of ``ageing`` is made with AGE_LIMIT 1, so each of
 the 16 mappings expires at the first visit of its row. All 16 release

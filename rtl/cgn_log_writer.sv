@@ -36,6 +36,9 @@ module cgn_log_writer (
     logic [21:0]  ring_issued;        // bytes 31:10 of the issued count
     logic [21:0]  ring_acknowledged;  // bytes 31:10 of RING_WRITE
     logic         closing;            // bursts of the previous session outstanding
+    logic [27:0]  session_base;       // RING_BASE as the session opened
+    logic [4:0]   session_size;       // RING_SIZE as the session opened
+    logic         session_clk;
 
     // Burst state, cleared by the channel reset only
     logic         aw_valid;
@@ -74,12 +77,32 @@ module cgn_log_writer (
     // issued before it has been answered.
     assign drain_mode = !rst_n || draining;
 
+    // SESSION RING
+    // The ring registers take writes again once LOG_ENABLE is cleared, while the closed ring may
+    // still have bursts to issue. Base and size are therefore held from the start of the session.
+    cgn_clock_gate u_session_gate (
+        .clk       (clk),
+        .enable    (log_start || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (session_clk)
+    );
+
+    always_ff @(posedge session_clk) begin
+        if (!rst_n) begin
+            session_base <= '0;
+            session_size <= 5'd12;
+        end else begin
+            session_base <= ring_base;
+            session_size <= ring_size;
+        end
+    end
+
     // RING ROOM
     // The room test is issued + 1024 - RING_READ <= 2^RING_SIZE, written as
     // issued + 1023 - RING_READ < 2^RING_SIZE. The all-ones result stands
     // for a difference of exactly 0.
     assign ring_used = {ring_issued - ring_read[31:10], ~ring_read[9:0]};
-    assign size_mask = 32'hffff_ffff << ring_size;
+    assign size_mask = 32'hffff_ffff << session_size;
     assign ring_room = (ring_used & size_mask) == 32'd0 || ring_used == 32'hffff_ffff;
 
     // BURST ISSUE
@@ -102,13 +125,13 @@ module cgn_log_writer (
         .B (no_error),
         .Y (issue)
     );
-    assign ring_offset = {ring_issued[19:0], 10'd0} & ~(30'h3fff_ffff << ring_size);
+    assign ring_offset = {ring_issued[19:0], 10'd0} & ~(30'h3fff_ffff << session_size);
 
     // The address follows the ring while no AW is pending, so the response
     // port's error term only reaches aw_valid.
     always_ff @(posedge clk) begin
         if (!aw_valid)
-            aw_address <= {ring_base + 28'(ring_offset[29:12]), ring_offset[11:0]};
+            aw_address <= {session_base + 28'(ring_offset[29:12]), ring_offset[11:0]};
     end
 
     // RESPONSES
@@ -116,8 +139,9 @@ module cgn_log_writer (
     // error acts straight from the port, so that no AW rises after it.
     // Anything but OKAY stops the log, EXOKAY included, since no write here
     // is exclusive. Responses to bursts of an earlier session or from before
-    // a core reset are dropped.
-    assign okay = response && !draining && !closing && response_code == 2'b00 && !log_error;
+    // a core reset are dropped. The count stops on the session's own error,
+    // not on LOG_ERROR, which outlives the session until software clears it.
+    assign okay = response && !draining && !closing && response_code == 2'b00 && !stopped;
     assign error = log_bvalid && b_ready && !draining && !closing && log_bresp != 2'b00;
 
     // RING POINTERS

@@ -305,6 +305,9 @@ module cgn_top_tb;
     longint      stamp = 0;
     bit          stamp_valid = 1'b0;
     bit          expect_zero_delta = 1'b0;
+    // The ring registers can be rewritten once LOG_ENABLE is clear, while the closed ring still drains
+    logic [39:0] epoch_ring_base = '0;
+    logic [4:0]  epoch_ring_size = 5'd12;
 
     task automatic log_epoch_start();
         if (log_error_seen || allocations_unlogged != 0)
@@ -322,6 +325,8 @@ module cgn_top_tb;
         epoch_first_record = 1'b1;
         stamp_valid = 1'b0;
         expect_zero_delta = 1'b0;
+        epoch_ring_base = mirror_ring_base;
+        epoch_ring_size = mirror_ring_size;
     endtask
 
     // Applies a write that the register port has answered
@@ -1171,10 +1176,10 @@ module cgn_top_tb;
                     fail($sformatf("burst at %h issued before the core reset: expected WSTRB 0 after the reset, seen all ones at cycle %0d",
                                    burst.address, beat.when));
                 if (!burst.old && burst.epoch == log_epoch) begin
-                    if (burst.position + 64 * burst.beats - reader_bytes > (longint'(1) << mirror_ring_size))
+                    if (burst.position + 64 * burst.beats - reader_bytes > (longint'(1) << epoch_ring_size))
                         fail($sformatf("beat at %h overwrites an unread record: written %0d bytes, read %0d, ring %0d bytes",
                                        address, burst.position + 64 * burst.beats, reader_bytes,
-                                       longint'(1) << mirror_ring_size));
+                                       longint'(1) << epoch_ring_size));
                     beat_w_cycle.push_back(beat.when);
                 end
                 memory[key] = beat.data;
@@ -1238,14 +1243,14 @@ module cgn_top_tb;
                                        cycle));
                     if (log_awaddr[9:0] != 10'd0)
                         fail($sformatf("log AW at cycle %0d: expected a 1 KiB aligned address, seen %h", cycle, log_awaddr));
-                    if (log_awaddr != mirror_ring_base + 40'(issued_bytes % (longint'(1) << mirror_ring_size)))
+                    if (log_awaddr != epoch_ring_base + 40'(issued_bytes % (longint'(1) << epoch_ring_size)))
                         fail($sformatf("log AW at cycle %0d: expected address %h (RING_BASE + issued %0d), seen %h",
-                                       cycle, mirror_ring_base + 40'(issued_bytes % (longint'(1) << mirror_ring_size)),
+                                       cycle, epoch_ring_base + 40'(issued_bytes % (longint'(1) << epoch_ring_size)),
                                        issued_bytes, log_awaddr));
                     ring_used = 32'(issued_bytes) + 32'd1024 - ring_read_sent;
-                    if (longint'(ring_used) > (longint'(1) << mirror_ring_size))
+                    if (longint'(ring_used) > (longint'(1) << epoch_ring_size))
                         fail($sformatf("log AW at cycle %0d: ring full, issued %0d bytes with RING_READ %0d and %0d bytes of ring",
-                                       cycle, issued_bytes, ring_read_sent, longint'(1) << mirror_ring_size));
+                                       cycle, issued_bytes, ring_read_sent, longint'(1) << epoch_ring_size));
                     if (!mirror_log_enable && pad_commands.size() == 0)
                         fail($sformatf("log AW at cycle %0d with LOG_ENABLE clear", cycle));
                     new_burst.position = issued_bytes;
@@ -1352,8 +1357,8 @@ module cgn_top_tb;
     logic [15:0]  corrupted_port[int];
 
     function automatic logic [63:0] ring_record(longint position);
-        longint      offset = position % (longint'(1) << mirror_ring_size);
-        longint      key = (longint'(mirror_ring_base) + offset) >> 6;
+        longint      offset = position % (longint'(1) << epoch_ring_size);
+        longint      key = (longint'(epoch_ring_base) + offset) >> 6;
         logic [511:0] beat;
         if (!memory.exists(key))
             return 64'hDEAD_DEAD_DEAD_DEAD;
@@ -1363,8 +1368,8 @@ module cgn_top_tb;
 
     function automatic void consume_record(longint position);
         logic [63:0] record = ring_record(position);
-        longint      offset = position % (longint'(1) << mirror_ring_size);
-        longint      key = (longint'(mirror_ring_base) + offset) >> 6;
+        longint      offset = position % (longint'(1) << epoch_ring_size);
+        longint      key = (longint'(epoch_ring_base) + offset) >> 6;
         longint      beat_number = memory_beat.exists(key) ? memory_beat[key] : 0;
         longint      written = memory_time.exists(key) ? memory_time[key] : 0;
         int          in_burst = int'((position % 1024) / 8);
@@ -1377,7 +1382,7 @@ module cgn_top_tb;
         logic [63:0] expected;
         logic [63:0] zeroed;
         string       where;
-        where = $sformatf("log record %0d at %h (%s)", position / 8, mirror_ring_base + 40'(offset), record_text(record));
+        where = $sformatf("log record %0d at %h (%s)", position / 8, epoch_ring_base + 40'(offset), record_text(record));
         records_consumed++;
 
         if (in_burst == 0)
@@ -2371,6 +2376,33 @@ module cgn_top_tb;
 
     int bursts_base = 0;
 
+    // LOG RING REOPENING
+    localparam logic [7:0] OP_OPEN_RELEASE = 8'h30;
+
+    // Writes CONTROL and frees the held write responses a set number of clk cycles after the register
+    // port takes the data, so that a response of the closed ring meets the opening of the next one.
+    task automatic action_open_release(logic [63:0] argument);
+        int         delay = int'(argument[55:48]);
+        logic [1:0] response;
+        bit         answered;
+        lite_lock();
+        fork
+            lite_write_raw(REG_CONTROL, argument[31:0], 4'hF, response, answered);
+            begin
+                do
+                    @(posedge lite_clk);
+                while (!(lite_wvalid && lite_wready));
+                repeat (delay) @(posedge clk);
+                @(negedge clk);
+                fabric_b_hold = 1'b0;
+            end
+        join
+        lite_unlock();
+        if (response !== argument[45:44])
+            fail($sformatf("CONTROL write %h with the write responses freed %0d cycles after it: expected response %0d, seen %0d",
+                           argument[31:0], delay, argument[45:44], response));
+    endtask
+
     task automatic execute(logic [71:0] word, output bit skipped);
         logic [7:0]  op = word[71:64];
         logic [63:0] argument = word[63:0];
@@ -2493,6 +2525,8 @@ module cgn_top_tb;
                 action_corrupt(argument);
             OP_PEEK:
                 action_peek(argument);
+            OP_OPEN_RELEASE:
+                action_open_release(argument);
             default:
                 fail($sformatf("unknown action %h in the inbound stream", op));
         endcase

@@ -1678,6 +1678,156 @@ def run_workload():
     case.write_files()
 
 
+# LOG RING REOPENING AND CLOSING
+OP_OPEN_RELEASE = 0x30
+
+
+def respond(case, *responses):
+    """Responses that the model takes at this point of the run."""
+    def make():
+        for response in responses:
+            case.engine.log_response(response)
+        return OP_NONE, 0
+    return make
+
+
+def open_release(case, delay):
+    """CONTROL 3, with the held write responses freed delay cycles after the register port takes it."""
+    def make():
+        response = case.engine.write_register(OFFSET["CONTROL"], 3)
+        return OP_OPEN_RELEASE, 3 | RESPONSE[response] << 44 | delay << 48
+    return case.action(make, 40)
+
+
+def reopen(case, plain, count):
+    """Records of the stopped ring are dropped, and the new ring must count its own OKAY responses."""
+    case.barrier(lambda: case.settings(plain),
+                 lambda: case.settle(flush=False, check=False, restart=True))
+    case.drop_records_to()
+    for _ in range(count):
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), gap=1)
+    case.barrier(lambda: case.settle(),
+                 lambda: case.action((OP_RING_WRITE, 0)))
+
+
+def run_logreopen():
+    case = Case("logreopen", seed=31)
+    case.standard_config(0x0A700000, 0xC6400000, 0x7000, 2, ring_base=0x04_5600_0000, ring_size=16)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, reader=READ_BURST, fabric=dict(b_min=20, b_extra=10))
+    for _ in range(300):
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), gap=1)
+    case.barrier(lambda: case.settle())
+
+    # SLVERR on the third burst, then a new ring with LOG_ERROR still set
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.fabric(b_min=20, b_extra=10, error=2, error_burst=3))
+    for _ in range(600):
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), gap=1)
+    case.barrier(lambda: case.wait(300),
+                 lambda: case.action(respond(case, "SLVERR")),
+                 lambda: case.read(OFFSET["STATUS"]),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.wait(200),
+                 lambda: case.fabric(b_min=20, b_extra=10),
+                 lambda: case.write(OFFSET["CONTROL"], 3))
+    reopen(case, plain, 2400)
+    case.barrier(lambda: case.read(OFFSET["STATUS"]),
+                 lambda: case.read(OFFSET["IRQ_STATUS"]))
+
+    # SLVERR on the padded burst sent after LOG_ENABLE is cleared
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.fabric(b_min=20, b_extra=10, error=2, error_burst=1))
+    for _ in range(40):
+        case.flow(case.random.randrange(256), TCP, gap=1)
+    case.barrier(lambda: case.wait(100),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.wait(300),
+                 lambda: case.action(respond(case, "SLVERR")),
+                 lambda: case.read(OFFSET["STATUS"]),
+                 lambda: case.fabric(b_min=20, b_extra=10),
+                 lambda: case.write(OFFSET["CONTROL"], 3))
+    reopen(case, plain, 600)
+
+    # DECERR on the closed ring's padded burst, freed at each cycle around the CONTROL write that opens
+    # the next ring. LOG_ERROR is cleared ahead of each try, so only the DECERR itself can set it.
+    for delay in range(12):
+        case.drop_records_from()
+        case.barrier(lambda: case.write(OFFSET["CONTROL"], 1),
+                     lambda: case.write(OFFSET["IRQ_STATUS"], 1),
+                     lambda: case.write(OFFSET["CONTROL"], 3),
+                     lambda: case.settings(NO_GUARD),
+                     lambda: case.fabric(b_min=4, b_extra=0, b_hold=True, error=3, error_burst=1))
+        for _ in range(40):
+            case.flow(case.random.randrange(256), UDP, gap=1)
+        case.barrier(lambda: case.wait(100),
+                     lambda: case.write(OFFSET["CONTROL"], 1),
+                     lambda: case.wait(200),
+                     lambda: case.action(respond(case, "DECERR")),
+                     lambda: case.fabric(b_min=4, b_extra=0, b_hold=True),
+                     lambda: open_release(case, delay))
+        reopen(case, plain, 300)
+    finish(case)
+
+
+def run_logclosed():
+    case = Case("logclosed", seed=32)
+    case.standard_config(0x0A800000, 0xC6480000, 0x8000, 2, ring_base=0x10_0000, ring_size=12)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, reader=READ_HOLD, fabric=dict(b_min=20, b_extra=10))
+
+    # Four bursts fill the 4 KiB ring, and whole bursts and a partial one wait behind it
+    for index in range(700):
+        case.flow(index % 256, TCP if index // 256 % 2 == 0 else UDP, gap=1)
+    case.sync()
+
+    # The closed ring keeps its size and base when they are rewritten, and drains as RING_READ moves
+    case.barrier(lambda: case.wait(400),
+                 lambda: case.action((OP_BURSTS, 4)),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["RING_SIZE"], 13),
+                 lambda: case.wait(300),
+                 lambda: case.action((OP_BURSTS, 4)),
+                 lambda: case.write(OFFSET["RING_BASE_LO"], 0x00200000),
+                 lambda: case.write(OFFSET["RING_BASE_HI"], 0x01),
+                 lambda: case.wait(300),
+                 lambda: case.action((OP_BURSTS, 4)),
+                 lambda: case.read(OFFSET["RING_SIZE"]),
+                 lambda: case.reader(READ_BURST),
+                 lambda: case.settle(flush=False))
+
+    # The next ring takes the new size and base
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 3))
+    for _ in range(1200):
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), gap=1)
+    case.barrier(lambda: case.settle())
+
+    # A ring opened while the closed one has bursts in flight and queued behind a full ring
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.reader(READ_HOLD),
+                 lambda: case.fabric(b_min=20, b_extra=10, b_hold=True))
+    for _ in range(1300):
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), gap=1)
+    case.barrier(lambda: case.wait(300),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["RING_SIZE"], 12),
+                 lambda: case.write(OFFSET["RING_BASE_LO"], 0x00300000),
+                 lambda: case.write(OFFSET["RING_BASE_HI"], 0x02),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.wait(50),
+                 lambda: case.action((OP_RELEASE_B, 0)),
+                 lambda: case.settings(plain),
+                 lambda: case.settle(flush=False, check=False, restart=True))
+    case.drop_records_to()
+    case.barrier(lambda: case.reader(READ_BURST))
+    for _ in range(1000):
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), gap=1)
+    finish(case)
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1693,6 +1843,8 @@ RUNS = {
     "parity_check": run_parity_check,
     "parity_drop": run_parity_drop,
     "clearstall": run_clearstall,
+    "logreopen": run_logreopen,
+    "logclosed": run_logclosed,
 }
 
 
