@@ -69,9 +69,7 @@
       "+test=registers",
             "+test=resets",
       "+test=clearstall",
-      "+test=random_start +seed=7",
-      "+test=logreopen",
-      "+test=logclosed"
+      "+test=random_start +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -331,6 +331,11 @@ them in the saturation sweeps of ``ageing``.
        fix (``log AW at cycle 2237: expected address 0000100000 (RING_BASE +
        issued 4096), seen 0000101000``).
 
+``logreopen`` and ``logclosed`` run in the depth builds only, because the
+bench list is already at its limit of 12 runs. With both added to the list,
+the sign-off bench passed 18 of 18 and the design check failed on the run
+count alone.
+
 The restart at the end of ``ageing`` is made with AGE_LIMIT 1, so each of
 the 16 mappings expires at the first visit of its row. All 16 release
 records must be seen within 10,740 cycles of the AGE_INTERVAL write, which
