@@ -87,6 +87,7 @@ class Engine:
         self.registers = {offset: reset for offset, (_, _, reset, _) in REGISTERS.items()}
         self.idle = True
         self.log_error = False
+        self.ring_stopped = False
         self.formula_written = False
         self.counters = [[0] * COUNTERS for _ in range(BANKS)]
         self.events = []
@@ -205,6 +206,7 @@ class Engine:
         if rising & CONTROL_LOG_ENABLE:
             self.registers[OFFSET["RING_READ"]] = 0
             self.registers[OFFSET["RING_WRITE"]] = 0
+            self.ring_stopped = False
         if rising & CONTROL_ENABLE and self.formula_written:
             self.formula_written = False
             self._initialise_banks()
@@ -214,11 +216,12 @@ class Engine:
     def log_response(self, response):
         """Apply one burst write response (OKAY, SLVERR or DECERR)."""
         if response == OKAY:
-            if not self.log_error:
+            if not self.ring_stopped:
                 ring_write = OFFSET["RING_WRITE"]
                 self.registers[ring_write] = (self.registers[ring_write] + 1024) & MASK32
         else:
             self.log_error = True
+            self.ring_stopped = True
             self.registers[OFFSET["IRQ_STATUS"]] |= 1
 
     # EVENTS AND COUNTERS

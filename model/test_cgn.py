@@ -337,6 +337,16 @@ def test_strobes_masks_and_rw1c():
     assert not engine.irq
     assert engine.read_register(OFFSET["STATUS"])[0] & 4 == 0
 
+    # a ring opened with LOG_ERROR still set counts its own OKAY responses
+    engine.write_register(OFFSET["CONTROL"], LOG_ENABLE)
+    engine.log_response("SLVERR")
+    engine.write_register(OFFSET["CONTROL"], 0)
+    engine.write_register(OFFSET["CONTROL"], LOG_ENABLE)
+    assert engine.read_register(OFFSET["STATUS"])[0] & 4
+    engine.log_response("OKAY")
+    engine.log_response("OKAY")
+    assert engine.read_register(OFFSET["RING_WRITE"])[0] == 2048
+
 
 def test_slverr_rules():
     engine = Engine()
