@@ -298,7 +298,8 @@ bank and every load, and verdicts come out in request order.
 
 A pass of a slot whose age is not 0 queues a refresh, which sets the age to 0
 if the slot still holds the same valid mapping when the refresh is written.
-When the refresh queue of a bank is full the refresh is dropped and counted.
+When the four-entry refresh queue of a bank is full, the refresh is dropped
+and counted.
 
 Outbound request
 ----------------
@@ -307,8 +308,9 @@ Every outbound request is a new flow and allocates a port. ``out_req_ready``
 is 1 under the same conditions as ``in_req_ready`` and, in addition, only
 while the in-order completion buffer (32 entries) has room and the request in
 the launch stage is not held for credits. Results come out in request order.
-Without contention a result is valid exactly 12 cycles after its request was
-taken.
+Without contention, that is with no request up to and including this one
+waiting at the launch stage for a credit, a result is valid exactly 12 cycles
+after its request was taken.
 
 * Protocol other than TCP or UDP: not mapped, reason 1.
 * Inside address - INSIDE_BASE at or above 256: not mapped, reason 0.
@@ -333,26 +335,29 @@ credits come back, and 0.63 a cycle over a whole block of 64. A bank
 sustains one allocation every two cycles (0.50 measured) for requests to
 distinct bitmap rows. These rates were measured at EVENT_QUEUE_DEPTH 16 and
 32. At a depth of 8 a bank takes about 0.4 allocations a cycle in both
-cases.
+cases, and the spine takes about 0.84 outbound requests a cycle under full
+uniform load.
 
 Ageing and expiry
 -----------------
 
 While ENABLE is set and AGE_INTERVAL is not 0, each bank visits its 2048
-mapping rows in turn (SRAM 0 row 0 first, then row 1, and so on), starting a
-visit at most once every AGE_INTERVAL cycles. For each slot of the row:
+mapping rows in turn (SRAM 0 row 0 first, then row 1, and so on). A visit
+starts AGE_INTERVAL + 1 cycles after the start of the one before and no sooner
+than 5 cycles after it. It also waits for four free event queue entries and
+for the update engine. For each slot of the row:
 
 * Bad parity: the slot is written as zero, a parity error is counted, its
   offset is returned to the bitmap and a parity-drop record is logged. A
   corrupted mapping is never given new parity.
-* Valid, and age + 1 reaches AGE_LIMIT: the slot is expired (written
+* Valid, and age + 1 is at or above AGE_LIMIT: the slot is expired (written
   invalid with age 0), a release record is logged and the offset is returned
   to the bitmap after the row write, so a port is never handed out while its
   old entry is still valid.
 * Valid otherwise: the age goes up by one, saturating at 15.
 
-AGE_LIMIT 0 disables expiry. A visit waits until the bank can reserve four
-event queue entries, so ageing pauses while the log is stalled.
+AGE_LIMIT 0 disables expiry. Ageing pauses while the log is stalled, because
+a visit needs four free event queue entries.
 
 Log records
 -----------
@@ -378,7 +383,8 @@ new allocation of that port.
    * - 3
      - parity drop
    * - 4
-     - clear: every earlier mapping is released
+     - clear: every earlier mapping is released; zero in every field but
+       type and delta
    * - 15
      - time: bits 59:0 hold the absolute core cycle count
 
@@ -415,7 +421,9 @@ Log ring
 --------
 
 The ring starts at RING_BASE (4 KiB aligned) and holds 2\ :sup:`RING_SIZE`
-bytes. The writer keeps a byte count of issued bursts, ``issued``, and writes
+bytes. A ring keeps the RING_BASE and RING_SIZE that it was opened with, when
+LOG_ENABLE changed from 0 to 1, until its last burst has gone. Writes to them
+while LOG_ENABLE is 0 take effect when LOG_ENABLE is next set. The writer keeps a byte count of issued bursts, ``issued``, and writes
 each burst at RING_BASE + (``issued`` mod ring size). Software reads the ring
 and writes RING_READ with the byte count it has consumed. Both counts are
 free-running modulo 2\ :sup:`32`.
@@ -424,18 +432,21 @@ free-running modulo 2\ :sup:`32`.
   - RING_READ is at most the ring size (unsigned, modulo 2\ :sup:`32`). A
   reader that advances record by record therefore never loses an unread
   record.
-* RING_WRITE moves by 1024 on each OKAY response, in burst order. Software may
-  read up to RING_WRITE.
+* RING_WRITE moves by 1024 on each OKAY response to a burst of the current
+  ring, in burst order. Software may read up to RING_WRITE.
 * FLUSH, or LOG_TIMEOUT cycles without a new record while a burst is partly
   filled, pads the current beat with null records and the burst with null
-  beats.
+  beats. A record packed in the cycle in which FLUSH or the timeout takes
+  effect goes ahead of the padding.
 * At most eight bursts wait for their response at a time.
 * Any response but OKAY (SLVERR, DECERR, and EXOKAY, since no write is
   exclusive) stops the log. No burst is issued after it, bursts already
-  issued complete, RING_WRITE stays at the last OKAY, STATUS.LOG_ERROR and
-  IRQ_STATUS bit 0 are set. The log stays stopped, also once LOG_ERROR is
-  cleared, until LOG_ENABLE is next set, which drops the records left in the
-  FIFO.
+  issued complete, and STATUS.LOG_ERROR and IRQ_STATUS bit 0 are set.
+  RING_WRITE stays at its value before the first failed burst, also when
+  later bursts are answered OKAY. The log stays stopped, also once LOG_ERROR
+  is cleared, until LOG_ENABLE is next set, which drops the records left in
+  the FIFO. The stop belongs to the ring, so a ring opened while LOG_ERROR is
+  still set counts its own OKAY responses.
 
 While the FIFO (64 beats) is full, events wait in the bank queues. A bank with
 no free queue entry grants no allocation credits, so outbound requests to it
@@ -452,8 +463,9 @@ Registers
 
 The register port is an AXI4-Lite slave on ``lite_clk``, with 12 address
 bits. It serves one transfer at a time. When a read and a write are both
-pending, the write goes first. Byte strobes are honoured. An address with no
-register answers DECERR with read data 0.
+pending, the write goes first. Byte strobes are honoured. Address bits 1:0 are
+ignored. An address with no register answers DECERR with read data 0. Writes
+to read-only registers answer OKAY and change nothing.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -477,13 +489,14 @@ register answers DECERR with read data 0.
      - COMMAND
      - WO
      - 0
-     - bit 0 FLUSH (writing 1 pads and sends the partial burst)
+     - bit 0 FLUSH (writing 1 pads and sends the partial burst), reads 0
    * - 0x00C
      - STATUS
      - RO
      - 0x2
      - bit 0 READY (banks initialised), bit 1 IDLE (both pipelines and the
-       completion buffer empty), bit 2 LOG_ERROR
+       completion buffer empty; follows them two cycles late), bit 2
+       LOG_ERROR
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -569,8 +582,10 @@ ENABLE is 0 and STATUS.IDLE is 1. A write that would leave SHARE_SHIFT (bits
 LOG_ENABLE is 1. After any accepted formula write, the next change of ENABLE
 from 0 to 1 reruns the initialisation of every bank (all slots invalid, all
 offsets free) and, with LOG_ENABLE set, logs one clear record. The ports are
-not ready until it has finished, so a mapping made under the old formula never
-answers for another host.
+not ready until it has finished (256 cycles, about 268 cycles after the
+ENABLE write), so a mapping made under the old formula never answers for
+another host. They do not wait for events queued for the log, and inbound
+checks are served while the log waits.
 
 Setting LOG_ENABLE from 0 to 1 sets the issued count, RING_WRITE and RING_READ
 to 0, and the first record is a time record. Bursts still in flight from
@@ -596,7 +611,10 @@ Power-up applies both resets together.
   initialisation has finished and ENABLE is set again. Results of requests in
   flight are lost. The register port takes no new transfer while the core is
   in reset, and answers a transfer that it had already taken with SLVERR
-  (read data 0) within one ``lite_clk`` period of the reset reaching it.
+  (read data 0) within one ``lite_clk`` period of the reset reaching it. A
+  transfer taken at the ``lite_clk`` edge at which the port first samples
+  ``rst_n`` low waits through the reset and is then served on the reset
+  values.
 * ``rst_n`` alone leaves the log port's burst state. Bursts already issued
   are completed with beats whose ``log_wstrb`` is 0, an address not yet
   accepted stays valid until it is, and their responses are taken and
@@ -605,7 +623,8 @@ Power-up applies both resets together.
   strobes until it is taken, as AXI4 requires. New bursts start only after every old response has arrived.
   Only both resets together clear this state.
 * ``lite_rst_n`` alone drops the register transfer in progress, with no
-  response, and keeps the register values and all traffic.
+  response, and keeps the register values and all traffic. A write whose
+  address and data were both taken may still take effect.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles, which covers its
 pipeline to the banks and one whole ``lite_clk`` period. ``lite_rst_n`` must
@@ -682,16 +701,18 @@ be seen, and a testbench must accept both.
        record.
    * - ENABLE set after a formula write while events wait in the bank queues
        and spine buffers (log stalled, LOG_ENABLE held at 1)
-     - The clear record is packed ahead of them, so the records of those
-       earlier events follow it in the ring.
+     - The clear record is packed after them and ahead of every event of a
+       mapping made after the ENABLE. The ports do not wait for the log.
    * - FLUSH, LOG_TIMEOUT or LOG_ENABLE cleared while a burst is being padded,
-       or with no partial burst
+       or with no partial burst, also in the cycle in which a burst's last
+       record is packed
      - Nothing more is padded.
    * - Response to a burst issued before LOG_ENABLE was last set, or before a
        core reset
      - Taken and discarded. It does not move RING_WRITE, and an error in it
        does not stop the log. No new burst starts until all such responses
-       have come.
+       have come. One that arrives while the CONTROL write setting LOG_ENABLE
+       is in progress may set LOG_ERROR, and does not stop the new ring.
    * - Formula write while enabled or busy
      - SLVERR, no change. A formula therefore never changes under a check or
        request that uses it.

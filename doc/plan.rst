@@ -175,21 +175,22 @@ hairpin read under an inbound flood on its macro.
    * - wait of a hairpin read before the bank asks the guard for a slot
      - 16
    * - guard round trip until the idle slot reaches the SRAM
-     - 8
+     - 9
    * - entries that keep ``out_req_ready`` high through a guarded hairpin
-     - 12 + 16 + 8 = 36
+     - 12 + 16 + 9 = 37
    * - entries provided
      - 32
 
-The round trip is the guard pulse through the bank output register and the
-spine return register, ``in_req_ready`` falling at the next edge, and five
-stages from the input register to the SRAM. The hairpin queue adds nothing to
-it. Each waiting check counts its 16 cycles from its first try, and the
-idle slots for up to four stacked checks come in consecutive cycles. Each of
-them is 24 cycles late and no more.
+The round trip takes the guard pulse through the bank output register and the
+spine return register, ``in_req_ready`` falling, and five stages from the
+input register to the SRAM, nine cycles in all. The hairpin queue adds nothing
+to it. Each waiting check counts its 16 cycles from its first try, and the
+idle slots for up to four stacked checks come in alternate cycles, because
+``in_req_ready`` never falls for two cycles in a row. A single guarded hairpin
+is 25 cycles late, and the k-th of a stack is at most 23 + 2k cycles late.
 
 With 32 entries the buffer covers a head delay of 20 cycles. Through a guarded
-hairpin it fills, and ``out_req_ready`` falls for about four cycles. The
+hairpin it fills, and ``out_req_ready`` falls for about five cycles. The
 sender keeps a request that was not taken, so nothing is lost and the order
 holds. The same happens when a launch waits for credits. The buffer keeps 32 entries,
 as the interface specification gives (section "Outbound request"), because the
@@ -612,7 +613,8 @@ Memories
 
 That is 38 macros. All are single-port with no write mask. The kit gives them
 a typical view only, with 218 ps clock to output and 50 ps setup and hold. We
-derate that view by 10% in all corners, which gives 240 ps and 55 ps, and
+derate that view by 10% in all corners, delays and setup and hold checks
+alike, which gives 240 ps and 55 ps, and
 each macro path margin below is an *estimate* on that basis. The macros are
 instantiated only inside their wrappers. The fakeram7 macros come with no
 simulation model. The project writes a behavioural model for all three, and
@@ -670,9 +672,9 @@ the mean of the bank's flip-flops. Each bank is one
 hardened tree, identical in the four copies. The spine's leaves, from the
 stage 1 registers in the south to the FIFO macros in the north, are balanced
 to the banks' total. ``lite_clk`` enters in the north band and reaches only
-the register port. It gets the same insertion target as ``clk`` to keep the
-two edge-aligned at the registers, and the skew between them counts in the
-crossings.
+the register port. Its registers are placed 20 to 50 ps after ``clk``'s mean
+arrival at the slow corner, to keep the ``rst_n`` paths into them within
+setup, and the skew between the two clocks counts in the crossings.
 
 Resets
 ~~~~~~
