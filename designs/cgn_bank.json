@@ -69,6 +69,8 @@
       "+test=registers",
             "+test=resets",
       "+test=clearstall",
+      "+test=fifostall",
+      "+test=flushedge",
       "+test=random_start +seed=7"
     ]
   },

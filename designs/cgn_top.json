@@ -80,7 +80,9 @@
       "+test=registers",
       "+test=resets",
       "+test=random_start +seed=7",
-      "+test=clearstall"
+      "+test=clearstall",
+      "+test=fifostall",
+      "+test=flushedge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,6 +2,7 @@
 module cgn_log_fifo (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         beat_valid,
     input  logic [511:0] beat_data,
     output logic         beat_taken,
@@ -16,16 +17,25 @@ module cgn_log_fifo (
     logic [6:0] beats_packed;
     logic [2:0] bursts_issued;
     logic [6:0] beats_sent;         // read out of the macros towards W
+    logic       macro_valid;        // macro output holds a beat for W
+    logic       parked;             // park register holds the beat ahead of it
 
-    logic [6:0] issued_beats;
-    logic [2:0] unissued_bursts;
-    logic [6:0] stored;
-    logic       read_pending;
-    logic       output_free;
-    logic       read;
-    logic       write;
-    logic       chip_enable;
-    logic [5:0] address;
+    logic [6:0]   issued_beats;
+    logic [2:0]   unissued_bursts;
+    logic [6:0]   stored;
+    logic         read_pending;
+    logic         room;
+    logic         macro_leaving;
+    logic         macro_free;
+    logic         park_load;
+    logic         lost;
+    logic         read;
+    logic         write;
+    logic         chip_enable;
+    logic [5:0]   address;
+    logic         park_clk;
+    logic [511:0] park;
+    logic [511:0] macro_data;
 
     // COUNTERS
     // These are the beat counts of the Message reader burst scheme (section
@@ -38,21 +48,31 @@ module cgn_log_fifo (
     assign read_pending = issued_beats != beats_sent;
 
     // PORT ARBITRATION
-    // The macro output register doubles as the second W stage. It holds its
-    // beat while the macro is idle, so nothing may access the macro until
-    // the beat has been taken. A write also waits for the cycle after, to
-    // keep WREADY off the write enable.
-    assign output_free = !read_valid || read_taken;
-    assign read = read_pending && output_free;
-    assign write = beat_valid && stored != 7'd64 && !read_pending && !read_valid;
+    // Any macro access overwrites the macro output, which is the second W
+    // stage, so a beat there is parked first. The write enable is kept off
+    // WREADY because beat_taken crosses the spine to the packer. While
+    // beats of issued bursts are unread, a write therefore waits until the
+    // park register and the macro output are both full, and a macro output
+    // beat that W did not take is read again.
+    assign room = stored + 7'(parked) < 7'd64;
+    assign write = beat_valid && room && (!read_pending || parked && macro_valid);
     assign beat_taken = write;
+
+    assign park_load = parked ? read_taken && macro_valid : macro_valid && !read_taken && beat_valid && room;
+    assign macro_leaving = park_load || read_taken && !parked;
+    assign macro_free = !macro_valid || macro_leaving;
+    assign read = read_pending && macro_free && !write;
+    assign lost = write && parked && macro_valid && !read_taken;
+
+    assign read_valid = parked || macro_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beats_packed <= '0;
             bursts_issued <= '0;
             beats_sent <= '0;
-            read_valid <= 1'b0;
+            macro_valid <= 1'b0;
+            parked <= 1'b0;
         end else begin
             // a new session drops the beats not yet issued
             if (log_start)
@@ -63,13 +83,29 @@ module cgn_log_fifo (
                 bursts_issued <= bursts_issued + 3'd1;
             if (read)
                 beats_sent <= beats_sent + 7'd1;
-            read_valid <= read || (read_valid && !read_taken);
+            else if (lost)
+                beats_sent <= beats_sent - 7'd1;
+            macro_valid <= read || macro_valid && !macro_leaving && !write;
+            parked <= parked ? !read_taken || macro_valid : park_load;
         end
     end
 
+    // PARK REGISTER
+    cgn_clock_gate u_park_gate (
+        .clk       (clk),
+        .enable    (park_load),
+        .scan_en   (scan_en),
+        .gated_clk (park_clk)
+    );
+
+    always_ff @(posedge park_clk)
+        park <= macro_data;
+
+    assign read_data = parked ? park : macro_data;
+
     // MACROS
     assign chip_enable = read || write;
-    assign address = read_pending ? beats_sent[5:0] : beats_packed[5:0];
+    assign address = write ? beats_packed[5:0] : beats_sent[5:0];
 
     cgn_sram_64x256 u_fifo_low (
         .clk          (clk),
@@ -77,7 +113,7 @@ module cgn_log_fifo (
         .write_enable (write),
         .address      (address),
         .write_data   (beat_data[255:0]),
-        .read_data    (read_data[255:0])
+        .read_data    (macro_data[255:0])
     );
 
     cgn_sram_64x256 u_fifo_high (
@@ -86,7 +122,7 @@ module cgn_log_fifo (
         .write_enable (write),
         .address      (address),
         .write_data   (beat_data[511:256]),
-        .read_data    (read_data[511:256])
+        .read_data    (macro_data[511:256])
     );
 
 endmodule

@@ -226,7 +226,9 @@ module cgn_log_packer
     end
 
     // PADDING AND TIMEOUT
-    assign partial = fill != 3'd0 || beat_in_burst != 4'd0 || write_first;
+    // The burst is judged with this cycle's records in it. A record that
+    // completes the burst leaves nothing to pad.
+    assign partial = fill + 3'(write_first) + 3'(write_second) != 3'd0 || beat_in_burst + 4'(finish) != 4'd0;
     assign timeout = log_timeout != 16'd0 && idle_cycles >= log_timeout;
     assign pad_request = (flush || log_stop || timeout) && partial && !padding;
     assign pad_now = padding && !full[assemble];

@@ -744,6 +744,7 @@ module cgn_top_tb;
         if (setting_stamp_bound && record_stamp > result - core_start + STAMP_TRAIL + 2)
             fail($sformatf("%s: stamp %0d trails the result at core cycle %0d by more than %0d cycles",
                            where, record_stamp, result - core_start, STAMP_TRAIL));
+        stall_stamp_note(record_stamp, result - core_start);
     endfunction
 
     function automatic int queue_head(ref int heads[int], input int slot);
@@ -1076,6 +1077,84 @@ module cgn_top_tb;
             lite_monitor();
     end
 
+    // FIFO STALL AND PADDING RUNS
+    localparam logic [7:0] OP_W_HOLD      = 8'h38;
+    localparam logic [7:0] OP_ANSWERED    = 8'h39;
+    localparam logic [7:0] OP_STALL_STAMP = 8'h3A;
+
+    int     w_hold = 0;                   // 1 WREADY held low, 2 W taken only behind its AW
+    longint answered_base = 0;
+    bit     stall_watch = 1'b0;
+    longint stall_begin[$];               // core cycles of the watched stalls
+    longint stall_end[$];
+    longint stall_excess = 0;
+    longint stall_excess_stamp = 0;
+    longint stall_excess_result = 0;
+    int     stall_records = 0;
+
+    // Cycles of the watched stalls between a result and the stamp of its record
+    function automatic longint stall_overlap(longint from, longint to);
+        longint total = 0;
+        longint low;
+        longint high;
+        foreach (stall_begin[i]) begin
+            low = stall_begin[i] > from ? stall_begin[i] : from;
+            high = i < stall_end.size() && stall_end[i] < to ? stall_end[i] : to;
+            if (high > low)
+                total += high - low;
+        end
+        return total;
+    endfunction
+
+    function automatic void stall_stamp_note(longint record_stamp, longint result);
+        longint excess;
+        if (!stall_watch || stall_begin.size() == 0 || result < stall_begin[0])
+            return;
+        excess = record_stamp - result - STAMP_TRAIL - stall_overlap(result, record_stamp);
+        if (stall_records == 0 || excess > stall_excess) begin
+            stall_excess = excess;
+            stall_excess_stamp = record_stamp;
+            stall_excess_result = result;
+        end
+        stall_records++;
+    endfunction
+
+    task automatic action_answered(logic [63:0] argument);
+        if (argument[32]) begin
+            answered_base = results_seen;
+            return;
+        end
+        $display("answered while the log is stalled: %0d allocations by cycle %0d", results_seen - answered_base,
+                 cycle);
+        if (results_seen - answered_base < longint'(argument[31:0]))
+            fail($sformatf("log stall at cycle %0d: expected at least %0d allocations answered before events wait, seen %0d",
+                           cycle, argument[31:0], results_seen - answered_base));
+    endtask
+
+    task automatic action_stall_stamp(logic [63:0] argument);
+        case (argument[1:0])
+            2'd1: begin
+                if (!stall_watch) begin
+                    stall_begin.delete();
+                    stall_end.delete();
+                    stall_records = 0;
+                end
+                stall_watch = 1'b1;
+                stall_begin.push_back(core_now());
+            end
+            2'd2:
+                stall_end.push_back(core_now());
+            default: begin
+                stall_watch = 1'b0;
+                $display("stamp after a stall: %0d records, largest excess over the bound plus the stall %0d cycles (stamp %0d, result %0d, bound %0d)",
+                         stall_records, stall_excess, stall_excess_stamp, stall_excess_result, STAMP_TRAIL);
+                if (argument[48] && stall_excess > longint'(argument[47:32]))
+                    fail($sformatf("stamp %0d of the result at core cycle %0d trails by %0d cycles more than %0d plus the stall, expected at most %0d",
+                                   stall_excess_stamp, stall_excess_result, stall_excess, STAMP_TRAIL, argument[47:32]));
+            end
+        endcase
+    endtask
+
     // LOG FABRIC MODEL
     typedef struct {
         logic [39:0] address;
@@ -1319,6 +1398,8 @@ module cgn_top_tb;
                 1: log_wready = $urandom_range(0, 3) != 0;
                 default: log_wready = $urandom_range(0, 7) == 0;
             endcase
+            if (w_hold == 1 || w_hold == 2 && aw_waiting.size() == 0)
+                log_wready = 1'b0;
             if (b_taken || !log_bvalid) begin
                 log_bvalid = 1'b0;
                 if (b_waiting.size() != 0 && !fabric_b_hold && cycle >= b_waiting[0].due) begin
@@ -1383,6 +1464,8 @@ module cgn_top_tb;
         if (in_burst == 0)
             burst_padded = 1'b0;
         if (record == '0) begin
+            if (in_burst == 0)
+                fail($sformatf("%s: a burst of null records only, padded with nothing to pad", where));
             if (!burst_padded)
                 check_padding(position);
             burst_padded = 1'b1;
@@ -2493,6 +2576,12 @@ module cgn_top_tb;
                 action_corrupt(argument);
             OP_PEEK:
                 action_peek(argument);
+            OP_W_HOLD:
+                w_hold = int'(argument[1:0]);
+            OP_ANSWERED:
+                action_answered(argument);
+            OP_STALL_STAMP:
+                action_stall_stamp(argument);
             default:
                 fail($sformatf("unknown action %h in the inbound stream", op));
         endcase

@@ -1678,6 +1678,82 @@ def run_workload():
     case.write_files()
 
 
+# FIFO STALL AND PADDING RUNS
+OP_W_HOLD = 0x38
+OP_ANSWERED = 0x39
+OP_STALL_STAMP = 0x3A
+
+W_FREE, W_HELD, W_AFTER_AW = range(3)
+
+# Records of a full 64-beat FIFO, the fewest allocations answered before events wait
+FIFO_RECORDS = 64 * 8
+
+# After a stall the FIFO sends the 66 beats beyond W one a cycle before the packer writes again, and a
+# burst end can hold the packer for four cycles more
+STALL_STAMP_EXCESS = 66 + 4
+
+FLUSH_FIRST = 120
+FLUSH_LAST = 150
+PAD_TIMEOUT = 24
+
+
+def run_fifostall():
+    case = Case("fifostall", seed=31)
+    case.standard_config(0x0A700000, 0xC6400000, 0x7000, 2, ring_size=16)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, fabric=dict(b_min=20, b_extra=10))
+
+    # 800 allocations one a cycle, banks in turn, against each way of stalling the log for 3000 cycles
+    stalls = [(2, W_HELD), (0, W_HELD), (2, W_AFTER_AW), (2, W_FREE)]
+    for aw, hold in stalls:
+        case.barrier(lambda: case.fabric(aw=aw, b_min=20, b_extra=10),
+                     lambda: case.action((OP_W_HOLD, hold)),
+                     lambda: case.action((OP_ANSWERED, 1 << 32)),
+                     lambda: case.action((OP_STALL_STAMP, 1)))
+        for index in range(800):
+            case.flow(index % 256, TCP)
+        case.wait(3000)
+        case.action((OP_ANSWERED, FIFO_RECORDS))
+        case.action((OP_STALL_STAMP, 2))
+        case.fabric(b_min=20, b_extra=10)
+        case.action((OP_W_HOLD, W_FREE))
+        case.sync()
+        case.barrier(lambda: case.settle(),
+                     lambda: case.action((OP_STALL_STAMP, 3 | STALL_STAMP_EXCESS << 32 | 1 << 48)))
+    finish(case)
+
+
+def run_flushedge():
+    case = Case("flushedge", seed=32)
+    case.standard_config(0x0A780000, 0xC6480000, 0x7800, 2)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, fabric=dict(b_min=10, b_extra=10))
+
+    # FLUSH swept across the cycle in which the last of 128 records fills an empty burst
+    for delay in range(FLUSH_FIRST, FLUSH_LAST + 1):
+        case.barrier(lambda: case.settle(),
+                     lambda: case.action((OP_BURSTS, 1 << 32)))
+        for index in range(128):
+            case.flow(index, UDP)
+        case.wait(delay)
+        case.write(OFFSET["COMMAND"], 1)
+        case.sync()
+        case.barrier(lambda: case.wait(300),
+                     lambda: case.action((OP_BURSTS, 1 | 1 << 33)))
+
+    # The timeout swept likewise, with the last record after a gap
+    case.barrier(lambda: case.write(OFFSET["LOG_TIMEOUT"], PAD_TIMEOUT))
+    for gap in range(PAD_TIMEOUT - 8, PAD_TIMEOUT + 9):
+        case.barrier(lambda: case.settle(),
+                     lambda: case.action((OP_BURSTS, 1 << 32)))
+        for index in range(127):
+            case.flow(index, UDP)
+        case.flow(127, UDP, gap=gap)
+        case.sync()
+        case.barrier(lambda: case.wait(300))
+    finish(case)
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1693,6 +1769,8 @@ RUNS = {
     "parity_check": run_parity_check,
     "parity_drop": run_parity_drop,
     "clearstall": run_clearstall,
+    "fifostall": run_fifostall,
+    "flushedge": run_flushedge,
 }
 
 
