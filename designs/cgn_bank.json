@@ -69,8 +69,6 @@
       "+test=registers",
             "+test=resets",
       "+test=clearstall",
-      "+test=fifostall",
-      "+test=flushedge",
       "+test=random_start +seed=7"
     ]
   },

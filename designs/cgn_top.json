@@ -80,9 +80,7 @@
       "+test=registers",
       "+test=resets",
       "+test=random_start +seed=7",
-      "+test=clearstall",
-      "+test=fifostall",
-      "+test=flushedge"
+      "+test=clearstall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -316,14 +316,19 @@ them in the saturation sweeps of ``ageing``.
        before the stall ends. After it, no allocation may be stamped more
        than 70 cycles past the stamp bound plus the part of the stall it
        waited through, which is the 66 beats beyond W sent one a cycle plus a
-       four-cycle pause at a burst end. The RTL before the FIFO mend answered
-       174, 206 and 270 at depths 8, 16 and 32.
+       four-cycle pause at a burst end. A depth build judges this limit, and
+       other builds only print the excess, because their bound assumes
+       depth 16. The RTL before the FIFO mend answered 174, 206 and 270
+       allocations at depths 8, 16 and 32.
    * - ``flushedge``
      - from an empty burst, 128 allocations one a cycle with FLUSH written
        120 to 150 cycles after the first, then 127 with the last one 16 to 32
        cycles later under LOG_TIMEOUT 24. Some of these land the pad request
        in the cycle that packs the burst's last record. Each flush must leave
        exactly one burst, and a burst must never start with a null record.
+
+The bench list is full at 12 runs, so ``fifostall`` and ``flushedge`` run
+only in the depth builds.
 
 The restart at the end of ``ageing`` is made with AGE_LIMIT 1, so each of
 the 16 mappings expires at the first visit of its row. All 16 release

@@ -1148,9 +1148,13 @@ module cgn_top_tb;
                 stall_watch = 1'b0;
                 $display("stamp after a stall: %0d records, largest excess over the bound plus the stall %0d cycles (stamp %0d, result %0d, bound %0d)",
                          stall_records, stall_excess, stall_excess_stamp, stall_excess_result, STAMP_TRAIL);
+                // Only a depth build has the bound of the depth that the banks are built with, so the
+                // limit is judged there.
+`ifdef EVENT_QUEUE_DEPTH
                 if (argument[48] && stall_excess > longint'(argument[47:32]))
                     fail($sformatf("stamp %0d of the result at core cycle %0d trails by %0d cycles more than %0d plus the stall, expected at most %0d",
                                    stall_excess_stamp, stall_excess_result, stall_excess, STAMP_TRAIL, argument[47:32]));
+`endif
             end
         endcase
     endtask
