@@ -330,11 +330,28 @@ them in the saturation sweeps of ``ageing``.
        taken when LOG_ENABLE was set. The run failed on the RTL before the
        fix (``log AW at cycle 2237: expected address 0000100000 (RING_BASE +
        issued 4096), seen 0000101000``).
+   * - ``fifostall``
+     - 800 allocations one a cycle, banks in turn, into a log stalled for
+       3,000 cycles four ways: AWREADY and WREADY low, WREADY low alone,
+       AWREADY low with W taken only behind its AW, and AWREADY low alone.
+       At least 512 allocations (a full FIFO of records) must be answered
+       before the stall ends. After it, no allocation may be stamped more
+       than 70 cycles past the stamp bound plus the part of the stall it
+       waited through, which is the 66 beats beyond W sent one a cycle plus a
+       four-cycle pause at a burst end. A depth build judges this limit, and
+       other builds only print the excess, because their bound assumes
+       depth 16. The RTL before the FIFO mend answered 174, 206 and 270
+       allocations at depths 8, 16 and 32.
+   * - ``flushedge``
+     - from an empty burst, 128 allocations one a cycle with FLUSH written
+       120 to 150 cycles after the first, then 127 with the last one 16 to 32
+       cycles later under LOG_TIMEOUT 24. Some of these land the pad request
+       in the cycle that packs the burst's last record. Each flush must leave
+       exactly one burst, and a burst must never start with a null record.
 
-``logreopen`` and ``logclosed`` run in the depth builds only, because the
-bench list is already at its limit of 12 runs. With both added to the list,
-the sign-off bench passed 18 of 18 and the design check failed on the run
-count alone.
+These four runs are in the depth builds only, because the bench list is already at its limit of
+12 runs. With ``logreopen`` and ``logclosed`` added to the list, the sign-off bench passed 18 of 18
+and the design check failed on the run count alone.
 
 The restart at the end of ``ageing`` is made with AGE_LIMIT 1, so each of
 the 16 mappings expires at the first visit of its row. All 16 release

@@ -11,9 +11,9 @@ if [[ ${1:-} == --selftest ]]; then
     shift
 fi
 depths=${*:-8 16 32}
-tests="workload latency alloc fullload ageing logstall logring flood registers resets random_start clearstall
-       parity_check parity_drop
-       logreopen logclosed"
+tests=${DEPTH_TESTS:-"workload latency alloc fullload ageing logstall logring flood registers resets random_start
+       clearstall parity_check parity_drop
+       logreopen logclosed fifostall flushedge"}
 if (( selftest )); then
     tests=logstall
 fi
