@@ -412,7 +412,8 @@ cycle count starts at 0 when the core reset ends. A stamp trails its event by
 the bank-to-spine transfer plus the time the event waits in the queues. While
 the FIFO has room, that is at most 5 + 2 x (EVENT_QUEUE_DEPTH + 4) + 4 cycles
 (49 at a depth of 16). While the log is stalled it grows by the length of the
-stall.
+stall, and after the stall by at most 70 cycles more while the FIFO sends the
+beats that it holds.
 
 Eight records make a 512-bit beat, record ``i`` in bits 64i+63:64i. Sixteen
 beats make a 1 KiB burst.
@@ -448,7 +449,8 @@ free-running modulo 2\ :sup:`32`.
   the FIFO. The stop belongs to the ring, so a ring opened while LOG_ERROR is
   still set counts its own OKAY responses.
 
-While the FIFO (64 beats) is full, events wait in the bank queues. A bank with
+The FIFO fills to 64 beats whether AW, W or both are stalled. While it is
+full, events wait in the bank queues. A bank with
 no free queue entry grants no allocation credits, so outbound requests to it
 wait at the spine's launch stage and ``out_req_ready`` falls. Inbound checks
 go on. With LOG_ENABLE clear, events are taken and dropped.

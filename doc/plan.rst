@@ -505,7 +505,10 @@ the event by an amount bounded here.
 While the FIFO has room, a stamp trails its event by at most 5 + 2 *
 (EVENT_QUEUE_DEPTH + 4) + 4 cycles, which is 49 cycles at the planned depth,
 33 at depth 8 and 81 at depth 32. While the log is stalled the bound grows by
-the length of the stall.
+the length of the stall. When the stall ends, the FIFO first sends the beats
+that it holds, up to 66 beyond the W register at one a cycle, and W reads go
+ahead of packer writes, so for that time the bound grows by at most 70 cycles
+more (66 beats and the four-cycle pause at the end of a burst).
 
 Records are 64 bits and eight make a 512-bit beat. The packer fills a beat in
 an assembly register and passes finished beats to two holding registers,
@@ -532,7 +535,12 @@ and "Four counters track every beat"). The writer turns this round.
   because a response only moves the acknowledged count.
 
 The FIFO is two single-port 64x256 macros, one for each half of a beat. W
-reads have priority on them. A burst reads both macros in sixteen cycles in a
+reads have priority on them. While W holds a beat of an issued burst, the
+macros' output register holds the next one, and any access would overwrite
+it. A 512-bit park register therefore takes that beat when the packer has a
+beat to write, and the write goes in once both are full. The FIFO thus keeps
+filling during a stall, at up to one beat every two cycles, and the parked beat
+counts in its 64. A burst reads both macros in sixteen cycles in a
 row while ``log_wready`` stays high, and finished beats wait in the holding
 registers meanwhile. At its full rate of two records a cycle the packer
 finishes a beat every four cycles. Up to four beats can finish during one
