@@ -415,11 +415,12 @@ xcheck-test:
 	[ $$failed -eq 0 ]
 
 # CI
-# The landing checks: the bench, its mutants and the model's own tests; the bank placed with its
+# The landing checks: the bench, its mutants and the model's own tests; the cases outside the bench
+# list at three event queue depths; the bank placed with its
 # views; early sign-off of both levels; the floorplan and scan targets and the check's own test.
-.PHONY: ci ci-function ci-model ci-early ci-floorplan
-ci: ci-model ci-function ci-early ci-floorplan
-	@echo "ci: 4 passed, 0 failed"
+.PHONY: ci ci-function ci-model ci-depth ci-early ci-floorplan
+ci: ci-model ci-function ci-depth ci-early ci-floorplan
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_cgn.py
@@ -428,6 +429,12 @@ ci-function:
 	python3 tests/make_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/cgn_top.toml --only lock,design,bench,mutants
+
+# The cases that the sign-off bench list has no room for, at event queue depths 8, 16 and 32.
+DEPTH_CASES := logreopen logclosed fifostall flushedge
+
+ci-depth:
+	DEPTH_TESTS="$(DEPTH_CASES)" tests/depth/run_depths.sh build/ci_depth 8 16 32
 
 # CI stops the bank at placement, so the top's early run reads views of the placed bank.
 ci-early: bank-place top-synth
