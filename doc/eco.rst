@@ -1,12 +1,16 @@
 Functional ECOs
 ===============
 
-Release 1.5 is release 1.4.1 with one functional change made as an ECO on
-the routed top. The RTL, constraints and flow scripts of release 1.4.1 stay
-as they are, so ``make`` still rebuilds its databases. The change is the
-patch ``eco/lookup_index_gate.patch`` to a copy of the RTL, and the script
-``flow/cgn_top/eco1.tcl`` on release 1.4.1's final top database. The bank
-partition is not touched, and the top integrates release 1.4.1's bank views.
+Release 1.5 was release 1.4.1 with one functional change made as an ECO on
+the routed top: the patch ``eco/lookup_index_gate.patch`` to a copy of the
+RTL, and the script ``flow/cgn_top/eco1.tcl`` on release 1.4.1's final top
+database, with the bank partition untouched. The change has since moved into
+the RTL (``cgn_link``), and both levels are laid out from it. The ECO's
+patches, scripts, makefile (``flow/cgn_top/eco1.mk``, ``tests/xcheck/eco.mk``)
+and sign-off configuration (``signoff/cgn_top_eco1.toml``) stay in the tree
+as the method for the next ECO. They are outside the build and CI, and they
+run at commit ``8da6538``, where ``make signoff`` builds release 1.4.1's
+databases and the ECO on them.
 
 Lookup index gating
 -------------------

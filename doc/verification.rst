@@ -827,11 +827,60 @@ Four-state check
 their minimum length, once with the idle data inputs at 0 and once with every
 idle data input X (``in_req_data``, ``out_req_data``, ``log_bresp``,
 ``lite_awaddr``, ``lite_wdata``, ``lite_wstrb``, ``lite_araddr`` and
-``scan_in``). No control output may be X in either run. ``make xcheck-test``
-fails a copy with ``rst_n`` held one cycle, a copy in which the write response
-valid register has no reset, and a copy with the hairpin index ungated.
+``scan_in``). For 600 cycles after reset the testbench watches the 13 control
+outputs of the top, the 13 ``lookup_index`` pins of each bank and the
+``ce_in`` and ``we_in`` pins of the 36 SRAM macros in the banks (eight
+mapping macros and the bitmap macro in each). None of them may be X in either
+run. Both runs pass 21 of 21 on the current RTL (the 13 outputs, and the
+index pins and the enables of each of the four banks).
 
-With idle data X, ``out_result_valid`` read X for one cycle at cycle 272
+The testbench names the macros one by one, as they appear in the flattened
+Verilog. ``scripts/xcheck.sh`` lists every macro instance of a bank in that
+Verilog and refuses the run if the testbench leaves one out, so a macro added
+to the bank cannot go unwatched. The RTL's immediate assertions are written
+out with it, and a failed assertion also fails the run.
+
+``make xcheck-test`` must see the check fail in each of the cases below.
+
+.. list-table:: Failing cases of the four-state check
+   :header-rows: 1
+
+   * - case
+     - idle data
+     - must fail on
+     - seen
+   * - ``rst_n`` held one cycle
+     - 0
+     - any watched signal
+     - ``out_result_valid``, ``log_awvalid``, ``log_wvalid``
+   * - write response valid register without its reset
+     - 0
+     - ``lite_bvalid``
+     - ``lite_bvalid`` from cycle 0
+   * - hairpin index ungated
+     - X
+     - ``out_result_valid``
+     - ``out_result_valid`` in cycle 272, 18 of 18 enables X in each bank
+       from cycle 259
+   * - held row without its reset, as in release 1.5
+     - 0
+     - a macro ``ce_in`` or ``we_in``
+     - 16 of 18 enables X in each bank from cycle 259
+   * - lookup index ungated
+     - X
+     - the ``lookup_index`` pins
+     - 13 of 13 index pins X in each bank from cycle 0, 8 of 18 enables X
+       from cycle 259, 2,388 failed assertions
+   * - testbench without mapping macro 7 of bank 3
+     - 0
+     - that macro, before the simulation
+     - its ``ce_in`` and ``we_in`` named
+
+The RTL cases are patches in ``tests/xcheck/`` applied to a copy of ``rtl/``.
+With idle data X, release 1.5's RTL gives the same 16 of 18 enables as with
+idle data 0.
+
+With idle data X, ``out_result_valid`` once read X for one cycle at cycle 272
 after reset. The outbound pipe sent its stage-3 registers out as the hairpin
 index every cycle, even with ``hairpin_valid`` low. Each bank decodes its
 hairpin request as ``8'(hairpin_request && !init_active) << hairpin_row[10:8]``,
@@ -840,58 +889,73 @@ shift amount, and the X ran through the bank's grant, update and allocator
 stages back to the completion buffer. So it was simulation pessimism, not a
 result that silicon could assert unrequested: a two-state run with random idle
 data on six seeds gave the same 13 control outputs cycle by cycle as the
-zero-data run. The outbound pipe now zeroes the index unless a check is
-launched (commit 5117ecb), and both runs pass 13 of 13. The lookup index of
-the inbound pipe was ungated in the same way in release 1.4.1 and left the
-banks' SRAM enables X with idle data X. No control output showed it, and it
-was listed as a weakness. Release 1.5 gates it at each bank's pins (the ECO
-note, section "Lookup index gating").
+zero-data run. The outbound pipe zeroes the index unless a check is launched
+(commit 5117ecb). The lookup index of the inbound pipe was ungated in the same
+way up to release 1.4.1 and left the banks' SRAM enables X with idle data X,
+which no control output showed. Release 1.5 gated it at each bank's pins by
+an ECO (the ECO note, section "Lookup index gating"), and the bank pins have
+been watched since then.
 
-Release 1.5's copy of the check (``eco/xcheck_watch.patch``, run by ``make
-eco1-xcheck`` on the patched RTL) also watches, in both runs, the 13
-``lookup_index`` pins of each bank and the ``ce_in`` and ``we_in`` pins of
-the 36 SRAM macros in the banks. ``make eco1-xcheck-test`` runs it on release
-1.4.1's RTL with idle data X, where it must fail on the index pins and on a
-macro enable.
+Bank pins and macro enables
+---------------------------
 
-.. list-table:: Watched bank pins, release 1.5's copy of the check
+**Lookup index gate.** ``cgn_link`` drives each bank's ``lookup_index`` pins
+with its launch register ANDed with ``bank_lookup_valid``, so the pins are
+zero unless a lookup is launched. The bank decodes its lookup macro from the
+pins in every cycle, and an X index made every enable X in simulation. The
+gate also keeps the pins of an idle bank still. In release 1.5's sign-off, on
+the workload's activity, the index pins toggled 0.129 times a cycle against
+0.446 before the gate. The logic is that
+of release 1.5's ECO, which was made on the finished top.
+
+**Lookup index assertion.** Each bank's index pins must be zero while its
+``lookup_valid`` pin is low. The sign-off's bench may not reach inside the
+design, so the rule is an immediate assertion in ``cgn_top`` at each bank's
+pins, checked from the end of the core reset. Every bench run evaluates it,
+and the four-state check counts its failures. With release 1.4.1's link and
+the assertion, the workload and resets runs stopped on it in their first
+cycles.
+
+**Held row reset.** The enables had a second source of X, inside the bank.
+``held_row`` in ``cgn_bank_update`` had no reset and reaches the access
+arbiter as ``write_row`` while ``write_request`` is low, and the arbiter
+decodes ``8'(write_request && !init_active) << write_row[10:8]``. That is the
+same shift of a zero by an X, so from the end of initialisation (cycle 259)
+the eight mapping macros of every bank read X on ``ce_in`` and ``we_in`` in
+RTL simulation, while the gates compute 0. The bitmap macro was not affected.
+
+We tried two fixes: a synchronous reset of ``held_row``, and the write macro
+gated with ``write_request`` in the arbiter before the shift. Both pass the
+four-state check 21 of 21 in both runs. Each was synthesised as ``make
+bank-synth`` does, with cells and flops counted as in ``make bank-depths``
+(the cells include the nine macros).
+
+.. list-table:: Bank synthesis with each fix
    :header-rows: 1
 
-   * - RTL
-     - idle data
-     - index pins
-     - SRAM enables
-   * - release 1.4.1
-     - 0
-     - known
-     - 16 of 18 X in each bank from cycle 259
-   * - release 1.4.1
-     - X
-     - 13 of 13 X in each bank from cycle 0
-     - 16 of 18 X in each bank from cycle 259
-   * - release 1.5
-     - 0 and X
-     - known
-     - 16 of 18 X in each bank from cycle 259
+   * - bank
+     - cells
+     - flops
+     - area (um\ :sup:`2`)
+   * - release 1.5, no fix
+     - 19,163
+     - 3,761
+     - 2,708.599
+   * - ``held_row`` reset
+     - 19,005
+     - 3,761
+     - 2,708.629
+   * - write macro gated
+     - 19,110
+     - 3,761
+     - 2,714.096
 
-The enables have a second source of X, inside the bank. ``held_row`` in
-``cgn_bank_update`` has no reset and reaches the access arbiter as
-``write_row`` while ``write_request`` is low, and the arbiter decodes
-``8'(write_request && !init_active) << write_row[10:8]``. That is the same
-shift of a zero by an X, so from the end of initialisation (cycle 259) the
-eight mapping macros of every bank read X on ``ce_in`` and ``we_in`` in RTL
-simulation, with idle data 0 or X, while the gates compute 0. The bitmap
-macro is not affected. The bank is not changed in release 1.5, so the check
-fails on the enables and stays listed as open. Gating ``write_row`` with
-``write_request`` in the same way passed both runs 21 of 21 and the twelve
-bench runs in a trial on a scratch copy, which is not in any release.
-
-Each bank's index pins must also be zero while its ``lookup_valid`` pin is
-low. The sign-off's bench may not reach inside the design, so the rule is an
-immediate assertion in the patched RTL (``eco/lookup_index_check.patch``, in
-``cgn_top`` at each bank's pins from the link's reset on), which every bench
-run evaluates. With release 1.4.1's link and the assertion, the workload and
-resets runs stopped on it in their first cycles.
+We kept the reset, which gives the smaller netlist in cells and in area. The
+flop count does not change because the reset is synchronous and is made of
+logic ahead of the flops. Note that the differences are within the spread
+of the logic optimisation. The reset adds logic ahead of 11 flops, yet that
+netlist has 158 cells fewer than release 1.5's, so the choice rests on one
+synthesis of each and says little about the placed bank.
 
 What the bench does not check
 -----------------------------
