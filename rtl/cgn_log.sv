@@ -87,7 +87,6 @@ module cgn_log
     cgn_log_fifo u_fifo (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_en     (scan_en),
         .beat_valid  (beat_valid),
         .beat_data   (beat_data),
         .beat_taken  (beat_taken),

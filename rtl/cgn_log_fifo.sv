@@ -2,7 +2,6 @@
 module cgn_log_fifo (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         scan_en,
     input  logic         beat_valid,
     input  logic [511:0] beat_data,
     output logic         beat_taken,
@@ -33,7 +32,6 @@ module cgn_log_fifo (
     logic         write;
     logic         chip_enable;
     logic [5:0]   address;
-    logic         park_clk;
     logic [511:0] park;
     logic [511:0] macro_data;
 
@@ -91,15 +89,13 @@ module cgn_log_fifo (
     end
 
     // PARK REGISTER
-    cgn_clock_gate u_park_gate (
-        .clk       (clk),
-        .enable    (park_load),
-        .scan_en   (scan_en),
-        .gated_clk (park_clk)
-    );
-
-    always_ff @(posedge park_clk)
-        park <= macro_data;
+    // The load follows WREADY, which arrives late in the cycle, so it acts
+    // through the register's own enable and not through a clock gate, whose
+    // check comes a whole tree earlier.
+    always_ff @(posedge clk) begin
+        if (park_load)
+            park <= macro_data;
+    end
 
     assign read_data = parked ? park : macro_data;
 
