@@ -776,6 +776,76 @@ until LOG_ENABLE is set again. Only allocate records wait in this case, and
 only the default queue depth runs it in the bench list (the depth runner
 runs it at 8, 16 and 32).
 
+Ports after a formula change
+----------------------------
+
+``clearready`` changes the formula while events wait for the log, and expects
+both packet ports ready within 300 cycles of the answer to the ENABLE write
+(bench action 0x40). The run has two parts:
+
+* AWREADY held low, 680 allocations across the banks so that events wait in
+  the spine buffers and bank queues, then the change. Inbound checks and
+  eight new allocations follow under the stall, and the stall ends 500
+  cycles later.
+* A 64 KiB ring whose first burst is answered SLVERR, 700 allocations, then
+  the change. Checks are answered while the log stays stopped, and LOG_ENABLE
+  is then cleared and set to restart the log.
+
+The bench now also fails a record that the case places after a clear record
+but that reaches the ring ahead of it. With the existing check of the records
+before a clear, the clear must sit exactly between the events from before the
+change and those of later mappings.
+
+Each initialisation queues an all-zero marker event in every bank behind the
+events from before it, and the packer holds a bank whose markers have all
+come until the clear is packed. The marker, not ``init_done``, now orders the
+clear record, so ``init_done`` rises when the 256 rows are written. Before
+that change the run failed at every depth with ``ports not ready at cycle
+1444, 300 cycles after asking (in 0 out 0)`` and then hung until its
+watchdog. It now sees both ports ready 258 cycles after asking in both parts.
+
+Stacked hairpins
+----------------
+
+``hairpinstack`` floods the first mapping SRAM of bank 0 with a check every
+cycle and sends stacks of one to four hairpin checks into it from the other
+banks, back to back. Bench action 0x41 takes the next results of the stack
+and fails the k-th when it is more than 23 + 2k cycles late against the
+nominal 12. ``in_req_ready`` must never be low for two cycles in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stack of 4
+     - cycles late before
+     - cycles late after
+     - limit
+   * - first
+     - 25
+     - 25
+     - 25
+   * - second
+     - 50
+     - 26
+     - 27
+   * - third
+     - 75
+     - 27
+     - 29
+   * - fourth
+     - 100
+     - 28
+     - 31
+
+Before the change one wait counter served the head of the hairpin queue and
+restarted at every grant, so each check behind it began to count only when
+it reached the head. Every queue entry now counts its own wait from its
+arrival.
+
+The bench lists hold 12 runs, the most that sign-off takes, so
+``clearready`` and ``hairpinstack`` run only in the depth runner, at event
+queue depths 8, 16 and 32.
+
 Four-state check
 ----------------
 

@@ -79,7 +79,6 @@ module cgn_bank
     logic                              init_active;
     logic [7:0]                        init_row;
     logic                              init_finish;
-    logic                              events_drained;
 
     // mapping and bitmap SRAMs
     logic [7:0]                        map_enable;
@@ -98,6 +97,8 @@ module cgn_bank
     logic [INDEX_BITS-1:0]             hairpin_candidate_index;
     logic [SEQUENCE_BITS-1:0]          hairpin_candidate_sequence;
     logic                              hairpin_candidate_self_hit;
+    logic                              hairpin_candidate_urgent;
+    logic                              hairpin_trigger;
     logic                              hairpin_grant;
 
     // allocator
@@ -110,6 +111,7 @@ module cgn_bank
     logic [3:0]                        alloc_in_flight;
     logic [5:0]                        event_used;
     logic [5:0]                        event_committed;
+    logic                              marker_waiting;
 
     // update engine
     logic                              read_request;
@@ -218,7 +220,7 @@ module cgn_bank
         if (!reset_n)
             init_done <= 1'b0;
         else
-            init_done <= !init_active && (init_done || events_drained);
+            init_done <= !init_active;
     end
 
     // MAPPING SRAMS
@@ -252,6 +254,8 @@ module cgn_bank
         .lookup_row      (pin_lookup_index[12:2]),
         .hairpin_request (hairpin_candidate_valid),
         .hairpin_row     (hairpin_candidate_index[12:2]),
+        .hairpin_flag    (hairpin_candidate_urgent),
+        .hairpin_trigger (hairpin_trigger),
         .hairpin_grant   (hairpin_grant),
         .write_request   (write_request),
         .write_row       (write_row),
@@ -321,6 +325,8 @@ module cgn_bank
         .candidate_index     (hairpin_candidate_index),
         .candidate_sequence  (hairpin_candidate_sequence),
         .candidate_self_hit  (hairpin_candidate_self_hit),
+        .candidate_urgent    (hairpin_candidate_urgent),
+        .guard_trigger       (hairpin_trigger),
         .hairpin_credit      (hairpin_credit)
     );
 
@@ -360,7 +366,8 @@ module cgn_bank
     // ALLOCATOR
     // Four event entries are kept back from the credits for the ager's next
     // visit. Otherwise a spine that holds credits it does not use stops ageing.
-    assign event_committed = event_used + 6'd4;
+    // A clear marker still waiting for its entry takes one more.
+    assign event_committed = event_used + 6'd4 + 6'(marker_waiting);
     assign allocation_made = done_valid && done_ok;
 
     cgn_bank_allocator #(
@@ -473,6 +480,9 @@ module cgn_bank
     );
 
     // EVENT QUEUE
+    // Each initialisation queues a clear marker behind the events from before
+    // it, and the spine packs the clear record when the markers of all four
+    // banks have arrived. The ports need not wait for a stalled log.
     cgn_bank_events #(
         .DEPTH (EVENT_QUEUE_DEPTH)
     ) u_events (
@@ -481,14 +491,15 @@ module cgn_bank
         .scan_en          (scan_en),
         .allocation_push  (allocation_made),
         .allocation_event ({EVENT_ALLOCATE, done_index, done_port}),
+        .marker_request   (pin_init_start),
+        .marker_waiting   (marker_waiting),
         .engine_push      (engine_event_request),
         .engine_event     (engine_event),
         .engine_accept    (engine_event_accept),
         .event_credit     (pin_event_credit),
         .event_valid      (event_valid),
         .event_data       (event_data),
-        .used             (event_used),
-        .drained          (events_drained)
+        .used             (event_used)
     );
 
     // COUNTERS

@@ -9,6 +9,8 @@ module cgn_bank_access (
     input  logic [10:0]       lookup_row,          // {macro, row}
     input  logic              hairpin_request,
     input  logic [10:0]       hairpin_row,
+    input  logic              hairpin_flag,        // head of the hairpin queue asked the guard
+    input  logic              hairpin_trigger,
     output logic              hairpin_grant,
     input  logic              write_request,
     input  logic [10:0]       write_row,
@@ -38,13 +40,10 @@ module cgn_bank_access (
     logic [7:0] write_win;
     logic [7:0] read_win;
 
-    logic       hairpin_flag;           // guard asked, slot not yet used
-    logic       write_flag;
+    logic       write_flag;             // guard asked, slot not yet used
     logic       read_flag;
-    logic [3:0] hairpin_wait;
     logic [5:0] write_wait;
     logic [5:0] read_wait;
-    logic       hairpin_trigger;
     logic       write_trigger;
     logic       read_trigger;
     logic [2:0] guard_owed;
@@ -96,24 +95,9 @@ module cgn_bank_access (
     assign sram_write_data = init_active ? '0 : write_data;
 
     // WAIT COUNTERS
-    assign hairpin_trigger = hairpin_request && !hairpin_grant && !hairpin_flag && hairpin_wait == 4'd15;
+    // The hairpin queue keeps a wait count for each of its entries.
     assign write_trigger = write_request && !write_grant && !write_flag && write_wait == 6'd63;
     assign read_trigger = read_request && !read_grant && !read_flag && read_wait == 6'd63;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n || init_active) begin
-            hairpin_wait <= '0;
-            hairpin_flag <= 1'b0;
-        end else if (!hairpin_request || hairpin_grant) begin
-            hairpin_wait <= '0;
-            hairpin_flag <= 1'b0;
-        end else begin
-            if (hairpin_wait != 4'd15)
-                hairpin_wait <= hairpin_wait + 4'd1;
-            if (hairpin_trigger)
-                hairpin_flag <= 1'b1;
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!reset_n || init_active) begin

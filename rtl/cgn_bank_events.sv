@@ -10,6 +10,8 @@ module cgn_bank_events
 
     input  logic                   allocation_push,
     input  logic [EVENT_BITS-1:0]  allocation_event,
+    input  logic                   marker_request,
+    output logic                   marker_waiting,
     input  logic                   engine_push,
     input  logic [EVENT_BITS-1:0]  engine_event,
     output logic                   engine_accept,
@@ -17,8 +19,7 @@ module cgn_bank_events
     input  logic                   event_credit,
     output logic                   event_valid,
     output logic [EVENT_BITS-1:0]  event_data,
-    output logic [5:0]             used,
-    output logic                   drained
+    output logic [5:0]             used
 );
 
     logic [4:0]                        head;
@@ -26,17 +27,30 @@ module cgn_bank_events
     logic [2:0]                        credits;
     logic                              push;
     logic                              pop;
+    logic [1:0]                        markers;          // clear markers not yet queued
+    logic                              marker_push;
     logic [EVENT_BITS-1:0]             push_data;
     logic [DEPTH-1:0][EVENT_BITS-1:0]  entries;
 
     // PUSH AND POP
     // Allocation events take the port first. The ager's events have their
-    // entries reserved and can wait.
-    assign engine_accept = engine_push && !allocation_push && used != 6'(DEPTH);
-    assign push = allocation_push || engine_accept;
-    assign push_data = allocation_push ? allocation_event : engine_event;
+    // entries reserved and can wait, also behind a clear marker. A marker is
+    // an all-zero event (type 0).
+    assign marker_waiting = markers != 2'd0;
+    assign marker_push = marker_waiting && !allocation_push && used != 6'(DEPTH);
+    assign engine_accept = engine_push && !allocation_push && !marker_waiting && used != 6'(DEPTH);
+    assign push = allocation_push || marker_push || engine_accept;
+    assign push_data = allocation_push ? allocation_event : marker_push ? '0 : engine_event;
     assign pop = used != 6'd0 && credits != 3'd0;
-    assign drained = used == 6'd0 && credits == 3'd4;
+
+    // CLEAR MARKERS
+    // The count saturates at three initialisations that wait for a free entry.
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            markers <= '0;
+        else
+            markers <= markers + 2'(marker_request && markers != 2'd3) - 2'(marker_push);
+    end
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -21,6 +21,8 @@ module cgn_bank_hairpin
     output logic [INDEX_BITS-1:0]     candidate_index,
     output logic [SEQUENCE_BITS-1:0]  candidate_sequence,
     output logic                      candidate_self_hit,
+    output logic                      candidate_urgent,   // head has asked the guard
+    output logic                      guard_trigger,
 
     output logic                      hairpin_credit
 );
@@ -36,6 +38,9 @@ module cgn_bank_hairpin
     logic [ENTRIES-1:0][SEQUENCE_BITS-1:0]   entry_sequence;
     logic [ENTRIES-1:0]                      entry_self_hit;
     logic [ENTRIES-1:0]                      entry_hit;
+    logic [ENTRIES-1:0][3:0]                 entry_wait;
+    logic [ENTRIES-1:0]                      entry_flag;
+    logic [ENTRIES-1:0]                      entry_trigger;
     logic                                    candidate_hit;
     logic [2:0]                              credits_owed;
 
@@ -48,6 +53,8 @@ module cgn_bank_hairpin
     assign candidate_hit = allocation_valid && allocation_sequence == candidate_sequence
                         && allocation_index == candidate_index;
     assign candidate_self_hit = (level != 3'd0 && entry_self_hit[head]) || candidate_hit;
+    assign candidate_urgent = level != 3'd0 && entry_flag[head];
+    assign guard_trigger = |entry_trigger;
 
     // QUEUE CONTROL
     assign pop = level != 3'd0 && grant;
@@ -96,6 +103,33 @@ module cgn_bank_hairpin
                 entry_self_hit[entry] <= 1'b0;
             else if (entry_hit[entry])
                 entry_self_hit[entry] <= 1'b1;
+        end
+
+        // WAIT COUNT
+        // Every entry counts its own wait, also behind the head, so the guard
+        // requests of stacked checks go out one cycle apart. An entry starts at
+        // 1 because the cycle in which its check arrived counts as its first try.
+        logic [1:0] position;
+        logic       occupied;
+
+        assign position = 2'(entry) - head;
+        assign occupied = 3'(position) < level;
+        assign entry_trigger[entry] = occupied && entry_wait[entry] == 4'd15 && !entry_flag[entry]
+                                   && !(pop && position == 2'd0);
+
+        always_ff @(posedge clk) begin
+            if (!reset_n || init_active) begin
+                entry_wait[entry] <= '0;
+                entry_flag[entry] <= 1'b0;
+            end else if (load) begin
+                entry_wait[entry] <= 4'd1;
+                entry_flag[entry] <= 1'b0;
+            end else if (occupied) begin
+                if (entry_wait[entry] != 4'd15)
+                    entry_wait[entry] <= entry_wait[entry] + 4'd1;
+                if (entry_trigger[entry])
+                    entry_flag[entry] <= 1'b1;
+            end
         end
     end
 

@@ -25,6 +25,9 @@ module cgn_log_packer
     logic                  enable_previous;
     logic                  clear_pending;
     logic                  clear_now;
+    logic [BANKS-1:0]      marker_head;      // clear marker at the head of a bank buffer
+    logic [BANKS-1:0][1:0] markers_owed;     // markers still to come before the clear
+    logic [BANKS-1:0]      bank_open;
     logic [1:0]            priority_bank;
     logic                  padding;
     logic [15:0]           idle_cycles;
@@ -115,10 +118,32 @@ module cgn_log_packer
     assign log_start = log_enable && !enable_previous;
     assign log_stop = !log_enable && enable_previous;
 
+    // CLEAR MARKERS
+    // Every initialisation that asks for a clear record owes one marker from
+    // each bank. A bank whose markers have all come is closed until the clear is
+    // packed, because its later events belong to the new mappings. Markers are
+    // taken as they arrive and never written.
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            marker_head[bank] = event_nonempty[bank] && event_head[bank][30:29] == 2'b00;
+            bank_open[bank] = event_nonempty[bank] && !marker_head[bank]
+                           && (drop || !clear_pending || markers_owed[bank] != 2'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || drop)
+            markers_owed <= '0;
+        else
+            for (int bank = 0; bank < BANKS; bank++)
+                markers_owed[bank] <= markers_owed[bank] + 2'(clear_record && markers_owed[bank] != 2'd3)
+                                    - 2'(marker_head[bank] && markers_owed[bank] != 2'd0);
+    end
+
     // BANK PICK
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++)
-            rotated[bank] = event_nonempty[priority_bank + 2'(bank)];
+            rotated[bank] = bank_open[priority_bank + 2'(bank)];
     end
 
     always_comb begin
@@ -150,7 +175,7 @@ module cgn_log_packer
     assign time_needed = since_stamp[16];
     assign two_slots = fill != 3'd7 || !full[!assemble];
     assign pack_allowed = log_enable && enable_previous && !padding && !full[assemble];
-    assign clear_now = clear_pending && clear_allowed;
+    assign clear_now = clear_pending && clear_allowed && markers_owed == '0;
     assign first_item_valid = clear_now || first_valid;
     assign second_item_valid = clear_now ? first_valid : second_valid;
 
@@ -165,7 +190,7 @@ module cgn_log_packer
     assign clear_done = clear_now && use_first_item;
 
     always_comb begin
-        event_pop = '0;
+        event_pop = marker_head;
         if (take_first)
             event_pop[first_bank] = 1'b1;
         if (take_second)

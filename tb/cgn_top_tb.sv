@@ -1437,6 +1437,8 @@ module cgn_top_tb;
                                            where, log_clear_before[{32'(log_expected_head[4]), 32'(b)}]
                                            - log_expected_head[b], b,
                                            record_text(log_expected[{32'(b), log_expected_head[b]}])));
+                if (bank != 4)
+                    check_after_clear(where, bank);
                 log_expected_head[bank]++;
                 if (zeroed !== expected)
                     fail($sformatf("%s: bank %0d expected %s, seen %s", where, bank, record_text(expected),
@@ -1574,6 +1576,68 @@ module cgn_top_tb;
                     end
                 default: ;
             endcase
+        end
+    end
+
+    // PORT READINESS AND STACKED HAIRPINS
+    localparam logic [7:0] OP_PORTS_READY   = 8'h40;
+    localparam logic [7:0] OP_HAIRPIN_STACK = 8'h41;
+
+    int     stack_armed = 0;
+    int     stack_taken = 0;
+    int     stack_done = 0;
+    longint stack_take[$];
+    int     stack_latency;
+
+    // A record that the case places after a clear record must not reach the ring ahead of it
+    function automatic void check_after_clear(string where, int bank);
+        int clear = log_expected_head[4];
+        if (clear < log_expected_tail[4] && log_expected_head[bank] >= log_clear_before[{32'(clear), 32'(bank)}])
+            fail($sformatf("%s: bank %0d record ahead of the clear record that the case puts before it", where,
+                           bank));
+    endfunction
+
+    // Both packet ports ready within the given cycles of the action, then the ready rules apply
+    task automatic action_ports_ready(logic [63:0] argument);
+        longint start = cycle;
+        while (in_req_ready_pin !== 1'b1 || out_req_ready_pin !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > longint'(argument[31:0])) begin
+                fail($sformatf("ports not ready at cycle %0d, %0d cycles after asking (in %b out %b)", cycle,
+                               argument[31:0], in_req_ready_pin, out_req_ready_pin));
+                return;
+            end
+        end
+        $display("ports ready %0d cycles after asking", cycle - start);
+        in_ready_was_low = 1'b0;
+        ready_armed = 1'b1;
+    endtask
+
+    // The next outbound requests are a stack of hairpin checks. The k-th result may be at most
+    // 23 + 2k cycles later than the nominal 12.
+    task automatic action_hairpin_stack(logic [63:0] argument);
+        stack_armed = int'(argument[7:0]);
+        stack_taken = 0;
+        stack_done = 0;
+        stack_take.delete();
+    endtask
+
+    always @(posedge clk) begin
+        if (judged && core_low == 0 && stack_armed != 0) begin
+            if (out_req_valid && out_req_ready && stack_taken < stack_armed) begin
+                stack_take.push_back(cycle);
+                stack_taken++;
+            end
+            if (out_result_valid && stack_take.size() != 0) begin
+                stack_latency = int'(cycle - stack_take.pop_front());
+                stack_done++;
+                $display("hairpin %0d of %0d: %0d cycles late", stack_done, stack_armed, stack_latency - 12);
+                if (stack_latency - 12 > 23 + 2 * stack_done)
+                    fail($sformatf("hairpin %0d of a stack of %0d at cycle %0d: %0d cycles late, expected at most %0d",
+                                   stack_done, stack_armed, cycle, stack_latency - 12, 23 + 2 * stack_done));
+                if (stack_done == stack_armed)
+                    stack_armed = 0;
+            end
         end
     end
 
@@ -2493,6 +2557,10 @@ module cgn_top_tb;
                 action_corrupt(argument);
             OP_PEEK:
                 action_peek(argument);
+            OP_PORTS_READY:
+                action_ports_ready(argument);
+            OP_HAIRPIN_STACK:
+                action_hairpin_stack(argument);
             default:
                 fail($sformatf("unknown action %h in the inbound stream", op));
         endcase

@@ -1678,6 +1678,107 @@ def run_workload():
     case.write_files()
 
 
+# PORTS AFTER A FORMULA CHANGE AND STACKED HAIRPINS
+OP_PORTS_READY = 0x40
+OP_HAIRPIN_STACK = 0x41
+
+# Cycles from the answer of the ENABLE write to both ports ready: 256 rows of the initialisation
+# and the register, link and spine stages around them
+PORTS_READY_CYCLES = 300
+
+
+def formula_change(case, public_base):
+    """ENABLE cleared, a formula write, ENABLE and LOG_ENABLE set, and both ports ready in time."""
+    return [lambda: case.write(OFFSET["CONTROL"], 2),
+            lambda: case.action((OP_WAIT_IDLE, 2000)),
+            lambda: case.write(OFFSET["PUBLIC_BASE"], public_base),
+            lambda: case.write(OFFSET["CONTROL"], 3),
+            lambda: case.action((OP_PORTS_READY, PORTS_READY_CYCLES), 300)]
+
+
+def run_clearready():
+    case = Case("clearready", seed=41)
+    case.standard_config(0x0A700000, 0xC6400000, 0x4000, 2)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, fabric=dict(aw=2, b_min=40, b_extra=20))
+
+    # Stalled log: the FIFO takes 654 records and the rest wait in the spine buffers and bank queues
+    for index in range(680):
+        case.flow(index % 64, TCP)
+    case.sync()
+
+    # The ports open while the events wait. Checks are answered under the new formula, and new
+    # allocations queue behind the clear record. At depth 8 they wait for credits until the stall ends.
+    case.barrier(*formula_change(case, 0xC6410000))
+    for index in range(200):
+        case.check_mapping(index % 64, TCP, index % 4)
+    for index in range(8):
+        case.flow(64 + index, TCP, gap=20)
+    case.wait(500)
+    case.fabric(aw=0, b_min=40, b_extra=20)
+    case.sync()
+    case.barrier(lambda: case.settle())
+    for index in range(64):
+        case.check_mapping(index, TCP, 0)
+    for index in range(200):
+        case.flow(index % 64, TCP)
+    case.sync()
+    case.barrier(lambda: case.settle())
+
+    # Log stopped by an error on its first burst. The ports open, and the waiting events and the
+    # clear record are dropped when LOG_ENABLE is cleared.
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.write(OFFSET["CONTROL"], 0),
+                 lambda: case.write(OFFSET["RING_SIZE"], 16),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.fabric(b_min=250, b_extra=0, error=2, error_burst=1),
+                 lambda: case.wait_ready())
+    for index in range(700):
+        case.flow(index % 64, UDP)
+    case.sync()
+    case.barrier(*formula_change(case, 0xC6420000))
+    for index in range(200):
+        case.check_mapping(index % 64, UDP, index % 4)
+    case.sync()
+    case.barrier(lambda: case.fabric(b_min=20, b_extra=10),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.wait(200),
+                 lambda: case.write(OFFSET["IRQ_STATUS"], 1),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.settings(plain),
+                 lambda: case.settle(flush=False, check=False, restart=True))
+    case.drop_records_to()
+    for index in range(100):
+        case.flow(index % 64, TCP, gap=1)
+    finish(case)
+
+
+def run_hairpinstack():
+    case = Case("hairpinstack", seed=42)
+    case.standard_config(0xC0A80000, 0x0A0B0C00, 0x8000, 3)
+    plain = LOG_EXACT | LOG_COMPLETE
+    begin(case, plain | NO_GUARD)
+
+    # Mappings of subscriber 0, in the first mapping SRAM of bank 0
+    for _ in range(16):
+        case.flow(0, TCP, gap=1)
+    case.sync()
+
+    # Checks of that SRAM every cycle, then stacks of one to four hairpins into it from the other banks
+    sources = (1, 2, 3, 5)
+    for count in range(1, 5):
+        case.barrier(lambda: case.settings(plain, bound=400),
+                     lambda: case.action((OP_HAIRPIN_STACK, count)))
+        for index in range(400):
+            case.check_mapping(4 * (index % 8), TCP, index % 16)
+        for index in range(count):
+            case.flow(sources[index], TCP, destination=case.public(0, (4 * index + count) % 16),
+                      at=case.start + 100 + index)
+        case.sync()
+    finish(case)
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1693,6 +1794,8 @@ RUNS = {
     "parity_check": run_parity_check,
     "parity_drop": run_parity_drop,
     "clearstall": run_clearstall,
+    "clearready": run_clearready,
+    "hairpinstack": run_hairpinstack,
 }
 
 

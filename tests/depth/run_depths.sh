@@ -12,7 +12,8 @@ if [[ ${1:-} == --selftest ]]; then
 fi
 depths=${*:-8 16 32}
 tests="workload latency alloc fullload ageing logstall logring flood registers resets random_start clearstall
-       parity_check parity_drop"
+       parity_check parity_drop
+       clearready hairpinstack"
 if (( selftest )); then
     tests=logstall
 fi
