@@ -767,29 +767,41 @@ in the ring.
 The run failed on the RTL of the first full pass with 32 errors. The packer
 took the pending clear ahead of every buffered event, while neither the bank
 queues nor the spine buffers were emptied at a formula change, so the 26
-waiting allocate records followed the clear (ring record 656). Since commit
-2817444 a bank raises ``init_done`` after an initialisation only once its
-event queue is empty with every credit back, and the packer takes the clear
-only while every bank is ready. A consequence is that the ports stay closed
-after a formula change until a stalled log drains, and after a log error stop
-until LOG_ENABLE is set again. Only allocate records wait in this case, and
-only the default queue depth runs it in the bench list (the depth runner
-runs it at 8, 16 and 32).
+waiting allocate records followed the clear (ring record 656). Each
+initialisation now queues a marker in every bank behind the events from
+before it, and the packer packs the clear once every bank's marker has come
+(see the next section). The ports do not wait for the log. Only allocate
+records wait in this case, and only the default queue depth runs it in the
+bench list (the depth runner runs it at 8, 16 and 32).
 
 Ports after a formula change
 ----------------------------
 
 ``clearready`` changes the formula while events wait for the log, and expects
 both packet ports ready within 300 cycles of the answer to the ENABLE write
-(bench action 0x40). The run has two parts:
+(bench action 0x40). At most one initialisation may be outstanding towards
+the log, so a formula write answers SLVERR while a marker of the last
+initialisation or its clear record has not yet passed the packer. The model
+does not know this rule, and the case states the SLVERR answers itself. The
+run has five parts:
 
+* A log stopped by an error on its first burst, 686 allocations, and a
+  formula change. A core reset comes while the markers and the clear record
+  wait, and the configuration that follows must be taken.
 * AWREADY held low, 680 allocations across the banks so that events wait in
-  the spine buffers and bank queues, then the change. Inbound checks and
-  eight new allocations follow under the stall, and the stall ends 500
-  cycles later.
+  the spine buffers and bank queues, then the change. Inbound checks follow
+  under the stall. A second formula write must answer SLVERR, and eight new
+  allocations follow. The stall ends 500 cycles later, and a formula write
+  is then taken again with its clear record between the old and new events.
 * A 64 KiB ring whose first burst is answered SLVERR, 700 allocations, then
   the change. Checks are answered while the log stays stopped, and LOG_ENABLE
-  is then cleared and set to restart the log.
+  is then cleared with the clear pending and set to restart the log. The next
+  formula write is taken.
+* An error stop as in the first part, then an initialisation with LOG_ENABLE
+  clear and LOG_ENABLE set again one write later, while the markers still
+  wait behind events from before. The ring is not read in that session. The
+  formula write that follows is taken, and the clear record of the next
+  change is checked in a new session.
 
 The bench now also fails a record that the case places after a clear record
 but that reaches the ring ahead of it. With the existing check of the records
@@ -802,7 +814,16 @@ come until the clear is packed. The marker, not ``init_done``, now orders the
 clear record, so ``init_done`` rises when the 256 rows are written. Before
 that change the run failed at every depth with ``ports not ready at cycle
 1444, 300 cycles after asking (in 0 out 0)`` and then hung until its
-watchdog. It now sees both ports ready 258 cycles after asking in both parts.
+watchdog. It now sees both ports ready 258 cycles after asking in every part.
+
+Before the refusal was added, the second part failed at every depth with
+``register write 024 <= c6480000 strobe 1111: expected response 2, seen 0``,
+followed by results under the wrong formula. The other three parts pass on
+that RTL as well. A marker left from an initialisation with LOG_ENABLE clear
+is taken within six cycles of LOG_ENABLE being set in the fourth part at
+every depth, because the new session empties the FIFO. A formula write needs
+at least two more register writes (24 cycles), so the case cannot place one
+while such a marker waits.
 
 Stacked hairpins
 ----------------

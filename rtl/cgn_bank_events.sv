@@ -27,7 +27,6 @@ module cgn_bank_events
     logic [2:0]                        credits;
     logic                              push;
     logic                              pop;
-    logic [1:0]                        markers;          // clear markers not yet queued
     logic                              marker_push;
     logic [EVENT_BITS-1:0]             push_data;
     logic [DEPTH-1:0][EVENT_BITS-1:0]  entries;
@@ -36,20 +35,20 @@ module cgn_bank_events
     // Allocation events take the port first. The ager's events have their
     // entries reserved and can wait, also behind a clear marker. A marker is
     // an all-zero event (type 0).
-    assign marker_waiting = markers != 2'd0;
     assign marker_push = marker_waiting && !allocation_push && used != 6'(DEPTH);
     assign engine_accept = engine_push && !allocation_push && !marker_waiting && used != 6'(DEPTH);
     assign push = allocation_push || marker_push || engine_accept;
     assign push_data = allocation_push ? allocation_event : marker_push ? '0 : engine_event;
     assign pop = used != 6'd0 && credits != 3'd0;
 
-    // CLEAR MARKERS
-    // The count saturates at three initialisations that wait for a free entry.
+    // CLEAR MARKER
+    // One flag is enough because the register file refuses a formula write
+    // until the marker of the last initialisation has reached the spine.
     always_ff @(posedge clk) begin
         if (!reset_n)
-            markers <= '0;
+            marker_waiting <= 1'b0;
         else
-            markers <= markers + 2'(marker_request && markers != 2'd3) - 2'(marker_push);
+            marker_waiting <= marker_request || (marker_waiting && !marker_push);
     end
 
     always_ff @(posedge clk) begin

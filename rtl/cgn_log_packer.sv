@@ -11,9 +11,11 @@ module cgn_log_packer
     input  logic                             log_enable,
     input  logic [15:0]                      log_timeout,
     input  logic                             flush,
+    input  logic                             init_start,
     input  logic                             clear_record,
     input  logic                             clear_allowed,
     output logic                             log_start,
+    output logic                             init_unlogged,   // last initialisation not yet through the packer
     output logic                             beat_valid,
     output logic [511:0]                     beat_data,
     input  logic                             beat_taken
@@ -26,7 +28,7 @@ module cgn_log_packer
     logic                  clear_pending;
     logic                  clear_now;
     logic [BANKS-1:0]      marker_head;      // clear marker at the head of a bank buffer
-    logic [BANKS-1:0][1:0] markers_owed;     // markers still to come before the clear
+    logic [BANKS-1:0]      marker_owed;      // marker of the last initialisation still to come
     logic [BANKS-1:0]      bank_open;
     logic [1:0]            priority_bank;
     logic                  padding;
@@ -119,26 +121,30 @@ module cgn_log_packer
     assign log_stop = !log_enable && enable_previous;
 
     // CLEAR MARKERS
-    // Every initialisation that asks for a clear record owes one marker from
-    // each bank. A bank whose markers have all come is closed until the clear is
+    // Every initialisation owes one marker from each bank, also one that logs
+    // no clear record. A bank whose marker has come is closed until the clear is
     // packed, because its later events belong to the new mappings. Markers are
-    // taken as they arrive and never written.
+    // taken as they arrive and never written. The register file refuses formula
+    // writes while init_unlogged is set, so a marker always belongs to the last
+    // initialisation.
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
             marker_head[bank] = event_nonempty[bank] && event_head[bank][30:29] == 2'b00;
             bank_open[bank] = event_nonempty[bank] && !marker_head[bank]
-                           && (drop || !clear_pending || markers_owed[bank] != 2'd0);
+                           && (drop || !clear_pending || marker_owed[bank]);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || drop)
-            markers_owed <= '0;
+        if (!rst_n)
+            marker_owed <= '0;
+        else if (init_start)
+            marker_owed <= '1;
         else
-            for (int bank = 0; bank < BANKS; bank++)
-                markers_owed[bank] <= markers_owed[bank] + 2'(clear_record && markers_owed[bank] != 2'd3)
-                                    - 2'(marker_head[bank] && markers_owed[bank] != 2'd0);
+            marker_owed <= marker_owed & ~marker_head;
     end
+
+    assign init_unlogged = marker_owed != '0 || clear_pending;
 
     // BANK PICK
     always_comb begin
@@ -175,7 +181,7 @@ module cgn_log_packer
     assign time_needed = since_stamp[16];
     assign two_slots = fill != 3'd7 || !full[!assemble];
     assign pack_allowed = log_enable && enable_previous && !padding && !full[assemble];
-    assign clear_now = clear_pending && clear_allowed && markers_owed == '0;
+    assign clear_now = clear_pending && clear_allowed && marker_owed == '0;
     assign first_item_valid = clear_now || first_valid;
     assign second_item_valid = clear_now ? first_valid : second_valid;
 

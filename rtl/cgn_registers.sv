@@ -27,6 +27,7 @@ module cgn_registers (
 
     // STATUS
     input  logic             busy,
+    input  logic             init_unlogged,       // last initialisation not yet through the log packer
     input  logic             log_error,
     input  logic [31:0]      ring_write,
 
@@ -85,6 +86,7 @@ module cgn_registers (
 
     logic        irq_enable;
     logic        idle;
+    logic        init_logged;
     logic        formula_changed;
     logic        counter_wait;
     logic [2:0]  counter_delay;
@@ -185,10 +187,12 @@ module cgn_registers (
     assign share_in_range = share_written <= 4'd8;
     assign size_in_range = (size_written >= 5'd12) & (size_written <= 5'd30);
 
+    // A formula write also waits until the last initialisation has passed the
+    // log packer, so that no marker can be taken for a later initialisation's.
     always_comb begin
         if (!register_exists) begin
             write_code = RESPONSE_DECERR;
-        end else if (select_formula & (enable | !idle)) begin
+        end else if (select_formula & (enable | !idle | !init_logged)) begin
             write_code = RESPONSE_SLVERR;
         end else if ((taken_address == ADDRESS_SHARE_SHIFT) & !share_in_range) begin
             write_code = RESPONSE_SLVERR;
@@ -378,9 +382,11 @@ module cgn_registers (
         if (!reset_n) begin
             init_pending <= 4'd0;
             idle <= 1'b1;
+            init_logged <= 1'b1;
         end else begin
             init_pending <= {4{reinitialise}} | (init_pending & init_done);
             idle <= !busy;
+            init_logged <= !init_unlogged;
         end
     end
 

@@ -141,6 +141,7 @@ module cgn_top
     logic        counter_capture;
     logic        inbound_busy;
     logic        outbound_busy;
+    logic        init_unlogged;
     logic        log_error;
     logic [31:0] ring_write;
     logic        enable;
@@ -204,6 +205,7 @@ module cgn_top
         .counter_capture (counter_capture),
         .counter_value   (counter_value),
         .busy            (inbound_busy | outbound_busy),
+        .init_unlogged   (init_unlogged),
         .log_error       (log_error),
         .ring_write      (ring_write),
         .enable          (enable),
@@ -345,8 +347,10 @@ module cgn_top
         .ring_read     (ring_read),
         .log_timeout   (log_timeout),
         .flush         (flush),
+        .init_start    (init_start),
         .clear_record  (clear_record),
         .clear_allowed (banks_ready),
+        .init_unlogged (init_unlogged),
         .error_clear   (error_clear),
         .ring_write    (ring_write),
         .log_error     (log_error),

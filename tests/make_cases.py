@@ -1696,11 +1696,36 @@ def formula_change(case, public_base):
             lambda: case.action((OP_PORTS_READY, PORTS_READY_CYCLES), 300)]
 
 
+def refused_formula_write(case, public_base):
+    """A formula write that must answer SLVERR and change nothing, kept out of the model."""
+    return case.action((OP_WRITE, write_argument(OFFSET["PUBLIC_BASE"], public_base, "SLVERR")), 12)
+
+
 def run_clearready():
     case = Case("clearready", seed=41)
-    case.standard_config(0x0A700000, 0xC6400000, 0x4000, 2)
+    config = standard_writes(0x0A700000, 0xC6400000, 0x4000, 2)
+    for offset, value in config:
+        case.configure(offset, value)
     plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
-    begin(case, plain, fabric=dict(aw=2, b_min=40, b_extra=20))
+    begin(case, NO_GUARD, fabric=dict(b_min=2, b_extra=0, error=2, error_burst=1))
+
+    # Core reset while the markers and the clear record wait behind a log stopped by an error. The
+    # reset clears them with the bank queues, so the formula writes of the configuration that follows
+    # are taken.
+    for index in range(686):
+        case.flow(index % 64, TCP)
+    case.sync()
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["PUBLIC_BASE"], 0xC6410000),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.action((OP_PORTS_READY, PORTS_READY_CYCLES), 300),
+                 lambda: case.fabric(b_min=40, b_extra=20),
+                 lambda: case.action((OP_CORE_RESET, 8)))
+    case.barrier(lambda: case.settings(plain))
+    restart(case, config)
+    case.barrier(lambda: case.settle(),
+                 lambda: case.fabric(aw=2, b_min=40, b_extra=20))
 
     # Stalled log: the FIFO takes 654 records and the rest wait in the spine buffers and bank queues
     for index in range(680):
@@ -1709,9 +1734,16 @@ def run_clearready():
 
     # The ports open while the events wait. Checks are answered under the new formula, and new
     # allocations queue behind the clear record. At depth 8 they wait for credits until the stall ends.
+    # Another formula write is refused while the clear record waits.
     case.barrier(*formula_change(case, 0xC6410000))
     for index in range(200):
         case.check_mapping(index % 64, TCP, index % 4)
+    case.sync()
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: refused_formula_write(case, 0xC6480000),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.action((OP_PORTS_READY, PORTS_READY_CYCLES), 300))
     for index in range(8):
         case.flow(64 + index, TCP, gap=20)
     case.wait(500)
@@ -1721,6 +1753,13 @@ def run_clearready():
     for index in range(64):
         case.check_mapping(index, TCP, 0)
     for index in range(200):
+        case.flow(index % 64, TCP)
+    case.sync()
+    case.barrier(lambda: case.settle())
+
+    # Once the clear record is packed, the next formula write is taken again
+    case.barrier(*formula_change(case, 0xC6440000))
+    for index in range(100):
         case.flow(index % 64, TCP)
     case.sync()
     case.barrier(lambda: case.settle())
@@ -1749,6 +1788,49 @@ def run_clearready():
                  lambda: case.settings(plain),
                  lambda: case.settle(flush=False, check=False, restart=True))
     case.drop_records_to()
+
+    # The markers of that initialisation were dropped with LOG_ENABLE clear, so a formula write is taken
+    case.barrier(*formula_change(case, 0xC6450000))
+    for index in range(100):
+        case.flow(index % 64, TCP, gap=1)
+    case.sync()
+    case.barrier(lambda: case.settle())
+
+    # Initialisation with LOG_ENABLE clear while events wait behind a log stopped by an error, and
+    # LOG_ENABLE set again two writes later, so the markers still wait behind some of those events. A
+    # formula write is taken once the markers have come. The ring is not read in that session, because
+    # which of the waiting events were dropped depends on the queue depth.
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.reader(READ_HOLD),
+                 lambda: case.write(OFFSET["CONTROL"], 0),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.fabric(b_min=2, b_extra=0, error=2, error_burst=1),
+                 lambda: case.wait_ready())
+    for index in range(686):
+        case.flow(index % 64, UDP)
+    case.sync()
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["PUBLIC_BASE"], 0xC6460000),
+                 lambda: case.fabric(b_min=20, b_extra=10),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["PUBLIC_BASE"], 0xC6470000),
+                 lambda: case.settle(check=False),
+                 lambda: case.write(OFFSET["CONTROL"], 0),
+                 lambda: case.write(OFFSET["IRQ_STATUS"], 1),
+                 lambda: case.wait(200),
+                 lambda: case.settle(flush=False, check=False, restart=True))
+    case.drop_records_to()
+
+    # The clear record of the next initialisation sits between the sessions' events again
+    case.barrier(lambda: case.settings(plain),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.reader(READ_QUIET),
+                 lambda: case.action((OP_PORTS_READY, PORTS_READY_CYCLES), 300))
     for index in range(100):
         case.flow(index % 64, TCP, gap=1)
     finish(case)
