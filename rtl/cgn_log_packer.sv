@@ -11,9 +11,11 @@ module cgn_log_packer
     input  logic                             log_enable,
     input  logic [15:0]                      log_timeout,
     input  logic                             flush,
+    input  logic                             init_start,
     input  logic                             clear_record,
     input  logic                             clear_allowed,
     output logic                             log_start,
+    output logic                             init_unlogged,   // last initialisation not yet through the packer
     output logic                             beat_valid,
     output logic [511:0]                     beat_data,
     input  logic                             beat_taken
@@ -25,6 +27,9 @@ module cgn_log_packer
     logic                  enable_previous;
     logic                  clear_pending;
     logic                  clear_now;
+    logic [BANKS-1:0]      marker_head;      // clear marker at the head of a bank buffer
+    logic [BANKS-1:0]      marker_owed;      // marker of the last initialisation still to come
+    logic [BANKS-1:0]      bank_open;
     logic [1:0]            priority_bank;
     logic                  padding;
     logic [15:0]           idle_cycles;
@@ -115,10 +120,36 @@ module cgn_log_packer
     assign log_start = log_enable && !enable_previous;
     assign log_stop = !log_enable && enable_previous;
 
+    // CLEAR MARKERS
+    // Every initialisation owes one marker from each bank, also one that logs
+    // no clear record. A bank whose marker has come is closed until the clear is
+    // packed, because its later events belong to the new mappings. Markers are
+    // taken as they arrive and never written. The register file refuses formula
+    // writes while init_unlogged is set, so a marker always belongs to the last
+    // initialisation.
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            marker_head[bank] = event_nonempty[bank] && event_head[bank][30:29] == 2'b00;
+            bank_open[bank] = event_nonempty[bank] && !marker_head[bank]
+                           && (drop || !clear_pending || marker_owed[bank]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            marker_owed <= '0;
+        else if (init_start)
+            marker_owed <= '1;
+        else
+            marker_owed <= marker_owed & ~marker_head;
+    end
+
+    assign init_unlogged = marker_owed != '0 || clear_pending;
+
     // BANK PICK
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++)
-            rotated[bank] = event_nonempty[priority_bank + 2'(bank)];
+            rotated[bank] = bank_open[priority_bank + 2'(bank)];
     end
 
     always_comb begin
@@ -150,7 +181,7 @@ module cgn_log_packer
     assign time_needed = since_stamp[16];
     assign two_slots = fill != 3'd7 || !full[!assemble];
     assign pack_allowed = log_enable && enable_previous && !padding && !full[assemble];
-    assign clear_now = clear_pending && clear_allowed;
+    assign clear_now = clear_pending && clear_allowed && marker_owed == '0;
     assign first_item_valid = clear_now || first_valid;
     assign second_item_valid = clear_now ? first_valid : second_valid;
 
@@ -165,7 +196,7 @@ module cgn_log_packer
     assign clear_done = clear_now && use_first_item;
 
     always_comb begin
-        event_pop = '0;
+        event_pop = marker_head;
         if (take_first)
             event_pop[first_bank] = 1'b1;
         if (take_second)
