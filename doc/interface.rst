@@ -578,7 +578,10 @@ to read-only registers answer OKAY and change nothing.
        32 bits, wrapping
 
 Writes to the formula registers answer SLVERR and change nothing unless
-ENABLE is 0 and STATUS.IDLE is 1. A write that would leave SHARE_SHIFT (bits
+ENABLE is 0, STATUS.IDLE is 1 and the last initialisation has passed the log
+packer, that is every bank's marker of it has been taken and its clear record,
+if it logs one, has been packed or dropped. At most one initialisation is
+therefore outstanding towards the log. A write that would leave SHARE_SHIFT (bits
 3:0 after the byte strobes) above 8, or RING_SIZE (bits 4:0) outside 12 to
 30, answers SLVERR. Other bits of these registers are ignored. Writes to the log registers answer SLVERR while
 LOG_ENABLE is 1. After any accepted formula write, the next change of ENABLE
@@ -715,6 +718,11 @@ be seen, and a testbench must accept both.
        does not stop the log. No new burst starts until all such responses
        have come. One that arrives while the CONTROL write setting LOG_ENABLE
        is in progress may set LOG_ERROR, and does not stop the new ring.
+   * - Formula write while a marker or the clear record of the last
+       initialisation waits for the log (log stalled or stopped)
+     - SLVERR, no change. Writes are taken again once the log has moved and
+       the clear record is packed, or once the markers have been dropped with
+       LOG_ENABLE clear. A core reset clears the condition.
    * - Formula write while enabled or busy
      - SLVERR, no change. A formula therefore never changes under a check or
        request that uses it.
@@ -768,7 +776,7 @@ and the bank's pins. The lookup path is five cycles from pin to pin.
    * - ``init_done``
      - out
      - 1
-     - all rows initialised
+     - all rows initialised, without waiting for the event queue
    * - ``lookup_valid``, ``lookup_index``
      - in
      - 1, 13
@@ -820,7 +828,9 @@ and the bank's pins. The lookup path is five cycles from pin to pin.
      - counter ``k`` read, value valid two cycles after the select
 
 ``event_data`` holds the type in bits 30:29 (1 allocate, 2 release, 3 parity
-drop), ``m`` in 28:23, proto in 22, the offset in 21:16 and the inside port in
+drop, 0 with every other bit 0 for the marker that each ``init_start`` queues
+behind the events from before it, which the spine takes and never logs),
+``m`` in 28:23, proto in 22, the offset in 21:16 and the inside port in
 15:0. An allocation credit reserves one event queue entry, one write-back
 buffer row and one slot-write queue entry, and the bank grants one only when
 all three are free after the credits already granted. Four event queue
