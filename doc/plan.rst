@@ -418,7 +418,13 @@ After a reset, or on ``init_start``, the bank writes each mapping row zero
 (invalid with good parity) in all eight macros at once and each bitmap row
 all ones. This takes 256 cycles, set by the 256 rows of a mapping macro. The
 bank raises ``init_done`` when it has finished, and no packet port is ready
-until all four banks have.
+until all four banks have. The bank does not wait for its event queue. It
+queues an all-zero marker behind the events from before the initialisation,
+and the packer holds each bank at its marker until every bank's marker has
+come, then packs the clear record. Older events thus go ahead of the clear
+record and newer ones after it, with the ports open. A formula write is
+refused until the last initialisation has passed the packer, so only one
+marker per bank is ever owed.
 
 The five bank counters are 32-bit and wrap. The spine reads them with
 ``counter_select`` and takes ``counter_value`` two cycles later.
