@@ -100,3 +100,4 @@ release_20,2026-12-29,8da6538,cgn_top,6_final ECO (SIGNOFF PASS at three levels;
 spare_grid_1,2026-12-29,0d774f6,cgn_bank and cgn_top,3_1_global_place (trials on release_20's floorplans),,,,,,68.9 and 97.7 (spares),595 and 871 (spares),51.0,"Spare grid trials: bank 35 groups of 17 (2.82%, largest distance 19.66 um); top first 114 groups of 17 (7.2%, stopped), then in the spine column 78 and 82, and the column pattern at 28 um 67 groups of 13 (3.25% of placed); a tied spare clock pin is unclocked to check_setup; a tie net named as its TIELO broke sign-off's netlist reading, renamed; structure and equiv then passed on a copy of release_20's bank."
 trunk_route_1,2026-12-29,0d774f6,cgn_bank and cgn_top,5_2_eco bank / 5_1_grt top (trials on release_20's trees),0.002,0.000,0.006,0,0,5263.9,29672,81.1,"Trunk rule on release_20's tree: M5 and M6 kept setup and hold after repair, bank pins within 1 ps, log FIFO 20 ps later and 382 more hold buffers at the top's global route stage (the clock layer range holds every non-leaf clock net); M4 and M5 put lite_clk 107 ps after clk's mean; bank routed and repaired clean with the rule, two SRAM trunk nets off the pair (35.9 um on M3)."
 release_21,2026-12-29,0d774f6,cgn_bank,4_cts (stopped: ODB-0370 on a dont_touch spare flop),,,,,,3057.4,19338,51.0,"Release 2.0 candidate; the tree builder could not move the clock pins of the dont_touch spare flops; fixed in 26d3468 (spare flops on the nearest ungated leaf after the tree)."
+park_gate_1,2026-12-30,6628b93,cgn_top,5_route (stopped),-0.036,-0.058,0.006,,,5580.3,31428,81.3,"Trial of the log mends: the park register clock gate took log_wready 500 ps into the cycle at a gate 300 ps into the tree (-35.9 ps at global route); the park register now loads through its own enable. Flat clk estimate 560.8/114.8 ps, set by two flops on a leaf split, not seen after routing."
