@@ -22,7 +22,7 @@ arrives 500 ps into the cycle, so the gate's enable check missed::
 No other endpoint was below +3.1 ps at global route. The park register now
 loads through its own enable (a hold multiplexer ahead of each flop), so the
 same path ends at the flops' data pins, on the late branch. The change is in
-``cgn_log_fifo`` (commit ``f00bbbb``'s parent). fifostall, flushedge,
+``cgn_log_fifo`` (commit ``2c58aa4``). fifostall, flushedge,
 logstall and logring passed again at depth 16.
 
 .. list-table::
