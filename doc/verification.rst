@@ -1092,8 +1092,8 @@ exclusions rather than to more traffic.
 Mutants no run catches
 ----------------------
 
-Three mutants of the top-level draw survive every run. None of them can be
-caught by a test of reasonable length.
+Four mutants of the top-level draw survive every run. For the first three
+no test of reasonable length exists, and the fourth has no test yet.
 
 * Bit 3 of the spine's 6-bit allocation credit count of a bank, stuck at 0.
   A bank grants at most seven credits, so the count never reaches 8.
@@ -1106,6 +1106,12 @@ caught by a test of reasonable length.
   can follow the returned offset into stage 5. The idle cycle after it then
   writes a row back before the returned offset arrives, and the eighth row
   is never loaded.
+* ``!loaded_valid`` stuck at 0 in the update engine's read request of a
+  bank, so that a read also waits while the loaded stage is empty but the
+  held stage is full. Updates then start later, which changes no result or
+  record, only when the next credit comes. No run measures the update
+  engine's rate in that state. It first survived with the held row's reset
+  in the bank, whose netlist the draw is made from.
 
 The bank's own draw is simulated in ``u_bank0`` and leaves four survivors.
 
