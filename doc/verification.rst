@@ -1110,8 +1110,7 @@ no test of reasonable length exists, and the fourth has no test yet.
   bank, so that a read also waits while the loaded stage is empty but the
   held stage is full. Updates then start later, which changes no result or
   record, only when the next credit comes. No run measures the update
-  engine's rate in that state. It first survived with the held row's reset
-  in the bank, whose netlist the draw is made from.
+  engine's rate in that state.
 
 The bank's own draw is simulated in ``u_bank0`` and leaves four survivors.
 
