@@ -91,9 +91,11 @@ module cgn_log_fifo (
     // PARK REGISTER
     // The load follows WREADY, which arrives late in the cycle, so it acts
     // through the register's own enable and not through a clock gate, whose
-    // check comes a whole tree earlier.
+    // check comes a whole tree earlier. The register follows the macro output
+    // while it is not parked, so that only the move of the next beat into it
+    // waits for WREADY.
     always_ff @(posedge clk) begin
-        if (park_load)
+        if (!parked || read_taken)
             park <= macro_data;
     end
 

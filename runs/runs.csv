@@ -101,3 +101,4 @@ spare_grid_1,2026-12-29,0d774f6,cgn_bank and cgn_top,3_1_global_place (trials on
 trunk_route_1,2026-12-29,0d774f6,cgn_bank and cgn_top,5_2_eco bank / 5_1_grt top (trials on release_20's trees),0.002,0.000,0.006,0,0,5263.9,29672,81.1,"Trunk rule on release_20's tree: M5 and M6 kept setup and hold after repair, bank pins within 1 ps, log FIFO 20 ps later and 382 more hold buffers at the top's global route stage (the clock layer range holds every non-leaf clock net); M4 and M5 put lite_clk 107 ps after clk's mean; bank routed and repaired clean with the rule, two SRAM trunk nets off the pair (35.9 um on M3)."
 release_21,2026-12-29,0d774f6,cgn_bank,4_cts (stopped: ODB-0370 on a dont_touch spare flop),,,,,,3057.4,19338,51.0,"Release 2.0 candidate; the tree builder could not move the clock pins of the dont_touch spare flops; fixed in 26d3468 (spare flops on the nearest ungated leaf after the tree)."
 park_gate_1,2026-12-30,6628b93,cgn_top,5_route (stopped),-0.036,-0.058,0.006,,,5580.3,31428,81.3,"Trial of the log mends: the park register clock gate took log_wready 500 ps into the cycle at a gate 300 ps into the tree (-35.9 ps at global route); the park register now loads through its own enable. Flat clk estimate 560.8/114.8 ps, set by two flops on a leaf split, not seen after routing."
+release_22,2026-12-30,f00bbbb,cgn_top,5_2_eco (finish stage stopped: segmentation fault in the timing polish),-0.047,-1.804,0.008,0,0,5630.2,31717,81.4,"Log and bank repairs laid out: bank finished (21,237 cells, setup +29 ps, hold +9 ps at FF in the flow); top routed clean, then rst_n into lite_clk read data -47.2 ps after the hold pass of the repair (three HB4, lite_clk lag 54.3 ps after routing) and log_wready into the 512-flop park register -23.4 ps; no sign-off ran."
