@@ -47,8 +47,11 @@ from its commit.
 
 Runs that were built as releases but are not one: ``release_11`` (commit
 ``77d640c``, SIGNOFF PASS at both levels, but five SLVT clock gates that the
-scan flush's test models lacked) and ``release_17`` (commit ``34fdba6``, the
-top failed sign-off on pin slew).
+scan flush's test models lacked), ``release_17`` (commit ``34fdba6``, the
+top failed sign-off on pin slew), ``release_21`` (commit ``0d774f6``, the
+bank's tree stage stopped on a spare flop) and ``release_22`` (commit
+``f00bbbb``, the log and bank repairs; the top missed setup after the repair
+after routing and its finish stage stopped, ``runs/release_22.rst``).
 
 Release 1.5
 -----------
