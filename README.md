@@ -19,24 +19,46 @@ standard-cell density and the pin bands.
 ## Current release
 
 **Release 1.5 is commit `8da6538`, run `release_20`.** It is release 1.4.1
-with one functional ECO on its routed top: each bank's lookup index pins are zero
-unless its lookup is launched. The ECO is a script on release 1.4.1's final
-top database (`flow/cgn_top/eco1.tcl`) and patches in `eco/` to a copy of the
-RTL, so `make` still builds release 1.4.1's databases; the ECO note
-(`doc/eco.rst`) describes it. One uninterrupted `make signoff` of a clean
-checkout (`release_20`) gave SIGNOFF PASS for `cgn_bank`, `cgn_top` and the
-ECO'd top `cgn_top_eco1`, the lock check, the `[frozen]` table and
-equivalence against the patched RTL included, and the own scripts on the
-ECO'd top passed except one: the four-state check's new copy, which also
-watches the banks' SRAM enables, reads X on the mapping macros' enables from
-a register inside the bank, which this release does not change (pending, see
-Open). `make signoff` therefore ends with an error.
+with one functional ECO on its routed top: each bank's lookup index pins are
+zero unless its lookup is launched. One uninterrupted `make signoff` of a
+clean checkout gave SIGNOFF PASS for `cgn_bank`, `cgn_top` and the ECO'd top
+`cgn_top_eco1`, and the own scripts passed but the four-state check's copy
+that watches the banks' SRAM enables. Every figure in the table below comes
+from `release_20`, the column before from `release_18` (release 1.4.1,
+commit `44ab83a`). The earlier releases, their commits, runs and change
+lists are in the release history (`doc/releases.rst`), and each run's own
+lines are in its record in `runs/`, with excerpts in `runs/excerpts/`.
 
-Every figure below comes from `release_20`, the column before from `release_18`
-(release 1.4.1, commit `44ab83a`), the last release with every target met.
-The earlier releases, their commits and runs, their sections and change
-lists are in the release history (`doc/releases.rst`); each run's own lines
-are in its record in `runs/`, with excerpts in `runs/excerpts/`.
+## The head, after release 1.5
+
+The head repairs defects of release 1.5 in the RTL and constraints, and
+release 1.5 still has them:
+
+* The log writer counts RING_WRITE for a ring opened while LOG_ERROR is still
+  set, and a closed ring keeps the RING_BASE and RING_SIZE it was opened with.
+* The log FIFO fills to 64 beats while W is stalled, through a 512-bit park
+  register for the beat behind the one that W holds.
+* A pad request in the cycle that packs a burst's last record pads nothing.
+* After a formula change the ports open once the initialisation has
+  finished. A marker in each bank queue orders the clear record, and a
+  formula write is refused until the last initialisation has passed the
+  packer.
+* Each stacked hairpin check counts its own wait for the starvation guard.
+* The SRAM derate reaches the macros' setup and hold checks (55 ps).
+* Release 1.5's lookup index gate and its assertion are in the RTL, and the
+  bank's `held_row` has a reset, so the four-state check watches every bank
+  macro enable and passes.
+
+Each repair has a case that failed before it and passes after it at event
+queue depths 8, 16 and 32 (`make ci-depth`). The head is not a release yet.
+Its first build, `release_22` (commit `f00bbbb`), finished the bank and
+routed the top, but the top missed setup after the repair after routing
+(`rst_n` into the `lite_clk` read data -47.2 ps, `log_wready` into the park
+register -23.4 ps) and its finish stage stopped, so neither level was signed
+off (`runs/release_22.rst`, pending). Release 1.5's ECO (`eco/`,
+`flow/cgn_top/eco1.mk`, `flow/cgn_top/eco1.tcl`, `tests/xcheck/eco.mk`,
+`signoff/cgn_top_eco1.toml`, `designs/cgn_top_eco1.json`) stays in the tree
+outside the build and CI, and it runs at commit `8da6538`.
 
 ## Targets and measured results
 
@@ -56,7 +78,7 @@ sign-off exported them. Bank figures are the same partition in both columns.
 | coverage, lines and branches (top) | 90% | 99.6%, 99.3% | 99.6%, 99.3% | met |
 | mutants caught, all and control (top) | 85% of 30, 70% of 20 | 90.0%, 95.0% | 90.0%, 95.0%; 86.7%, 95.0% in the patched RTL's draw | met |
 | bank setup, hold at FF | 0 | +15.4 ps, +7.5 ps | +15.4 ps, +7.5 ps | met |
-| top setup | 0 | +9.7 ps | +9.3 ps | met, worse (see Open) |
+| top setup | 0 | +9.7 ps | +9.3 ps | met, worse (an ECO wire beside the clock trunk, release history) |
 | top hold at FF and SS | 0 | +5.5 ps, +19.5 ps | +5.4 ps, +20.6 ps | met, worse at FF |
 | flat setup; hold at SS and FF | 0 | +9.7 ps; +19.5, +5.5 ps | +9.3 ps; +20.6, +5.4 ps | met |
 | flat shift hold at SS and FF | 0 | +34.0, +6.9 ps | +34.0, +6.9 ps | met |
@@ -78,7 +100,7 @@ sign-off exported them. Bank figures are the same partition in both columns.
 | SRAM macros; scan chains | 38; about 800 flops at most | 38; 627 a bank chain, 472 spine, 105 `lite_clk` | same | met |
 | scan flush through every chain, routed netlists | all | 46 of 46 | 46 of 46 | met |
 | four-state check, control outputs, idle data 0 and X | known | 13 of 13 | 13 of 13 | met |
-| four-state copy: banks' index pins and 36 SRAM enables | known | not watched (index X with idle data X) | index pins known; the 8 mapping macros' enables of each bank X from cycle 259 | missed, pending |
+| four-state copy: banks' index pins and 36 SRAM enables | known | not watched (index X with idle data X) | index pins known; the 8 mapping macros' enables of each bank X from cycle 259 | missed in release 1.5, passes on the head |
 
 ## Size
 
@@ -101,21 +123,18 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* Four-state copy: each bank's eight mapping macros read X on `ce_in` and `we_in` from cycle 259, from the bank's `held_row`, which has no reset and reaches `write_row`; the bank is not changed in release 1.5, so it is pending (gating `write_row` passed on a scratch copy).
-* The index pin assertion is an RTL patch, not a bench patch, since sign-off's design check rejects a bench that reaches inside the design.
-* The ECO saves 0.006 mW only: the spine's shared index register and its tree still toggle, and each bank counts with its own run's power.
-* One ECO wire beside the clock trunk makes every `clk` sink 1.2 ps later (top setup +9.3 against +9.7 ps, hold at FF +5.4 against +5.5 ps); the ECO stage keeps no spacing to clock nets.
-* The ECO stage repeats the finish's output, extraction, stream and view code, since the frozen scripts stay as they are.
-* Thin margins: top hold at FF +5.4 ps and flat setup +9.3 ps (finding AC).
+* The head's top misses setup in the flow (`release_22`): the repair's hold pass put three HB4xp67 on `rst_n` into the `lite_clk` read data once routing had moved `lite_clk` 54.3 ps after `clk` (-47.2 ps), and `log_wready` reaches the 512 park flops through one fan-out (-23.4 ps). The top's finish stage then stopped in its timing polish. Pending.
+* The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
+* The bench counts an AW of a closed ring that is accepted after LOG_ENABLE is set as the new ring's, so no case sets LOG_ENABLE with AWREADY held low.
+* The model does not refuse a formula write while an initialisation waits for the log; the case gives those responses itself. The stale-marker part of `clearready` cannot fail through the register port.
 * `g_map[0..3]` and `u_bitmap` are clocked 30 to 40 ps after `g_map[4..7]` and carry 143 of the bank's 627 hold cells (findings AF, AH).
-* The top's clock trunk may take any layer from M4 to M7, so the chip's insertion moves with the router (a base-flow change for a later release).
+* The top's clock trunks may take any layer from M4 to M7, so the chip's insertion and the `lite_clk` lag move with the router.
 * The repair after routing times the clock nets it changes on placement estimates and checks a gate delay's span only (findings V, W).
 * A repair twin of a `share_clk` leaf left two `share_shift` registers 24 ps late in `release_17` (hold +0.2 ps at FF).
 * The flow's shift-mode sessions time 2,871 of the bank's 8,899 hold checks (the kit's clock gate models); sign-off times all.
 * The hand-off's shift SDC names other reference registers than sign-off, and its hold reads up to 28 ps better.
 * The global route stage picks the port budgets' reference register before parasitics are estimated.
 * At event queue depth 8, `fullload` fails its steady-ready rule and `alloc` its rate floor (about 0.4), in the depth runner only.
-* After a formula change the ports stay closed until a stalled log drains, since the clear record waits for the banks.
 * Repeated code: the clock tree buffer walk in the bank's settings and the top's distribution, and the twin cell creation in the repair.
 * Release 1.3's commit lacks the SLVT clock gate's test model, so a build of it whose repair swaps one in stops in the scan flush.
 * The mutant draws leave the survivors listed in the verification note.
@@ -133,19 +152,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the bench with its mutants through `signoff`,
-lock, design and bench on release 1.5's patched copy, the bank flow through
+It runs the model's tests, the bench with its mutants through `signoff`, the
+repair cases at event queue depths 8, 16 and 32, the bank flow through
 placement with early sign-off of both levels, and the floorplan and scan
 check with its failing-input test. Stages are rebuilt when the content of an
 input changes.
 
 | command | what it does |
 |---|---|
-| `make bank-finish`, `make finish-top` | each level of release 1.4.1 to GDS |
-| `make eco1` | release 1.5's ECO on the finished top, into `build/eco1/cgn_top` (`eco1-sources`, `eco1-synth`, `eco1-views` beside it) |
-| `make handoff` | GDS, netlist with scan, SPEF, SDC of both modes, LEF and Liberty at three corners of both levels, the top's from the ECO'd top, with a manifest in `build/handoff` (`make handoff-sdc-test` shows its SDC check failing) |
-| `make own-checks` | flat timing, flat clock report, Vt mix, utilisation and IR drop, on release 1.4.1's top (`make signoff` runs them on the ECO'd top) |
-| `make scan-shift`, `make eco1-scan-shift` | scan flush through all 46 chains |
-| `make xcheck`, `make eco1-xcheck`, `make eco1-xcheck-test` | the four-state check, its copy that watches the bank pins, and that copy failing on release 1.4.1's RTL |
-| `tests/parity/run.sh`, `tests/depth/run_depths.sh` | parity runs, and the bench at event queue depths 8, 16 and 32 |
-| `make signoff` | every level from its sources, the ECO, sign-off of `cgn_bank`, `cgn_top` and `cgn_top_eco1` with `--record`, and the own scripts on the ECO'd top; it fails at the end if any of them failed |
+| `make bank-finish`, `make finish-top` | each level to GDS |
+| `make handoff` | GDS, netlist with scan, SPEF, SDC of both modes, LEF and Liberty at three corners of both levels, with a manifest in `build/handoff` (`make handoff-sdc-test` shows its SDC check failing) |
+| `make own-checks` | flat timing, flat clock report, Vt mix, utilisation and IR drop |
+| `make scan-shift` | scan flush through all 46 chains |
+| `make xcheck`, `make xcheck-test` | the four-state check on the RTL, watching the control outputs, the banks' index pins and every bank macro enable, and the check failing on broken copies |
+| `make ci-depth`, `tests/depth/run_depths.sh`, `tests/parity/run.sh` | the repair cases, or every case (`DEPTH_TESTS` picks some), at event queue depths 8, 16 and 32, and the parity runs |
+| `make signoff` | every level from its sources, sign-off of `cgn_bank` and `cgn_top` with `--record`, and the own scripts; it fails at the end if any of them failed |
