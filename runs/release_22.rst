@@ -90,8 +90,9 @@ What followed
 The park register now follows the macro output whenever it is not parked,
 so that its enable is only ``!parked || read_taken``, one gate after the W
 handshake instead of the whole park decision (commit after ``f00bbbb``, with
-the log cases passing at depths 8, 16 and 32). Its effect on the layout is in
-the trial ``park_enable_1``. The ``rst_n`` into ``lite_clk`` misses need the
+the log cases passing at depths 8, 16 and 32). It closed those paths in the
+trial ``park_enable_1``, whose repair after routing then stopped in the
+detailed router. The ``rst_n`` into ``lite_clk`` misses need the
 hold pass to keep setup on crossing paths, or a ``lite_clk`` lag held inside
 its window after routing, and neither is built. Not run in this build: both
 levels' sign-off, the hand-off, the own scripts, the scan flush and the

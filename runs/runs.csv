@@ -103,3 +103,5 @@ release_21,2026-12-29,0d774f6,cgn_bank,4_cts (stopped: ODB-0370 on a dont_touch 
 park_gate_1,2026-12-30,6628b93,cgn_top,5_route (stopped),-0.036,-0.058,0.006,,,5580.3,31428,81.3,"Trial of the log mends: the park register clock gate took log_wready 500 ps into the cycle at a gate 300 ps into the tree (-35.9 ps at global route); the park register now loads through its own enable. Flat clk estimate 560.8/114.8 ps, set by two flops on a leaf split, not seen after routing."
 release_22,2026-12-30,f00bbbb,cgn_top,5_2_eco (finish stage stopped: segmentation fault in the timing polish),-0.047,-1.804,0.008,0,0,5630.2,31717,81.4,"Log and bank repairs laid out: bank finished (21,237 cells, setup +29 ps, hold +9 ps at FF in the flow); top routed clean, then rst_n into lite_clk read data -47.2 ps after the hold pass of the repair (three HB4, lite_clk lag 54.3 ps after routing) and log_wready into the 512-flop park register -23.4 ps; no sign-off ran."
 lite_trunk_1,2026-12-30,58aeb38,cgn_top,5_2_eco (rerun on release_22 5_route),-0.025,-1.674,0.009,0,0,5629.5,31710,81.4,"Trial on release_22's routed top: lite_clk trunk to SLVT past the lag ceiling (54.3 to 45.9 ps with one swap) and -setup_margin 20 on the functional hold pass; rst_n into the lite_clk read data gate still -25.1 ps after an HB4 from the hold pass; not in the flow."
+park_enable_1,2026-12-30,58aeb38,cgn_top,5_2_eco (stopped: the repair's detailed route left 251 violations after four passes),0.001,0.000,-0.003,0,251,5677.8,32613,81.4,"Park register enable cut to !parked || read_taken: log_wready paths +0.8 ps before the repair (release_22: -23 ps), lite_clk lag 40.0 ps, flat clk estimate 505.7/83.2 ps; the repair's incremental route stopped on DRT-1231 and then kept 251 violations (shorts beside port pins in both pin bands)."
+release_23,2026-12-30,4f49a65,cgn_bank,5_2_eco (stopped by hand),,,,,,,,,"make signoff of the head with the park enable cut; stopped at the bank's repair stage once park_enable_1, with the same top inputs, had stopped in the top's repair route."
