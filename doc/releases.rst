@@ -51,7 +51,9 @@ scan flush's test models lacked), ``release_17`` (commit ``34fdba6``, the
 top failed sign-off on pin slew), ``release_21`` (commit ``0d774f6``, the
 bank's tree stage stopped on a spare flop) and ``release_22`` (commit
 ``f00bbbb``, the log and bank repairs; the top missed setup after the repair
-after routing and its finish stage stopped, ``runs/release_22.rst``).
+after routing and its finish stage stopped, ``runs/release_22.rst``) and
+``release_23`` (commit ``4f49a65``, stopped by hand once the trial
+``park_enable_1`` of the same top had stopped in the repair's route).
 
 Release 1.5
 -----------

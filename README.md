@@ -50,12 +50,14 @@ release 1.5 still has them:
   macro enable and passes.
 
 Each repair has a case that failed before it and passes after it at event
-queue depths 8, 16 and 32 (`make ci-depth`). The head is not a release yet.
-Its first build, `release_22` (commit `f00bbbb`), finished the bank and
-routed the top, but the top missed setup after the repair after routing
-(`rst_n` into the `lite_clk` read data -47.2 ps, `log_wready` into the park
-register -23.4 ps) and its finish stage stopped, so neither level was signed
-off (`runs/release_22.rst`, pending). Release 1.5's ECO (`eco/`,
+queue depths 8, 16 and 32 (`make ci-depth`). The head is not a release yet
+and neither level is signed off on it (pending). Its first build,
+`release_22` (commit `f00bbbb`), routed the top but missed setup after the
+repair after routing, and its finish stage stopped. The park register's
+enable was then cut to one gate after the W handshake, which closed its paths
+in `park_enable_1` (commit `58aeb38`), but there the repair's incremental
+route kept 251 violations (`runs/release_22.rst`, `runs/park_enable_1.rst`).
+Release 1.5's ECO (`eco/`,
 `flow/cgn_top/eco1.mk`, `flow/cgn_top/eco1.tcl`, `tests/xcheck/eco.mk`,
 `signoff/cgn_top_eco1.toml`, `designs/cgn_top_eco1.json`) stays in the tree
 outside the build and CI, and it runs at commit `8da6538`.
@@ -123,7 +125,7 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head's top misses setup in the flow (`release_22`): the repair's hold pass put three HB4xp67 on `rst_n` into the `lite_clk` read data once routing had moved `lite_clk` 54.3 ps after `clk` (-47.2 ps), and `log_wready` reaches the 512 park flops through one fan-out (-23.4 ps). The top's finish stage then stopped in its timing polish. Pending.
+* The head's top has no final database (pending): the repair after routing's incremental route kept 251 violations in `park_enable_1`, and in `release_22` its hold pass put an HB4xp67 on `rst_n` into `lite_clk` (-47.2 ps) after routing had moved `lite_clk` 54.3 ps after `clk`.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
 * The bench counts an AW of a closed ring that is accepted after LOG_ENABLE is set as the new ring's, so no case sets LOG_ENABLE with AWREADY held low.
 * The model does not refuse a formula write while an initialisation waits for the log; the case gives those responses itself. The stale-marker part of `clearready` cannot fail through the register port.
