@@ -599,8 +599,8 @@ if {!$route_changed} {
 
 
     # DETAILED ROUTE
-    # Where the router stops on a pin without an access point (DRT-1231) or ends with violations,
-    # the nets named in its log and report lose their wires too and it runs again.
+    # Where the router stops on a pin without an access point (DRT-1231), the nets named in its
+    # log and report lose their wires too and it runs again.
     proc pin_net {pin} {
         set block [ord::get_db_block]
         if {[string match PIN/* $pin]} {
@@ -643,7 +643,12 @@ if {!$route_changed} {
         }]
     }
 
+    # A router that completes with violations left gets every signal wire removed and routes all
+    # nets again on their guides, as the bank does. In park_enable_1 the incremental route kept
+    # 251 violations through four passes (shorts among the repair's buffers beside the port pins
+    # of both pin bands), since only the cleared nets may move there.
     set drc_report [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
+    set full_route 0
     for {set pass 1} {1} {incr pass} {
         file delete $drc_report
         set router_log ""
@@ -652,11 +657,25 @@ if {!$route_changed} {
         if {!$failed && [drt::detailed_route_num_drvs] == 0} {
             break
         }
+        if {$full_route} {
+            puts "ECO_ROUTE pass $pass full route: [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}]"
+            error "the detailed router did not finish"
+        }
+        if {!$failed || $pass == 3} {
+            puts "ECO_ROUTE pass $pass [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}],\
+                every signal wire removed"
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            set full_route 1
+            continue
+        }
         set neighbours [router_neighbours $drc_report $router_log]
-        set result [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}]
-        puts "ECO_ROUTE pass $pass $result, [llength $neighbours] nets cleared:\
+        puts "ECO_ROUTE pass $pass stopped ($message), [llength $neighbours] nets cleared:\
             [lsort [lmap net $neighbours {$net getName}]]"
-        if {$pass == 4 || [llength $neighbours] == 0} {
+        if {[llength $neighbours] == 0} {
             error "the detailed router did not finish"
         }
         foreach net $neighbours {
@@ -665,6 +684,7 @@ if {!$route_changed} {
             }
         }
     }
+    puts "ECO_ROUTE [expr {$full_route ? "full" : "incremental"}] route after $pass passes"
 }
 puts "ROUTER_VIOLATIONS [drt::detailed_route_num_drvs]"
 if {![design_is_routed]} {

@@ -24,13 +24,16 @@ proc polish {kind target} {
     } else {
         lassign {SL L slack_min slack_max} from to own other
     }
-    # The paths are read out first, since a swap frees them.
+    # The paths are read out as names first, since a property read or a swap frees them. With
+    # the cells read path by path, release_22's top, with 40 endpoints under the target, stopped
+    # on a segmentation fault in sta::Path::vertex.
     set ends [lmap path_end [polish_endpoints $kind $target] {
-        list [get_full_name [$path_end pin]] [path_cells [list $path_end]]
+        list [get_full_name [$path_end pin]] [lmap pin [[$path_end path] pins] {get_full_name $pin}]
     }]
     set swaps 0
     foreach end $ends {
-        lassign $end end_name cells
+        lassign $end end_name pin_names
+        set cells [path_cells $pin_names]
         set end_pin [get_pins -quiet $end_name]
         if {$end_pin eq ""} {
             continue

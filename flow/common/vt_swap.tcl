@@ -12,18 +12,18 @@ proc swap {inst name} {
     replace_cell $inst [lindex [get_lib_cells */$name] 0]
 }
 
-# The data cells' output pins on the paths to the given endpoints, each cell once.
-proc path_cells {path_ends} {
+# The data cells' output pins among the given pins, named in path order, each cell once. A
+# property read can update the timing graph, which frees its paths, so the caller reads a path's
+# pins out as names before it asks for this.
+proc path_cells {pin_names} {
     set cells [dict create]
-    foreach path_end $path_ends {
-        foreach pin [[$path_end path] pins] {
-            set pin [get_pins -quiet [get_full_name $pin]]
-            if {$pin eq "" || [get_property $pin direction] ne "output"
-                    || [llength [get_property $pin clocks]] > 0} {
-                continue
-            }
-            dict set cells [get_full_name [get_cells -of_objects $pin]] $pin
+    foreach name $pin_names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"
+                || [llength [get_property $pin clocks]] > 0} {
+            continue
         }
+        dict set cells [get_full_name [get_cells -of_objects $pin]] $pin
     }
     return $cells
 }
