@@ -643,10 +643,11 @@ if {!$route_changed} {
         }]
     }
 
-    # A router that completes with violations left gets every signal wire removed and routes all
-    # nets again on their guides, as the bank does. In park_enable_1 the incremental route kept
-    # 251 violations through four passes (shorts among the repair's buffers beside the port pins
-    # of both pin bands), since only the cleared nets may move there.
+    # A router that completes with violations left gets every signal wire removed, and all nets
+    # are routed again, globally and then in detail. In park_enable_1 the incremental route kept
+    # 251 violations through four passes (shorts beside the port pins of both pin bands and in
+    # the spine), and a detailed route of every net on the kept guides ended with the same 251;
+    # on the same placement a new global route and a full detailed route ended with none.
     set drc_report [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
     set full_route 0
     for {set pass 1} {1} {incr pass} {
@@ -663,12 +664,14 @@ if {!$route_changed} {
         }
         if {!$failed || $pass == 3} {
             puts "ECO_ROUTE pass $pass [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}],\
-                every signal wire removed"
+                every signal wire removed and every net routed again"
             foreach net [$block getNets] {
                 if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
+            global_route -verbose \
+                -congestion_report_file [file join $::env(REPORT_DIR) 5_2_eco_congestion.rpt]
             set full_route 1
             continue
         }
