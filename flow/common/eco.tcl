@@ -11,24 +11,7 @@ set block [ord::get_db_block]
 set setup_target $::env(SETUP_TARGET)
 set hold_target $::env(HOLD_MARGIN)
 
-# EXTRACTED TIMING
-# The platform's rules have one extraction corner, read into both timing corners. The SDC's port
-# loads are timed wrongly until the SPEF is read once more after them.
-proc read_extracted {stage} {
-    global platform_dir
-    file mkdir $::env(REPORT_DIR)
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    set spef [file join $::env(REPORT_DIR) $stage.spef]
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
+source [file join $flow_dir common eco_report.tcl]
 read_extracted 5_2_eco_before
 report_stage 5_2_eco_before
 
@@ -66,16 +49,6 @@ proc estimate_changed_nets {before} {
     return $count
 }
 set pins_before [net_pins]
-
-# MODES
-# read_sdc lays one mode's constraints over the other's. They come out as a fresh read gives them,
-# but the timer's running worst slack and TNS keep an old slack for every endpoint that the new
-# mode leaves without a check: the shift report read -3,851 ps of setup where a fresh read of the
-# same database reads +6,391 ps. Every arrival is therefore computed again after a switch.
-proc read_mode {sdc} {
-    read_sdc $sdc
-    sta::arrivals_invalid
-}
 
 source [file join $flow_dir common vt_swap.tcl]
 
@@ -644,12 +617,12 @@ if {!$route_changed} {
     }
 
     # A router that completes with violations left gets every signal wire removed, and all nets
-    # are routed again, globally and then in detail. In park_enable_1 the incremental route kept
-    # 251 violations through four passes (shorts beside the port pins of both pin bands and in
-    # the spine), and a detailed route of every net on the kept guides ended with the same 251;
-    # on the same placement a new global route and a full detailed route ended with none.
+    # are routed again, globally and then in detail, in a session of their own. In park_enable_1
+    # the incremental route kept 251 violations through four passes (shorts beside the port pins
+    # of both pin bands and in the spine). In the same session a detailed route of every net ended
+    # with the same 251, on the kept guides and after a new global route alike, while a new
+    # session on the same placement ended with none.
     set drc_report [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
-    set full_route 0
     for {set pass 1} {1} {incr pass} {
         file delete $drc_report
         set router_log ""
@@ -658,22 +631,20 @@ if {!$route_changed} {
         if {!$failed && [drt::detailed_route_num_drvs] == 0} {
             break
         }
-        if {$full_route} {
-            puts "ECO_ROUTE pass $pass full route: [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}]"
-            error "the detailed router did not finish"
-        }
         if {!$failed || $pass == 3} {
             puts "ECO_ROUTE pass $pass [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}],\
-                every signal wire removed and every net routed again"
+                every signal wire removed and every net routed again in a new session"
             foreach net [$block getNets] {
                 if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
-            global_route -verbose \
-                -congestion_report_file [file join $::env(REPORT_DIR) 5_2_eco_congestion.rpt]
-            set full_route 1
-            continue
+            set ::env(INPUT_DB) [file rootname $::env(OUTPUT_DB)]_placed.odb
+            write_db $::env(INPUT_DB)
+            flush stdout
+            exec [info nameofexecutable] -exit -no_init [file join $flow_dir common eco_route.tcl] \
+                >@ stdout 2>@ stderr
+            exit
         }
         set neighbours [router_neighbours $drc_report $router_log]
         puts "ECO_ROUTE pass $pass stopped ($message), [llength $neighbours] nets cleared:\
@@ -687,21 +658,6 @@ if {!$route_changed} {
             }
         }
     }
-    puts "ECO_ROUTE [expr {$full_route ? "full" : "incremental"}] route after $pass passes"
+    puts "ECO_ROUTE incremental route after $pass passes"
 }
-puts "ROUTER_VIOLATIONS [drt::detailed_route_num_drvs]"
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
-
-# The database is written ahead of extraction, which drops the router's patches.
-write_db $::env(OUTPUT_DB)
-
-# REPORT
-read_extracted 5_2_eco
-report_stage 5_2_eco
-if {[info commands report_clock_figures] ne ""} {
-    report_clock_figures 5_2_eco
-}
-read_mode $::env(SHIFT_SDC_FILE)
-report_stage 5_2_eco_shift
+finish_eco
