@@ -435,10 +435,11 @@ free-running modulo 2\ :sup:`32`.
   record.
 * RING_WRITE moves by 1024 on each OKAY response to a burst of the current
   ring, in burst order. Software may read up to RING_WRITE.
-* FLUSH, or LOG_TIMEOUT cycles without a new record while a burst is partly
-  filled, pads the current beat with null records and the burst with null
-  beats. A record packed in the cycle in which FLUSH or the timeout takes
-  effect goes ahead of the padding.
+* FLUSH, or LOG_TIMEOUT idle cycles while a burst is partly filled, pads the
+  current beat with null records and the burst with null beats. A cycle is
+  idle when no record is packed and none waits for the packer. A LOG_TIMEOUT
+  of 1 to 6 acts as 7. A record packed in the cycle in which FLUSH or the
+  timeout takes effect goes ahead of the padding.
 * At most eight bursts wait for their response at a time.
 * Any response but OKAY (SLVERR, DECERR, and EXOKAY, since no write is
   exclusive) stops the log. No burst is issued after it, bursts already

@@ -911,6 +911,129 @@ The bench lists hold 12 runs, the most that sign-off takes, so
 ``clearready`` and ``hairpinstack`` run only in the depth runner, at event
 queue depths 8, 16 and 32.
 
+Short log timeouts
+------------------
+
+The packer pads a partial burst once LOG_TIMEOUT cycles have passed in which
+no record was packed and none waited for it. A nonzero LOG_TIMEOUT below 7
+acts as 7 (``MIN_LOG_TIMEOUT``). Before the mend the count also ran while
+events waited behind a pad. With a short timeout nearly every burst was then
+padded, the event queues filled behind the pads and held back the allocation
+credits, and the spine took less than half the outbound requests offered.
+
+``timeoutrate`` runs three phases at each LOG_TIMEOUT of 1, 2, 3, 4 and 7,
+with a 4 MiB ring, AWREADY, WREADY and responses prompt and the stamp bound
+checked throughout. The banks are emptied by a formula change between
+phases.
+
+* Full load. One outbound request and one inbound check every cycle for
+  4,000 cycles, uniform over subscribers and without hairpins. The checks go
+  to offsets 60 to 63 and to pairs that are not ours, so their verdicts do
+  not depend on the ports' timing. ``FIGURE alloc_rate_2`` must reach 0.95
+  requests a cycle.
+* One bank. 600 allocations into bank 3 through its 128 bitmap rows in turn.
+  ``FIGURE alloc_rate_3`` is counted after the first 128 requests, as in
+  ``alloc``, and must reach 0.50.
+* Mixed traffic. 300 runs of 1 to 16 requests to random subscribers, one to
+  three cycles apart, with gaps of up to 40 cycles between runs, then a
+  settled log.
+
+The interface specification gives lower rates at an event queue depth of 8
+(about 0.4 allocations a cycle and about 0.84 outbound requests a cycle).
+Bench action 0x4C sets a second floor for the next rate window, which a
+build at a depth of 8 or less uses instead. The case sets 0.80 for the full
+load and 0.39 for one bank, because a depth of 8 gives exactly 0.400 there.
+
+.. list-table:: ``timeoutrate`` figures at LOG_TIMEOUT 1, 2, 3, 4 and 7
+   :header-rows: 1
+
+   * - depth
+     - ``alloc_rate_2`` before
+     - ``alloc_rate_3`` before
+     - ``alloc_rate_2`` after
+     - ``alloc_rate_3`` after
+   * - 8
+     - 0.430, 0.460, 0.471, 0.475, 0.834
+     - 0.118, 0.118, 0.148, 0.235, 0.400
+     - 0.836, 0.835, 0.835, 0.838, 0.834
+     - 0.400 at each
+   * - 16
+     - 0.451, 0.479, 0.483, 0.502, 0.989
+     - 0.118, 0.118, 0.146, 0.503, 0.503
+     - 0.989, 0.991, 0.992, 0.991, 0.989
+     - 0.503 at each
+   * - 32
+     - 0.473, 0.489, 0.485, 0.498, 0.989
+     - 0.118, 0.118, 0.148, 0.503, 0.503
+     - 0.989, 0.991, 0.992, 0.991, 0.989
+     - 0.503 at each
+
+Before the mend the run failed at every depth, first on the stamp bound
+(``stamp 483 trails the result ... by more than 33 cycles`` at a depth of
+8), with 6,315, 10,347 and 12,057 records over the bound at depths 8, 16
+and 32. It passes at all three depths after the mend. Like ``clearready``
+and ``hairpinstack``, it runs only in the depth runner.
+
+The minimum of 7 comes from a sweep of LOG_TIMEOUT 1 to 24 and 0 at depths
+8, 16 and 32 with the mended packer and no minimum. Every value from 7 up met
+both rates. Below it, a gap in one bank's events still reaches the timeout,
+and the pad then holds the packer for up to 16 cycles.
+
+.. list-table:: Sweep at a depth of 8 without a minimum
+   :header-rows: 1
+
+   * - LOG_TIMEOUT
+     - full load
+     - one bank
+     - largest stamp trail of the three phases (bound 33)
+   * - 1
+     - 0.641
+     - 0.118
+     - 54
+   * - 2
+     - 0.764
+     - 0.118
+     - 50
+   * - 3
+     - 0.774
+     - 0.147
+     - 47
+   * - 4
+     - 0.819
+     - 0.235
+     - 32
+   * - 5
+     - 0.823
+     - 0.235
+     - 37
+   * - 6
+     - 0.842
+     - 0.266
+     - 37
+   * - 7
+     - 0.833
+     - 0.400
+     - 23
+   * - 0
+     - 0.843
+     - 0.400
+     - 3
+
+At depths 16 and 32 the one-bank phase stayed at 0.118 to 0.148 up to
+LOG_TIMEOUT 3 and reached 0.503 from 4 up.
+
+Two findings remain open:
+
+* A pad can still start just before an event arrives, whatever the timeout.
+  Mixed traffic at a depth of 8 exceeded the stamp bound with LOG_TIMEOUT 10,
+  13 and 24, each on one of seven seeds (largest trail 48). The case runs
+  its mixed phase only at values that act as 7, where none of the seven
+  seeds exceeded the bound.
+* With LOG_TIMEOUT 20 on two of seven seeds, and from 24 up on every seed,
+  mixed traffic fails the bench's padding rule (``burst 6 padded at cycle 987: expected no padding before 24 cycles
+  after the last record at 967``), with the RTL before the mend as well. The
+  cause was not traced.
+
 Four-state check
 ----------------
 

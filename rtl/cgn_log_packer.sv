@@ -29,6 +29,8 @@ module cgn_log_packer
     logic                  clear_now;
     logic [BANKS-1:0]      marker_head;      // clear marker at the head of a bank buffer
     logic [BANKS-1:0]      marker_owed;      // marker of the last initialisation still to come
+    logic [BANKS-1:0]      stale_head;       // event from before an initialisation without a clear record
+    logic                  unlogged_clear;
     logic [BANKS-1:0]      bank_open;
     logic [1:0]            priority_bank;
     logic                  padding;
@@ -73,6 +75,7 @@ module cgn_log_packer
     logic [63:0]           odd_record;
     logic                  partial;
     logic                  timeout;
+    logic                  records_waiting;
     logic                  pad_request;
     logic                  pad_now;
     logic [7:0]            pad_slots;
@@ -126,11 +129,14 @@ module cgn_log_packer
     // packed, because its later events belong to the new mappings. Markers are
     // taken as they arrive and never written. The register file refuses formula
     // writes while init_unlogged is set, so a marker always belongs to the last
-    // initialisation.
+    // initialisation. An initialisation that logs no clear record drops the
+    // events ahead of its markers, so that a ring opened before the markers
+    // have come never holds them.
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
             marker_head[bank] = event_nonempty[bank] && event_head[bank][30:29] == 2'b00;
-            bank_open[bank] = event_nonempty[bank] && !marker_head[bank]
+            stale_head[bank] = event_nonempty[bank] && !marker_head[bank] && unlogged_clear && marker_owed[bank];
+            bank_open[bank] = event_nonempty[bank] && !marker_head[bank] && !stale_head[bank]
                            && (drop || !clear_pending || marker_owed[bank]);
         end
     end
@@ -142,6 +148,15 @@ module cgn_log_packer
             marker_owed <= '1;
         else
             marker_owed <= marker_owed & ~marker_head;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            unlogged_clear <= 1'b0;
+        else if (init_start)
+            unlogged_clear <= !(clear_record && log_enable);
+        else if (marker_owed == '0)
+            unlogged_clear <= 1'b0;
     end
 
     assign init_unlogged = marker_owed != '0 || clear_pending;
@@ -196,7 +211,7 @@ module cgn_log_packer
     assign clear_done = clear_now && use_first_item;
 
     always_comb begin
-        event_pop = marker_head;
+        event_pop = marker_head | stale_head;
         if (take_first)
             event_pop[first_bank] = 1'b1;
         if (take_second)
@@ -212,12 +227,15 @@ module cgn_log_packer
             priority_bank <= first_bank + 2'd1;
     end
 
+    // A clear record stays owed until every marker has come, also while
+    // LOG_ENABLE is clear, so that a ring opened before then gets it after the
+    // events still ahead of the markers.
     always_ff @(posedge clk) begin
         if (!rst_n)
             clear_pending <= 1'b0;
         else if (clear_record && log_enable)
             clear_pending <= 1'b1;
-        else if (clear_done || drop)
+        else if (clear_done || drop && marker_owed == '0)
             clear_pending <= 1'b0;
     end
 
@@ -260,7 +278,7 @@ module cgn_log_packer
     // The burst is judged with this cycle's records in it. A record that
     // completes the burst leaves nothing to pad.
     assign partial = fill + 3'(write_first) + 3'(write_second) != 3'd0 || beat_in_burst + 4'(finish) != 4'd0;
-    assign timeout = log_timeout != 16'd0 && idle_cycles >= log_timeout;
+    assign timeout = log_timeout != 16'd0 && idle_cycles >= (log_timeout < MIN_LOG_TIMEOUT ? MIN_LOG_TIMEOUT : log_timeout);
     assign pad_request = (flush || log_stop || timeout) && partial && !padding;
     assign pad_now = padding && !full[assemble];
     assign pad_slots = 8'hff << fill;
@@ -274,10 +292,14 @@ module cgn_log_packer
             padding <= 1'b1;
     end
 
+    // A cycle is idle only while no event and no clear record waits for the
+    // packer, so a burst is never padded while records wait for room.
+    assign records_waiting = (event_nonempty & ~marker_head & ~stale_head) != '0 || clear_now;
+
     always_ff @(posedge clk) begin
         if (!rst_n)
             idle_cycles <= '0;
-        else if (write_first || !partial || padding)
+        else if (write_first || !partial || padding || records_waiting)
             idle_cycles <= '0;
         else
             idle_cycles <= idle_cycles + 16'd1;

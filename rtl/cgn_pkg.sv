@@ -35,6 +35,9 @@ package cgn_pkg;
     localparam logic [3:0] RECORD_CLEAR = 4'd4;
     localparam logic [3:0] RECORD_TIME = 4'd15;
 
+    // Smallest LOG_TIMEOUT that the packer applies: a nonzero value below it acts as this value
+    localparam logic [15:0] MIN_LOG_TIMEOUT = 16'd7;
+
     // SIZES
     localparam int BANKS = 4;
     localparam int INDEX_BITS = 13;

@@ -221,6 +221,7 @@ module cgn_top_tb;
     longint       window_takes = 0;
     bit           rate_open = 1'b0;
     longint       rate_take[$];                 // cycle of each outbound request taken in the rate window
+    int           rate_shallow_low = -1;        // floor of the next rate window at a depth of 8 or less
     bit           latency_open = 1'b0;
     int           verdict_latency_min[4] = '{default: 0};
     int           verdict_latency_max[4] = '{default: 0};
@@ -2426,6 +2427,10 @@ module cgn_top_tb;
                            window_last - window_first + 1));
     endtask
 
+    // The interface specification gives a bank with eight event queue entries a lower rate than a deeper
+    // one, so a case can set a second floor that applies to the next window in such a build only.
+    localparam logic [7:0] OP_RATE_SHALLOW = 8'h4C;
+
     // The rate runs from the first counted take to the last, after the skipped ones. The burst is the
     // run of takes one a cycle from the first take, skipped ones included.
     task automatic action_rate(logic [63:0] argument);
@@ -2446,6 +2451,11 @@ module cgn_top_tb;
             return;
         end
         rate_open = 1'b0;
+`ifdef EVENT_QUEUE_DEPTH
+        if (rate_shallow_low >= 0 && QUEUE_DEPTH <= 8)
+            low = rate_shallow_low;
+`endif
+        rate_shallow_low = -1;
         case (argument[3:1])
             3'd0:    name = "alloc_rate_rows";
             3'd1:    name = "alloc_rate_subscriber";
@@ -2641,6 +2651,8 @@ module cgn_top_tb;
                 action_latency(argument[0]);
             OP_RATE:
                 action_rate(argument);
+            OP_RATE_SHALLOW:
+                rate_shallow_low = int'(argument[9:0]);
             OP_RELEASE_B:
                 fabric_b_hold = 1'b0;
             OP_WATCHDOG:

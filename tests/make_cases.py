@@ -2081,6 +2081,77 @@ def run_hairpinstack():
     finish(case)
 
 
+# SHORT LOG TIMEOUTS
+OP_RATE_SHALLOW = 0x4C
+
+RATE_LOAD, RATE_BANK = 2, 3
+
+# Values below the packer's minimum of 7, which act as 7, and the minimum itself
+SHORT_TIMEOUTS = (1, 2, 3, 4, 7)
+LOAD_CYCLES = 4000
+BANK_ALLOCATIONS = 600
+
+
+def fresh_banks(case, inside_base):
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["INSIDE_BASE"], inside_base),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.wait_ready())
+
+
+def run_timeoutrate():
+    case = Case("timeoutrate", seed=33)
+    inside_base = 0x0A100000
+    case.standard_config(inside_base, 0x5DB80000, 2000, 0, ring_size=22)
+    begin(case, LOG_EXACT | LOG_COMPLETE | NO_GUARD | STAMP_BOUND, fabric=dict(b_min=2, b_extra=2))
+
+    for timeout in SHORT_TIMEOUTS:
+        case.barrier(lambda: case.write(OFFSET["LOG_TIMEOUT"], timeout))
+
+        # Full load, one request and one check a cycle over every subscriber
+        # The checks go to offsets that no run of this length reaches, and to pairs that are not ours, so
+        # their verdicts do not depend on when the requests are taken.
+        case.barrier(lambda: case.action((OP_RATE_SHALLOW, 800)),
+                     lambda: case.action((OP_RATE, 1)))
+        for _ in range(LOAD_CYCLES):
+            case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]))
+            if case.random.random() < 0.5:
+                case.check_mapping(case.random.randrange(256), case.random.choice([TCP, UDP]),
+                                   60 + case.random.randrange(4))
+            else:
+                protocol, pair = not_ours(case)
+                case.check(protocol, *pair)
+        case.barrier(lambda: case.action((OP_RATE, rate_argument(RATE_LOAD, low=950))))
+        inside_base += 0x10000
+        fresh_banks(case, inside_base)
+
+        # One bank through its bitmap rows in turn
+        # A depth of 8 reaches exactly 0.400 here, so its floor keeps a small margin below that.
+        case.barrier(lambda: case.action((OP_RATE_SHALLOW, 390)),
+                     lambda: case.action((OP_RATE, 1)))
+        for index in range(BANK_ALLOCATIONS):
+            case.flow(4 * (index % 64) + 3, UDP if index // 64 % 2 else TCP)
+        case.barrier(lambda: case.action((OP_RATE, rate_argument(RATE_BANK, skip=128, low=500))))
+        inside_base += 0x10000
+        fresh_banks(case, inside_base)
+
+        # Mixed runs and gaps, held to the stamp bound
+        time = case.start
+        for _ in range(300):
+            n = case.random.randrange(256)
+            for _ in range(case.random.choice([1, 1, 2, 3, 5, 8, 16])):
+                if case.random.random() < 0.5:
+                    n = case.random.randrange(256)
+                case.flow(n, case.random.choice([TCP, UDP]), at=time)
+                time += case.random.choice([1, 1, 1, 2, 3])
+            time += case.random.randrange(40)
+        case.barrier(lambda: case.settle())
+        inside_base += 0x10000
+        fresh_banks(case, inside_base)
+    finish(case)
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2102,6 +2173,7 @@ RUNS = {
     "flushedge": run_flushedge,
     "clearready": run_clearready,
     "hairpinstack": run_hairpinstack,
+    "timeoutrate": run_timeoutrate,
 }
 
 
