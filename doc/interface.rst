@@ -569,7 +569,7 @@ to read-only registers answer OKAY and change nothing.
      - LOG_TIMEOUT
      - RW
      - 0
-     - bits 15:0, idle cycles before a partial burst is padded, 0 never
+     - bits 15:0, padding timeout in idle cycles (see Log ring), 0 never
    * - 0x100 + 0x20 b + 4 k
      - bank counters
      - RO
@@ -592,6 +592,15 @@ not ready until it has finished (256 cycles, about 268 cycles after the
 ENABLE write), so a mapping made under the old formula never answers for
 another host. They do not wait for events queued for the log, and inbound
 checks are served while the log waits.
+
+No ring holds an event from before the initialisation without the clear
+record after it. The clear record stays owed until every bank's marker has
+come. If LOG_ENABLE is cleared before then, the events ahead of the markers
+are dropped, and so is the clear record once the last marker has come. A ring
+opened before that gets the events still ahead of the markers and the clear
+record after them. An initialisation that starts with LOG_ENABLE clear logs no
+clear record, and it drops the events ahead of its markers also after
+LOG_ENABLE is set again.
 
 Setting LOG_ENABLE from 0 to 1 sets the issued count, RING_WRITE and RING_READ
 to 0, and the first record is a time record. Bursts still in flight from
@@ -709,6 +718,11 @@ be seen, and a testbench must accept both.
        and spine buffers (log stalled, LOG_ENABLE held at 1)
      - The clear record is packed after them and ahead of every event of a
        mapping made after the ENABLE. The ports do not wait for the log.
+   * - LOG_ENABLE cleared and set again before every marker of the last
+       initialisation has come
+     - The new ring gets the events still ahead of the markers and then the
+       clear record. After an initialisation with LOG_ENABLE clear, those
+       events are dropped instead.
    * - FLUSH, LOG_TIMEOUT or LOG_ENABLE cleared while a burst is being padded,
        or with no partial burst, also in the cycle in which a burst's last
        record is packed
