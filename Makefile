@@ -188,7 +188,7 @@ BANK_ECO_SETTINGS := HOLD_MARGIN=8 SETUP_TARGET=10 CLOCK_SLEW_TARGET=64
 .PHONY: bank-eco
 bank-eco: $(BANK)/5_2_eco.odb
 
-$(BANK)/.stamps/5_2_eco: flow/common/eco.tcl flow/common/eco_report.tcl flow/common/eco_route.tcl flow/common/vt_swap.tcl flow/common/report.tcl flow/common/rc.tcl $(COMMON_TCL) \
+$(BANK)/.stamps/5_2_eco: flow/common/eco.tcl flow/common/eco_common.tcl flow/common/eco_route.tcl flow/common/vt_swap.tcl flow/common/report.tcl flow/common/rc.tcl $(COMMON_TCL) \
 		$(BANK_SDC) $(BANK_SHIFT_SDC) $(BANK)/5_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) "$(BANK_STAGE_SESSION) $(BANK_ECO_SETTINGS)"
 

@@ -210,7 +210,7 @@ TOP_ECO_SETTINGS := HOLD_MARGIN=12 SCAN_HOLD_MARGIN=10 SETUP_TARGET=10 CLOCK_SLE
 .PHONY: eco-top
 eco-top: $(TOP)/5_2_eco.odb
 
-$(TOP)/.stamps/5_2_eco: flow/common/eco.tcl flow/common/eco_report.tcl flow/common/eco_route.tcl flow/common/vt_swap.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+$(TOP)/.stamps/5_2_eco: flow/common/eco.tcl flow/common/eco_common.tcl flow/common/eco_route.tcl flow/common/vt_swap.tcl $(TOP_TIMING_SCRIPTS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
 		$(TOP_BANK_LIBS) $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) '$(TOP_PLACE_SETTINGS) $(TOP_ECO_SETTINGS) views $(TOP_BANK_VIEWS)'
 

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set setup_target $::env(SETUP_TARGET)
 set hold_target $::env(HOLD_MARGIN)
 
-source [file join $flow_dir common eco_report.tcl]
+source [file join $flow_dir common eco_common.tcl]
 read_extracted 5_2_eco_before
 report_stage 5_2_eco_before
 
@@ -572,92 +572,20 @@ if {!$route_changed} {
 
 
     # DETAILED ROUTE
-    # Where the router stops on a pin without an access point (DRT-1231), the nets named in its
-    # log and report lose their wires too and it runs again.
-    proc pin_net {pin} {
-        set block [ord::get_db_block]
-        if {[string match PIN/* $pin]} {
-            set bterm [$block findBTerm [string range $pin 4 end]]
-            return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-        }
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            return NULL
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    }
-
-    proc router_neighbours {report log} {
-        set nets [dict create]
-        if {[file exists $report]} {
-            set stream [open $report]
-            foreach line [split [read $stream] \n] {
-                if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
-                    foreach source $sources {
-                        if {[string match net:* $source]} {
-                            set net [[ord::get_db_block] findNet [string range $source 4 end]]
-                            dict set nets $net 1
-                        }
-                    }
-                }
-            }
-            close $stream
-        }
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-            dict set nets [pin_net $pin] 1
-        }
-        return [lmap net [dict keys $nets] {
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set net
-        }]
-    }
-
-    # A router that completes with violations left gets every signal wire removed, and all nets
-    # are routed again, globally and then in detail, in a session of their own. In park_enable_1
-    # the incremental route kept 251 violations through four passes (shorts beside the port pins
-    # of both pin bands and in the spine). In the same session a detailed route of every net ended
-    # with the same 251, on the kept guides and after a new global route alike, while a new
-    # session on the same placement ended with none.
+    # A router that stops on a pin without an access point (DRT-1231) or ends with violations
+    # gets the nets named in its log and report cleared, and the routing goes on in a new session
+    # on the written database, which keeps every other wire and the guides. In park_enable_1 a
+    # router stopped by DRT-1231 ended every later run in its session with the same 251
+    # violations, whether the named nets, every net on its guides or every net on new guides
+    # were routed again, while a new session routed the same placement clean.
     set drc_report [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
-    for {set pass 1} {1} {incr pass} {
-        file delete $drc_report
-        set router_log ""
-        set failed [catch {tee -variable router_log \
-            [list detailed_route -output_drc $drc_report -verbose 1]} message]
-        if {!$failed && [drt::detailed_route_num_drvs] == 0} {
-            break
-        }
-        if {!$failed || $pass == 3} {
-            puts "ECO_ROUTE pass $pass [expr {$failed ? "stopped ($message)" : "[drt::detailed_route_num_drvs] violations"}],\
-                every signal wire removed and every net routed again in a new session"
-            foreach net [$block getNets] {
-                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            set ::env(INPUT_DB) [file rootname $::env(OUTPUT_DB)]_placed.odb
-            write_db $::env(INPUT_DB)
-            flush stdout
-            exec [info nameofexecutable] -exit -no_init [file join $flow_dir common eco_route.tcl] \
-                >@ stdout 2>@ stderr
-            exit
-        }
-        set neighbours [router_neighbours $drc_report $router_log]
-        puts "ECO_ROUTE pass $pass stopped ($message), [llength $neighbours] nets cleared:\
-            [lsort [lmap net $neighbours {$net getName}]]"
-        if {[llength $neighbours] == 0} {
-            error "the detailed router did not finish"
-        }
-        foreach net $neighbours {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+    file delete $drc_report
+    set router_log ""
+    set failed [catch {tee -variable router_log \
+        [list detailed_route -output_drc $drc_report -verbose 1]} message]
+    if {$failed || [drt::detailed_route_num_drvs] != 0} {
+        reroute_in_new_session 1 $failed $message $drc_report $router_log
     }
-    puts "ECO_ROUTE incremental route after $pass passes"
+    puts "ECO_ROUTE incremental route in one pass"
 }
 finish_eco
