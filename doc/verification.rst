@@ -869,6 +869,82 @@ every depth, because the new session empties the FIFO. A formula write needs
 at least two more register writes (24 cycles), so the case cannot place one
 while such a marker waits.
 
+Clear record across a LOG_ENABLE toggle
+---------------------------------------
+
+``clearowed`` changes the formula while events wait for the log and opens a
+new ring before those events have reached the packer. A reader replays a
+ring as allocate adds, release removes and clear wipes, so a ring that holds
+allocate records from before the change with no clear record after them shows
+mappings that do not exist. The run uses a 64 KiB ring at 0x100000 and has
+four parts:
+
+* AWREADY and WREADY held low, 640 allocations one a cycle with the banks in
+  turn, and a formula change with LOG_ENABLE held at 1. Once the ports are
+  open, CONTROL 1 and the next write, CONTROL 3, open a new ring while the
+  events, the markers and the clear record still wait. The stall then ends
+  and 30 allocations of other subscribers follow.
+* The same with the log stopped by SLVERR on its first burst, and the
+  documented recovery (CONTROL 1, IRQ_STATUS 1, CONTROL 3).
+* A formula write followed by CONTROL 1, so the initialisation logs no clear
+  record, and CONTROL 3 with the next write while the markers still wait.
+  None of the events ahead of the markers may reach the new ring.
+* A last formula change, whose clear record is checked against the model.
+
+Bench action 0x49 holds AWREADY and WREADY low unless the oldest outbound
+request has waited more than 40 cycles for its result. The log then moves
+only as far as the allocation credits need, so every answer comes before the
+formula write and the bank queues are full at every depth (4, 12 and 28
+events at depths 8, 16 and 32).
+
+Action 0x48 arms a watch for one ring. A ring opened while a clear record is
+awaited then keeps the bench's allocation queues, so the records from before
+the change are paired with their results. The bench fails a record of a later
+mapping that follows records from before the change with no clear record
+between, a record from before the change after one of a later mapping, and a
+clear record after a later mapping. When the watch ends, after the ring has
+been read, it fails if records from before the change were read with no clear
+record after them. A clear record dropped together with every event ahead of
+it is accepted, as the interface allows. In the third part a waiting event
+that reaches the new ring is an allocation record that matches no result,
+which the bench already fails.
+
+An AW that is still waiting when LOG_ENABLE is set again now belongs to the
+closed ring. The bench used to count it as the first burst of the new ring,
+and this run is the first to leave one waiting.
+
+Before the mend the packer gave up the owed clear record as soon as
+LOG_ENABLE was cleared, while the events ahead of the markers could still
+reach the next ring. The clear record now stays owed until every marker has
+come, and an initialisation that logs no clear record drops the events ahead
+of its markers.
+
+.. list-table:: ``clearowed`` before and after the mend
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - depth
+     - before
+     - after
+   * - 8
+     - passes, because every waiting event is dropped before the new ring
+       opens
+     - passes, no clear record in any new ring
+   * - 16
+     - fails in the second part, ``log record 3 at 0000100018 (type 1 delta
+       21 subscriber 96 ...): record of a mapping made after the ENABLE at
+       core cycle 4198 follows 2 records from before it with no clear record
+       between``
+     - passes, clear record after 2 events in the second part
+   * - 32
+     - fails in all three parts, with 72 and 2 records from before the
+       change and no clear record in the first two, and ``72 allocation
+       records match no result`` in the third
+     - passes, clear record after 72 and 2 events
+
+The run cannot fail at a depth of 8, since the packer drops every waiting
+event within the one register write between CONTROL 1 and CONTROL 3.
+
 Stacked hairpins
 ----------------
 
@@ -908,8 +984,8 @@ it reached the head. Every queue entry now counts its own wait from its
 arrival.
 
 The bench lists hold 12 runs, the most that sign-off takes, so
-``clearready`` and ``hairpinstack`` run only in the depth runner, at event
-queue depths 8, 16 and 32.
+``clearready``, ``clearowed`` and ``hairpinstack`` run only in the depth
+runner, at event queue depths 8, 16 and 32.
 
 Short log timeouts
 ------------------

@@ -254,6 +254,11 @@ module cgn_top_tb;
     longint       clear_awaited_at = 0;         // core cycle of that initialisation
     // The allocations in the log are only partly known after a log error or LOG_ENABLE toggle
     bit           log_live_partial = 1'b0;
+    // With the watch armed, a ring opened while a clear record is awaited keeps the allocation queues,
+    // so that records from before the formula change that reach it are paired and counted
+    bit           clear_owed_watch = 1'b0;
+    int           clear_owed_records = 0;       // such records read since the ring opened or the clear
+    int           clear_owed_later = 0;         // records of later mappings read while the clear is awaited
 
     // REGISTER MIRRORS
     logic [31:0] mirror_inside_base = '0;
@@ -313,7 +318,10 @@ module cgn_top_tb;
     task automatic log_epoch_start();
         if (log_error_seen || allocations_unlogged != 0)
             log_live_partial = 1'b1;
-        forget_unlogged();
+        if (!(clear_owed_watch && clear_awaited))
+            forget_unlogged();
+        clear_owed_records = 0;
+        clear_owed_later = 0;
         log_epoch++;
         issued_bytes = 0;
         acked_bytes = 0;
@@ -1165,6 +1173,15 @@ module cgn_top_tb;
         endcase
     endtask
 
+    // HELD LOG
+    // AWREADY and WREADY stay low unless the oldest outbound request has waited longer than
+    // LOG_HOLD_WAIT cycles for its result. The log then moves just far enough for the allocation
+    // credits to come back, so the event queues end up full at every depth.
+    localparam logic [7:0] OP_LOG_HOLD   = 8'h49;
+    localparam int         LOG_HOLD_WAIT = 40;
+
+    bit log_hold = 1'b0;
+
     // LOG FABRIC MODEL
     typedef struct {
         logic [39:0] address;
@@ -1209,6 +1226,7 @@ module cgn_top_tb;
     int           fabric_error_burst = -1;
     longint       last_aw_cycle = 0;
     bit           awvalid_was = 1'b0;
+    int           aw_epoch = 0;                 // log epoch in which the pending AW rose
 
     task automatic fabric_clear();
         aw_waiting.delete();
@@ -1312,6 +1330,9 @@ module cgn_top_tb;
                 old_address_pending++;
                 old_outstanding++;
             end
+            // An AW still waiting when LOG_ENABLE is set again was issued by the closed ring
+            if (log_awvalid && !awvalid_was)
+                aw_epoch = log_epoch;
             if (log_awvalid && log_awready) begin
                 new_burst.address = log_awaddr;
                 new_burst.epoch = log_epoch;
@@ -1321,6 +1342,8 @@ module cgn_top_tb;
                 new_burst.position = 0;
                 if (old_address_pending != 0)
                     old_address_pending--;
+                else if (aw_epoch != log_epoch)
+                    new_burst.epoch = aw_epoch;
                 else begin
                     if (old_outstanding != 0)
                         fail($sformatf("log AW at cycle %0d: a new burst was started before every response of the bursts issued before the core reset",
@@ -1410,6 +1433,10 @@ module cgn_top_tb;
             endcase
             if (w_hold == 1 || w_hold == 2 && aw_waiting.size() == 0)
                 log_wready = 1'b0;
+            if (log_hold && !(out_pending.size() != 0 && cycle - out_pending[0].take > LOG_HOLD_WAIT)) begin
+                log_awready = 1'b0;
+                log_wready = 1'b0;
+            end
             if (b_taken || !log_bvalid) begin
                 log_bvalid = 1'b0;
                 if (b_waiting.size() != 0 && !fabric_b_hold && cycle >= b_waiting[0].due) begin
@@ -1553,6 +1580,20 @@ module cgn_top_tb;
                     if (alloc_port[entry] != record[28:13])
                         fail($sformatf("%s: expected inside port %h from the result", where, alloc_port[entry]));
                     check_allocation_stamp(where, stamp, alloc_take[entry], alloc_result[entry]);
+                    // Records from before the change, the clear record and later records, in that order. The
+                    // clear may be dropped with LOG_ENABLE clear, but only together with every record before it.
+                    if (clear_owed_watch && clear_awaited) begin
+                        if (head >= queue_head(alloc_clear_tail, slot)) begin
+                            if (clear_owed_records != 0)
+                                fail($sformatf("%s: record of a mapping made after the ENABLE at core cycle %0d follows %0d records from before it with no clear record between",
+                                               where, clear_awaited_at, clear_owed_records));
+                            clear_owed_later++;
+                        end else if (clear_owed_later != 0)
+                            fail($sformatf("%s: record from before the ENABLE at core cycle %0d after %0d records of later mappings",
+                                           where, clear_awaited_at, clear_owed_later));
+                        else
+                            clear_owed_records++;
+                    end
                     alloc_head[slot] = head + 1;
                     if (allocations_unlogged > 0)
                         allocations_unlogged--;
@@ -1608,6 +1649,14 @@ module cgn_top_tb;
                     end
                     alloc_clear_tail.delete();
                     clear_awaited = 1'b0;
+                    if (clear_owed_watch && clear_owed_later != 0)
+                        fail($sformatf("%s: clear record after %0d records of mappings made after its ENABLE", where,
+                                       clear_owed_later));
+                    if (clear_owed_watch)
+                        $display("clear owed: %s, after %0d records from before the formula change", where,
+                                 clear_owed_records);
+                    clear_owed_records = 0;
+                    clear_owed_later = 0;
                 end
             end
         endcase
@@ -1681,6 +1730,40 @@ module cgn_top_tb;
     int     stack_done = 0;
     longint stack_take[$];
     int     stack_latency;
+
+    // CLEAR RECORD OWED TO A NEW RING
+    localparam logic [7:0] OP_CLEAR_OWED = 8'h48;
+
+    // Argument 1 arms the watch. Argument 0 ends it, once the ring has been read, and fails if records
+    // from before the formula change were read in the ring with no clear record after them.
+    task automatic action_clear_owed(logic [63:0] argument);
+        int head;
+        if (argument[0]) begin
+            clear_owed_watch = 1'b1;
+            clear_owed_records = 0;
+            clear_owed_later = 0;
+            return;
+        end
+        if (clear_owed_records != 0)
+            fail($sformatf("log at cycle %0d: %0d records from before the formula change of core cycle %0d with no clear record after them",
+                           cycle, clear_owed_records, clear_awaited_at));
+
+        // A clear record dropped with every event ahead of it leaves the earlier allocations unlogged
+        if (clear_awaited) begin
+            $display("clear owed: no clear record of core cycle %0d in the ring, %0d later records",
+                     clear_awaited_at, clear_owed_later);
+            foreach (alloc_clear_tail[key]) begin
+                head = queue_head(alloc_head, key);
+                if (head < alloc_clear_tail[key]) begin
+                    allocations_unlogged -= alloc_clear_tail[key] - head;
+                    alloc_head[key] = alloc_clear_tail[key];
+                end
+            end
+            alloc_clear_tail.delete();
+            clear_awaited = 1'b0;
+        end
+        clear_owed_watch = 1'b0;
+    endtask
 
     // A record that the case places after a clear record must not reach the ring ahead of it
     function automatic void check_after_clear(string where, int bank);
@@ -2700,6 +2783,10 @@ module cgn_top_tb;
                 action_ports_ready(argument);
             OP_HAIRPIN_STACK:
                 action_hairpin_stack(argument);
+            OP_CLEAR_OWED:
+                action_clear_owed(argument);
+            OP_LOG_HOLD:
+                log_hold = argument[0];
             default:
                 fail($sformatf("unknown action %h in the inbound stream", op));
         endcase

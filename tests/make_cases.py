@@ -2056,6 +2056,95 @@ def run_clearready():
     finish(case)
 
 
+# CLEAR RECORD ACROSS A LOG_ENABLE TOGGLE
+OP_CLEAR_OWED = 0x48
+OP_LOG_HOLD = 0x49
+
+
+def held_allocations(case, count):
+    """Allocations one a cycle, banks in turn, into a log that moves only for requests held for credits."""
+    case.barrier(lambda: case.action((OP_LOG_HOLD, 1)))
+    for index in range(count):
+        case.flow(index % 64, TCP)
+    case.sync()
+
+
+def new_allocations(case, plain, first):
+    """Allocations of subscribers that no earlier record names, then the ring read and judged."""
+    for index in range(30):
+        case.flow(first + index, TCP, gap=4)
+    case.sync()
+    case.barrier(lambda: case.settle(check=False),
+                 lambda: case.action((OP_CLEAR_OWED, 0)),
+                 lambda: case.settings(plain),
+                 lambda: case.settle(flush=False, check=False, restart=True))
+    case.drop_records_to()
+
+
+def run_clearowed():
+    case = Case("clearowed", seed=43)
+    case.standard_config(0x0A700000, 0xC6400000, 0x4000, 2, ring_base=0x10_0000, ring_size=16)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, fabric=dict(b_min=20, b_extra=10))
+    case.barrier(lambda: case.settle())
+
+    # Stalled log with the bank queues full, and a formula change with LOG_ENABLE held at 1. LOG_ENABLE
+    # is cleared once the ports open and set again by the next write, so events from before the change
+    # are still queued when the new ring opens. The clear record must follow them in that ring.
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.action((OP_CLEAR_OWED, 1)))
+    held_allocations(case, 640)
+    case.barrier(*formula_change(case, 0xC6410000),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.action((OP_LOG_HOLD, 0)))
+    new_allocations(case, plain, 64)
+
+    # The same with the log stopped by an error. The first burst is answered SLVERR only once the
+    # queues are full, and the hold stays on so that the AW still waiting cannot drain them. The
+    # documented recovery puts an IRQ_STATUS write between the CONTROL writes.
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.action((OP_CLEAR_OWED, 1)),
+                 lambda: case.fabric(b_min=2, b_extra=0, b_hold=True, error=2, error_burst=1))
+    for index in range(130):
+        case.flow(index % 64, UDP)
+    case.sync()
+    held_allocations(case, 640)
+    case.barrier(lambda: case.action((OP_RELEASE_B, 0)),
+                 lambda: case.action(respond(case, "SLVERR")),
+                 lambda: case.wait(100),
+                 *formula_change(case, 0xC6420000),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["IRQ_STATUS"], 1),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.action((OP_LOG_HOLD, 0)),
+                 lambda: case.fabric(b_min=20, b_extra=10))
+    new_allocations(case, plain, 96)
+
+    # Initialisation with LOG_ENABLE clear, so no clear record is owed, and LOG_ENABLE set by the next
+    # write while the markers still wait behind events from before. None of those may reach the new ring.
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.action((OP_CLEAR_OWED, 1)))
+    held_allocations(case, 640)
+    case.barrier(lambda: case.write(OFFSET["CONTROL"], 2),
+                 lambda: case.action((OP_WAIT_IDLE, 2000)),
+                 lambda: case.write(OFFSET["PUBLIC_BASE"], 0xC6430000),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["CONTROL"], 3),
+                 lambda: case.action((OP_LOG_HOLD, 0)),
+                 lambda: case.action((OP_PORTS_READY, PORTS_READY_CYCLES), 300))
+    new_allocations(case, plain, 128)
+
+    # A formula write is taken again, and the next clear record sits between the old and new events
+    case.barrier(*formula_change(case, 0xC6440000))
+    for index in range(100):
+        case.flow(index % 64, TCP, gap=1)
+    finish(case)
+
+
 def run_hairpinstack():
     case = Case("hairpinstack", seed=42)
     case.standard_config(0xC0A80000, 0x0A0B0C00, 0x8000, 3)
@@ -2172,6 +2261,7 @@ RUNS = {
     "fifostall": run_fifostall,
     "flushedge": run_flushedge,
     "clearready": run_clearready,
+    "clearowed": run_clearowed,
     "hairpinstack": run_hairpinstack,
     "timeoutrate": run_timeoutrate,
 }
