@@ -105,3 +105,7 @@ release_22,2026-12-30,f00bbbb,cgn_top,5_2_eco (finish stage stopped: segmentatio
 lite_trunk_1,2026-12-30,58aeb38,cgn_top,5_2_eco (rerun on release_22 5_route),-0.025,-1.674,0.009,0,0,5629.5,31710,81.4,"Trial on release_22's routed top: lite_clk trunk to SLVT past the lag ceiling (54.3 to 45.9 ps with one swap) and -setup_margin 20 on the functional hold pass; rst_n into the lite_clk read data gate still -25.1 ps after an HB4 from the hold pass; not in the flow."
 park_enable_1,2026-12-30,58aeb38,cgn_top,5_2_eco (stopped: the repair's detailed route left 251 violations after four passes),0.001,0.000,-0.003,0,251,5677.8,32613,81.4,"Park register enable cut to !parked || read_taken: log_wready paths +0.8 ps before the repair (release_22: -23 ps), lite_clk lag 40.0 ps, flat clk estimate 505.7/83.2 ps; the repair's incremental route stopped on DRT-1231 and then kept 251 violations (shorts beside port pins in both pin bands)."
 release_23,2026-12-30,4f49a65,cgn_bank,5_2_eco (stopped by hand),,,,,,,,,"make signoff of the head with the park enable cut; stopped at the bank's repair stage once park_enable_1, with the same top inputs, had stopped in the top's repair route."
+polish_1,2026-12-30,a9176b1,cgn_top,6_final (finish stage on release_22's repaired top),-0.023,-1.604,0.008,0,0,5630.2,31717,97.1,"Timing polish reads each path's pins as names before any swap: the finish stage ran to the end (release_22 stopped there with a segmentation fault), 12 setup swaps, rst_n into lite_rdata -47.2 to +3.4 ps, worst log_wready into u_log.u_fifo.park[381] -23 ps; no sign-off."
+release_24,2026-12-30,42112a0,cgn_bank and cgn_top,5_1_grt top (stopped by hand),,,,,,,,,"make signoff of the head with the full route fallback kept on the old guides; bank finished as in release_22 (21,237 cells, setup +29 ps, hold +9 ps at FF); stopped at the top's global route since its repair would meet trial 1 of eco_route_1."
+release_25,2026-12-30,efb48fd,cgn_bank and cgn_top,5_2_eco top (stopped: the full route in the repair's session kept 251 violations),0.001,0.000,-0.003,0,251,5677.8,32613,81.4,"make signoff of the head; bank finished as in release_22; the top matched park_enable_1 to the repair; its full route after a new global route in the same session ended with the same 251 violations (eco_route_1 trial 3)."
+eco_route_1,2026-12-30,32f78c6,cgn_top,5_2_eco (trials on release_25's routed top),-0.008,-0.019,0.010,0,0,5702.5,32853,81.4,"Route after the repair: in the session of a router stopped by DRT-1231 every later run kept 251 violations; a new session routed clean. A full route there cost setup -31.6 ps and hold at FF -21.6 ps (trial 4); clearing the named net and routing incrementally in a new session gave 0 violations in 5.8 min, setup -7.9 ps (rst_n into lite_rdata), hold at FF +10.1 ps (trial 5), now in the flow."
