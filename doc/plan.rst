@@ -1158,7 +1158,12 @@ The margins follow from it.
   from 12 ps). Since release 1.4.1 the top routes again only the nets that
   the repair changed, so the rest keep the wires that the repair timed, and
   ``release_18`` ended at +5.5 ps. The margin stays at 12 ps, because the
-  changed clock nets are still timed on estimates.
+  changed clock nets are still timed on estimates. Where the router stops on
+  a pin without an access point or ends with violations, the named nets are
+  cleared and the route goes on in a new session with every other wire kept,
+  since a stopped router left the same violations in every later run of its
+  session, and a new global route of every net cost 32 ps of setup and 22 ps
+  of hold (``eco_route_1``).
 * The top's scan steps are a class of their own. Their estimate errs by
   1.8 and 1.9 ps at the 95th percentile before routing, and they stay inside
   the spine, so flat timing takes nothing from them. They are repaired to

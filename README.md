@@ -43,6 +43,13 @@ release 1.5 still has them:
   finished. A marker in each bank queue orders the clear record, and a
   formula write is refused until the last initialisation has passed the
   packer.
+* A clear record stays owed until every bank's marker has come, so a ring
+  opened while events from before a formula change still wait gets the clear
+  record after them, and an initialisation with LOG_ENABLE clear drops the
+  events ahead of its markers.
+* LOG_TIMEOUT counts only cycles in which no record waits for the packer, and
+  a value from 1 to 6 acts as 7, so a short timeout no longer pads bursts
+  while events wait.
 * Each stacked hairpin check counts its own wait for the starvation guard.
 * The SRAM derate reaches the macros' setup and hold checks (55 ps).
 * Release 1.5's lookup index gate and its assertion are in the RTL, and the
@@ -50,13 +57,19 @@ release 1.5 still has them:
   macro enable and passes.
 
 Each repair has a case that failed before it and passes after it at event
-queue depths 8, 16 and 32 (`make ci-depth`). The head is not a release yet
-and neither level is signed off on it (pending). Its first build,
-`release_22` (commit `f00bbbb`), routed the top but missed setup after the
-repair after routing, and its finish stage stopped. The park register's
-enable was then cut to one gate after the W handshake, which closed its paths
-in `park_enable_1` (commit `58aeb38`), but there the repair's incremental
-route kept 251 violations (`runs/release_22.rst`, `runs/park_enable_1.rst`).
+queue depths 8, 16 and 32 (`make ci-depth`), except `clearowed`, which cannot
+fail at depth 8 (`doc/verification.rst`). The bench now counts an AW still
+waiting when LOG_ENABLE is set again as the closed ring's. The repair after
+routing goes on in a new session where the router stops or leaves violations
+(`runs/eco_route_1.rst`).
+
+The head is not a release and neither level is signed off on it (pending).
+`release_22` (commit `f00bbbb`) missed setup after the repair after routing,
+`park_enable_1` (commit `58aeb38`) and `release_25` (commit `efb48fd`) kept
+251 router violations in the repair's session, and `release_24` was stopped
+by hand. `release_26` (commit `47cfb21`, the head's RTL and flow) finished the
+bank, routed the top clean, and stopped when OpenROAD crashed in the repair's
+first placement estimate after its slew passes (`runs/release_26.rst`).
 Release 1.5's ECO (`eco/`,
 `flow/cgn_top/eco1.mk`, `flow/cgn_top/eco1.tcl`, `tests/xcheck/eco.mk`,
 `signoff/cgn_top_eco1.toml`, `designs/cgn_top_eco1.json`) stays in the tree
@@ -125,9 +138,12 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head's top has no final database (pending): the repair after routing's incremental route kept 251 violations in `park_enable_1`, and in `release_22` its hold pass put an HB4xp67 on `rst_n` into `lite_clk` (-47.2 ps) after routing had moved `lite_clk` 54.3 ps after `clk`.
+* The head is not signed off (pending): in `release_26` OpenROAD stopped with a segmentation fault in `est::computeAverageCutResistance` at the top's repair after routing, also in eight reruns by hand with one change each; the cause was not found.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
-* The bench counts an AW of a closed ring that is accepted after LOG_ENABLE is set as the new ring's, so no case sets LOG_ENABLE with AWREADY held low.
+* At event queue depth 8, a record whose event meets a burst being padded by the timeout can trail its stamp bound (up to 48 cycles against 33 in 3 of 84 seeded mixed runs at LOG_TIMEOUT 10, 13 and 24); no minimum timeout removes it.
+* With LOG_TIMEOUT 20 and up, mixed traffic fails the bench's padding rule (padding seen 20 cycles after the last record at LOG_TIMEOUT 24), with the RTL before the packer mends too; not traced to the RTL or the bench.
+* `clearowed` cannot fail at depth 8, and at depth 16 only its error-stopped part reaches the lost clear record.
+* A router that stops in the repair's session leaves every later run of that session with the same violations; the stage routes on in a new session, and the cause was not traced.
 * The model does not refuse a formula write while an initialisation waits for the log; the case gives those responses itself. The stale-marker part of `clearready` cannot fail through the register port.
 * `g_map[0..3]` and `u_bitmap` are clocked 30 to 40 ps after `g_map[4..7]` and carry 143 of the bank's 627 hold cells (findings AF, AH).
 * The top's clock trunks may take any layer from M4 to M7, so the chip's insertion and the `lite_clk` lag move with the router.
@@ -137,7 +153,7 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 * The hand-off's shift SDC names other reference registers than sign-off, and its hold reads up to 28 ps better.
 * The global route stage picks the port budgets' reference register before parasitics are estimated.
 * At event queue depth 8, `fullload` fails its steady-ready rule and `alloc` its rate floor (about 0.4), in the depth runner only.
-* Repeated code: the clock tree buffer walk in the bank's settings and the top's distribution, and the twin cell creation in the repair.
+* Repeated code: the clock tree buffer walk in the bank's settings and the top's distribution, the twin cell creation in the repair, the detailed route call and its check in the repair's two sessions (`eco.tcl`, `eco_route.tcl`), the extraction read in the repair and the finish, and the bench's release of earlier allocations at a clear record and at the end of the clear-owed watch.
 * Release 1.3's commit lacks the SLVT clock gate's test model, so a build of it whose repair swaps one in stops in the scan flush.
 * The mutant draws leave the survivors listed in the verification note.
 
