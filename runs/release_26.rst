@@ -24,8 +24,8 @@ session::
      3# est::EstimateParasitics::parasiticNodeConnectPins(...)
      4# est::EstimateParasitics::estimateWireParasiticSteiner(...)
 
-We ran the stage again by hand on the run's routed top at 8 threads, each
-time with one change, and every run stopped the same way at the first
+We ran the stage again by hand on the run's routed top, each time with one
+change, and every run stopped the same way at the first
 estimate after the slew passes:
 
 .. list-table:: Repair stage on ``release_26``'s routed top
@@ -51,6 +51,8 @@ estimate after the slew passes:
    * - estimates from global routes instead of placement
      - after the data slew pass
    * - layer RC set again after the SDC was read (2 scenes)
+     - after the data slew pass
+   * - one thread instead of 8
      - after the data slew pass
 
 The same stage code repaired ``release_25``'s routed top without fault
