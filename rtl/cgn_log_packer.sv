@@ -129,9 +129,10 @@ module cgn_log_packer
     // packed, because its later events belong to the new mappings. Markers are
     // taken as they arrive and never written. The register file refuses formula
     // writes while init_unlogged is set, so a marker always belongs to the last
-    // initialisation. An initialisation that logs no clear record drops the
-    // events ahead of its markers, so that a ring opened before the markers
-    // have come never holds them.
+    // initialisation. An initialisation that logs no clear record, or whose
+    // clear record is dropped because LOG_ENABLE falls before its markers have
+    // come, drops the events ahead of those markers for good, so that a ring
+    // opened before then never holds them.
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
             marker_head[bank] = event_nonempty[bank] && event_head[bank][30:29] == 2'b00;
@@ -157,6 +158,8 @@ module cgn_log_packer
             unlogged_clear <= !(clear_record && log_enable);
         else if (marker_owed == '0)
             unlogged_clear <= 1'b0;
+        else if (drop)
+            unlogged_clear <= 1'b1;
     end
 
     assign init_unlogged = marker_owed != '0 || clear_pending;
@@ -227,15 +230,13 @@ module cgn_log_packer
             priority_bank <= first_bank + 2'd1;
     end
 
-    // A clear record stays owed until every marker has come, also while
-    // LOG_ENABLE is clear, so that a ring opened before then gets it after the
-    // events still ahead of the markers.
+    // CLEAR RECORD
     always_ff @(posedge clk) begin
         if (!rst_n)
             clear_pending <= 1'b0;
         else if (clear_record && log_enable)
             clear_pending <= 1'b1;
-        else if (clear_done || drop && marker_owed == '0)
+        else if (clear_done || drop)
             clear_pending <= 1'b0;
     end
 
