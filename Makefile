@@ -432,6 +432,7 @@ ci-function:
 
 # The cases that the sign-off bench list has no room for, at event queue depths 8, 16 and 32.
 DEPTH_CASES := logreopen logclosed fifostall flushedge clearready clearowed hairpinstack timeoutrate
+DEPTH_CASES += clearreclose
 
 ci-depth:
 	DEPTH_TESTS="$(DEPTH_CASES)" tests/depth/run_depths.sh build/ci_depth 8 16 32

@@ -945,6 +945,80 @@ of its markers.
 The run cannot fail at a depth of 8, since the packer drops every waiting
 event within the one register write between CONTROL 1 and CONTROL 3.
 
+Ring closed again while a clear record is owed
+----------------------------------------------
+
+``clearreclose`` opens a new ring while the clear record of a formula change
+is owed, as ``clearowed`` does, and closes it again with CONTROL 1 before
+every marker has come. A closed ring keeps the events it took, so it must
+not hold allocate records from before the change unless the clear record
+follows them. The run uses a 64 KiB ring at 0x100000 and has five parts:
+
+* The log is held with action 0x49, and 640 allocations and a formula change
+  with LOG_ENABLE held at 1 follow. 10 and 100 cycles after the ports open,
+  CONTROL 1 and CONTROL 3 open a new ring, AWREADY and WREADY are freed as
+  CONTROL 3 is answered, and CONTROL 1 is taken 14 cycles after CONTROL 3.
+* The same with the log stopped by SLVERR on its first burst and the
+  documented recovery (CONTROL 1, IRQ_STATUS 1, CONTROL 3), then CONTROL 1.
+  The bursts sent ahead of the error take events of their own, so 690
+  allocations are needed to fill the queues.
+* Two rings are opened and closed back to back before the last marker has
+  come. The first ring's padded burst is not yet issued when the second
+  opens, so it is dropped with the other unissued beats.
+* A ring is closed as in the first part, and the next opens 40 cycles
+  later. By then the closed ring's padded burst has been sent and the
+  markers have come, but the write response has not.
+* A last formula change, whose clear record is checked against the model.
+
+Each of the first four parts ends with a ring of 30 allocations of new
+subscribers, which is read in full.
+
+The reader stops at every CONTROL 3 that sets LOG_ENABLE. A closed ring
+whose write response comes after the next ring has opened is therefore
+never read, and action 0x48 cannot judge it. Action 0x50 arms a second watch
+that decodes every ring opened after the formula change from its beats as
+they are written. A record counts as from before the change when its slot
+had an allocation without a record at the ENABLE. When the watch ends it
+fails any ring that holds such records with no clear record after them.
+
+Before the mend the packer kept the clear record owed while LOG_ENABLE was
+low and packed the waiting events into the reopened ring. When that ring was
+closed before the markers had come, the clear record was lost to it. Now,
+once LOG_ENABLE is cleared while markers are owed, the clear record is
+dropped together with every event ahead of the markers, also after
+LOG_ENABLE is set again.
+
+.. list-table:: ``clearreclose`` before and after the mend
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - depth
+     - before
+     - after
+   * - 8
+     - passes, no ring is opened while the clear record is owed
+     - passes
+   * - 16
+     - passes, no ring is opened while the clear record is owed
+     - passes
+   * - 32
+     - fails in the first four parts, first with ``log at cycle 2398: 23
+       records from before the formula change of core cycle 1732 with no
+       clear record after them``. The fourth part fails through action 0x50
+       alone, with ``owed rings: ring 1 opened after the ENABLE at core
+       cycle 12106 holds 23 allocate records from before the formula change
+       with no clear record after them``
+     - passes, no record from before the change and no clear record in
+       any reopened ring
+
+The run cannot fail at depths 8 and 16. There the held log has already
+drained the bank queues and the log buffers when the ENABLE is written, so
+the markers come at once. At a depth of 8 it could not fail in any case.
+The queues and buffers hold at most 32 events, and the packer drops two a
+cycle in the ten cycles between CONTROL 1 and CONTROL 3, so a reopened ring
+takes the rest and the clear record before the next write can close it.
+Like ``clearowed``, the run is only in the depth runner.
+
 Stacked hairpins
 ----------------
 

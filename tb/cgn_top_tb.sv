@@ -1287,6 +1287,8 @@ module cgn_top_tb;
                 memory[key] = beat.data;
                 memory_beat[key] = beat_number;
                 memory_time[key] = beat.when;
+                if (!burst.old)
+                    owed_rings_beat(burst.epoch, beat.data);
             end else if (beat.strobe == '0) begin
                 if (!burst.old)
                     fail($sformatf("burst at %h: WSTRB 0 on beat %0d of a burst issued after the last core reset",
@@ -1816,6 +1818,88 @@ module cgn_top_tb;
             end
         end
     end
+
+    // RINGS CLOSED WHILE A CLEAR RECORD IS OWED
+    // The reader stops at the next LOG_ENABLE, so a ring that is closed and followed by another before
+    // its last burst is answered is never read. This watch judges every ring opened after a formula
+    // change with LOG_ENABLE held at 1 from its beats as they are written. Argument 1 arms it.
+    // Argument 0 ends it and fails a ring that holds allocate records from before the change with no
+    // clear record after them.
+    localparam logic [7:0] OP_OWED_RINGS = 8'h50;
+
+    bit     owed_rings_watch = 1'b0;
+    longint owed_rings_change = -1;             // core cycle of the ENABLE that owes the clear record
+    int     owed_rings_first = 0;               // epoch of the first ring opened after it
+    bit     owed_rings_before[int];             // slots with allocations from before it, by {subscriber, proto, offset}
+    int     owed_rings_events[int];             // event records by epoch
+    int     owed_rings_stale[int];              // records from before the change with no clear record after them
+    bit     owed_rings_cleared[int];
+
+    task automatic action_owed_rings(logic [63:0] argument);
+        if (argument[0]) begin
+            owed_rings_watch = 1'b1;
+            owed_rings_change = -1;
+            owed_rings_before.delete();
+            owed_rings_events.delete();
+            owed_rings_stale.delete();
+            owed_rings_cleared.delete();
+            return;
+        end
+        owed_rings_watch = 1'b0;
+        if (owed_rings_change < 0) begin
+            fail($sformatf("owed rings at cycle %0d: no formula change with LOG_ENABLE held at 1 while armed", cycle));
+            return;
+        end
+        if (log_epoch < owed_rings_first) begin
+            fail($sformatf("owed rings at cycle %0d: no ring opened after the ENABLE at core cycle %0d", cycle,
+                           owed_rings_change));
+            return;
+        end
+
+        for (int epoch = owed_rings_first; epoch <= log_epoch; epoch++) begin
+            if (!owed_rings_events.exists(epoch))
+                owed_rings_events[epoch] = 0;
+            if (!owed_rings_stale.exists(epoch))
+                owed_rings_stale[epoch] = 0;
+            $display("owed rings: ring %0d after the ENABLE at core cycle %0d, %0d event records, clear record %0d, %0d records from before the change with no clear record after them",
+                     epoch - owed_rings_first + 1, owed_rings_change, owed_rings_events[epoch],
+                     owed_rings_cleared.exists(epoch), owed_rings_stale[epoch]);
+            if (owed_rings_stale[epoch] != 0)
+                fail($sformatf("owed rings: ring %0d opened after the ENABLE at core cycle %0d holds %0d allocate records from before the formula change with no clear record after them",
+                               epoch - owed_rings_first + 1, owed_rings_change, owed_rings_stale[epoch]));
+        end
+    endtask
+
+    // The allocations still waiting for their record when the ENABLE is mirrored
+    always @(negedge clk) begin
+        if (owed_rings_watch && clear_awaited && clear_awaited_at != owed_rings_change) begin
+            owed_rings_change = clear_awaited_at;
+            owed_rings_first = log_epoch + 1;
+            owed_rings_before.delete();
+            foreach (alloc_clear_tail[key])
+                if (queue_head(alloc_head, key) < alloc_clear_tail[key])
+                    owed_rings_before[key] = 1'b1;
+        end
+    end
+
+    function automatic void owed_rings_beat(int epoch, logic [511:0] data);
+        logic [63:0] record;
+        int          slot;
+        if (!owed_rings_watch || owed_rings_change < 0 || epoch < owed_rings_first)
+            return;
+        for (int index = 0; index < 8; index++) begin
+            record = data[64*index +: 64];
+            slot = {record[43:35], record[34:29]};
+            if (record[63:60] == 4'd0 || record[63:60] == 4'hF)
+                continue;
+            owed_rings_events[epoch] = owed_rings_events.exists(epoch) ? owed_rings_events[epoch] + 1 : 1;
+            if (record[63:60] == 4'd4) begin
+                owed_rings_cleared[epoch] = 1'b1;
+                owed_rings_stale[epoch] = 0;
+            end else if (record[63:60] == 4'd1 && !owed_rings_cleared.exists(epoch) && owed_rings_before.exists(slot))
+                owed_rings_stale[epoch] = owed_rings_stale.exists(epoch) ? owed_rings_stale[epoch] + 1 : 1;
+        end
+    endfunction
 
     // REGISTER PORT MONITOR
     int     lite_ar_count = 0;
@@ -2787,6 +2871,8 @@ module cgn_top_tb;
                 action_clear_owed(argument);
             OP_LOG_HOLD:
                 log_hold = argument[0];
+            OP_OWED_RINGS:
+                action_owed_rings(argument);
             default:
                 fail($sformatf("unknown action %h in the inbound stream", op));
         endcase

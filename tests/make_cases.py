@@ -2145,6 +2145,118 @@ def run_clearowed():
     finish(case)
 
 
+# RING REOPENED AND CLOSED WHILE A CLEAR RECORD IS OWED
+OP_OWED_RINGS = 0x50
+
+# Cycles between the answer of the CONTROL 3 that opens a ring and the CONTROL 1 that closes it, on top
+# of the ten that a register write takes
+RECLOSE_WAIT = 4
+
+# Cycles from the answer of a CONTROL 1 to the next CONTROL 3, in which the closed ring's padded burst is
+# sent and every waiting event is dropped
+SEND_WAIT = 40
+
+
+def reclose(case, wait=RECLOSE_WAIT):
+    """CONTROL 3 with the held log freed as it is answered, and CONTROL 1 soon after."""
+    return [lambda: case.write(OFFSET["CONTROL"], 3),
+            lambda: case.action((OP_LOG_HOLD, 0)),
+            lambda: case.wait(wait),
+            lambda: case.write(OFFSET["CONTROL"], 1)]
+
+
+def watch_rings(case):
+    case.drop_records_from()
+    case.barrier(lambda: case.settings(NO_GUARD),
+                 lambda: case.action((OP_CLEAR_OWED, 1)),
+                 lambda: case.action((OP_OWED_RINGS, 1)))
+
+
+def reclosed_read(case, plain, first):
+    """The last ring read and judged, then one more with allocations of subscribers that no earlier record names."""
+    case.barrier(lambda: case.settle(flush=False, check=False),
+                 lambda: case.action((OP_CLEAR_OWED, 0)),
+                 lambda: case.write(OFFSET["CONTROL"], 3))
+    for index in range(30):
+        case.flow(first + index, TCP, gap=4)
+    case.sync()
+    case.barrier(lambda: case.settle(check=False),
+                 lambda: case.action((OP_OWED_RINGS, 0)),
+                 lambda: case.settings(plain),
+                 lambda: case.settle(flush=False, check=False, restart=True))
+    case.drop_records_to()
+
+
+def run_clearreclose():
+    case = Case("clearreclose", seed=44)
+    case.standard_config(0x0A700000, 0xC6400000, 0x4000, 2, ring_base=0x10_0000, ring_size=16)
+    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
+    begin(case, plain, fabric=dict(b_min=20, b_extra=10))
+    case.barrier(lambda: case.settle())
+    public_bases = iter(range(0xC6410000, 0xC6500000, 0x10000))
+    subscribers = iter(range(64, 256, 32))
+
+    # Stalled log with the bank queues full and a formula change with LOG_ENABLE held at 1. Once the
+    # ports are open, CONTROL 1 and CONTROL 3 open a new ring while the events from before the change,
+    # the markers and the clear record still wait, and CONTROL 1 closes it before the markers have come.
+    for delay in (10, 100):
+        watch_rings(case)
+        held_allocations(case, 640)
+        case.barrier(*formula_change(case, next(public_bases)),
+                     lambda: case.wait(delay),
+                     lambda: case.write(OFFSET["CONTROL"], 1),
+                     *reclose(case))
+        reclosed_read(case, plain, next(subscribers))
+
+    # The same with the log stopped by SLVERR on its first burst and the documented recovery. The bursts
+    # sent ahead of the error take events of their own, so 690 allocations are needed to fill the queues.
+    watch_rings(case)
+    case.barrier(lambda: case.fabric(b_min=2, b_extra=0, b_hold=True, error=2, error_burst=1))
+    for index in range(130):
+        case.flow(index % 64, UDP)
+    case.sync()
+    held_allocations(case, 690)
+    case.barrier(lambda: case.action((OP_RELEASE_B, 0)),
+                 lambda: case.action(respond(case, "SLVERR")),
+                 lambda: case.wait(100),
+                 *formula_change(case, next(public_bases)),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 lambda: case.write(OFFSET["IRQ_STATUS"], 1),
+                 lambda: case.fabric(b_min=20, b_extra=10),
+                 *reclose(case))
+    reclosed_read(case, plain, next(subscribers))
+
+    # Two rings opened and closed again before the last marker has come. The second ring opens before
+    # the first has sent its padded burst, so the first ring's records are dropped with that burst.
+    watch_rings(case)
+    held_allocations(case, 640)
+    case.barrier(*formula_change(case, next(public_bases)),
+                 lambda: case.wait(10),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 *reclose(case, 0),
+                 *reclose(case, 0))
+    reclosed_read(case, plain, next(subscribers))
+
+    # A ring closed again as in the first part, and the next opened once the closed ring's padded burst
+    # has been sent and the markers have come, but before the write response. The reader stops at that
+    # CONTROL 3, so only the beats written show what the closed ring holds.
+    watch_rings(case)
+    held_allocations(case, 640)
+    case.barrier(*formula_change(case, next(public_bases)),
+                 lambda: case.wait(10),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 *reclose(case),
+                 lambda: case.wait(SEND_WAIT),
+                 *reclose(case))
+    reclosed_read(case, plain, next(subscribers))
+
+    # A formula write is taken again, and the next clear record sits between the old and new events
+    case.barrier(*formula_change(case, next(public_bases)))
+    for index in range(100):
+        case.flow(index % 64, TCP, gap=1)
+    finish(case)
+
+
 def run_hairpinstack():
     case = Case("hairpinstack", seed=42)
     case.standard_config(0xC0A80000, 0x0A0B0C00, 0x8000, 3)
@@ -2262,6 +2374,7 @@ RUNS = {
     "flushedge": run_flushedge,
     "clearready": run_clearready,
     "clearowed": run_clearowed,
+    "clearreclose": run_clearreclose,
     "hairpinstack": run_hairpinstack,
     "timeoutrate": run_timeoutrate,
 }

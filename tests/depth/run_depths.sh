@@ -13,7 +13,8 @@ fi
 depths=${*:-8 16 32}
 tests=${DEPTH_TESTS:-"workload latency alloc fullload ageing logstall logring flood registers resets random_start
        clearstall parity_check parity_drop
-       logreopen logclosed fifostall flushedge clearready clearowed hairpinstack timeoutrate"}
+       logreopen logclosed fifostall flushedge clearready clearowed hairpinstack timeoutrate
+       clearreclose"}
 if (( selftest )); then
     tests=logstall
 fi
