@@ -410,10 +410,13 @@ The first record after LOG_ENABLE is set is a time record. When a delta would
 exceed 65535, a time record is written first and the event's delta is 0. The
 cycle count starts at 0 when the core reset ends. A stamp trails its event by
 the bank-to-spine transfer plus the time the event waits in the queues. While
-the FIFO has room, that is at most 5 + 2 x (EVENT_QUEUE_DEPTH + 4) + 4 cycles
-(49 at a depth of 16). While the log is stalled it grows by the length of the
-stall, and after the stall by at most 70 cycles more while the FIFO sends the
-beats that it holds.
+the FIFO has room, that is at most 5 + 2 x (EVENT_QUEUE_DEPTH + 4) + 4 + P
+cycles, where P counts the cycles in which a burst is being padded (FLUSH,
+LOG_TIMEOUT or LOG_ENABLE cleared) while the event waits. The packer packs no
+record during padding, which writes at most one null beat a cycle and up to
+15 beats. With no padding the bound is 49 cycles at a depth of 16. While the
+log is stalled it grows by the length of the stall, and after the stall by at
+most 70 cycles more while the FIFO sends the beats that it holds.
 
 Eight records make a 512-bit beat, record ``i`` in bits 64i+63:64i. Sixteen
 beats make a 1 KiB burst.
@@ -593,14 +596,15 @@ ENABLE write), so a mapping made under the old formula never answers for
 another host. They do not wait for events queued for the log, and inbound
 checks are served while the log waits.
 
-No ring holds an event from before the initialisation without the clear
-record after it. The clear record stays owed until every bank's marker has
-come. If LOG_ENABLE is cleared before then, the events ahead of the markers
-are dropped, and so is the clear record once the last marker has come. A ring
-opened before that gets the events still ahead of the markers and the clear
-record after them. An initialisation that starts with LOG_ENABLE clear logs no
-clear record, and it drops the events ahead of its markers also after
-LOG_ENABLE is set again.
+A ring opened after the ENABLE holds no event from before the initialisation
+without the clear record after it. The ring that is open at the ENABLE takes
+the events ahead of the markers while it stays open, and it ends with the
+events that it took if it is closed before the clear record, as every closed
+ring does. The clear record is owed until every bank's marker has come. If
+LOG_ENABLE is cleared before then, the clear record is dropped, and so are
+the events still ahead of the markers, also after LOG_ENABLE is set again. An
+initialisation that starts with LOG_ENABLE clear logs no clear record and
+drops the events ahead of its markers in the same way.
 
 Setting LOG_ENABLE from 0 to 1 sets the issued count, RING_WRITE and RING_READ
 to 0, and the first record is a time record. Bursts still in flight from
@@ -720,9 +724,9 @@ be seen, and a testbench must accept both.
        mapping made after the ENABLE. The ports do not wait for the log.
    * - LOG_ENABLE cleared and set again before every marker of the last
        initialisation has come
-     - The new ring gets the events still ahead of the markers and then the
-       clear record. After an initialisation with LOG_ENABLE clear, those
-       events are dropped instead.
+     - The events still ahead of the markers and the clear record are
+       dropped, so the new ring holds only events of mappings made after the
+       ENABLE, also when it is closed again before the last marker.
    * - FLUSH, LOG_TIMEOUT or LOG_ENABLE cleared while a burst is being padded,
        or with no partial burst, also in the cycle in which a burst's last
        record is packed

@@ -507,10 +507,14 @@ the event by an amount bounded here.
   it in its bank queue and spine buffer waits at most 2(``k`` + 1) cycles,
   and ``k`` is at most EVENT_QUEUE_DEPTH + 3.
 * The packer may pause for about four cycles at the end of a burst (below).
+* While a burst is padded (FLUSH, LOG_TIMEOUT or LOG_ENABLE cleared), the
+  packer packs nothing. Padding writes at most one null beat a cycle, up to
+  15, and fewer while W reads another burst. We call the cycles of padding
+  that an event waits through P.
 
 While the FIFO has room, a stamp trails its event by at most 5 + 2 *
-(EVENT_QUEUE_DEPTH + 4) + 4 cycles, which is 49 cycles at the planned depth,
-33 at depth 8 and 81 at depth 32. While the log is stalled the bound grows by
+(EVENT_QUEUE_DEPTH + 4) + 4 + P cycles. With no padding that is 49 cycles at
+the planned depth, 33 at depth 8 and 81 at depth 32. While the log is stalled the bound grows by
 the length of the stall. When the stall ends, the FIFO first sends the beats
 that it holds, up to 66 beyond the W register at one a cycle, and W reads go
 ahead of packer writes, so for that time the bound grows by at most 70 cycles

@@ -643,7 +643,9 @@ summary counts as failed.
 Under ``EVENT_QUEUE_DEPTH`` the bench looks into the banks. It reads the
 ``used`` count of each bank's event queue on every falling edge, fails if it
 ever exceeds the depth, checks that the banks were built with the depth it
-was told, and takes the stamp bound of that depth, 5 + 2 x (depth + 4) + 4.
+was told, and takes the stamp bound of that depth with no padding term,
+5 + 2 x (depth + 4) + 4. A record whose event waits through a padded burst
+can therefore fail the bench's bound and still meet the specification's.
 The bank keeps four entries back from the allocation credits for the ager's
 next visit. With the ager stopped, as in ``logstall``, allocations can fill
 depth - 4 entries and no more, and the credits then stop. ``logstall`` must
@@ -1175,10 +1177,12 @@ LOG_TIMEOUT 3 and reached 0.503 from 4 up.
 Two findings remain open:
 
 * A pad can still start just before an event arrives, whatever the timeout.
-  Mixed traffic at a depth of 8 exceeded the stamp bound with LOG_TIMEOUT 10,
-  13 and 24, each on one of seven seeds (largest trail 48). The case runs
-  its mixed phase only at values that act as 7, where none of the seven
-  seeds exceeded the bound.
+  Mixed traffic at a depth of 8 exceeded the bench's bound of 33, which has
+  no padding term, with LOG_TIMEOUT 10, 13 and 24, each on one of seven seeds
+  (largest trail 48). The padding cycles of those runs were not counted, so
+  we have not checked them against the specification's bound with its
+  padding term. The case runs its mixed phase only at values that act as 7,
+  where none of the seven seeds exceeded the bench's bound.
 * With LOG_TIMEOUT 20 on two of seven seeds, and from 24 up on every seed,
   mixed traffic fails the bench's padding rule (``burst 6 padded at cycle 987: expected no padding before 24 cycles
   after the last record at 967``), with the RTL before the mend as well. The

@@ -140,7 +140,6 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 * The head is not signed off (pending): in `release_26` OpenROAD stopped with a segmentation fault in `est::computeAverageCutResistance` at the top's repair after routing, also in nine reruns by hand with one change each; the cause was not found.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
-* At event queue depth 8, a record whose event meets a burst being padded by the timeout can trail its stamp bound (up to 48 cycles against 33 in 3 of 84 seeded mixed runs at LOG_TIMEOUT 10, 13 and 24); no minimum timeout removes it.
 * With LOG_TIMEOUT 20 and up, mixed traffic fails the bench's padding rule (padding seen 20 cycles after the last record at LOG_TIMEOUT 24), with the RTL before the packer mends too; not traced to the RTL or the bench.
 * `clearowed` cannot fail at depth 8, and at depth 16 only its error-stopped part reaches the lost clear record.
 * A router that stops in the repair's session leaves every later run of that session with the same violations; the stage routes on in a new session, and the cause was not traced.
