@@ -917,9 +917,9 @@ and this run is the first to leave one waiting.
 
 Before the mend the packer gave up the owed clear record as soon as
 LOG_ENABLE was cleared, while the events ahead of the markers could still
-reach the next ring. The clear record now stays owed until every marker has
-come, and an initialisation that logs no clear record drops the events ahead
-of its markers.
+reach the next ring. The packer now drops those events together with the
+clear record, as it does for an initialisation that logs no clear record
+(next section).
 
 .. list-table:: ``clearowed`` before and after the mend
    :header-rows: 1
@@ -931,18 +931,18 @@ of its markers.
    * - 8
      - passes, because every waiting event is dropped before the new ring
        opens
-     - passes, no clear record in any new ring
+     - passes
    * - 16
      - fails in the second part, ``log record 3 at 0000100018 (type 1 delta
        21 subscriber 96 ...): record of a mapping made after the ENABLE at
        core cycle 4198 follows 2 records from before it with no clear record
        between``
-     - passes, clear record after 2 events in the second part
+     - passes
    * - 32
      - fails in all three parts, with 72 and 2 records from before the
        change and no clear record in the first two, and ``72 allocation
        records match no result`` in the third
-     - passes, clear record after 72 and 2 events
+     - passes
 
 The run cannot fail at a depth of 8, since the packer drops every waiting
 event within the one register write between CONTROL 1 and CONTROL 3.

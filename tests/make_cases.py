@@ -2090,7 +2090,8 @@ def run_clearowed():
 
     # Stalled log with the bank queues full, and a formula change with LOG_ENABLE held at 1. LOG_ENABLE
     # is cleared once the ports open and set again by the next write, so events from before the change
-    # are still queued when the new ring opens. The clear record must follow them in that ring.
+    # are still queued when the new ring opens. None of them may reach that ring without the clear
+    # record after them.
     case.drop_records_from()
     case.barrier(lambda: case.settings(NO_GUARD),
                  lambda: case.action((OP_CLEAR_OWED, 1)))

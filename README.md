@@ -43,10 +43,10 @@ release 1.5 still has them:
   finished. A marker in each bank queue orders the clear record, and a
   formula write is refused until the last initialisation has passed the
   packer.
-* A clear record stays owed until every bank's marker has come, so a ring
-  opened while events from before a formula change still wait gets the clear
-  record after them, and an initialisation with LOG_ENABLE clear drops the
-  events ahead of its markers.
+* Clearing LOG_ENABLE while the markers of the last initialisation are owed
+  drops its clear record and the events still ahead of the markers, as an
+  initialisation with LOG_ENABLE clear does, so no ring opened after the
+  ENABLE holds an earlier event without the clear record after it.
 * LOG_TIMEOUT counts only cycles in which no record waits for the packer, and
   a value from 1 to 6 acts as 7, so a short timeout no longer pads bursts
   while events wait.
