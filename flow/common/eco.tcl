@@ -21,6 +21,14 @@ report_stage 5_2_eco_before
 # without it, the release_4 repair timed the clock cuts' nets as bare pins (EST-0027), and a
 # capture clock that came out 9 ps later once routed left a scan step 1.5 ps short of hold at FF.
 est::set_parasitics_src placement
+
+# est::estimate_parasitic_net reads the estimator's block, which only a full estimate or a
+# resizer command's incremental guard sets. In release_26 no resizer command came before the
+# first estimate of a changed net, and OpenROAD crashed on the unset block. A full estimate
+# would replace the extracted parasitics and keep tracking every later database edit, which
+# the next resizer command refuses (EST-0104). A hold repair whose margin no endpoint can miss
+# (-1 us) opens and closes the guard and changes nothing.
+rsz::repair_hold 0.0 -1e-6 1 0.0 0 0 0 0
 # A buffer put ahead of a load leaves its net with as many pins as before, so each net is known
 # by its pins' names.
 proc net_pins {} {
