@@ -35,12 +35,12 @@ module cgn_log_packer
     logic [1:0]            priority_bank;
     logic                  padding;
     logic [15:0]           idle_cycles;
-    logic [1:0]            full;             // holding entry waits for the FIFO
-    logic                  assemble;         // holding entry being filled
-    logic                  write_entry;      // oldest finished entry
+    logic [2:0]            full;             // finished entry waits for the FIFO
+    logic [2:0]            assemble;         // entry being filled, one-hot
+    logic [2:0]            write_entry;      // oldest finished entry, one-hot
     logic [2:0]            fill;
     logic [3:0]            beat_in_burst;
-    logic [1:0][7:0][63:0] slots;
+    logic [2:0][7:0][63:0] slots;
 
     logic [3:0]            segment_carry;
     logic                  log_stop;
@@ -53,6 +53,9 @@ module cgn_log_packer
     logic [1:0]            second_bank;
     logic [EVENT_BITS-1:0] first_event;
     logic [EVENT_BITS-1:0] second_event;
+    logic [2:0]            following;        // entry after the one being filled, one-hot
+    logic                  assemble_full;
+    logic                  following_full;
     logic                  drop;
     logic                  time_needed;
     logic                  two_slots;
@@ -197,8 +200,8 @@ module cgn_log_packer
     // item always gets delta 0. With one slot left, both wait a cycle.
     assign drop = !log_enable;
     assign time_needed = since_stamp[16];
-    assign two_slots = fill != 3'd7 || !full[!assemble];
-    assign pack_allowed = log_enable && enable_previous && !padding && !full[assemble];
+    assign two_slots = fill != 3'd7 || !following_full;
+    assign pack_allowed = log_enable && enable_previous && !padding && !assemble_full;
     assign clear_now = clear_pending && clear_allowed && marker_owed == '0;
     assign first_item_valid = clear_now || first_valid;
     assign second_item_valid = clear_now ? first_valid : second_valid;
@@ -281,7 +284,7 @@ module cgn_log_packer
     assign partial = fill + 3'(write_first) + 3'(write_second) != 3'd0 || beat_in_burst + 4'(finish) != 4'd0;
     assign timeout = log_timeout != 16'd0 && idle_cycles >= (log_timeout < MIN_LOG_TIMEOUT ? MIN_LOG_TIMEOUT : log_timeout);
     assign pad_request = (flush || log_stop || timeout) && partial && !padding;
-    assign pad_now = padding && !full[assemble];
+    assign pad_now = padding && !assemble_full;
     assign pad_slots = 8'hff << fill;
 
     always_ff @(posedge clk) begin
@@ -306,17 +309,24 @@ module cgn_log_packer
             idle_cycles <= idle_cycles + 16'd1;
     end
 
-    // HOLDING ENTRIES
-    // A new session drops the beats that were not issued, so that its first
-    // record is the time record.
+    // BEAT ENTRIES
+    // Three entries are used in turn, the one being filled and up to two
+    // finished beats, which the FIFO takes only in cycles that W leaves free.
+    // The pointers are one-hot so that every test of an entry is a single
+    // AND-OR of flops. A new session drops the beats that were not issued,
+    // so that its first record is the time record.
+    assign following = {assemble[1:0], assemble[2]};
+    assign assemble_full = (full & assemble) != 3'b000;
+    assign following_full = (full & following) != 3'b000;
+
     assign finish = pad_now || (write_first && fill == 3'd7) || (write_second && fill == 3'd6);
     assign crossing = write_second && fill == 3'd7;
 
     always_ff @(posedge clk) begin
         if (!rst_n || log_start) begin
             full <= '0;
-            assemble <= 1'b0;
-            write_entry <= 1'b0;
+            assemble <= 3'b001;
+            write_entry <= 3'b001;
             fill <= '0;
             beat_in_burst <= '0;
         end else begin
@@ -324,30 +334,28 @@ module cgn_log_packer
                 fill <= 3'd0;
             else
                 fill <= fill + 3'(write_first) + 3'(write_second);
+            full <= (full | (finish ? assemble : 3'b000)) & ~(beat_taken ? write_entry : 3'b000);
             if (finish) begin
-                full[assemble] <= 1'b1;
-                assemble <= !assemble;
+                assemble <= following;
                 beat_in_burst <= beat_in_burst + 4'd1;
             end
-            if (beat_taken) begin
-                full[write_entry] <= 1'b0;
-                write_entry <= !write_entry;
-            end
+            if (beat_taken)
+                write_entry <= {write_entry[1:0], write_entry[2]};
         end
     end
 
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar entry = 0; entry < 3; entry++) begin : g_entry
         for (genvar index = 0; index < 8; index++) begin : g_slot
             logic        own;
             logic        enable;
             logic        slot_clk;
             logic [63:0] value;
 
-            assign own = assemble == 1'(entry);
+            assign own = assemble[entry];
             assign enable = own && write_first && fill == 3'(index)
                          || own && write_second && fill != 3'd7 && fill + 3'd1 == 3'(index)
                          || own && pad_now && pad_slots[index]
-                         || !own && crossing && index == 0;
+                         || following[entry] && crossing && index == 0;
 
             cgn_clock_gate u_gate (
                 .clk       (clk),
@@ -365,9 +373,11 @@ module cgn_log_packer
 
     // OLDEST FINISHED BEAT
     for (genvar index = 0; index < 8; index++) begin : g_beat
-        assign beat_data[64*index +: 64] = write_entry ? slots[1][index] : slots[0][index];
+        assign beat_data[64*index +: 64] = {64{write_entry[0]}} & slots[0][index]
+                                         | {64{write_entry[1]}} & slots[1][index]
+                                         | {64{write_entry[2]}} & slots[2][index];
     end
 
-    assign beat_valid = full != 2'b00;
+    assign beat_valid = full != 3'b000;
 
 endmodule
