@@ -431,8 +431,8 @@ ci-function:
 	signoff run signoff/cgn_top.toml --only lock,design,bench,mutants
 
 # The cases that the sign-off bench list has no room for, at event queue depths 8, 16 and 32.
-DEPTH_CASES := logreopen logclosed fifostall flushedge clearready clearowed hairpinstack timeoutrate
-DEPTH_CASES += clearreclose
+DEPTH_CASES := logreopen logclosed fifostall flushedge clearready clearowed hairpinstack timeoutrate \
+               clearreclose packerrate
 
 ci-depth:
 	DEPTH_TESTS="$(DEPTH_CASES)" tests/depth/run_depths.sh build/ci_depth 8 16 32

@@ -1188,6 +1188,98 @@ Two findings remain open:
   after the last record at 967``), with the RTL before the mend as well. The
   cause was not traced.
 
+Log packer rate
+---------------
+
+The packer fills each beat in one of three entries, which it uses in turn,
+and the FIFO takes finished beats in cycles that W leaves free. With W
+prompt, the FIFO takes no beat from the issue of a burst until the last of
+its 16 beats has been read from the macros, 16 cycles later. A burst is
+issued two cycles after the beat that completes it is written, so the entry
+being filled already holds six records when those 16 cycles start. At two
+records a cycle all three entries are full 9 cycles in, and the packer stops
+for the other 8. With two entries it stopped for 12.
+
+``packerrate`` offers one outbound request and one inbound check every cycle
+for 60,000 cycles, uniform over subscribers, protocols and offsets and
+without hairpins. The ring is 4 MiB and read per burst, AWREADY, WREADY and
+the responses are prompt and LOG_TIMEOUT is 0. AGE_INTERVAL 4 and AGE_LIMIT 1
+expire every mapping at the ager's next visit to its row, so events reach the
+packer at two a cycle. The model has no ager, so results, verdicts and
+records are held to the bench's own rules only. Bench action 0x58 measures
+from cycle 40,000 to 60,000, once the expiries keep pace with the
+allocations. It prints the outbound rate (``FIGURE alloc_rate_4``) and the
+records written to the ring a cycle (``FIGURE log_record_rate``), and fails
+the run when either is below the floor of the build's event queue depth. The
+floors lie between the rates with two entries and with three.
+
+.. list-table:: ``packerrate`` over cycles 40,000 to 60,000
+   :header-rows: 1
+
+   * - depth
+     - outbound floor
+     - outbound before
+     - outbound after
+     - records floor
+     - records before
+     - records after
+     - stop a burst before
+     - stop a burst after
+   * - 8
+     - 0.695
+     - 0.677
+     - 0.714
+     - 1.39
+     - 1.350
+     - 1.427
+     - 8.9
+     - 3.8
+   * - 16
+     - 0.860
+     - 0.828
+     - 0.881
+     - 1.72
+     - 1.664
+     - 1.760
+     - 11.7
+     - 7.8
+   * - 32
+     - 0.860
+     - 0.838
+     - 0.880
+     - 1.72
+     - 1.683
+     - 1.776
+     - 12.0
+     - 8.0
+
+The stops are cycles in which a record waited and the packer had no free
+entry, counted in a scratch build of the bench that looked into the packer.
+At a depth of 8 the bank queues limit the rate as well, and in about 28
+cycles a burst the packer had room but fewer than two records. The run fails
+at all three depths before the mend, on both floors, and passes after it.
+Over three seeds of the case the outbound floors kept margins of 0.011 to
+0.016 on either side and the record floors 0.027 to 0.040, so the record rate
+is the firmer of the two checks.
+
+Three findings remain open:
+
+* The plan allows a stop of about four cycles a burst, which needs a fourth
+  entry. A scratch build with four entries stopped 3.7 cycles a burst and
+  gave 1.86 records and 0.951 outbound requests a cycle at a depth of 32,
+  0.947 at 16 and 0.738 at 8.
+* With the stamp bound checked, an earlier form of the case exceeded it at a
+  depth of 32 with two and with three entries, on records of the drain after
+  the window (trails of 84 to 91 cycles, bound 81). A wait of 2 x (32 + 4)
+  cycles can span two burst ends, and each stop is 8 cycles rather than 4.
+  The case does not check the stamp bound.
+* ``timeoutrate`` now fails at a depth of 8 on one record of its first mixed
+  phase (``stamp 16153 trails the result at core cycle 16114 by more than 33
+  cycles``). A timeout pad began in the cycle that an event of bank 1
+  arrived, as in the first finding of section "Short log timeouts", and the
+  FLUSH of the phase's settle then padded a second burst while that bank's
+  events still waited. With two entries the FLUSH found no event waiting.
+
 Four-state check
 ----------------
 

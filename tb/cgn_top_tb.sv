@@ -2650,6 +2650,55 @@ module cgn_top_tb;
                            burst_low, burst_high, burst));
     endtask
 
+    // PACKER RATE
+    // Argument 1 opens an outbound rate window as OP_RATE does and starts a count of the beats on W.
+    // Argument 0 closes both. Bits 3:1 name the figure, and each event queue depth has its own floors,
+    // for depths up to 8, up to 16 and above, in that order. The outbound floors are in thousandths of a
+    // request a cycle (bits 13:4, 23:14, 33:24), the record floors in hundredths of a record a cycle
+    // (bits 41:34, 49:42, 57:50). A build for no particular depth takes the floors of 16.
+    localparam logic [7:0] OP_PACKER_RATE = 8'h58;
+
+    bit     packer_rate_open = 1'b0;
+    longint packer_rate_beats = 0;
+    longint packer_rate_cycle = 0;
+
+    task automatic action_packer_rate(logic [63:0] argument);
+        int     low = int'(argument[23:14]);
+        int     records_low = int'(argument[49:42]);
+        longint beats = longint'(beat_w_cycle.size()) - packer_rate_beats;
+        real    records;
+        if (argument[0]) begin
+            packer_rate_open = 1'b1;
+            packer_rate_beats = beat_w_cycle.size();
+            packer_rate_cycle = cycle;
+            action_rate(64'd1);
+            return;
+        end
+        if (!packer_rate_open || cycle == packer_rate_cycle) begin
+            fail("log_record_rate: closed with no window open");
+            return;
+        end
+        packer_rate_open = 1'b0;
+`ifdef EVENT_QUEUE_DEPTH
+        if (QUEUE_DEPTH <= 8) begin
+            low = int'(argument[13:4]);
+            records_low = int'(argument[41:34]);
+        end else if (QUEUE_DEPTH > 16) begin
+            low = int'(argument[33:24]);
+            records_low = int'(argument[57:50]);
+        end
+`endif
+
+        // No FLUSH or timeout falls in the window, so every beat carries eight records
+        records = 8.0 * real'(beats) / real'(cycle - packer_rate_cycle);
+        $display("FIGURE log_record_rate %0.4f", records);
+        $display("log_record_rate: %0d beats on W from cycle %0d to %0d", beats, packer_rate_cycle, cycle);
+        if (records * 100.0 < real'(records_low))
+            fail($sformatf("log_record_rate: expected at least %0.2f records a cycle, seen %0.4f",
+                           real'(records_low) / 100.0, records));
+        action_rate({26'd0, 10'(low), 24'd0, argument[3:1], 1'b0});
+    endtask
+
     task automatic action_latency(bit open);
         int verdict_max = 0;
         int alloc_max = 0;
@@ -2873,6 +2922,8 @@ module cgn_top_tb;
                 log_hold = argument[0];
             OP_OWED_RINGS:
                 action_owed_rings(argument);
+            OP_PACKER_RATE:
+                action_packer_rate(argument);
             default:
                 fail($sformatf("unknown action %h in the inbound stream", op));
         endcase

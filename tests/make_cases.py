@@ -2354,6 +2354,53 @@ def run_timeoutrate():
     finish(case)
 
 
+# PACKER RATE
+OP_PACKER_RATE = 0x58
+
+RATE_PACKER = 4
+
+PACKER_CYCLES = 60000
+PACKER_WINDOW = 40000
+
+# Floors at event queue depths up to 8, up to 16 and above, between the rates of the packer with two
+# beat entries and with three
+PACKER_OUTBOUND_FLOORS = (695, 860, 860)
+PACKER_RECORD_FLOORS = (139, 172, 172)
+
+
+def packer_rate_argument(outbound, records):
+    """Close of a packer rate window, with floors at depths up to 8, up to 16 and above: outbound requests
+    in thousandths and records in hundredths, each a cycle."""
+    assert max(outbound) < 1024 and max(records) < 256
+    argument = RATE_PACKER << 1
+    for index in range(3):
+        argument |= outbound[index] << 4 + 10 * index | records[index] << 34 + 8 * index
+    return argument
+
+
+def run_packerrate():
+    case = Case("packerrate", seed=34)
+    case.standard_config(0x0A100000, 0x5DB80000, 2000, 0, age_interval=4, age_limit=1, ring_size=22)
+    begin(case, LOG_COMPLETE | NO_GUARD | EXPIRY, reader=READ_BURST, fabric=dict(b_min=2, b_extra=2))
+
+    # Full load, with every mapping expiring at the ager's next visit to its row
+    # Events then reach the packer at two a cycle. The model has no ager, so the results, the verdicts and
+    # the records are left to the bench's own rules.
+    case.drop_records_from()
+    for cycle in range(PACKER_CYCLES):
+        if cycle == PACKER_WINDOW:
+            case.action((OP_PACKER_RATE, 1))
+        case.flow(case.random.randrange(256), case.random.choice([TCP, UDP]), care=2)
+        case.check_mapping(case.random.randrange(256), case.random.choice([TCP, UDP]), case.random.randrange(64),
+                           care=2)
+    case.action((OP_PACKER_RATE, packer_rate_argument(PACKER_OUTBOUND_FLOORS, PACKER_RECORD_FLOORS)))
+    case.sync()
+    case.drop_records_to()
+    case.barrier(lambda: case.write(OFFSET["AGE_INTERVAL"], 0))
+    case.barrier(lambda: case.settle(check=False))
+    case.write_files()
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2378,6 +2425,7 @@ RUNS = {
     "clearreclose": run_clearreclose,
     "hairpinstack": run_hairpinstack,
     "timeoutrate": run_timeoutrate,
+    "packerrate": run_packerrate,
 }
 
 

@@ -14,7 +14,7 @@ depths=${*:-8 16 32}
 tests=${DEPTH_TESTS:-"workload latency alloc fullload ageing logstall logring flood registers resets random_start
        clearstall parity_check parity_drop
        logreopen logclosed fifostall flushedge clearready clearowed hairpinstack timeoutrate
-       clearreclose"}
+       clearreclose packerrate"}
 if (( selftest )); then
     tests=logstall
 fi
