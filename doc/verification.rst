@@ -643,9 +643,10 @@ summary counts as failed.
 Under ``EVENT_QUEUE_DEPTH`` the bench looks into the banks. It reads the
 ``used`` count of each bank's event queue on every falling edge, fails if it
 ever exceeds the depth, checks that the banks were built with the depth it
-was told, and takes the stamp bound of that depth with no padding term,
-5 + 2 x (depth + 4) + 4. A record whose event waits through a padded burst
-can therefore fail the bench's bound and still meet the specification's.
+was told, and takes as the stamp bound of that depth 5 + 2 x (depth + 4) + 4.
+That is tighter than the specification's bound, which counts up to 8 cycles
+for each burst end and the cycles of padding that the event waits through,
+so a record can fail the bench's bound and still meet the specification's.
 The bank keeps four entries back from the allocation credits for the ager's
 next visit. With the ager stopped, as in ``logstall``, allocations can fill
 depth - 4 entries and no more, and the credits then stop. ``logstall`` must
@@ -1176,13 +1177,12 @@ LOG_TIMEOUT 3 and reached 0.503 from 4 up.
 
 Two findings remain open:
 
-* A pad can still start just before an event arrives, whatever the timeout.
-  Mixed traffic at a depth of 8 exceeded the bench's bound of 33, which has
-  no padding term, with LOG_TIMEOUT 10, 13 and 24, each on one of seven seeds
-  (largest trail 48). The padding cycles of those runs were not counted, so
-  we have not checked them against the specification's bound with its
-  padding term. The case runs its mixed phase only at values that act as 7,
-  where none of the seven seeds exceeded the bench's bound.
+* A pad could start in the cycle that an event arrived, whatever the
+  timeout. Mixed traffic at a depth of 8 exceeded the bench's bound of 33
+  with LOG_TIMEOUT 10, 13 and 24, each on one of seven seeds (largest trail
+  48). The timeout now pads nothing in a cycle in which a record waits (next
+  section), and those seeded runs have not been repeated since. The case
+  runs its mixed phase only at values that act as 7.
 * With LOG_TIMEOUT 20 on two of seven seeds, and from 24 up on every seed,
   mixed traffic fails the bench's padding rule (``burst 6 padded at cycle 987: expected no padding before 24 cycles
   after the last record at 967``), with the RTL before the mend as well. The
@@ -1262,23 +1262,30 @@ Over three seeds of the case the outbound floors kept margins of 0.011 to
 0.016 on either side and the record floors 0.027 to 0.040, so the record rate
 is the firmer of the two checks.
 
-Three findings remain open:
+The packer keeps the plan's assembly register and two holding registers, so
+its stop is about eight cycles a burst and not the four that an earlier
+version of the plan gave. The plan and the interface specification now count
+eight cycles for each burst end. Two findings remain open:
 
-* The plan allows a stop of about four cycles a burst, which needs a fourth
-  entry. A scratch build with four entries stopped 3.7 cycles a burst and
-  gave 1.86 records and 0.951 outbound requests a cycle at a depth of 32,
-  0.947 at 16 and 0.738 at 8.
-* With the stamp bound checked, an earlier form of the case exceeded it at a
-  depth of 32 with two and with three entries, on records of the drain after
-  the window (trails of 84 to 91 cycles, bound 81). A wait of 2 x (32 + 4)
-  cycles can span two burst ends, and each stop is 8 cycles rather than 4.
-  The case does not check the stamp bound.
-* ``timeoutrate`` now fails at a depth of 8 on one record of its first mixed
-  phase (``stamp 16153 trails the result at core cycle 16114 by more than 33
-  cycles``). A timeout pad began in the cycle that an event of bank 1
-  arrived, as in the first finding of section "Short log timeouts", and the
-  FLUSH of the phase's settle then padded a second burst while that bank's
-  events still waited. With two entries the FLUSH found no event waiting.
+* A fourth entry would bring the stop to about four cycles. A scratch build
+  with four entries stopped 3.7 cycles a burst and gave 1.86 records and
+  0.951 outbound requests a cycle at a depth of 32, 0.947 at 16 and 0.738 at
+  8. It failed ``timeoutrate`` at a depth of 8 on the bench's stamp bound
+  (``stamp 16146 trails the result ... by more than 33 cycles``), which was
+  not traced, and the bench's rule that a beat is stamped no earlier than
+  the W of the beat 69 places before it, which assumes two packer entries
+  besides the one being filled. It was not adopted.
+* With the stamp bound checked, an earlier form of the case exceeded the
+  bench's bound at a depth of 32 with two and with three entries, on records
+  of the drain after the window (trails of 84 to 91 cycles, bench bound 81,
+  specification bound 93). The case does not check the stamp bound.
+
+Before the timeout was gated, ``timeoutrate`` failed at a depth of 8 with
+three entries (``stamp 16153 trails the result at core cycle 16114 by more
+than 33 cycles``). A timeout pad began in the cycle that an event of bank 1
+arrived, and the FLUSH of the phase's settle then padded a second burst
+while that bank's events still waited. The timeout now pads nothing in a
+cycle in which a record waits, and the run passes at depths 8, 16 and 32.
 
 Four-state check
 ----------------

@@ -17,22 +17,28 @@ module cgn_log_fifo (
     logic [2:0] bursts_issued;
     logic [6:0] beats_sent;         // read out of the macros towards W
     logic       macro_valid;        // macro output holds a beat for W
-    logic       parked;             // park register holds the beat ahead of it
+    logic [1:0] parked;             // park register holds a beat ahead of the macro output
+    logic       head;               // park register with the older beat
 
     logic [6:0]   issued_beats;
     logic [2:0]   unissued_bursts;
     logic [6:0]   stored;
     logic         read_pending;
     logic         room;
+    logic [1:0]   park_count;
+    logic         any_parked;
+    logic         tail;
+    logic         direct;
+    logic         park_load;
+    logic         park_taken;
     logic         macro_leaving;
     logic         macro_free;
-    logic         park_load;
     logic         lost;
     logic         read;
     logic         write;
     logic         chip_enable;
     logic [5:0]   address;
-    logic [511:0] park;
+    logic [1:0][511:0] park;
     logic [511:0] macro_data;
 
     // COUNTERS
@@ -49,20 +55,25 @@ module cgn_log_fifo (
     // Any macro access overwrites the macro output, which is the second W
     // stage, so a beat there is parked first. The write enable is kept off
     // WREADY because beat_taken crosses the spine to the packer. While
-    // beats of issued bursts are unread, a write therefore waits until the
-    // park register and the macro output are both full, and a macro output
-    // beat that W did not take is read again.
-    assign room = stored + 7'(parked) < 7'd64;
-    assign write = beat_valid && room && (!read_pending || parked && macro_valid);
+    // beats of issued bursts are unread, a write therefore waits until a
+    // beat is parked and the macro output is full, and a macro output beat
+    // that the write overwrites with both park registers full is read again.
+    assign park_count = 2'(parked[0]) + 2'(parked[1]);
+    assign any_parked = parked != 2'b00;
+    assign tail = any_parked ? !head : head;
+    assign room = stored + 7'(park_count) < 7'd64;
+    assign write = beat_valid && room && (!read_pending || any_parked && macro_valid);
     assign beat_taken = write;
 
-    assign park_load = parked ? read_taken && macro_valid : macro_valid && !read_taken && beat_valid && room;
-    assign macro_leaving = park_load || read_taken && !parked;
+    assign direct = read_taken && !any_parked;
+    assign park_taken = read_taken && any_parked;
+    assign park_load = macro_valid && !direct && park_count != 2'd2 && beat_valid && room;
+    assign macro_leaving = direct || park_load;
     assign macro_free = !macro_valid || macro_leaving;
     assign read = read_pending && macro_free && !write;
-    assign lost = write && parked && macro_valid && !read_taken;
+    assign lost = write && macro_valid && !macro_leaving;
 
-    assign read_valid = parked || macro_valid;
+    assign read_valid = any_parked || macro_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -70,7 +81,8 @@ module cgn_log_fifo (
             bursts_issued <= '0;
             beats_sent <= '0;
             macro_valid <= 1'b0;
-            parked <= 1'b0;
+            parked <= 2'b00;
+            head <= 1'b0;
         end else begin
             // a new session drops the beats not yet issued
             if (log_start)
@@ -84,22 +96,32 @@ module cgn_log_fifo (
             else if (lost)
                 beats_sent <= beats_sent - 7'd1;
             macro_valid <= read || macro_valid && !macro_leaving && !write;
-            parked <= parked ? !read_taken || macro_valid : park_load;
+            for (int entry = 0; entry < 2; entry++) begin
+                if (park_load && tail == 1'(entry))
+                    parked[entry] <= 1'b1;
+                else if (park_taken && head == 1'(entry))
+                    parked[entry] <= 1'b0;
+            end
+            if (park_taken)
+                head <= !head;
         end
     end
 
-    // PARK REGISTER
-    // The load follows WREADY, which arrives late in the cycle, so it acts
-    // through the register's own enable and not through a clock gate, whose
-    // check comes a whole tree earlier. The register follows the macro output
-    // while it is not parked, so that only the move of the next beat into it
-    // waits for WREADY.
-    always_ff @(posedge clk) begin
-        if (!parked || read_taken)
-            park <= macro_data;
+    // PARK REGISTERS
+    // Each register follows the macro output while it is free, so a beat is
+    // parked by a flag alone and the 512 enables take no WREADY term. WREADY
+    // comes from an input port late in the cycle, and with one register whose
+    // load followed it the top missed setup by 6 ps after routing. The second
+    // register takes the next beat when W takes the parked one in the cycle
+    // of a write, so that no beat of a burst is read again.
+    for (genvar entry = 0; entry < 2; entry++) begin : g_park
+        always_ff @(posedge clk) begin
+            if (!parked[entry])
+                park[entry] <= macro_data;
+        end
     end
 
-    assign read_data = parked ? park : macro_data;
+    assign read_data = any_parked ? park[head] : macro_data;
 
     // MACROS
     assign chip_enable = read || write;

@@ -283,7 +283,7 @@ module cgn_log_packer
     // completes the burst leaves nothing to pad.
     assign partial = fill + 3'(write_first) + 3'(write_second) != 3'd0 || beat_in_burst + 4'(finish) != 4'd0;
     assign timeout = log_timeout != 16'd0 && idle_cycles >= (log_timeout < MIN_LOG_TIMEOUT ? MIN_LOG_TIMEOUT : log_timeout);
-    assign pad_request = (flush || log_stop || timeout) && partial && !padding;
+    assign pad_request = (flush || log_stop || timeout && !records_waiting) && partial && !padding;
     assign pad_now = padding && !assemble_full;
     assign pad_slots = 8'hff << fill;
 
@@ -297,7 +297,9 @@ module cgn_log_packer
     end
 
     // A cycle is idle only while no event and no clear record waits for the
-    // packer, so a burst is never padded while records wait for room.
+    // packer, and the timeout pads nothing in a cycle in which one waits, so
+    // a burst is never padded by the timeout while records wait for room or
+    // arrive just as the count runs out.
     assign records_waiting = (event_nonempty & ~marker_head & ~stale_head) != '0 || clear_now;
 
     always_ff @(posedge clk) begin

@@ -36,8 +36,9 @@ release 1.5 still has them:
 
 * The log writer counts RING_WRITE for a ring opened while LOG_ERROR is still
   set, and a closed ring keeps the RING_BASE and RING_SIZE it was opened with.
-* The log FIFO fills to 64 beats while W is stalled, through a 512-bit park
-  register for the beat behind the one that W holds.
+* The log FIFO fills to 64 beats while W is stalled, through two 512-bit park
+  registers that follow the macro output while free, so that WREADY reaches
+  none of their enables.
 * A pad request in the cycle that packs a burst's last record pads nothing.
 * After a formula change the ports open once the initialisation has
   finished. A marker in each bank queue orders the clear record, and a
