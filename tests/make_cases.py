@@ -2069,24 +2069,46 @@ def held_allocations(case, count):
     case.sync()
 
 
-def new_allocations(case, plain, first):
+def judged_allocations(case, plain, first, watch_end):
     """Allocations of subscribers that no earlier record names, then the ring read and judged."""
     for index in range(30):
         case.flow(first + index, TCP, gap=4)
     case.sync()
     case.barrier(lambda: case.settle(check=False),
-                 lambda: case.action((OP_CLEAR_OWED, 0)),
+                 lambda: case.action(watch_end),
                  lambda: case.settings(plain),
                  lambda: case.settle(flush=False, check=False, restart=True))
     case.drop_records_to()
 
 
-def run_clearowed():
-    case = Case("clearowed", seed=43)
+def new_allocations(case, plain, first):
+    judged_allocations(case, plain, first, (OP_CLEAR_OWED, 0))
+
+
+def error_stop(case, allocations):
+    """Bursts answered until the bank queues are full, then the steps that answer the first waiting
+    burst SLVERR."""
+    for index in range(130):
+        case.flow(index % 64, UDP)
+    case.sync()
+    held_allocations(case, allocations)
+    return (lambda: case.action((OP_RELEASE_B, 0)),
+            lambda: case.action(respond(case, "SLVERR")),
+            lambda: case.wait(100))
+
+
+def owed_case(name, seed):
+    """A 64 KiB ring at 0x100000 with the log's own checks, settled once."""
+    case = Case(name, seed=seed)
     case.standard_config(0x0A700000, 0xC6400000, 0x4000, 2, ring_base=0x10_0000, ring_size=16)
     plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
     begin(case, plain, fabric=dict(b_min=20, b_extra=10))
     case.barrier(lambda: case.settle())
+    return case, plain
+
+
+def run_clearowed():
+    case, plain = owed_case("clearowed", 43)
 
     # Stalled log with the bank queues full, and a formula change with LOG_ENABLE held at 1. LOG_ENABLE
     # is cleared once the ports open and set again by the next write, so events from before the change
@@ -2109,13 +2131,7 @@ def run_clearowed():
     case.barrier(lambda: case.settings(NO_GUARD),
                  lambda: case.action((OP_CLEAR_OWED, 1)),
                  lambda: case.fabric(b_min=2, b_extra=0, b_hold=True, error=2, error_burst=1))
-    for index in range(130):
-        case.flow(index % 64, UDP)
-    case.sync()
-    held_allocations(case, 640)
-    case.barrier(lambda: case.action((OP_RELEASE_B, 0)),
-                 lambda: case.action(respond(case, "SLVERR")),
-                 lambda: case.wait(100),
+    case.barrier(*error_stop(case, 640),
                  *formula_change(case, 0xC6420000),
                  lambda: case.write(OFFSET["CONTROL"], 1),
                  lambda: case.write(OFFSET["IRQ_STATUS"], 1),
@@ -2178,22 +2194,23 @@ def reclosed_read(case, plain, first):
     case.barrier(lambda: case.settle(flush=False, check=False),
                  lambda: case.action((OP_CLEAR_OWED, 0)),
                  lambda: case.write(OFFSET["CONTROL"], 3))
-    for index in range(30):
-        case.flow(first + index, TCP, gap=4)
-    case.sync()
-    case.barrier(lambda: case.settle(check=False),
-                 lambda: case.action((OP_OWED_RINGS, 0)),
-                 lambda: case.settings(plain),
-                 lambda: case.settle(flush=False, check=False, restart=True))
-    case.drop_records_to()
+    judged_allocations(case, plain, first, (OP_OWED_RINGS, 0))
+
+
+def held_reclose(case, plain, public_base, first, delay, closes):
+    """A formula change with the log held and the bank queues full, CONTROL 1 once the ports are open,
+    and the given steps that open and close rings."""
+    watch_rings(case)
+    held_allocations(case, 640)
+    case.barrier(*formula_change(case, public_base),
+                 lambda: case.wait(delay),
+                 lambda: case.write(OFFSET["CONTROL"], 1),
+                 *closes)
+    reclosed_read(case, plain, first)
 
 
 def run_clearreclose():
-    case = Case("clearreclose", seed=44)
-    case.standard_config(0x0A700000, 0xC6400000, 0x4000, 2, ring_base=0x10_0000, ring_size=16)
-    plain = LOG_EXACT | LOG_COMPLETE | NO_GUARD
-    begin(case, plain, fabric=dict(b_min=20, b_extra=10))
-    case.barrier(lambda: case.settle())
+    case, plain = owed_case("clearreclose", 44)
     public_bases = iter(range(0xC6410000, 0xC6500000, 0x10000))
     subscribers = iter(range(64, 256, 32))
 
@@ -2201,25 +2218,13 @@ def run_clearreclose():
     # ports are open, CONTROL 1 and CONTROL 3 open a new ring while the events from before the change,
     # the markers and the clear record still wait, and CONTROL 1 closes it before the markers have come.
     for delay in (10, 100):
-        watch_rings(case)
-        held_allocations(case, 640)
-        case.barrier(*formula_change(case, next(public_bases)),
-                     lambda: case.wait(delay),
-                     lambda: case.write(OFFSET["CONTROL"], 1),
-                     *reclose(case))
-        reclosed_read(case, plain, next(subscribers))
+        held_reclose(case, plain, next(public_bases), next(subscribers), delay, reclose(case))
 
     # The same with the log stopped by SLVERR on its first burst and the documented recovery. The bursts
     # sent ahead of the error take events of their own, so 690 allocations are needed to fill the queues.
     watch_rings(case)
     case.barrier(lambda: case.fabric(b_min=2, b_extra=0, b_hold=True, error=2, error_burst=1))
-    for index in range(130):
-        case.flow(index % 64, UDP)
-    case.sync()
-    held_allocations(case, 690)
-    case.barrier(lambda: case.action((OP_RELEASE_B, 0)),
-                 lambda: case.action(respond(case, "SLVERR")),
-                 lambda: case.wait(100),
+    case.barrier(*error_stop(case, 690),
                  *formula_change(case, next(public_bases)),
                  lambda: case.write(OFFSET["CONTROL"], 1),
                  lambda: case.write(OFFSET["IRQ_STATUS"], 1),
@@ -2229,27 +2234,13 @@ def run_clearreclose():
 
     # Two rings opened and closed again before the last marker has come. The second ring opens before
     # the first has sent its padded burst, so the first ring's records are dropped with that burst.
-    watch_rings(case)
-    held_allocations(case, 640)
-    case.barrier(*formula_change(case, next(public_bases)),
-                 lambda: case.wait(10),
-                 lambda: case.write(OFFSET["CONTROL"], 1),
-                 *reclose(case, 0),
-                 *reclose(case, 0))
-    reclosed_read(case, plain, next(subscribers))
+    held_reclose(case, plain, next(public_bases), next(subscribers), 10, reclose(case, 0) + reclose(case, 0))
 
     # A ring closed again as in the first part, and the next opened once the closed ring's padded burst
     # has been sent and the markers have come, but before the write response. The reader stops at that
     # CONTROL 3, so only the beats written show what the closed ring holds.
-    watch_rings(case)
-    held_allocations(case, 640)
-    case.barrier(*formula_change(case, next(public_bases)),
-                 lambda: case.wait(10),
-                 lambda: case.write(OFFSET["CONTROL"], 1),
-                 *reclose(case),
-                 lambda: case.wait(SEND_WAIT),
-                 *reclose(case))
-    reclosed_read(case, plain, next(subscribers))
+    held_reclose(case, plain, next(public_bases), next(subscribers), 10,
+                 reclose(case) + [lambda: case.wait(SEND_WAIT)] + reclose(case))
 
     # A formula write is taken again, and the next clear record sits between the old and new events
     case.barrier(*formula_change(case, next(public_bases)))
