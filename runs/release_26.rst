@@ -57,6 +57,21 @@ estimate after the slew passes:
 
 The same stage code repaired ``release_25``'s routed top without fault
 (``eco_route_1`` trial 5), where the same passes also swapped clock drivers
-and twinned a data driver, so the fault depends on this database. Its cause
-in the estimator was not found. No finish stage, sign-off or own script ran
-on this run, and the head's layout is not signed off.
+and twinned a data driver, so the fault seemed to depend on this database.
+No finish stage, sign-off or own script ran on this run.
+
+The cause was found afterwards under gdb on the same routed top. The fault
+is a load through a null pointer in ``computeAverageCutResistance``, whose
+first read is the estimator's block (``mov 0xf8(%rdi),%rax`` gave 0).
+``est::estimate_parasitic_net`` reads that block, but only a full
+``estimate_parasitics`` or a resizer command's incremental guard sets it. In
+``release_25`` the clock slew pass had split a leaf with ``insert_buffer``
+before the first estimate, and here it only twinned nets through the
+database, so no resizer command had run. A full estimate ahead of the stage
+stopped the fault but left the estimator tracking every later database edit,
+and the next ``insert_buffer`` refused with EST-0104. The stage now opens and
+closes the guard first with a hold repair whose margin (-1 us) no endpoint
+can miss. On this routed top the stage then ran to the end: 0 router
+violations, setup -6 ps at SS and hold +7 ps at FF, and the finish stage
+left setup at -6 ps on the log FIFO's park register, whose 512 enables took
+``log_wready``. That path is mended in the RTL of ``release_27``.
