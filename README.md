@@ -48,9 +48,14 @@ release 1.5 still has them:
   drops its clear record and the events still ahead of the markers, as an
   initialisation with LOG_ENABLE clear does, so no ring opened after the
   ENABLE holds an earlier event without the clear record after it.
-* LOG_TIMEOUT counts only cycles in which no record waits for the packer, and
-  a value from 1 to 6 acts as 7, so a short timeout no longer pads bursts
-  while events wait.
+* LOG_TIMEOUT counts only cycles in which no record waits for the packer, a
+  value from 1 to 6 acts as 7, and the timeout pads nothing in a cycle in
+  which a record waits, so a short timeout no longer pads bursts while events
+  wait.
+* The packer has the plan's assembly register and two holding registers
+  (it had one holding register), so under full load with every mapping
+  expiring it stops about 8 cycles a burst instead of 12 and the outbound
+  rate rises from 0.84 to 0.88 a cycle at depths 16 and 32.
 * Each stacked hairpin check counts its own wait for the starvation guard.
 * The SRAM derate reaches the macros' setup and hold checks (55 ps).
 * Release 1.5's lookup index gate and its assertion are in the RTL, and the
@@ -142,7 +147,10 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 * The head is not signed off (pending): in `release_26` OpenROAD stopped with a segmentation fault in `est::computeAverageCutResistance` at the top's repair after routing, also in nine reruns by hand with one change each; the cause was not found.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
 * With LOG_TIMEOUT 20 and up, mixed traffic fails the bench's padding rule (padding seen 20 cycles after the last record at LOG_TIMEOUT 24), with the RTL before the packer mends too; not traced to the RTL or the bench.
-* `clearowed` cannot fail at depth 8, and at depth 16 only its error-stopped part reaches the lost clear record.
+* `clearowed` cannot fail at depth 8, and at depth 16 only its error-stopped part reaches the lost clear record. `clearreclose` fails before its mend at depth 32 only: at depth 8 the reopened ring takes every waiting event before the next write can close it, and at depth 16 the held log has emptied the bank queues by the formula change, a weakness of the case. Its ring watch (action 0x50) counts a record as from before the change by its slot, so the case gives later allocations to new subscribers.
+* Under full load with every mapping expiring the packer stops about 8 cycles a burst and the outbound rate is 0.88 a cycle at depths 16 and 32, not the 4 cycles and 0.94 that an earlier plan gave for the same registers. A scratch build with a third holding register reached 0.951, but failed `timeoutrate` at depth 8 (not traced) and the bench's FIFO room rule, and was not adopted. The `packerrate` floors (0.860 outbound) sit 0.011 to 0.016 under the measured rates.
+* The stamp bound of the specification now counts the padding (P) and eight cycles for each burst end (E), while the bench checks the tighter 5 + 2 x (depth + 4) + 4. The seeded timeout runs that trailed the bench's bound at depth 8 were not repeated after the timeout was gated.
+* No run was checked to reach the second park register's take of the next beat when W takes a parked beat in the cycle of a write.
 * A router that stops in the repair's session leaves every later run of that session with the same violations; the stage routes on in a new session, and the cause was not traced.
 * The model does not refuse a formula write while an initialisation waits for the log; the case gives those responses itself. The stale-marker part of `clearready` cannot fail through the register port.
 * `g_map[0..3]` and `u_bitmap` are clocked 30 to 40 ps after `g_map[4..7]` and carry 143 of the bank's 627 hold cells (findings AF, AH).
