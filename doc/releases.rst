@@ -51,14 +51,16 @@ scan flush's test models lacked), ``release_17`` (commit ``34fdba6``, the
 top failed sign-off on pin slew), ``release_21`` (commit ``0d774f6``, the
 bank's tree stage stopped on a spare flop) and ``release_22`` (commit
 ``f00bbbb``, the log and bank repairs; the top missed setup after the repair
-after routing and its finish stage stopped, ``runs/release_22.rst``) and
+after routing and its finish stage stopped, ``runs/release_22.rst``),
 ``release_23`` (commit ``4f49a65``, stopped by hand once the trial
 ``park_enable_1`` of the same top had stopped in the repair's route),
 ``release_24`` (commit ``42112a0``, stopped by hand at the top's global
 route), ``release_25`` (commit ``efb48fd``, the top's repair kept 251 router
-violations in its session, ``runs/eco_route_1.rst``) and ``release_26``
+violations in its session, ``runs/eco_route_1.rst``), ``release_26``
 (commit ``47cfb21``, OpenROAD crashed in the top's repair after routing,
-``runs/release_26.rst``).
+``runs/release_26.rst``) and ``release_27`` (commit ``93f3d24``, SIGNOFF FAIL
+on the bank's mutant draw and the top's setup and port skew,
+``runs/release_27.rst``).
 
 Release 1.5
 -----------

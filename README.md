@@ -72,10 +72,17 @@ routing goes on in a new session where the router stops or leaves violations
 The head is not a release and neither level is signed off on it (pending).
 `release_22` (commit `f00bbbb`) missed setup after the repair after routing,
 `park_enable_1` (commit `58aeb38`) and `release_25` (commit `efb48fd`) kept
-251 router violations in the repair's session, and `release_24` was stopped
-by hand. `release_26` (commit `47cfb21`, the head's RTL and flow) finished the
-bank, routed the top clean, and stopped when OpenROAD crashed in the repair's
-first placement estimate after its slew passes (`runs/release_26.rst`).
+251 router violations in the repair's session, `release_24` was stopped by
+hand, and `release_26` (commit `47cfb21`) stopped when OpenROAD crashed in
+the repair's first placement estimate. That fault was the estimator's unset
+block, and the repair stage now opens the resizer's guard first
+(`runs/release_26.rst`). `release_27` (commit `93f3d24`, the head's RTL and
+flow less the later generator, document and record commits) ran through and
+gave SIGNOFF FAIL at both levels: the bank's mutant draw caught 25 of 30,
+and the top missed setup by 10.7 ps and port skew by 5.4 ps, with the flat
+`clk` skew at 103.9 ps (`runs/release_27.rst`, picture
+`runs/excerpts/release_27_top.png`). The figures in the table below are
+therefore still release 1.5's.
 Release 1.5's ECO (`eco/`,
 `flow/cgn_top/eco1.mk`, `flow/cgn_top/eco1.tcl`, `tests/xcheck/eco.mk`,
 `signoff/cgn_top_eco1.toml`, `designs/cgn_top_eco1.json`) stays in the tree
@@ -144,7 +151,8 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head is not signed off (pending): in `release_26` OpenROAD stopped with a segmentation fault in `est::computeAverageCutResistance` at the top's repair after routing, also in nine reruns by hand with one change each; the cause was not found.
+* The head is not signed off (pending). In `release_27` the bank's mutant draw caught 25 of 30 (85% needed): bit 6 of the update engine's `write_blocked` inverted, which `flood` caught before, now survives with the spine's new log timing, and every run of the sign-off bench list is a locked case. The top missed setup at SS by 10.7 ps on `log_wready` into the W data gate's enable (the repair delays a gate's clock only while its registers span under 50 ps, and they span 100.6 ps), and port skew by 5.4 ps at `u_outbound_pipe.request1[104]`, which the repair's clock slew pass moved to an SLVT twin driver.
+* The spine grew by about 3,200 cells with the packer's second holding register and the second park register (35,893 routed), and the flat `clk` skew through both levels is 103.9 ps against 100 ps in `release_27`.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
 * With LOG_TIMEOUT 20 and up, mixed traffic fails the bench's padding rule (padding seen 20 cycles after the last record at LOG_TIMEOUT 24), with the RTL before the packer mends too; not traced to the RTL or the bench.
 * `clearowed` cannot fail at depth 8, and at depth 16 only its error-stopped part reaches the lost clear record. `clearreclose` fails before its mend at depth 32 only: at depth 8 the reopened ring takes every waiting event before the next write can close it, and at depth 16 the held log has emptied the bank queues by the formula change, a weakness of the case. Its ring watch (action 0x50) counts a record as from before the change by its slot, so the case gives later allocations to new subscribers.
