@@ -14,10 +14,12 @@ hold +9 ps at FF in the flow), since its RTL is unchanged. Its sign-off
 passed 27 checks and failed ``mutants``: 25 of 30 caught, 83.3% against 85%.
 The four survivors of the verification note survive again, and a fifth joins
 them: bit 6 of the update engine's ``write_blocked`` inverted, which the last
-phases of ``flood`` caught before. The draw is simulated through the whole
-top, and with the spine's new log timing ``flood`` no longer builds the
-sequence that reaches slot-write entry 6. The bank's RTL and its draw did not
-change.
+phases of ``flood`` caught in release 1.5. The draw is simulated through the
+whole top. We rebuilt the draw's bench with the packer and FIFO of the head
+before this run (``d27d391``) and ran ``flood`` with that mutant on: it still
+passed, so this run's spine changes are not what lets it survive. The bank's
+RTL changed after release 1.5 (the initialisation and ``held_row`` repairs),
+and which change it was has not been traced.
 
 The top grew by about 3,200 cells with the packer's third beat register and
 the second park register (31,465 placed, 35,644 after the global route's
@@ -86,7 +88,8 @@ passed.
 What the next run needs, from these lines:
 
 * A test that reaches slot-write entry 6 of the update engine again inside
-  the sign-off bench list, whose 12 runs are all locked cases.
+  the sign-off bench list, whose 12 runs are all locked cases, and the
+  change since release 1.5 that lost it.
 * A clock slew pass that keeps its twins' loads near the mean, or leaves
   leaves with port registers alone.
 * Room for the W data gate's enable, or a clock tree whose skew lets the

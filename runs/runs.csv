@@ -111,4 +111,4 @@ release_25,2026-12-30,efb48fd,cgn_bank and cgn_top,5_2_eco top (stopped: the ful
 eco_route_1,2026-12-30,32f78c6,cgn_top,5_2_eco (trials on release_25's routed top),-0.008,-0.019,0.010,0,0,5702.5,32853,81.4,"Route after the repair: in the session of a router stopped by DRT-1231 every later run kept 251 violations; a new session routed clean. A full route there cost setup -31.6 ps and hold at FF -21.6 ps (trial 4); clearing the named net and routing incrementally in a new session gave 0 violations in 5.8 min, setup -7.9 ps (rst_n into lite_rdata), hold at FF +10.1 ps (trial 5), now in the flow."
 release_26,2026-12-30,47cfb21,cgn_bank and cgn_top,5_2_eco top (stopped: segmentation fault in est::computeAverageCutResistance),-0.054,-1.619,-0.001,0,0,5714.9,32414,81.4,"make signoff of the head with the packer's clear record and timeout mends: bank finished as in release_22; top routed clean (setup -54 ps, hold -1 ps at FF before the repair, lite_clk lag 60.0 ps trimmed to 33.7 ps); the first placement estimate after the slew passes crashed, also in nine reruns by hand with one change each; not signed off."
 eco_estimate_1,2026-12-30,2237a82,cgn_top,6_final (repair and finish stages on release_26's routed top),-0.006,-0.037,0.007,0,0,5731.3,32567,97.1,"The repair after routing opens and closes the resizer's incremental guard before its first estimate of a changed net; the estimator's block was unset in release_26 (null pointer in computeAverageCutResistance, read under gdb). The stage then ran to the end: 0 router violations, setup -6 ps at SS (log_wready into u_log.u_fifo.park), hold +7 ps at FF; the finish stage kept setup at -6 ps; no sign-off (runs/release_26.rst)."
-release_27,2026-12-30,93f3d24,cgn_bank and cgn_top,signoff (SIGNOFF FAIL at both levels),-0.011,-0.014,0.004,0,0,6334.1,35893,97.1,"make signoff of the head with the clear-record drop, the packer's timeout gate, the log FIFO's two park registers and the repair stage's estimator guard: bank as in release_22 but mutants 25 of 30 (a fifth survivor, write_blocked bit 6, no longer reached by flood); top +3,200 cells, routed clean, repair -38 to -11 ps and hold +7 ps at FF; sign-off failed setup -10.7 ps (log_wready into the W data gate ENA) and port skew 55.4 ps (a clock slew twin); flat clk skew 103.9 ps; not a release."
+release_27,2026-12-30,93f3d24,cgn_bank and cgn_top,signoff (SIGNOFF FAIL at both levels),-0.011,-0.014,0.004,0,0,6334.1,35893,97.1,"make signoff of the head with the clear-record drop, the packer's timeout gate, the log FIFO's two park registers and the repair stage's estimator guard: bank as in release_22 but mutants 25 of 30 (a fifth survivor, write_blocked bit 6, no longer reached by flood; not traced); top +3,200 cells, routed clean, repair -38 to -11 ps and hold +7 ps at FF; sign-off failed setup -10.7 ps (log_wready into the W data gate ENA) and port skew 55.4 ps (a clock slew twin); flat clk skew 103.9 ps; not a release."

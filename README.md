@@ -151,7 +151,7 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head is not signed off (pending). In `release_27` the bank's mutant draw caught 25 of 30 (85% needed): bit 6 of the update engine's `write_blocked` inverted, which `flood` caught before, now survives with the spine's new log timing, and every run of the sign-off bench list is a locked case. The top missed setup at SS by 10.7 ps on `log_wready` into the W data gate's enable (the repair delays a gate's clock only while its registers span under 50 ps, and they span 100.6 ps), and port skew by 5.4 ps at `u_outbound_pipe.request1[104]`, which the repair's clock slew pass moved to an SLVT twin driver.
+* The head is not signed off (pending). In `release_27` the bank's mutant draw caught 25 of 30 (85% needed): bit 6 of the update engine's `write_blocked` inverted, which `flood` caught in release 1.5, now survives; with the packer and FIFO from before `release_27`'s changes `flood` still misses it, so the change that lost it is elsewhere and not traced, and every run of the sign-off bench list is a locked case. The top missed setup at SS by 10.7 ps on `log_wready` into the W data gate's enable (the repair delays a gate's clock only while its registers span under 50 ps, and they span 100.6 ps), and port skew by 5.4 ps at `u_outbound_pipe.request1[104]`, which the repair's clock slew pass moved to an SLVT twin driver.
 * The spine grew by about 3,200 cells with the packer's second holding register and the second park register (35,893 routed), and the flat `clk` skew through both levels is 103.9 ps against 100 ps in `release_27`.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
 * With LOG_TIMEOUT 20 and up, mixed traffic fails the bench's padding rule (padding seen 20 cycles after the last record at LOG_TIMEOUT 24), with the RTL before the packer mends too; not traced to the RTL or the bench.
