@@ -972,6 +972,15 @@ as-built values.
   arrives from ``log_bresp`` 500 ps into the cycle, about 13 gates deep into
   the issue logic (setup -193 ps at sign-off). The cell is a cut that it
   cannot fold across, as the clock gate's kit cell already is.
+* ``log_wready`` arrives 500 ps into the cycle as well. It meets the W data
+  take and the log FIFO's macro enables in kit AO21 cells, one beside each of
+  the eight W data clock gates (``g_data[*].u_take_gate``), one per macro
+  (``g_enable[*].u_enable_gate``) and one for the FIFO's registers
+  (``u_take_gate``). The other inputs of each cell are the term formed for
+  both values of WREADY, from registers. The W data register has one clock
+  gate for every 64 bits, so the gates join the spine's gate groups. As one
+  gate over 512 registers it had a feed of its own, 245 ps ahead of the
+  port registers, and its enable missed setup by 10.7 ps in release_27.
 * Scan chains start and end on ungated flops. These are port registers, and
   a chain head behind a clock gate arrived 72 ps after the tree's mean.
 

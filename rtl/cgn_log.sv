@@ -50,6 +50,8 @@ module cgn_log
     logic                             read_valid;
     logic [511:0]                     read_data;
     logic                             read_taken;
+    logic                             take_if_ready;
+    logic                             take_if_held;
 
     // EVENT BUFFERS
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -89,17 +91,20 @@ module cgn_log
 
     // BEAT FIFO
     cgn_log_fifo u_fifo (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .beat_valid  (beat_valid),
-        .beat_data   (beat_data),
-        .beat_taken  (beat_taken),
-        .log_start   (log_start),
-        .issued      (issued),
-        .burst_ready (burst_ready),
-        .read_valid  (read_valid),
-        .read_data   (read_data),
-        .read_taken  (read_taken)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .beat_valid    (beat_valid),
+        .beat_data     (beat_data),
+        .beat_taken    (beat_taken),
+        .log_start     (log_start),
+        .issued        (issued),
+        .burst_ready   (burst_ready),
+        .read_valid    (read_valid),
+        .read_data     (read_data),
+        .read_taken    (read_taken),
+        .take_if_ready (take_if_ready),
+        .take_if_held  (take_if_held),
+        .log_wready    (log_wready)
     );
 
     // AXI4 WRITER
@@ -120,6 +125,8 @@ module cgn_log
         .read_valid    (read_valid),
         .read_data     (read_data),
         .read_taken    (read_taken),
+        .take_if_ready (take_if_ready),
+        .take_if_held  (take_if_held),
         .log_awvalid   (log_awvalid),
         .log_awready   (log_awready),
         .log_awaddr    (log_awaddr),

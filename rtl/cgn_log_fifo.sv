@@ -10,7 +10,10 @@ module cgn_log_fifo (
     output logic         burst_ready,
     output logic         read_valid,
     output logic [511:0] read_data,
-    input  logic         read_taken
+    input  logic         read_taken,
+    input  logic         take_if_ready,  // read_taken with log_wready high
+    input  logic         take_if_held,   // read_taken with log_wready low
+    input  logic         log_wready
 );
 
     logic [6:0] beats_packed;
@@ -36,7 +39,9 @@ module cgn_log_fifo (
     logic         lost;
     logic         read;
     logic         write;
-    logic         chip_enable;
+    logic [1:0]   chip_enable;        // low and high macro
+    logic         enable_if_ready;
+    logic         enable_if_held;
     logic [5:0]   address;
     logic [1:0][511:0] park;
     logic [511:0] macro_data;
@@ -124,12 +129,29 @@ module cgn_log_fifo (
     assign read_data = any_parked ? park[head] : macro_data;
 
     // MACROS
-    assign chip_enable = read || write;
+    // The macro enable is formed for both values of WREADY and selected in a kit gate for each
+    // macro, as the W data take is. A take with WREADY low is also one with it high, so the
+    // enable with WREADY low implies the other, and an AND-OR selects exactly.
+    assign enable_if_ready = write || read_pending && !write
+                          && (!macro_valid || take_if_ready && !any_parked
+                              || park_count != 2'd2 && beat_valid && room);
+    assign enable_if_held = write || read_pending && !write
+                         && (!macro_valid || take_if_held && !any_parked
+                             || park_count != 2'd2 && beat_valid && room);
+
+    for (genvar half = 0; half < 2; half++) begin : g_enable
+        AO21x1_ASAP7_75t_L u_enable_gate (
+            .A1 (log_wready),
+            .A2 (enable_if_ready),
+            .B  (enable_if_held),
+            .Y  (chip_enable[half])
+        );
+    end
     assign address = write ? beats_packed[5:0] : beats_sent[5:0];
 
     cgn_sram_64x256 u_fifo_low (
         .clk          (clk),
-        .chip_enable  (chip_enable),
+        .chip_enable  (chip_enable[0]),
         .write_enable (write),
         .address      (address),
         .write_data   (beat_data[255:0]),
@@ -138,7 +160,7 @@ module cgn_log_fifo (
 
     cgn_sram_64x256 u_fifo_high (
         .clk          (clk),
-        .chip_enable  (chip_enable),
+        .chip_enable  (chip_enable[1]),
         .write_enable (write),
         .address      (address),
         .write_data   (beat_data[511:256]),

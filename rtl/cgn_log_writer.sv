@@ -16,6 +16,8 @@ module cgn_log_writer (
     input  logic         read_valid,
     input  logic [511:0] read_data,
     output logic         read_taken,
+    output logic         take_if_ready,  // read_taken with log_wready high
+    output logic         take_if_held,   // read_taken with log_wready low
     output logic         log_awvalid,
     input  logic         log_awready,
     output logic [39:0]  log_awaddr,
@@ -71,7 +73,7 @@ module cgn_log_writer (
     logic         w_free;
     logic         owed;
     logic         load;
-    logic         data_clk;
+    logic [7:0]   data_clk;
 
     // A core reset turns the channel into drain mode until every burst
     // issued before it has been answered.
@@ -176,17 +178,43 @@ module cgn_log_writer (
     assign w_free = !w_valid || log_wready;
     assign owed = beats_loaded[7:4] != bursts_issued;
     assign load = w_free && (drain_mode ? owed : read_valid);
-    assign read_taken = w_free && read_valid && !drain_mode;
 
-    cgn_clock_gate u_data_gate (
-        .clk       (clk),
-        .enable    (read_taken),
-        .scan_en   (scan_en),
-        .gated_clk (data_clk)
+    // WREADY arrives 500 ps into the cycle from its pin. The take is formed for both of its
+    // values from registers and meets WREADY in a kit gate, which synthesis cannot fold into the
+    // logic ahead of it.
+    assign take_if_ready = read_valid && !drain_mode;
+    assign take_if_held = !w_valid && take_if_ready;
+
+    AO21x1_ASAP7_75t_L u_take_gate (
+        .A1 (log_wready),
+        .A2 (take_if_ready),
+        .B  (take_if_held),
+        .Y  (read_taken)
     );
 
-    always_ff @(posedge data_clk)
-        w_data <= read_data;
+    // The data register has a clock gate for every 64 bits, each with a copy of the take gate
+    // beside it, so WREADY fans out to them and nothing follows the kit cell. A single gate over
+    // 512 registers sat a whole subtree ahead of them, and its enable missed setup from the pin.
+    for (genvar slice = 0; slice < 8; slice++) begin : g_data
+        logic slice_take;
+
+        AO21x1_ASAP7_75t_L u_take_gate (
+            .A1 (log_wready),
+            .A2 (take_if_ready),
+            .B  (take_if_held),
+            .Y  (slice_take)
+        );
+
+        cgn_clock_gate u_data_gate (
+            .clk       (clk),
+            .enable    (slice_take),
+            .scan_en   (scan_en),
+            .gated_clk (data_clk[slice])
+        );
+
+        always_ff @(posedge data_clk[slice])
+            w_data[64*slice +: 64] <= read_data[64*slice +: 64];
+    end
 
     // BURST STATE
     // Only b_ready takes the channel reset straight from the pin, because log_bready must rise

@@ -244,7 +244,9 @@ proc delay_lite_clock {} {
 # PORT REGISTERS
 # The port budgets count from the registers' mean arrival, and sign-off holds each port register
 # within 50 ps of it. Packet input registers on a short branch came 53 ps early in the release
-# run, so a port register more than 30 ps ahead of the mean gets a buffer on its leaf.
+# run, so a port register ahead of the mean gets a buffer on its leaf. The threshold is 20 ps,
+# because the repair's clock slew pass can still give a leaf an SLVT driver, and a register that
+# this stage had left alone came 55.4 ps early in release_27.
 proc delay_port_registers {} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
@@ -283,7 +285,7 @@ proc delay_port_registers {} {
     set port_pins [dict create]
     dict for {name inst} $port_registers {
         set clock_pin [get_pins [$inst getName]/CLK]
-        if {[get_property $clock_pin arrival_max_rise] < $clk_late - 30} {
+        if {[get_property $clock_pin arrival_max_rise] < $clk_late - 20} {
             dict set port_pins $name $clock_pin
         }
     }

@@ -41,7 +41,7 @@ for depth in $depths; do
     # BUILD
     if ! verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
             -Wno-ZERODLY -DEVENT_QUEUE_DEPTH=$depth --top-module cgn_top_tb -Mdir "$build/obj" $files macros/*.v \
-            tests/models/asap7_icg.v tests/models/asap7_and.v tb/cgn_tb_pkg.sv tb/cgn_top_tb.sv tests/parity/sram_backdoor.sv \
+            tests/models/asap7_icg.v tests/models/asap7_and.v tests/models/asap7_ao21.v tb/cgn_tb_pkg.sv tb/cgn_top_tb.sv tests/parity/sram_backdoor.sv \
             > "$build/build.log" 2>&1; then
         echo "FAIL depth $depth: build stopped, see $build/build.log"
         failed=$((failed + 1))

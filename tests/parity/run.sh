@@ -20,7 +20,7 @@ if [[ -n $top_netlist ]]; then
     seeds="+verilator+rand+reset+2 +verilator+seed+1"
 else
     design="$(python3 -c "import json; print(' '.join(json.load(open('designs/cgn_top.json'))['files']))") \
-        macros/*.v tests/models/asap7_icg.v tests/models/asap7_and.v"
+        macros/*.v tests/models/asap7_icg.v tests/models/asap7_and.v tests/models/asap7_ao21.v"
     seeds=""
 fi
 
