@@ -266,6 +266,7 @@ module cgn_top_tb;
     logic [15:0] mirror_port_base = '0;
     logic [3:0]  mirror_share_shift = '0;
     logic [15:0] mirror_log_timeout = '0;
+    logic [15:0] mirror_age_interval = '0;
     logic [39:0] mirror_ring_base = '0;
     logic [4:0]  mirror_ring_size = '0;
     bit          mirror_enable = 1'b0;
@@ -282,6 +283,7 @@ module cgn_top_tb;
         mirror_port_base = '0;
         mirror_share_shift = '0;
         mirror_log_timeout = '0;
+        mirror_age_interval = '0;
         mirror_ring_base = '0;
         mirror_ring_size = 5'd12;
         mirror_enable = 1'b0;
@@ -405,6 +407,10 @@ module cgn_top_tb;
             REG_LOG_TIMEOUT: begin
                 value = merge_strobes({16'd0, mirror_log_timeout}, data, strobe);
                 mirror_log_timeout = value[15:0];
+            end
+            REG_AGE_INTERVAL: begin
+                value = merge_strobes({16'd0, mirror_age_interval}, data, strobe);
+                mirror_age_interval = value[15:0];
             end
             default: ;
         endcase
@@ -649,38 +655,52 @@ module cgn_top_tb;
     int            out_gap = 0;
     bit            out_offering = 1'b0;
     bit            out_taken = 1'b0;
+    bit            out_procedural = 1'b0;
     logic [115:0]  out_offer_expect = '0;
+    logic [119:0]  out_inject_data[$];
+    logic [115:0]  out_inject_expect[$];
 
     always @(negedge clk) begin
         if (!random_phase) begin
             if (out_offering && out_taken) begin
                 out_offering = 1'b0;
                 out_req_valid = 1'b0;
-                out_index++;
-                out_expect_index++;
-                out_state = S_FETCH;
+                if (!out_procedural) begin
+                    out_index++;
+                    out_expect_index++;
+                    out_state = S_FETCH;
+                end
             end
             out_taken = 1'b0;
             if (!out_offering) begin
-                if (out_state == S_FETCH) begin
-                    if (out_file[out_index] === {136{1'b1}} || $isunknown(out_file[out_index]))
-                        out_state = S_DONE;
-                    else if (out_file[out_index][135:120] == GAP_SYNC)
-                        out_state = S_SYNC;
-                    else begin
-                        out_gap = int'(out_file[out_index][135:120]);
-                        out_state = S_GAP;
-                    end
-                end
-                if (out_state == S_GAP) begin
-                    if (out_gap == 0) begin
-                        out_req_data = out_file[out_index][119:0];
-                        out_offer_expect = out_expect_file[out_expect_index];
+                if (out_procedural) begin
+                    if (out_inject_data.size() != 0) begin
+                        out_req_data = out_inject_data.pop_front();
+                        out_offer_expect = out_inject_expect.pop_front();
                         out_req_valid = 1'b1;
                         out_offering = 1'b1;
-                        out_state = S_OFFER;
-                    end else
-                        out_gap--;
+                    end
+                end else begin
+                    if (out_state == S_FETCH) begin
+                        if (out_file[out_index] === {136{1'b1}} || $isunknown(out_file[out_index]))
+                            out_state = S_DONE;
+                        else if (out_file[out_index][135:120] == GAP_SYNC)
+                            out_state = S_SYNC;
+                        else begin
+                            out_gap = int'(out_file[out_index][135:120]);
+                            out_state = S_GAP;
+                        end
+                    end
+                    if (out_state == S_GAP) begin
+                        if (out_gap == 0) begin
+                            out_req_data = out_file[out_index][119:0];
+                            out_offer_expect = out_expect_file[out_expect_index];
+                            out_req_valid = 1'b1;
+                            out_offering = 1'b1;
+                            out_state = S_OFFER;
+                        end else
+                            out_gap--;
+                    end
                 end
             end
             if (!out_req_valid)
@@ -872,6 +892,15 @@ module cgn_top_tb;
             if (seen[97:96] == 2'd1 && seen[47:16] != mirror_inside_base + destination)
                 fail($sformatf("%s: expected hairpin inside address %h, seen %h", where,
                                mirror_inside_base + destination, seen[47:16]));
+
+            // Lowest free offset, against the bench's own count of live mappings
+            if (seen[95:64] == public_address && offset < 64)
+                for (int lower = 0; lower < int'(offset); lower++)
+                    if (!result_live.exists(public_key(proto, public_address, block + 16'(lower)))) begin
+                        fail($sformatf("%s: offset %0d handed out while offset %0d of %h:%h is free", where,
+                                       offset, lower, public_address, block));
+                        break;
+                    end
 
             // Uniqueness among live mappings
             key = public_key(proto, seen[95:64], seen[63:48]);
@@ -3005,6 +3034,227 @@ module cgn_top_tb;
         random_phase = 1'b0;
     endtask
 
+    // CLOSING PHASE
+    // Every bank in turn takes a burst of one subscriber from idle, which needs all of its allocation
+    // credits, including those that wait on the slot-write entries.
+    localparam int CLOSING_BURST  = 10;
+    localparam int CLOSING_SETTLE = 200;        // cycles for a drained bank to write back and return its credits
+    // An idle bank holds seven credits, or the event entries left after the four kept for the ager. The
+    // block rate is the interface specification's 0.63, less one cycle in 103, and 0.4 at a depth of 8.
+`ifdef EVENT_QUEUE_DEPTH
+    localparam int ALLOC_CREDITS  = QUEUE_DEPTH - 4 < 7 ? QUEUE_DEPTH - 4 : 7;
+    localparam int BURST_RATE_FLOOR = QUEUE_DEPTH <= 8 ? 400 : 620;
+`else
+    localparam int ALLOC_CREDITS  = 7;
+    localparam int BURST_RATE_FLOOR = 620;
+`endif
+
+    bit           closing_watch = 1'b0;
+    longint       closing_take[$];
+    logic [113:0] closing_result[$];
+    logic [15:0]  closing_tag = 16'hD000;
+
+    always @(posedge clk) begin
+        if (judged && core_low == 0 && closing_watch) begin
+            if (out_req_valid && out_req_ready)
+                closing_take.push_back(cycle);
+            if (out_result_valid)
+                closing_result.push_back(out_result_data);
+        end
+    end
+
+    function automatic logic [31:0] row_address(int n);
+        return mirror_public_base + (n >> mirror_share_shift);
+    endfunction
+
+    function automatic logic [15:0] row_block(int n);
+        return mirror_port_base + 16'(64 * (n % (1 << mirror_share_shift)));
+    endfunction
+
+    function automatic bit offset_live(int n, bit proto, int offset);
+        return result_live.exists(public_key(proto, row_address(n), row_block(n) + 16'(offset)));
+    endfunction
+
+    function automatic int row_free(int n, bit proto);
+        int count = 0;
+        for (int offset = 0; offset < 64; offset++)
+            if (!offset_live(n, proto, offset))
+                count++;
+        return count;
+    endfunction
+
+    // A row with no live mapping first, else the one with the most free offsets, -1 below the need
+    function automatic int pick_row(int bank, int need);
+        int best = -1;
+        int best_free = need - 1;
+        int free;
+        for (int n = 252 + bank; n >= 0; n -= 4)
+            for (int proto = 0; proto < 2; proto++) begin
+                free = row_free(n, 1'(proto));
+                if (free > best_free) begin
+                    best = 2 * n + proto;
+                    best_free = free;
+                end
+                if (free == 64)
+                    return best;
+            end
+        return best;
+    endfunction
+
+    function automatic void closing_offer(int n, bit proto, int index);
+        logic [119:0] request;
+        request = {closing_tag, proto ? 8'd17 : 8'd6, mirror_inside_base + 32'(n), 16'(16'h4000 + index),
+                   mirror_public_base + 32'h8000_0000, 16'd80};
+        out_inject_data.push_back(request);
+        out_inject_expect.push_back({2'd1, closing_tag, 2'd0, 96'd0});
+        closing_tag++;
+    endfunction
+
+    task automatic closing_run();
+        closing_take.delete();
+        closing_result.delete();
+        closing_watch = 1'b1;
+        wait (out_inject_data.size() == 0 && !out_offering);
+        drain();
+        closing_watch = 1'b0;
+    endtask
+
+    // Back-to-back requests of one subscriber, a whole block of 64 where the row is free, else ten. They
+    // are taken one a cycle on the credits and the stages ahead of the launch, then as the credits come
+    // back, and carry consecutive lowest free offsets.
+    task automatic closing_burst(int bank);
+        int row = pick_row(bank, CLOSING_BURST);
+        int n = row >> 1;
+        bit proto = row[0];
+        bit fresh;
+        int count;
+        int expected[$];
+        int offset;
+        int burst = 0;
+        int span;
+        if (row < 0) begin
+            $display("closing phase bank %0d: no bitmap row with %0d free offsets, burst not run", bank,
+                     CLOSING_BURST);
+            return;
+        end
+        fresh = row_free(n, proto) == 64;
+        count = fresh ? 64 : CLOSING_BURST;
+        for (offset = 0; offset < 64 && expected.size() < count; offset++)
+            if (!offset_live(n, proto, offset))
+                expected.push_back(offset);
+        for (int index = 0; index < count; index++)
+            closing_offer(n, proto, index);
+        closing_run();
+
+        // Takes
+        if (closing_take.size() != count || closing_result.size() != count) begin
+            fail($sformatf("closing burst of bank %0d: %0d requests taken and %0d results, expected %0d", bank,
+                           closing_take.size(), closing_result.size(), count));
+            return;
+        end
+        while (burst < count && closing_take[burst] == closing_take[0] + burst)
+            burst++;
+        span = int'(closing_take[count - 1] - closing_take[0]) + 1;
+        $display("closing phase bank %0d: %0d requests of subscriber %0d proto %0d from cycle %0d, %0d taken one a cycle, all in %0d cycles, offsets %0d to %0d",
+                 bank, count, n, proto ? 17 : 6, closing_take[0], burst, span,
+                 closing_result[0][63:48] - row_block(n), closing_result[count - 1][63:48] - row_block(n));
+        if (burst < ALLOC_CREDITS + 3)
+            fail($sformatf("closing burst of bank %0d at cycle %0d: expected %0d requests taken one a cycle from idle, seen %0d",
+                           bank, closing_take[0], ALLOC_CREDITS + 3, burst));
+        if (fresh && 1000 * count < BURST_RATE_FLOOR * span)
+            fail($sformatf("closing burst of bank %0d at cycle %0d: expected a block of 64 taken at %0.3f a cycle or more, seen %0.4f (%0d cycles)",
+                           bank, closing_take[0], real'(BURST_RATE_FLOOR) / 1000.0, real'(count) / real'(span), span));
+
+        // Offsets
+        foreach (closing_result[index]) begin
+            offset = int'(closing_result[index][63:48] - row_block(n));
+            if (closing_result[index][97:96] == 2'd3)
+                continue;
+            if (fresh && offset != expected[index] || !fresh && index != 0 &&
+                offset <= int'(closing_result[index - 1][63:48] - row_block(n)))
+                fail($sformatf("closing burst of bank %0d: request %0d of subscriber %0d proto %0d got offset %0d, expected %0d",
+                               bank, index, n, proto ? 17 : 6, offset, expected[index]));
+        end
+    endtask
+
+    task automatic closing_phase();
+        string  reason = "";
+        bit     log_exact = setting_log_exact;
+        bit     result_12 = setting_result_12;
+        bit     out_steady = setting_out_steady;
+        longint start;
+        longint quiet;
+
+        // Conditions
+        if (!rst_n || !lite_rst_n)
+            reason = "a core or register port reset in progress";
+        else if (!mirror_enable)
+            reason = "ENABLE clear";
+        else if (formula_written)
+            reason = "a formula write waits for the next ENABLE";
+        else if (clear_awaited)
+            reason = "a clear record awaited";
+        else if (mirror_log_enable && (reader_mode == READ_HOLD || log_hold || w_hold != 0 || fabric_b_hold ||
+                                       fabric_aw_mode > 1 || log_error_seen || fabric_error_burst >= bursts_issued))
+            reason = "the log stalled or held by the case";
+        else if (mirror_log_enable &&
+                 longint'(32'(issued_bytes) + 32'd1024 - ring_read_sent) > (longint'(1) << epoch_ring_size))
+            reason = "the log ring full";
+        else if (cycle + 20000 > watchdog_limit)
+            reason = "too close to the watchdog";
+        for (int b = 0; b < 5; b++)
+            if (reason == "" && setting_log_exact && log_expected_head[b] != log_expected_tail[b])
+                reason = "log records of the case still unread";
+        if (reason == "" && pick_row(0, CLOSING_BURST) < 0 && pick_row(1, CLOSING_BURST) < 0 &&
+            pick_row(2, CLOSING_BURST) < 0 && pick_row(3, CLOSING_BURST) < 0)
+            reason = $sformatf("no bitmap row with %0d offsets free by the bench's count", CLOSING_BURST);
+        if (reason != "") begin
+            $display("closing phase not run: %s", reason);
+            return;
+        end
+
+        // Idle banks
+        // The ager is stopped, so that no expiry takes a write-back row or an event entry from the credits.
+        if (mirror_age_interval != 0)
+            write_expect(REG_AGE_INTERVAL, 32'd0, 4'hF, RESP_OKAY, 1'b0);
+        while (cycle < ready_not_before)
+            @(negedge clk);
+        start = cycle;
+        quiet = cycle;
+        while (mirror_log_enable && cycle - quiet < 64) begin
+            @(negedge clk);
+            if (aw_waiting.size() != 0 || w_waiting.size() != 0 || b_waiting.size() != 0 || log_awvalid_pin)
+                quiet = cycle;
+            if (cycle - start > 5000) begin
+                $display("closing phase not run: the log still busy at cycle %0d", cycle);
+                return;
+            end
+        end
+        repeat (CLOSING_SETTLE) @(negedge clk);
+        start = cycle;
+        while (out_req_ready_pin !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > 300) begin
+                fail($sformatf("closing phase: out_req_ready still 0 at cycle %0d with the banks idle", cycle));
+                return;
+            end
+        end
+
+        // Bursts
+        // The results of a burst are not all 12 cycles late and out_req_ready falls within it, so the case's
+        // own settings for those are put aside. Its log records were all read above.
+        setting_result_12 = 1'b0;
+        setting_out_steady = 1'b0;
+        setting_log_exact = 1'b0;
+        out_procedural = 1'b1;
+        for (int b = 0; b < 4; b++)
+            closing_burst(b);
+        out_procedural = 1'b0;
+        setting_result_12 = result_12;
+        setting_out_steady = out_steady;
+        setting_log_exact = log_exact;
+    endtask
+
     // MAIN SEQUENCE
     task automatic load_case();
         string       directory = {"tests/cases/", test_name, "/"};
@@ -3092,6 +3342,7 @@ module cgn_top_tb;
         reader_mode = READ_QUIET;
         apply_config();
         run_streams();
+        closing_phase();
         finish_checks();
         $display("%0d verdicts, %0d results, %0d log events, %0d releases", verdicts_seen, results_seen,
                  events_consumed, releases_consumed);
