@@ -3177,13 +3177,34 @@ module cgn_top_tb;
         end
     endtask
 
+    // A padded burst that a short LOG_TIMEOUT starts behind a burst of requests holds the packer, and at a
+    // depth of 16 the waiting events then take allocation credits. The partial burst is flushed at once.
+    task automatic closing_log_quiet(output bit settled);
+        longint start = cycle;
+        longint quiet = cycle;
+        settled = 1'b1;
+        if (!mirror_log_enable)
+            return;
+        if (mirror_log_timeout != 0)
+            write_expect(REG_COMMAND, 32'd1, 4'hF, RESP_OKAY, 1'b0);
+        while (cycle - quiet < 64) begin
+            @(negedge clk);
+            if (aw_waiting.size() != 0 || w_waiting.size() != 0 || b_waiting.size() != 0 || log_awvalid_pin)
+                quiet = cycle;
+            if (cycle - start > 5000) begin
+                settled = 1'b0;
+                return;
+            end
+        end
+    endtask
+
     task automatic closing_phase();
         string  reason = "";
         bit     log_exact = setting_log_exact;
         bit     result_12 = setting_result_12;
         bit     out_steady = setting_out_steady;
         longint start;
-        longint quiet;
+        bit     settled;
 
         // Conditions
         if (!rst_n || !lite_rst_n)
@@ -3219,16 +3240,10 @@ module cgn_top_tb;
             write_expect(REG_AGE_INTERVAL, 32'd0, 4'hF, RESP_OKAY, 1'b0);
         while (cycle < ready_not_before)
             @(negedge clk);
-        start = cycle;
-        quiet = cycle;
-        while (mirror_log_enable && cycle - quiet < 64) begin
-            @(negedge clk);
-            if (aw_waiting.size() != 0 || w_waiting.size() != 0 || b_waiting.size() != 0 || log_awvalid_pin)
-                quiet = cycle;
-            if (cycle - start > 5000) begin
-                $display("closing phase not run: the log still busy at cycle %0d", cycle);
-                return;
-            end
+        closing_log_quiet(settled);
+        if (!settled) begin
+            $display("closing phase not run: the log still busy at cycle %0d", cycle);
+            return;
         end
         repeat (CLOSING_SETTLE) @(negedge clk);
         start = cycle;
@@ -3247,8 +3262,15 @@ module cgn_top_tb;
         setting_out_steady = 1'b0;
         setting_log_exact = 1'b0;
         out_procedural = 1'b1;
-        for (int b = 0; b < 4; b++)
-            closing_burst(b);
+        for (int b = 0; b < 4; b++) begin
+            if (b != 0)
+                closing_log_quiet(settled);
+            if (settled)
+                closing_burst(b);
+            else
+                fail($sformatf("closing phase: the log still busy at cycle %0d after the burst of bank %0d", cycle,
+                               b - 1));
+        end
         out_procedural = 1'b0;
         setting_result_12 = result_12;
         setting_out_steady = out_steady;
