@@ -1424,6 +1424,43 @@ of the logic optimisation. The reset adds logic ahead of 11 flops, yet that
 netlist has 158 cells fewer than release 1.5's, so the choice rests on one
 synthesis of each and says little about the placed bank.
 
+Closing phase
+-------------
+
+After the last sync point of every run, each bank in turn takes back-to-back
+requests of one subscriber from idle. The bench stops the ager (AGE_INTERVAL
+0), waits for the log to go quiet and for 200 more cycles, and picks a bitmap
+row that holds no mapping by its own count. It then sends a whole block of
+64, or ten requests where every row of the bank is in use. The first ten must
+be taken one a cycle (seven at an event queue depth of 8), the block of 64 at
+0.62 a cycle or more (0.40 at a depth of 8), and the offsets must be the
+lowest free ones in order. The interface specification gives 0.63 over a
+whole block, and the RTL takes every block in 102 cycles (0.6275).
+
+Before each bank's burst the log must be quiet for 64 cycles, and where
+LOG_TIMEOUT is set the partial burst is flushed first. Without the flush,
+``timeoutrate`` at a depth of 16 gave bank 1 its block in 106 cycles
+(0.6038). The padded burst that the timeout started behind bank 0's requests
+held the packer, and bank 1's waiting events took its allocation credits.
+
+The phase is skipped, with a line ``closing phase not run`` giving the
+reason, while ENABLE is clear, a reset, a clear record or a formula change is
+pending, the log is held, stalled or full, or no bank has a row with ten free
+offsets. Of the bench list only ``fullload`` skips it, for the last reason.
+
+Every mapped result must also carry no offset above the lowest one that the
+bench holds free in its row. The bench keeps a mapping until a clear or a
+parity drop, also after its release record, so its free offsets are a subset
+of the bank's and the rule holds under expiry.
+
+With slot-write entry 6 waiting on a read of its own row (listed under
+"Mutants no run catches"), ``flood`` leaves the entry held, and bank 0 takes
+its block in 115 cycles (0.5565), so the run fails. Row 6 of the write-back
+buffer is still not reached. A row is written back in every cycle that stage
+5 is idle, and in a scratch build that read the bank's buffer, rounds over
+eight rows of one bank held at most five rows at once, and at most three
+with a repeated row between them.
+
 What the bench does not check
 -----------------------------
 
