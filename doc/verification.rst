@@ -1455,7 +1455,9 @@ of the bank's and the rule holds under expiry.
 
 With slot-write entry 6 waiting on a read of its own row (listed under
 "Mutants no run catches"), ``flood`` leaves the entry held, and bank 0 takes
-its block in 115 cycles (0.5565), so the run fails. Row 6 of the write-back
+its block in 115 cycles (0.5565), so the run fails. The sign-off's mutation
+check of the bank then catches 26 of 30 in its full draw and 18 of 20 in
+control logic, and ``flood`` catches this mutant. Row 6 of the write-back
 buffer is still not reached. A row is written back in every cycle that stage
 5 is idle, and in a scratch build that read the bank's buffer, rounds over
 eight rows of one bank held at most five rows at once, and at most three
