@@ -331,12 +331,16 @@ Back-to-back requests of one subscriber take consecutive lowest free
 offsets, one per cycle, for as long as the bank's allocation credits last.
 An idle bank takes ten such requests one per cycle, seven on its credits and
 three in the stages ahead of the launch. It then takes 0.61 a cycle as the
-credits come back, and 0.63 a cycle over a whole block of 64. A bank
-sustains one allocation every two cycles (0.50 measured) for requests to
-distinct bitmap rows. These rates were measured at EVENT_QUEUE_DEPTH 16 and
-32. At a depth of 8 a bank takes about 0.4 allocations a cycle in both
-cases, and the spine takes about 0.84 outbound requests a cycle under full
-uniform load.
+credits come back, and a whole block of 64 in at most 103 cycles (0.63 a
+cycle measured). A bank sustains one allocation every two cycles (0.50
+measured) for requests to distinct bitmap rows. These rates were measured at
+EVENT_QUEUE_DEPTH 16 and 32. At a depth of 8 an idle bank takes seven such
+requests one per cycle, a bank takes about 0.4 allocations a cycle in both
+cases (a block of 64 at 0.40 a cycle or more), and the spine takes about
+0.84 outbound requests a cycle under full uniform load. An allocation takes
+the lowest offset that is free in its row when it reaches the bitmap,
+whether the row comes from the bitmap SRAM or from the allocator's
+write-back buffer.
 
 Ageing and expiry
 -----------------
