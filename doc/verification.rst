@@ -1434,8 +1434,9 @@ row that holds no mapping by its own count. It then sends a whole block of
 64, or ten requests where every row of the bank is in use. The first ten must
 be taken one a cycle (seven at an event queue depth of 8), the block of 64 at
 0.62 a cycle or more (0.40 at a depth of 8), and the offsets must be the
-lowest free ones in order. The interface specification gives 0.63 over a
-whole block, and the RTL takes every block in 102 cycles (0.6275).
+lowest free ones in order. The interface specification gives at most 103
+cycles for a whole block, and the RTL takes every block in 102 cycles
+(0.6275).
 
 Before each bank's burst the log must be quiet for 64 cycles, and where
 LOG_TIMEOUT is set the partial burst is flushed first. Without the flush,
