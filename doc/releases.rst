@@ -58,9 +58,11 @@ after routing and its finish stage stopped, ``runs/release_22.rst``),
 route), ``release_25`` (commit ``efb48fd``, the top's repair kept 251 router
 violations in its session, ``runs/eco_route_1.rst``), ``release_26``
 (commit ``47cfb21``, OpenROAD crashed in the top's repair after routing,
-``runs/release_26.rst``) and ``release_27`` (commit ``93f3d24``, SIGNOFF FAIL
+``runs/release_26.rst``), ``release_27`` (commit ``93f3d24``, SIGNOFF FAIL
 on the bank's mutant draw and the top's setup and port skew,
-``runs/release_27.rst``).
+``runs/release_27.rst``) and ``release_28`` (commit ``5a5233e``, SIGNOFF
+PASS at both levels, but the own flat clock report failed the ``clk`` skew
+and the ``lite_clk`` insertion and skew, ``runs/release_28.rst``).
 
 Release 1.5
 -----------

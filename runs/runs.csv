@@ -112,3 +112,5 @@ eco_route_1,2026-12-30,32f78c6,cgn_top,5_2_eco (trials on release_25's routed to
 release_26,2026-12-30,47cfb21,cgn_bank and cgn_top,5_2_eco top (stopped: segmentation fault in est::computeAverageCutResistance),-0.054,-1.619,-0.001,0,0,5714.9,32414,81.4,"make signoff of the head with the packer's clear record and timeout mends: bank finished as in release_22; top routed clean (setup -54 ps, hold -1 ps at FF before the repair, lite_clk lag 60.0 ps trimmed to 33.7 ps); the first placement estimate after the slew passes crashed, also in nine reruns by hand with one change each; not signed off."
 eco_estimate_1,2026-12-30,2237a82,cgn_top,6_final (repair and finish stages on release_26's routed top),-0.006,-0.037,0.007,0,0,5731.3,32567,97.1,"The repair after routing opens and closes the resizer's incremental guard before its first estimate of a changed net; the estimator's block was unset in release_26 (null pointer in computeAverageCutResistance, read under gdb). The stage then ran to the end: 0 router violations, setup -6 ps at SS (log_wready into u_log.u_fifo.park), hold +7 ps at FF; the finish stage kept setup at -6 ps; no sign-off (runs/release_26.rst)."
 release_27,2026-12-30,93f3d24,cgn_bank and cgn_top,signoff (SIGNOFF FAIL at both levels),-0.011,-0.014,0.004,0,0,6334.1,35893,97.1,"make signoff of the head with the clear-record drop, the packer's timeout gate, the log FIFO's two park registers and the repair stage's estimator guard: bank as in release_22 but mutants 25 of 30 (a fifth survivor, write_blocked bit 6, no longer reached by flood; not traced); top +3,200 cells, routed clean, repair -38 to -11 ps and hold +7 ps at FF; sign-off failed setup -10.7 ps (log_wready into the W data gate ENA) and port skew 55.4 ps (a clock slew twin); flat clk skew 103.9 ps; not a release."
+trial_28,2026-12-31,b473e2b,cgn_top,6_final and sign-off timing groups (release_27's bank),0.000,0.000,0.000,0,,6301.7,35480,97.1,"The head's log_wready kit gates and eight W data clock gates, with the port register threshold at 20 ps, on a top built from synthesis to GDS against release_27's bank: global route +6 ps after repair (-6.8 ps on the W data gates with one shared take gate, first try), repair after routing -28 to +10 ps; signoff --only corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions passed (setup +10.7 ps at SS, hold +9.0 ps at FF, port skew 37.7 ps)."
+release_28,2026-12-31,5a5233e,cgn_bank and cgn_top,signoff (SIGNOFF PASS at both levels; own flat clock report failed),0.000,0.000,0.000,0,0,6302.7,35503,97.1,"make signoff of the head with the log_wready kit gates, eight W data clock gates, the 20 ps port register threshold and the bench's closing phase: bank mutants 26 of 30 (flood catches the write_blocked mutant), top setup +10.7 ps at SS, hold +9.0 ps at FF, port skew 37.7 ps; flat timing passed; flat clk skew 107.3 ps, lite_clk insertion 651.8 ps and skew 119.3 ps failed, so not signed off and not a release."

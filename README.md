@@ -61,6 +61,13 @@ release 1.5 still has them:
 * Release 1.5's lookup index gate and its assertion are in the RTL, and the
   bank's `held_row` has a reset, so the four-state check watches every bank
   macro enable and passes.
+* `log_wready` meets the W data take and the FIFO macro enables in kit AO21
+  cells fed with the terms for both of its values, and the W data register
+  has eight clock gates of 64 bits, so no `log_wready` path is near the
+  limit. The tree stage delays port registers 20 ps or more ahead of the
+  mean.
+* The bench's closing phase gives each bank a block of back-to-back requests
+  from idle, and every result must carry the lowest free offset.
 
 Each repair has a case that failed before it and passes after it at event
 queue depths 8, 16 and 32 (`make ci-depth`), except `clearowed`, which cannot
@@ -69,8 +76,16 @@ waiting when LOG_ENABLE is set again as the closed ring's. The repair after
 routing goes on in a new session where the router stops or leaves violations
 (`runs/eco_route_1.rst`).
 
-The head is not a release and neither level is signed off on it (pending).
-`release_22` (commit `f00bbbb`) missed setup after the repair after routing,
+The head is not a release. `release_28` (commit `5a5233e`, the head's RTL,
+bench and flow less the later document and record commits) gave SIGNOFF PASS
+for `cgn_bank` (28 checks, mutants 26 of 30) and `cgn_top` (29 checks,
+setup +10.7 ps at SS, hold +9.0 ps at FF, port skew 37.7 ps), and flat
+timing, the scan flush and both four-state runs passed. The own flat clock
+report failed: `clk` skew 107.3 ps, `lite_clk` insertion 651.8 ps and skew
+119.3 ps, against 100, 600 and 100 ps. The design is therefore not signed
+off, and the three items are pending (`runs/release_28.rst`, picture
+`runs/excerpts/release_28_top.png`).
+Earlier runs of the head: `release_22` (commit `f00bbbb`) missed setup after the repair after routing,
 `park_enable_1` (commit `58aeb38`) and `release_25` (commit `efb48fd`) kept
 251 router violations in the repair's session, `release_24` was stopped by
 hand, and `release_26` (commit `47cfb21`) stopped when OpenROAD crashed in
@@ -80,9 +95,8 @@ block, and the repair stage now opens the resizer's guard first
 flow less the later generator, document and record commits) ran through and
 gave SIGNOFF FAIL at both levels: the bank's mutant draw caught 25 of 30,
 and the top missed setup by 10.7 ps and port skew by 5.4 ps, with the flat
-`clk` skew at 103.9 ps (`runs/release_27.rst`, picture
-`runs/excerpts/release_27_top.png`). The figures in the table below are
-therefore still release 1.5's.
+`clk` skew at 103.9 ps (`runs/release_27.rst`). The figures in the table
+below are still release 1.5's.
 Release 1.5's ECO (`eco/`,
 `flow/cgn_top/eco1.mk`, `flow/cgn_top/eco1.tcl`, `tests/xcheck/eco.mk`,
 `signoff/cgn_top_eco1.toml`, `designs/cgn_top_eco1.json`) stays in the tree
@@ -151,8 +165,9 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head is not signed off (pending). In `release_27` the bank's mutant draw caught 25 of 30 (85% needed): bit 6 of the update engine's `write_blocked` inverted, which `flood` caught in release 1.5, now survives; with the packer and FIFO from before `release_27`'s changes `flood` still misses it, so the change that lost it is elsewhere and not traced, and every run of the sign-off bench list is a locked case. The top missed setup at SS by 10.7 ps on `log_wready` into the W data gate's enable (the repair delays a gate's clock only while its registers span under 50 ps, and they span 100.6 ps), and port skew by 5.4 ps at `u_outbound_pipe.request1[104]`, which the repair's clock slew pass moved to an SLVT twin driver.
-* The spine grew by about 3,200 cells with the packer's second holding register and the second park register (35,893 routed), and the flat `clk` skew through both levels is 103.9 ps against 100 ps in `release_27`.
+* The head is not signed off (pending). In `release_28` both levels gave SIGNOFF PASS, but the flat `clk` skew through both levels is 107.3 ps against 100 ps (the banks' mapping macros at 440.5 ps, the packer's beat registers at 547.8 ps; on extracted parasitics the bank pins came 13 ps earlier than the tree stage's estimate), and `lite_clk` reaches 651.8 ps insertion and 119.3 ps skew against 600 and 100 ps at `u_lite_slave.lite_rdata`, whose leaves the repair's clock slew pass split with a buffer level. The tree stage balances on placement estimates and the repair does not move the bank branches or give a split leaf's lag back.
+* The spine has grown by about 6,100 cells since release 1.5 with the log repairs (35,503 routed), and sign-off power at the workload is 247.3 mW in `release_28`, above release 1.5's 246.99 mW.
+* The closing phase is skipped in `fullload` (no row with ten free offsets), and wherever a case ends with the log held, stalled or full or a clear record owed. Its block floor (103 cycles) is one cycle above the measured 102. It does not reach row 6 of the allocator's write-back buffer, which no run fills past five rows. The lowest-free rule assumes that the bench holds every offset that the bank holds.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
 * With LOG_TIMEOUT 20 and up, mixed traffic fails the bench's padding rule (padding seen 20 cycles after the last record at LOG_TIMEOUT 24), with the RTL before the packer mends too; not traced to the RTL or the bench.
 * `clearowed` cannot fail at depth 8, and at depth 16 only its error-stopped part reaches the lost clear record. `clearreclose` fails before its mend at depth 32 only: at depth 8 the reopened ring takes every waiting event before the next write can close it, and at depth 16 the held log has emptied the bank queues by the formula change, a weakness of the case. Its ring watch (action 0x50) counts a record as from before the change by its slot, so the case gives later allocations to new subscribers.
@@ -169,7 +184,7 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 * The hand-off's shift SDC names other reference registers than sign-off, and its hold reads up to 28 ps better.
 * The global route stage picks the port budgets' reference register before parasitics are estimated.
 * At event queue depth 8, `fullload` fails its steady-ready rule and `alloc` its rate floor (about 0.4), in the depth runner only.
-* Repeated code: the clock tree buffer walk in the bank's settings and the top's distribution, the twin cell creation in the repair, the detailed route call and its check in the repair's two sessions (`eco.tcl`, `eco_route.tcl`), the extraction read in the repair and the finish, and the bench's release of earlier allocations at a clear record and at the end of the clear-owed watch.
+* Repeated code: the bench's procedural modes of its inbound and outbound drivers, the clock tree buffer walk in the bank's settings and the top's distribution, the twin cell creation in the repair, the detailed route call and its check in the repair's two sessions (`eco.tcl`, `eco_route.tcl`), the extraction read in the repair and the finish, and the bench's release of earlier allocations at a clear record and at the end of the clear-owed watch.
 * Release 1.3's commit lacks the SLVT clock gate's test model, so a build of it whose repair swaps one in stops in the scan flush.
 * The mutant draws leave the survivors listed in the verification note.
 
