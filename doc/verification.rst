@@ -1528,8 +1528,8 @@ no test of reasonable length exists, and the fourth has no test yet.
   record, only when the next credit comes. No run measures the update
   engine's rate in that state.
 
-The bank's own draw is simulated in ``u_bank0`` and leaves five survivors in
-``release_27``, 25 of 30 caught against the 26 needed.
+The bank's own draw is simulated in ``u_bank0`` and leaves four survivors in
+``release_28``, 26 of 30 caught against the 26 needed.
 
 * Bit 27 of a 32-bit bank counter, inverted in its adder. Reaching it takes
   2\ :sup:`27` events.
@@ -1547,12 +1547,14 @@ The bank's own draw is simulated in ``u_bank0`` and leaves five survivors in
   allocation or release of the same bitmap row hits row 6 while offset 8 is
   the lowest free one. No run builds that sequence yet.
 
-* Bit 6 of the update engine's ``write_blocked``, inverted, so that
-  slot-write entry 6 waits for a read of its row instead of being blocked by
-  it. The last phases of ``flood`` caught it in release 1.5 and no longer do.
-  A rebuild with the packer and FIFO from before ``release_27`` still misses
-  it, and the change that lost it has not been traced. Every run of the
-  sign-off bench list is a locked case, so a new test needs room there.
+Bit 6 of the update engine's ``write_blocked``, inverted, makes slot-write
+entry 6 wait for a read of its own row, and lookups still see the entry
+through the lane's forwarding. The last phases of ``flood`` caught it in
+release 1.5, and it survived in ``release_27``. A build with the mutant
+written into the RTL showed where: ``flood`` failed at commit ``6416b35`` and
+passed at ``881986f``, whose per-entry hairpin wait counts changed the
+flood's arbitration, and the stuck entry then only costs a credit. The
+closing phase catches it in ``flood`` by the block rate.
 
 The last phases of ``flood`` were added for that mutant and two others of the
 draw: a hairpin wait of exactly 15 that raises the guard anyway, and a
