@@ -355,18 +355,23 @@ xcheck:
 #  - the write response valid register has lost its reset,
 #  - the hairpin index reaches the banks without its valid (idle data X),
 #  - the bank's held row has no reset, as in release 1.5 (idle data 0),
-#  - the lookup index reaches the banks without its valid (idle data X).
+#  - the lookup index reaches the banks without its valid (idle data X),
+#  - the package gives 39 scan chains, so that scan_out[39] is left undriven (idle data 0).
 xcheck-test:
-	@rm -rf $(XCHECK)/no_reset $(XCHECK)/ungated $(XCHECK)/held_row $(XCHECK)/lookup_ungated $(XCHECK)/unwatched
-	@mkdir -p $(XCHECK)/no_reset $(XCHECK)/ungated $(XCHECK)/held_row $(XCHECK)/lookup_ungated $(XCHECK)/unwatched
+	@rm -rf $(XCHECK)/no_reset $(XCHECK)/ungated $(XCHECK)/held_row $(XCHECK)/lookup_ungated $(XCHECK)/unwatched \
+		$(XCHECK)/scan_chains_39
+	@mkdir -p $(XCHECK)/no_reset $(XCHECK)/ungated $(XCHECK)/held_row $(XCHECK)/lookup_ungated $(XCHECK)/unwatched \
+		$(XCHECK)/scan_chains_39
 	@cp -r rtl $(XCHECK)/no_reset/rtl
 	@cp -r rtl $(XCHECK)/ungated/rtl
 	@cp -r rtl $(XCHECK)/held_row/rtl
 	@cp -r rtl $(XCHECK)/lookup_ungated/rtl
+	@cp -r rtl $(XCHECK)/scan_chains_39/rtl
 	patch -s -d $(XCHECK)/no_reset -p1 < tests/xcheck/drop_bvalid_reset.patch
 	patch -s -d $(XCHECK)/ungated -p1 < tests/xcheck/ungate_hairpin_index.patch
 	patch -s -d $(XCHECK)/held_row -p1 < tests/xcheck/drop_held_row_reset.patch
 	patch -s -d $(XCHECK)/lookup_ungated -p1 < tests/xcheck/ungate_lookup_index.patch
+	patch -s -d $(XCHECK)/scan_chains_39 -p1 < tests/xcheck/scan_chains_39.patch
 	sed '/u_bank3\.g_map\[7\]/d' tests/xcheck/xcheck_tb.sv > $(XCHECK)/unwatched/xcheck_tb.sv
 	@passed=0; failed=0; \
 	if scripts/xcheck.sh $(XCHECK)/short_reset rtl +rst_cycles=1 > $(XCHECK)/short_reset.txt; then \
@@ -403,6 +408,14 @@ xcheck-test:
 	else \
 		echo "FAIL lookup ungated: the lookup index pins are not among the failures"; failed=$$((failed + 1)); \
 	fi; \
+	if scripts/xcheck.sh $(XCHECK)/scan_chains_39/sim $(XCHECK)/scan_chains_39/rtl \
+			> $(XCHECK)/scan_chains_39.txt; then \
+		echo "FAIL scan chains 39: scan_out read 0 with the package's 39 chains"; failed=$$((failed + 1)); \
+	elif grep -qE "^FAIL scan_out: .* on bits 39$$" $(XCHECK)/scan_chains_39.txt; then \
+		grep "^FAIL" $(XCHECK)/scan_chains_39.txt | sed "s/^FAIL/scan chains 39,/"; passed=$$((passed + 1)); \
+	else \
+		echo "FAIL scan chains 39: scan_out bit 39 alone is not the failure"; failed=$$((failed + 1)); \
+	fi; \
 	if XCHECK_TB=$(XCHECK)/unwatched/xcheck_tb.sv scripts/xcheck.sh $(XCHECK)/unwatched/sim rtl \
 			> $(XCHECK)/unwatched.txt; then \
 		echo "FAIL unwatched: a testbench without a bank macro was run"; failed=$$((failed + 1)); \
@@ -416,11 +429,12 @@ xcheck-test:
 
 # CI
 # The landing checks: the bench, its mutants and the model's own tests; the cases outside the bench
-# list at three event queue depths; the bank placed with its
-# views; early sign-off of both levels; the floorplan and scan targets and the check's own test.
-.PHONY: ci ci-function ci-model ci-depth ci-early ci-floorplan
-ci: ci-model ci-function ci-depth ci-early ci-floorplan
-	@echo "ci: 5 passed, 0 failed"
+# list at three event queue depths; the four-state check of the RTL with its failing copies; the
+# bank placed with its views; early sign-off of both levels; the floorplan and scan targets and
+# the check's own test.
+.PHONY: ci ci-function ci-model ci-depth ci-xcheck ci-early ci-floorplan
+ci: ci-model ci-function ci-depth ci-xcheck ci-early ci-floorplan
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_cgn.py
@@ -436,6 +450,11 @@ DEPTH_CASES := logreopen logclosed fifostall flushedge clearready clearowed hair
 
 ci-depth:
 	DEPTH_TESTS="$(DEPTH_CASES)" tests/depth/run_depths.sh build/ci_depth 8 16 32
+
+# The four-state check reads scan_out, whose unstitched bits the two-state bench cannot tell from 0.
+ci-xcheck:
+	$(MAKE) xcheck
+	$(MAKE) xcheck-test
 
 # CI stops the bank at placement, so the top's early run reads views of the placed bank.
 ci-early: bank-place top-synth

@@ -1343,8 +1343,18 @@ idle data input X (``in_req_data``, ``out_req_data``, ``log_bresp``,
 outputs of the top, the 13 ``lookup_index`` pins of each bank and the
 ``ce_in`` and ``we_in`` pins of the 36 SRAM macros in the banks (eight
 mapping macros and the bitmap macro in each). None of them may be X in either
-run. Both runs pass 21 of 21 on the current RTL (the 13 outputs, and the
-index pins and the enables of each of the four banks).
+run. From time 0, through the resets, it also reads the 40 ``scan_out`` bits
+at every falling edge of ``clk``: until the chains are stitched each reads 0
+(Hiunchuli-CGN interface, top ports), so a bit that reads X, Z or 1 fails.
+The width of 40 is written in the testbench, not taken from the RTL's
+package. Both runs pass 22 of 22 on the current RTL (the 13 outputs, the
+index pins and the enables of each of the four banks, and ``scan_out``).
+
+The scan outputs are checked here because no other check can see an
+undriven one: the two-state bench of sign-off and its gate-level runs read
+an undriven output as 0, and the flow's stitching drives every ``scan_out``
+bit from its chain. Both the four-state check and its failing copies run in
+CI (``make ci-xcheck``).
 
 The testbench names the macros one by one, as they appear in the flattened
 Verilog. ``scripts/xcheck.sh`` lists every macro instance of a bank in that
@@ -1383,6 +1393,11 @@ out with it, and a failed assertion also fails the run.
      - the ``lookup_index`` pins
      - 13 of 13 index pins X in each bank from cycle 0, 8 of 18 enables X
        from cycle 259, 2,388 failed assertions
+   * - the package giving 39 scan chains, so that ``scan_out[39]`` has no
+       driver
+     - 0
+     - ``scan_out`` bit 39 alone
+     - bit 39 X in 607 of 607 cycles from cycle 0
    * - testbench without mapping macro 7 of bank 3
      - 0
      - that macro, before the simulation
@@ -1528,7 +1543,10 @@ What the bench does not check
 * Where the order is free, for example a check against an expiry of its slot,
   the bench accepts either outcome and does not check which one the design
   chose.
-* Scan is not exercised here. ``scan_en`` and ``scan_in`` are held at 0.
+* Scan is not exercised here. ``scan_en`` and ``scan_in`` are held at 0, and
+  ``scan_out`` is not compared: on the routed netlist it carries each chain's
+  last register, and Verilator reads an undriven bit as 0. The four-state
+  check holds the RTL's ``scan_out`` at 0 (below).
 
 Unreached code
 --------------

@@ -1,4 +1,5 @@
-// Four-state testbench for the top's control outputs and bank pins after minimum-length resets from an all-X start.
+// Four-state testbench for the top's control outputs and bank pins after minimum-length resets from an all-X start,
+// and for its scan outputs from time 0.
 `timescale 1ns / 1ps
 
 module xcheck_tb;
@@ -185,6 +186,41 @@ module xcheck_tb;
         return sram_enables[group - BANKS];
     endfunction
 
+    // SCAN OUTPUTS
+    // Until the chains are stitched after synthesis, every one of the 40 scan_out bits reads 0 (the
+    // interface specification, top ports). The width is the specification's, written here, not taken
+    // from the RTL's package. A bit that reads X, Z or 1 at any falling clock edge from time 0 on
+    // fails, whatever the resets do.
+    localparam int SCAN_CHAINS = 40;
+    int scan_cycles = 0;
+    int scan_bad_cycles = 0;
+    int scan_first_bad = -1;
+    logic [SCAN_CHAINS-1:0] scan_bad;
+    logic [SCAN_CHAINS-1:0] scan_ever_bad = '0;
+    string scan_first_value;
+
+    always @(negedge clk) begin
+        for (int chain = 0; chain < SCAN_CHAINS; chain++)
+            scan_bad[chain] = scan_out[chain] !== 1'b0;
+        if (scan_bad != '0) begin
+            scan_bad_cycles++;
+            if (scan_first_bad < 0) begin
+                scan_first_bad = scan_cycles;
+                scan_first_value = $sformatf("%b", scan_out);
+            end
+        end
+        scan_ever_bad = scan_ever_bad | scan_bad;
+        scan_cycles++;
+    end
+
+    function automatic string scan_bits();
+        string bits = "";
+        for (int chain = SCAN_CHAINS - 1; chain >= 0; chain--)
+            if (scan_ever_bad[chain])
+                bits = {bits, bits == "" ? "" : " ", $sformatf("%0d", chain)};
+        return bits;
+    endfunction
+
     // RESET AND CHECK
     // Both resets are applied together from time 0, each for the given number of its own rising
     // clock edges, and released just after the last of them.
@@ -271,8 +307,18 @@ module xcheck_tb;
             end else begin
                 $display("PASS %0s: known for %0d cycles after reset", group_name(group), CHECK_CYCLES);
             end
+        if (scan_cycles == 0) begin
+            $display("FAIL scan_out: no clock cycle seen");
+            failed++;
+        end else if (scan_bad_cycles > 0) begin
+            $display("FAIL scan_out: not 0 in %0d of %0d cycles from time 0, first in cycle %0d as %0s, on bits %0s",
+                     scan_bad_cycles, scan_cycles, scan_first_bad, scan_first_value, scan_bits());
+            failed++;
+        end else begin
+            $display("PASS scan_out: 0 on all %0d bits for %0d cycles from time 0", SCAN_CHAINS, scan_cycles);
+        end
         $display("xcheck (rst_n %0d clk, lite_rst_n %0d lite_clk, idle data %b): %0d passed, %0d failed",
-                 rst_cycles, lite_rst_cycles, idle, CONTROLS + GROUPS - failed, failed);
+                 rst_cycles, lite_rst_cycles, idle, CONTROLS + GROUPS + 1 - failed, failed);
         $finish;
     end
 

@@ -71,6 +71,10 @@ release 1.5 still has them:
   mean.
 * The bench's closing phase gives each bank a block of back-to-back requests
   from idle, and every result must carry the lowest free offset.
+* The four-state check also reads the 40 `scan_out` bits from time 0, each
+  of which must read 0 until the chains are stitched, and it runs in CI with
+  its failing copies (`make ci-xcheck`). Sign-off's two-state bench reads an
+  undriven output as 0, so no other check sees an undriven scan output.
 * The top's tree stage moves a tree-builder leaf driver more than 30 um from
   its sinks to their median, and takes `lite_clk` buffers to SLVT on the
   latest register's path and on the trunk. After routing, the bank branches
@@ -220,7 +224,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the bench with its mutants through `signoff`, the
-repair cases at event queue depths 8, 16 and 32, the bank flow through
+repair cases at event queue depths 8, 16 and 32, the four-state check of the
+RTL with its failing copies, the bank flow through
 placement with early sign-off of both levels, and the floorplan and scan
 check with its failing-input test. Stages are rebuilt when the content of an
 input changes.
@@ -231,6 +236,6 @@ input changes.
 | `make handoff` | GDS, netlist with scan, SPEF, SDC of both modes, LEF and Liberty at three corners of both levels, with a manifest in `build/handoff` (`make handoff-sdc-test` shows its SDC check failing) |
 | `make own-checks` | flat timing, flat clock report, Vt mix, utilisation and IR drop |
 | `make scan-shift` | scan flush through all 46 chains |
-| `make xcheck`, `make xcheck-test` | the four-state check on the RTL, watching the control outputs, the banks' index pins and every bank macro enable, and the check failing on broken copies |
+| `make xcheck`, `make xcheck-test` | the four-state check on the RTL, watching the control outputs, the banks' index pins, every bank macro enable and the 40 `scan_out` bits (0 until stitched), and the check failing on broken copies; both run in `make ci` |
 | `make ci-depth`, `tests/depth/run_depths.sh`, `tests/parity/run.sh` | the repair cases, or every case (`DEPTH_TESTS` picks some), at event queue depths 8, 16 and 32, and the parity runs |
 | `make signoff` | every level from its sources, sign-off of `cgn_bank` and `cgn_top` with `--record`, and the own scripts; it fails at the end if any of them failed |
