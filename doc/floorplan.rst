@@ -479,8 +479,15 @@ estimated wires.
   ``u_registers.response_clk`` 135 to 167 um south of their registers, off
   the FIFO macros, and 16 ``lite_rdata`` registers came 110 ps after the rest
   of ``lite_clk`` at the tree stage.
-* Leaf nets whose loads span more than 90 um are split, and port registers
-  more than 20 ps ahead of the mean get a buffer on their leaf.
+* Leaf nets whose loads span more than 90 um are split across their longer
+  side. Where a buffer drives the leaf, the half away from it goes to a twin
+  of that buffer at the half's centre, fed from the driver's input, so that
+  no level is added; a buffer ahead of the far half had put two
+  ``u_outbound_pipe`` flops 37 ps after the rest of the spine at the tree
+  stage of ``trial_30``. Where a clock gate drives the leaf, the far half
+  gets a buffer of its own.
+* Port registers more than 20 ps ahead of the mean get a buffer on their
+  leaf.
 
 ``lite_clk`` enters in the north band. Its 107 registers lie in the spine's
 column, the read data registers in two groups 220 um apart, one in the strip
@@ -573,10 +580,15 @@ over 56 ps of slew at SS to SLVT, and cuts the leaf until no flop or clock gate
 lies more than 50 um from its driver. The tree stage's single cut had left two
 ``u_registers.response_data`` flops 116 um from theirs. The FIFO macros keep
 their drivers, since they are the tree's earliest sinks. Where the driver is a
-buffer, the far group gets a twin of it, fed from the driver's input, and then
-a buffer at the group's centre, so that the near flops no longer carry the
-long wire: a buffer at the far group's centre alone had left 8 flops of
-``release_4`` at 73.9 ps at TT (``top_eco_4``). A leaf still over the
+buffer, the far group gets a twin of it at the group's centre, fed from the
+driver's input, so that the near flops no longer carry the long wire: a
+buffer at the far group's centre had left that wire on the driver's net and
+8 flops of ``release_4`` at 73.9 ps at TT (``top_eco_4``). Where every load
+is far from a buffer that drives nothing else, the twin takes them all and
+the buffer is removed, which moves the driver to its loads and adds no
+level; a buffer at their centre had put a level on two ``lite_rdata``
+leaves in ``release_28``. Only a leaf that a clock gate drives gets a
+buffer at its far group's centre. A leaf still over the
 target with every load within 50 um is held by its wire rather than its
 driver, and the half of its loads away from the driver goes to a twin, with
 no level added. Where the wire sets the slew, SS and TT differ little: one

@@ -108,9 +108,13 @@ proc detach_macro_clocks {} {
 # LONG LEAF NETS
 # A leaf net of u_registers.response_clk spread its 8 loads over 105 um in the release run, and
 # their clock pins read 105 ps of slew at the typical corner against 60 ps. A leaf net whose loads
-# span more than 90 um is cut across its longer side, and the half away from its driver gets a
-# buffer of its own. Cutting every leaf over 60 um took 31 nets, most of them gated branches of
-# the completion buffer, and spread their registers by the buffer's delay.
+# span more than 90 um is cut across its longer side. Where a buffer drives it, the half away
+# from the driver gets a twin of that buffer at its centre, fed from the driver's own input, so
+# that no level is added. A buffer ahead of the far half had put two u_outbound_pipe flops one
+# level after the rest of the spine, its latest sinks by 37 ps at the tree stage of trial_30. A
+# leaf that a clock gate drives has no buffer to twin, and its far half still gets a buffer of its
+# own. Cutting every leaf over 60 um took 31 nets, most of them gated branches of the completion
+# buffer, and spread their registers by the buffer's delay.
 proc shape_clock_tree {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -148,12 +152,31 @@ proc shape_clock_tree {} {
         set far [expr {abs($high_mean - $origin) > abs($low_mean - $origin) ? $high : $low}]
         set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
         set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-        set pins [lmap load $far {set iterm [lindex $load 2]
-            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-            -location [list [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y]] \
-            -buffer_name clkbuf_leaf_split -net_name clkbuf_leaf_split_net
-        puts "leaf split [$net getName] [llength $loads] loads over [format %.0f [expr {($dx + $dy) / 1000.0}]] um"
+        set driver_inst [$driver getInst]
+        if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+            set twin [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_leaf_twin_$split_nets]
+            $twin setLocation [expr {round($far_x)}] [expr {round($far_y)}]
+            $twin setPlacementStatus PLACED
+            [$twin findITerm A] connect [[$driver_inst findITerm A] getNet]
+            set output [odb::dbNet_create $block clkbuf_leaf_twin_${split_nets}_net]
+            $output setSigType CLOCK
+            [$twin findITerm Y] connect $output
+            foreach load $far {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            set action twin
+        } else {
+            set pins [lmap load $far {set iterm [lindex $load 2]
+                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+                -location [list [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y]] \
+                -buffer_name clkbuf_leaf_split -net_name clkbuf_leaf_split_net
+            set action buffer
+        }
+        puts "leaf split [$net getName] [llength $loads] loads over [format %.0f [expr {($dx + $dy) / 1000.0}]] um,\
+            [llength $far] far loads on a $action"
         incr split_nets
     }
     puts "leaf nets split $split_nets"

@@ -144,8 +144,8 @@ if {[info commands balance_routed_clock] ne ""} {
 # CLOCK PIN SLEW
 # The target applies to flops at the slow corner, whose edges read 6 to 12% slower there than at
 # the typical corner that sign-off limits. The driver of a leaf net over it takes SLVT, and a net
-# still over it is cut at the widest gap between its loads along its longer side, the group away
-# from the driver getting a buffer at its centre. The FIFO macros
+# still over it is cut at the widest gap between its loads along its longer side (CLOCK NET
+# CUTS below). The FIFO macros
 # keep their drivers: they are the tree's earliest sinks, and a faster driver widened the skew
 # through both levels to 111 ps.
 set slew_target $::env(CLOCK_SLEW_TARGET)
@@ -185,6 +185,7 @@ dict for {name net} $slow_nets {
 # While a flop or clock gate lies more than 50 um from its driver, the net's far group moves off
 # the net, the whole group where it spans 50 um or less. One cut of a leaf over 143 um had left
 # two flops 66 um from a BUFx4, at 72 ps.
+# The far group gets a buffer at its centre where a clock gate drives the net.
 # Where the driver is a buffer and the far group is part of its loads, the group gets a twin of
 # the driver at its centre, fed from the driver's own input, so that the near loads no longer
 # carry the long wire. In release_4 a buffer at the far group's centre left that wire on the
@@ -291,6 +292,22 @@ proc cut_clock_net {db_net depth} {
         puts "CLOCK_SLEW twin [$db_net getName]: [llength $far] of [llength $loads] loads, \
             [format %.0f [expr {$reach / double($micron)}]] um from the driver"
         cut_clock_net $db_net [expr {$depth + 1}]
+        cut_clock_net $twin_net [expr {$depth + 1}]
+        return
+    }
+    # Where every load is far from a buffer that drives nothing else, the buffer's twin at the
+    # loads' centre takes them all and the buffer goes, which moves the driver and adds no level.
+    # A buffer at the centre, behind the driver, had put a level on two lite_rdata leaves in
+    # release_28 (lite_clk skew 119.3 ps).
+    if {[llength $far] == [llength $loads] && [string match BUF* $driver_master]
+            && [llength [$db_net getITerms]] == [llength $loads] + 1 && [llength [$db_net getBTerms]] == 0} {
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set twin_net [clone_clock_driver $db_net [lmap load $far {lindex $load 2}] [list $far_x $far_y]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $db_net
+        puts "CLOCK_SLEW move $name: [llength $far] loads, \
+            [format %.0f [expr {$reach / double($micron)}]] um from the driver"
         cut_clock_net $twin_net [expr {$depth + 1}]
         return
     }
