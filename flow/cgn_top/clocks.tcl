@@ -97,9 +97,46 @@ proc report_clock_figures {stage} {
 # layers came out up to 20 ps faster than the estimate and the packer's delayed branches 18 ps
 # slower, which spread the spine's flops from 74 to 110 ps (top_clock_1). Each leaf whose earliest
 # flop lies more than 90 ps ahead of the latest sink through both levels therefore gets BUFx4
-# delay buffers ahead of its driver, as long as its latest flop stays 5 ps inside that sink. The
-# new nets are a few micrometres long, so the repair that follows times them as bare pins with
-# little error.
+# delay buffers, as long as its latest flop stays 5 ps inside that sink.
+# A delay buffer goes behind the driver that it delays and takes all of that driver's loads, so
+# that no net above the driver changes. A net whose pins change is timed on its placement
+# estimate from here on, and the repair had put the bank delays ahead of the branch buffers, on
+# the tap's net: its estimate read the spine up to 20 ps earlier than its routed wires, so the
+# hold repair passed u_registers.taken_address[7] at -9.9 ps at FF, which it kept once routed
+# again (-7.8 ps, trial_31). The new nets are a few micrometres long, and their estimate errs
+# little.
+proc delay_behind {driver count name} {
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $name -net_name ${name}_net]
+        set loads [get_pins [get_full_name $buffer]/A]
+    }
+}
+# Span of clk's sinks through both levels at the slow corner: flops, FIFO macros and the banks'
+# window, as the flat estimate of report_clock_figures reads them.
+proc flat_clock_span {} {
+    lassign [bank_sink_window] low high
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        if {[$master getName] eq "cgn_bank" || !([$master isBlock] || [string match *DF* [$master getName]])} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [expr {$high - $low}]
+}
+
 proc bank_sink_window {} {
     set low 1e9
     set high 0.0
@@ -140,14 +177,17 @@ proc balance_routed_clock {} {
     # BANK BRANCHES
     # The bank branches' long wires from the tap route faster than their estimate, and in
     # release_28 the banks' earliest SRAMs came 17 ps ahead of the floor (flat skew 107.3 ps). The
-    # banks then get BUFx4 delay buffers beside each branch buffer, one at a time, while their
-    # earliest sink is under the floor and their latest stays 5 ps inside the latest sink.
+    # banks then get BUFx4 delay buffers between each branch buffer and its bank pin, one at a
+    # time, while their earliest sink is under the floor. A buffer that drives the bank pin
+    # delays it by about 45 ps (trial_31), so each round is kept only where it narrows the span
+    # of clk's sinks through both levels, and is otherwise taken out again.
     set bank_buffers 0
     while {$bank_buffers < 3} {
         lassign [bank_sink_window] bank_low bank_high
-        if {$bank_low >= $floor || $bank_high + $step > $high - 5.0} {
+        if {$bank_low >= $floor} {
             break
         }
+        set span [flat_clock_span]
         set before [net_pins]
         foreach inst [[ord::get_db_block] getInsts] {
             if {[[$inst getMaster] getName] ne "cgn_bank"} {
@@ -155,13 +195,35 @@ proc balance_routed_clock {} {
             }
             set branch [[ord::get_db_block] findInst clkbuf_bank_[$inst getName]]
             lassign [$branch getLocation] x y
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$branch getName]/A] \
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clkbuf_routed_bank_delay -net_name clkbuf_routed_bank_delay_net
         }
         estimate_changed_nets $before
         sta::delays_invalid
         sta::arrivals_invalid
+        set narrowed [flat_clock_span]
+        if {$narrowed >= $span} {
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[[$inst getMaster] getName] ne "cgn_bank"} {
+                    continue
+                }
+                set pin [$inst findITerm clk]
+                set output [$pin getNet]
+                set buffer [[$output getFirstOutput] getInst]
+                set upstream [[$buffer findITerm A] getNet]
+                $pin disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                $pin connect $upstream
+                est::estimate_parasitic_net [get_nets [$upstream getName]]
+            }
+            sta::delays_invalid
+            sta::arrivals_invalid
+            puts [format "ROUTED_BANKS a delay buffer a bank taken out: span %.1f ps against %.1f ps" \
+                $narrowed $span]
+            break
+        }
         incr bank_buffers
     }
     lassign [bank_sink_window] bank_low bank_high
@@ -170,6 +232,7 @@ proc balance_routed_clock {} {
 
     set delayed 0
     set buffers 0
+    set before [net_pins]
     dict for {name arrivals} $leaves {
         set earliest [tcl::mathfunc::min {*}$arrivals]
         set latest [tcl::mathfunc::max {*}$arrivals]
@@ -182,19 +245,13 @@ proc balance_routed_clock {} {
         if {$count < 1 || $driver eq "NULL"} {
             continue
         }
-        set inst [$driver getInst]
-        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        set loads [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $input"]
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name clkbuf_routed_delay -net_name clkbuf_routed_delay_net]
-            set loads [get_pins [get_full_name $buffer]/A]
-        }
+        delay_behind [$driver getInst] $count clkbuf_routed_delay
         incr delayed
         incr buffers $count
     }
+    estimate_changed_nets $before
+    sta::delays_invalid
+    sta::arrivals_invalid
     puts [format "ROUTED_BALANCE latest sink %.1f ps, %d leaves delayed by %d buffers" \
         $high $delayed $buffers]
     balance_routed_lite
