@@ -565,11 +565,18 @@ After routing, the repair stage first balances the top's clock on extracted
 parasitics. The bank branches' long wires from the tap route faster than
 their estimate, and in ``release_28`` the banks' earliest SRAMs came 17 ps
 ahead of the latest sink less 90 ps. While the banks' earliest sink through
-both levels lies more than 90 ps ahead of the latest sink, each bank branch
-buffer gets a BUFx4 beside it, as long as the banks' latest sink stays 5 ps
-inside the latest sink. Each leaf whose earliest flop lies more than 90 ps ahead of the
-latest sink through both levels gets BUFx4 delay buffers beside its driver,
-as long as its latest flop stays 5 ps inside that sink. The distribution's
+both levels lies more than 90 ps ahead of the latest sink, each bank pin gets
+a BUFx4 between it and its branch buffer, and a round is kept only where it
+narrows the span of ``clk``'s sinks through both levels. Each leaf whose
+earliest flop lies more than 90 ps ahead of the latest sink through both
+levels gets BUFx4 delay buffers behind its driver, as long as its latest flop
+stays 5 ps inside that sink. A delay buffer takes all the loads of the driver
+that it delays, so no net above that driver changes: a net whose pins change
+is timed on its placement estimate until it is routed, and bank delays ahead
+of the branch buffers had put the tap's net, with the spine's long wires, on
+its estimate, which read the spine up to 20 ps early and let the hold repair
+pass a ``lite_clk`` crossing at -9.9 ps at FF (``trial_31``). A BUFx4 that
+drives a bank pin delays it by about 45 ps. The distribution's
 long wires, which the placement estimate takes as M5, came out up to 20 ps
 faster on the upper layers, and this step took the routed trial from 109.7
 to 94.7 ps of flat skew (``top_clock_2``). It came into the flow after the

@@ -118,3 +118,4 @@ tree_29,2026-12-31,8bd74b9,cgn_top,4_cts (six tree-stage variants),0.000,0.000,0
 trial_29,2026-12-31,8bd74b9,cgn_top,6_final (no sign-off),-0.006,-0.006,0.000,0,,6276.4,35234,97.1,"Leaf move by the mean and the repair after routing with bank branch delay and lite trunk SLVT, against a bank of 8bd74b9: the repair gave each bank branch one BUFx4 and took the flow's flat clk skew estimate from 116.4 to 84.6 ps; lite_clk 618.6 ps insertion and 105.9 ps skew; setup -27.7 ps after the repair (rst_n to lite_rdata[12] through 130 ps of hold cells) and -6.0 ps at the finish."
 release_29,2026-12-31,7a4c879,cgn_bank and cgn_top,4_cts of the top (stopped),,,,,,5575.3,31330,81.3,"make signoff of the lead beat and the clock changes: the bank repeated its layout; the top's tree stage stopped with EST-0104 after lite_clk SLVT swaps that read arrivals without estimating the parasitics again; no sign-off ran, not a release."
 trial_30,2026-12-31,f3efe83,cgn_top,5_2_eco (no finish or sign-off),-0.009,-0.009,0.000,0,0,6334.5,35846,81.8,"The head from synthesis to the repair after routing against tree_29's bank: lite_clk 539.6 ps insertion and 40.9 ps skew on the flow's figures; the repair gave each bank branch one BUFx4 and took the flow's clk skew estimate from 126.3 to 101.6 ps, set by the spine's own span; setup -9 ps."
+trial_31,2027-01-01,cda6650 and d14ee92,cgn_top,5_2_eco of d14ee92 (no finish or sign-off),0.000,0.000,0.000,0,0,6332.5,35814,81.8,"The head with the leaf twin at the tree stage (spine registers 50.1 ps, flow's clk skew estimate 75.9 ps) to the finish; the repair of cda6650 timed the tap's net on its estimate after the bank delays and ended at -4 ps setup and -7.8 ps hold at FF; the repair of d14ee92 on the same routed database ended at +11 ps setup, +10 ps hold at FF, clk estimate 83.4 ps and lite_clk 547.0 ps and 40.5 ps."

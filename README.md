@@ -76,10 +76,15 @@ release 1.5 still has them:
   its failing copies (`make ci-xcheck`). Sign-off's two-state bench reads an
   undriven output as 0, so no other check sees an undriven scan output.
 * The top's tree stage moves a tree-builder leaf driver more than 30 um from
-  its sinks to their median, and takes `lite_clk` buffers to SLVT on the
-  latest register's path and on the trunk. After routing, the bank branches
-  get delay buffers while the banks' earliest sink lies more than 90 ps ahead
-  of the latest sink.
+  its sinks to their median, gives the far half of a leaf over 90 um a twin
+  of its buffer in place of a buffer level, and takes `lite_clk` buffers to
+  SLVT on the latest register's path and on the trunk. After routing, each
+  bank pin gets a delay buffer behind its branch buffer while the banks'
+  earliest sink lies more than 90 ps ahead of the latest sink and the buffer
+  narrows `clk`'s span through both levels; every routed delay buffer goes
+  behind the driver that it delays, so the tap's net keeps its extracted
+  wires; and the clock slew cut moves a far buffer by a twin in place of a
+  buffer level.
 
 Each repair has a case that failed before it and passes after it at event
 queue depths 8, 16 and 32 (`make ci-depth`), except `clearowed`, which cannot
@@ -88,14 +93,21 @@ waiting when LOG_ENABLE is set again as the closed ring's. The repair after
 routing goes on in a new session where the router stops or leaves violations
 (`runs/eco_route_1.rst`).
 
-The head is not a release and is not signed off. The last finished layout is
-`release_28` (commit `5a5233e`, the RTL, bench and flow before the lead beat
-and the clock changes above). `release_29`, a `make signoff` of commit
-`7a4c879` (the lead beat and the clock changes), stopped in the top's tree
-stage (EST-0104 after `lite_clk` swaps that read arrivals without estimating
-the parasitics again), so nothing of it was signed off. The head
-(`f3efe83` and later) estimates after each swap, and no layout of it has
-finished (`runs/release_29.rst`). `release_28` gave SIGNOFF PASS
+The head is not a release and is not signed off. The last finished layout
+through sign-off is `release_28` (commit `5a5233e`, the RTL, bench and flow
+before the lead beat and the clock changes above). `release_29`, a `make
+signoff` of commit `7a4c879` (the lead beat and the first clock changes),
+stopped in the top's tree stage (EST-0104 after `lite_clk` swaps that read
+arrivals without estimating the parasitics again, `runs/release_29.rst`).
+`trial_31` laid out the head's RTL with the leaf twin to the finish
+(commit `cda6650`) and the repair after routing of commit `d14ee92` on its
+routed top: on the flow's own figures the spine's registers spanned 50.1 ps
+at the tree stage (86.6 ps before the twin), and the repair of `d14ee92`
+ended at +11 ps of setup, +10 ps of hold at FF, 83.4 ps of `clk` skew
+through both levels and 547.0 ps and 40.5 ps for `lite_clk`, where the
+repair of `cda6650`, which timed the tap's net on its placement estimate,
+had ended at -4 ps of setup and -7.8 ps of hold (`runs/trial_31.rst`).
+Sign-off and the flat report were not run on it. `release_28` gave SIGNOFF PASS
 for `cgn_bank` (28 checks, mutants 26 of 30) and `cgn_top` (29 checks,
 setup +10.7 ps at SS, hold +9.0 ps at FF, port skew 37.7 ps), and flat
 timing, the scan flush and both four-state runs passed. The own flat clock
@@ -187,7 +199,8 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head is not signed off (pending). The last finished layout, `release_28`, gave SIGNOFF PASS at both levels, but its flat `clk` skew through both levels is 107.3 ps against 100 ps (the banks' mapping macros at 440.5 ps, the packer's beat registers at 547.8 ps), and `lite_clk` reaches 651.8 ps insertion and 119.3 ps skew against 600 and 100 ps at `u_lite_slave.lite_rdata`. `release_29` stopped in the top's tree stage. On `trial_30`, the head from synthesis to the repair after routing, `lite_clk` reads 539.6 ps of insertion and 40.9 ps of skew on the flow's figures, while the bank branch delay took the flow's estimate of the `clk` skew from 126.3 to only 101.6 ps, set by the spine's own registers (two flops behind a tree-stage leaf split were the latest sinks at the tree stage), and setup ended at -9 ps. Neither trial was judged by sign-off or the flat report (`runs/release_29.rst`).
+* The head is not signed off (pending). The last finished layout through sign-off, `release_28`, gave SIGNOFF PASS at both levels, but its flat `clk` skew through both levels is 107.3 ps against 100 ps (the banks' mapping macros at 440.5 ps, the packer's beat registers at 547.8 ps), and `lite_clk` reaches 651.8 ps insertion and 119.3 ps skew against 600 and 100 ps at `u_lite_slave.lite_rdata`. On `trial_31`, the head's layout to the repair after routing, the flow's figures meet both clocks' caps (`clk` 555.6 ps and 83.4 ps, `lite_clk` 547.0 ps and 40.5 ps) with setup +11 ps and hold +10 ps at FF, but neither sign-off nor the flat report was run on it (`runs/trial_31.rst`).
+* Once routed, `trial_31`'s spine spanned 83.5 ps against 53.7 ps at the global route: the wire from the clock tap to the first spine node read 60 ps against 39 ps at the tree stage, and the packer's beat registers behind the FIFO source delays are the latest sinks. The spine's own span, not the banks, sets the `clk` skew after the repair.
 * The spine has grown by about 6,100 cells since release 1.5 with the log repairs (35,503 routed), and sign-off power at the workload is 247.3 mW in `release_28`, above release 1.5's 246.99 mW.
 * The closing phase is skipped in `fullload` (no row with ten free offsets), and wherever a case ends with the log held, stalled or full or a clear record owed. Its block floor (103 cycles) is one cycle above the measured 102. It does not reach row 6 of the allocator's write-back buffer, which no run fills past five rows. The lowest-free rule assumes that the bench holds every offset that the bank holds.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
@@ -206,7 +219,7 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 * The hand-off's shift SDC names other reference registers than sign-off, and its hold reads up to 28 ps better.
 * The global route stage picks the port budgets' reference register before parasitics are estimated.
 * At event queue depth 8, `fullload` fails its steady-ready rule and `alloc` its rate floor (about 0.4), in the depth runner only.
-* Repeated code: the bench's procedural modes of its inbound and outbound drivers, the clock tree buffer walk in the bank's settings and the top's distribution, the twin cell creation in the repair, the detailed route call and its check in the repair's two sessions (`eco.tcl`, `eco_route.tcl`), the extraction read in the repair and the finish, and the bench's release of earlier allocations at a clear record and at the end of the clear-owed watch.
+* Repeated code: the bench's procedural modes of its inbound and outbound drivers, the clock tree buffer walk in the bank's settings and the top's distribution, the twin cell creation in the repair and in the top's tree stage's leaf cut, the detailed route call and its check in the repair's two sessions (`eco.tcl`, `eco_route.tcl`), the extraction read in the repair and the finish, and the bench's release of earlier allocations at a clear record and at the end of the clear-owed watch.
 * Release 1.3's commit lacks the SLVT clock gate's test model, so a build of it whose repair swaps one in stops in the scan flush.
 * The mutant draws leave the survivors listed in the verification note.
 
