@@ -93,28 +93,32 @@ waiting when LOG_ENABLE is set again as the closed ring's. The repair after
 routing goes on in a new session where the router stops or leaves violations
 (`runs/eco_route_1.rst`).
 
-The head is not a release and is not signed off. The last finished layout
-through sign-off is `release_28` (commit `5a5233e`, the RTL, bench and flow
-before the lead beat and the clock changes above). `release_29`, a `make
-signoff` of commit `7a4c879` (the lead beat and the first clock changes),
-stopped in the top's tree stage (EST-0104 after `lite_clk` swaps that read
-arrivals without estimating the parasitics again, `runs/release_29.rst`).
-`trial_31` laid out the head's RTL with the leaf twin to the finish
-(commit `cda6650`) and the repair after routing of commit `d14ee92` on its
-routed top: on the flow's own figures the spine's registers spanned 50.1 ps
-at the tree stage (86.6 ps before the twin), and the repair of `d14ee92`
-ended at +11 ps of setup, +10 ps of hold at FF, 83.4 ps of `clk` skew
-through both levels and 547.0 ps and 40.5 ps for `lite_clk`, where the
-repair of `cda6650`, which timed the tap's net on its placement estimate,
-had ended at -4 ps of setup and -7.8 ps of hold (`runs/trial_31.rst`).
-Sign-off and the flat report were not run on it. `release_28` gave SIGNOFF PASS
+The head is not a release yet. `release_31`, one `make signoff` of a clean
+checkout of commit `d14ee92` (the head's RTL, bench, constraints and flow),
+had given SIGNOFF PASS for `cgn_bank` (28 checks) and passed every `cgn_top`
+check but the deck (DRC) when this was written; the top's verdict, the run's
+own-script stage, the scan flush and the four-state runs had not finished.
+The project's flat timing and flat clock report, run by hand on the netlists
+and SPEF that the run's sign-off had exported, passed: setup +10.7 ps at SS,
+hold +9.1 ps at FF and +28.7 ps at SS, shift hold +10.1 ps at FF, `clk`
+561.8 ps of insertion and 89.6 ps of skew through both levels (472.2 to
+561.8 ps), `lite_clk` 547.0 ps and 40.5 ps (`runs/release_31.rst`). Release
+1.5 stays the release until a run of the head has finished with SIGNOFF PASS
+at both levels and every own script passing. The layout comes from
+`trial_31`, which found the two flow faults that the head mends: a buffer
+level behind a cut leaf, and a repair after routing that timed the clock
+tap's net on its placement estimate once the bank delays changed its pins
+(`runs/trial_31.rst`). The last run that finished, `release_28` (commit
+`5a5233e`), gave SIGNOFF PASS
 for `cgn_bank` (28 checks, mutants 26 of 30) and `cgn_top` (29 checks,
 setup +10.7 ps at SS, hold +9.0 ps at FF, port skew 37.7 ps), and flat
 timing, the scan flush and both four-state runs passed. The own flat clock
 report failed: `clk` skew 107.3 ps, `lite_clk` insertion 651.8 ps and skew
-119.3 ps, against 100, 600 and 100 ps. The design is therefore not signed
-off, and the three items are pending (`runs/release_28.rst`, picture
-`runs/excerpts/release_28_top.png`).
+119.3 ps, against 100, 600 and 100 ps (`runs/release_28.rst`, picture
+`runs/excerpts/release_28_top.png`); the same report on `release_31`'s
+exported netlists and SPEF meets all three, so they are no longer pending.
+`release_30` (commit `cda6650`) was stopped by hand in the top's tree stage
+once `trial_31` had shown that its repair after routing misses hold at FF.
 Earlier runs of the head: `release_22` (commit `f00bbbb`) missed setup after the repair after routing,
 `park_enable_1` (commit `58aeb38`) and `release_25` (commit `efb48fd`) kept
 251 router violations in the repair's session, `release_24` was stopped by
@@ -199,8 +203,8 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head is not signed off (pending). The last finished layout through sign-off, `release_28`, gave SIGNOFF PASS at both levels, but its flat `clk` skew through both levels is 107.3 ps against 100 ps (the banks' mapping macros at 440.5 ps, the packer's beat registers at 547.8 ps), and `lite_clk` reaches 651.8 ps insertion and 119.3 ps skew against 600 and 100 ps at `u_lite_slave.lite_rdata`. On `trial_31`, the head's layout to the repair after routing, the flow's figures meet both clocks' caps (`clk` 555.6 ps and 83.4 ps, `lite_clk` 547.0 ps and 40.5 ps) with setup +11 ps and hold +10 ps at FF, but neither sign-off nor the flat report was run on it (`runs/trial_31.rst`).
-* Once routed, `trial_31`'s spine spanned 83.5 ps against 53.7 ps at the global route: the wire from the clock tap to the first spine node read 60 ps against 39 ps at the tree stage, and the packer's beat registers behind the FIFO source delays are the latest sinks. The spine's own span, not the banks, sets the `clk` skew after the repair.
+* The head is not a release: `release_31` of `d14ee92` had not finished when this was written (the top's deck, its verdict, the own-script stage, the scan flush and the four-state runs were still to come). Its flat clock figures, read by the project's script by hand on the run's exported netlists and SPEF, meet both caps (`clk` 561.8 ps and 89.6 ps, `lite_clk` 547.0 ps and 40.5 ps).
+* The spine's own span sets the `clk` skew (472.2 to 561.8 ps flat in `release_31`): once routed, the wire from the clock tap to the first spine node reads 60 ps against 39 ps at the tree stage, and the packer's beat registers behind the FIFO source delays are the latest sinks.
 * The spine has grown by about 6,100 cells since release 1.5 with the log repairs (35,503 routed), and sign-off power at the workload is 247.3 mW in `release_28`, above release 1.5's 246.99 mW.
 * The closing phase is skipped in `fullload` (no row with ten free offsets), and wherever a case ends with the log held, stalled or full or a clear record owed. Its block floor (103 cycles) is one cycle above the measured 102. It does not reach row 6 of the allocator's write-back buffer, which no run fills past five rows. The lowest-free rule assumes that the bench holds every offset that the bank holds.
 * The repair cases run in the depth builds and CI only, since the bench list is at its limit of 12 runs, so sign-off's coverage, mutants and gate runs do not use them.
