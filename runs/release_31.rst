@@ -5,10 +5,9 @@ release_31
 constraints with the clock changes below), cloned into an empty folder beside
 the locked project files, with ``build/`` linked to an empty folder, at the
 pinned thread counts. It started at 07:32. When this record was written
-(11:37) it had given SIGNOFF PASS for ``cgn_bank`` and passed every
-``cgn_top`` check but the deck (DRC), which was still running; the top's
-verdict, the own-script stage, the scan flush and the four-state runs had not
-run yet. The run before it, ``release_30`` of commit ``cda6650``, was stopped
+(11:51) it had given SIGNOFF PASS for ``cgn_bank`` (28 checks) and
+``cgn_top`` (29 checks, the deck included); the own-script stage, the scan
+flush and the four-state runs had not finished. The run before it, ``release_30`` of commit ``cda6650``, was stopped
 by hand in the top's tree stage once ``trial_31`` had shown that its repair
 after routing misses hold at FF.
 
@@ -46,8 +45,9 @@ all and 90.0% of control, coverage 99.5% of lines and 98.8% of branches.
 
 The top routed 35,814 cells. Its sign-off timing read setup +10.7 ps at SS,
 hold +10.0 ps at FF and +28.7 ps at SS in both modes (``timing/*/setup.rpt``
-and ``hold.rpt`` of the run's sign-off folder). Every check of the top had
-passed by 11:37 but the deck, still running.
+and ``hold.rpt`` of the run's sign-off folder), and the top gave SIGNOFF
+PASS with 29 checks; not applicable: frozen, antenna, rebuilt, faults,
+record.
 
 The project's flat timing and flat clock report (``scripts/flat.py``) were
 run by hand, into a folder of their own, on the netlists, SPEF and budgets
@@ -79,5 +79,6 @@ spine's ``u_outbound_pipe`` flops (472.2 ps), not the banks.
 Not yet known
 -------------
 
-The top's deck and verdict, Vt mix, utilisation, IR drop from bumps, the scan
-flush and both four-state runs of this run, and so whether it is a release.
+The run's own-script stage (flat timing and the clock report as the run
+itself runs them, Vt mix, utilisation, IR drop from bumps), the scan flush
+and both four-state runs, and so whether it is a release.

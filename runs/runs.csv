@@ -120,4 +120,4 @@ release_29,2026-12-31,7a4c879,cgn_bank and cgn_top,4_cts of the top (stopped),,,
 trial_30,2026-12-31,f3efe83,cgn_top,5_2_eco (no finish or sign-off),-0.009,-0.009,0.000,0,0,6334.5,35846,81.8,"The head from synthesis to the repair after routing against tree_29's bank: lite_clk 539.6 ps insertion and 40.9 ps skew on the flow's figures; the repair gave each bank branch one BUFx4 and took the flow's clk skew estimate from 126.3 to 101.6 ps, set by the spine's own span; setup -9 ps."
 trial_31,2027-01-01,cda6650 and d14ee92,cgn_top,5_2_eco of d14ee92 (no finish or sign-off),0.000,0.000,0.000,0,0,6332.5,35814,81.8,"The head with the leaf twin at the tree stage (spine registers 50.1 ps, flow's clk skew estimate 75.9 ps) to the finish; the repair of cda6650 timed the tap's net on its estimate after the bank delays and ended at -4 ps setup and -7.8 ps hold at FF; the repair of d14ee92 on the same routed database ended at +11 ps setup, +10 ps hold at FF, clk estimate 83.4 ps and lite_clk 547.0 ps and 40.5 ps."
 release_30,2027-01-01,cda6650,cgn_bank and cgn_top,4_cts of the top (stopped by hand),,,,,,,,,"make signoff of the leaf twin at the tree stage, stopped by hand in the top's tree stage at 07:12 once trial_31 had shown that the repair after routing of this commit leaves -7.8 ps of hold at FF; not a release."
-release_31,2027-01-01,d14ee92,cgn_bank and cgn_top,sign-off of the top (running when recorded),0.000,0.000,0.000,0,,,35814,,"make signoff of the head: SIGNOFF PASS for cgn_bank; every cgn_top check but the deck passed by 11:37; the flat timing and clock report, run by hand on its exports, passed (clk 561.8 ps and 89.6 ps, lite_clk 547.0 ps and 40.5 ps); verdict of the top, own-script stage, scan flush and four-state runs not yet known."
+release_31,2027-01-01,d14ee92,cgn_bank and cgn_top,own-script stage (running when recorded),0.000,0.000,0.000,0,,,35814,,"make signoff of the head: SIGNOFF PASS for cgn_bank (28 checks) and cgn_top (29 checks); the flat timing and clock report, run by hand on its exports, passed (clk 561.8 ps and 89.6 ps, lite_clk 547.0 ps and 40.5 ps); own-script stage, scan flush and four-state runs not yet known when recorded."

@@ -95,9 +95,9 @@ routing goes on in a new session where the router stops or leaves violations
 
 The head is not a release yet. `release_31`, one `make signoff` of a clean
 checkout of commit `d14ee92` (the head's RTL, bench, constraints and flow),
-had given SIGNOFF PASS for `cgn_bank` (28 checks) and passed every `cgn_top`
-check but the deck (DRC) when this was written; the top's verdict, the run's
-own-script stage, the scan flush and the four-state runs had not finished.
+gave SIGNOFF PASS for `cgn_bank` (28 checks) and `cgn_top` (29 checks);
+its own-script stage, scan flush and four-state runs had not finished when
+this was written.
 The project's flat timing and flat clock report, run by hand on the netlists
 and SPEF that the run's sign-off had exported, passed: setup +10.7 ps at SS,
 hold +9.1 ps at FF and +28.7 ps at SS, shift hold +10.1 ps at FF, `clk`
@@ -203,7 +203,7 @@ buffer alone is about 6,500 cells). Nothing was padded or cut.
 
 ## Open
 
-* The head is not a release: `release_31` of `d14ee92` had not finished when this was written (the top's deck, its verdict, the own-script stage, the scan flush and the four-state runs were still to come). Its flat clock figures, read by the project's script by hand on the run's exported netlists and SPEF, meet both caps (`clk` 561.8 ps and 89.6 ps, `lite_clk` 547.0 ps and 40.5 ps).
+* The head is not a release yet: `release_31` of `d14ee92` gave SIGNOFF PASS at both levels, but its own-script stage, scan flush and four-state runs had not finished when this was written. Its flat clock figures, read by the project's script by hand on the run's exported netlists and SPEF, meet both caps (`clk` 561.8 ps and 89.6 ps, `lite_clk` 547.0 ps and 40.5 ps).
 * The spine's own span sets the `clk` skew (472.2 to 561.8 ps flat in `release_31`): once routed, the wire from the clock tap to the first spine node reads 60 ps against 39 ps at the tree stage, and the packer's beat registers behind the FIFO source delays are the latest sinks.
 * The spine has grown by about 6,100 cells since release 1.5 with the log repairs (35,503 routed), and sign-off power at the workload is 247.3 mW in `release_28`, above release 1.5's 246.99 mW.
 * The closing phase is skipped in `fullload` (no row with ten free offsets), and wherever a case ends with the log held, stalled or full or a clear record owed. Its block floor (103 cycles) is one cycle above the measured 102. It does not reach row 6 of the allocator's write-back buffer, which no run fills past five rows. The lowest-free rule assumes that the bench holds every offset that the bank holds.
