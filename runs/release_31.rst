@@ -76,9 +76,13 @@ spine's ``u_outbound_pipe`` flops (472.2 ps), not the banks.
 ``runs/excerpts/release_31_top.png`` is drawn by
 ``scripts/floorplan_picture.py`` from this run's routed databases.
 
+By 12:02 the run's own-script stage had itself passed flat timing and the
+flat clock report with the same lines as above, Vt mix (SLVT 8.9% of the
+bank's 21,237 cells, 6.0% of the top's 35,837) and the bank's utilisation
+(52.1%).
+
 Not yet known
 -------------
 
-The run's own-script stage (flat timing and the clock report as the run
-itself runs them, Vt mix, utilisation, IR drop from bumps), the scan flush
-and both four-state runs, and so whether it is a release.
+IR drop from bumps, the scan flush and both four-state runs of this run, and
+so whether it is a release.
